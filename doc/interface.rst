@@ -1,0 +1,123 @@
+PNT ports and registers
+=======================
+
+This page gives what is seen at the block's ports and registers. The behaviour
+behind them is in :doc:`specification`.
+
+Detector link (west edge)
+-------------------------
+
+A transfer happens in a cycle with ``det_valid[0]`` and ``det_ready`` high.
+Slot 1 is valid only with slot 0, and slot 0 precedes slot 1. Slot ``i``
+occupies bits ``14 i + 13 .. 14 i`` of ``det_i`` and ``det_q``, and likewise
+for the other buses. ``det_ready`` comes from a register. It is low while
+``rst_n`` is asserted (it falls in that cycle), while the enable is clear,
+while the ingress fills missing tones, and while the writer holds the input.
+A transfer offered while ``det_ready`` is low is not taken and must be held.
+``det_valid = 2'b10`` is not allowed.
+
+============== ===== ===== ==================================================
+Port           Width Dir.  Meaning
+============== ===== ===== ==================================================
+det_valid      2     in    Slot valid
+det_ready      1     out   Block accepts
+det_i, det_q   2x14  in    Tone, two's complement, 12 fraction bits
+det_weight     2x4   in    Reliability weight, 0 for a punctured tone
+det_stream     2x3   in    Stream index
+det_bin        2x12  in    FFT bin, 0 to 4095, DC at 2048
+============== ===== ===== ==================================================
+
+Demapper link (east edge)
+-------------------------
+
+Slot ``i`` transfers when ``dm_valid[i]`` and ``dm_ready`` are high. A slot
+whose tone was not taken keeps presenting it, unchanged, until it is. The
+demapper may lower ``dm_ready`` in any cycle. Within one slot a run's tones
+leave in ascending bin order. The order between slots, and between runs of one
+stream, is free.
+
+============== ========== ===== ===============================================
+Port           Width      Dir.  Meaning
+============== ========== ===== ===============================================
+dm_valid       LANES      out   Slot valid
+dm_ready       1          in    Demapper accepts
+dm_i, dm_q     LANES x 14 out   Corrected tone
+dm_weight      LANES x 4  out   Weight, passed through
+dm_stream      LANES x 3  out   Stream index
+dm_bin         LANES x 12 out   FFT bin
+============== ========== ===== ===============================================
+
+Configuration, clocks and test (south edge)
+-------------------------------------------
+
+=================================== ===== ===== =====================================
+Port                                Width Dir.  Meaning
+=================================== ===== ===== =====================================
+clk, rst_n                          1     in    Core clock, active-low reset
+apb_clk, apb_rst_n                  1     in    APB clock, active-low reset
+apb_psel, apb_penable, apb_pwrite   1     in    APB control
+apb_paddr                           12    in    Byte address (bits 1:0 ignored)
+apb_pwdata                          32    in    Write data
+apb_prdata                          32    out   Read data
+apb_pready, apb_pslverr             1     out   APB response
+scan_en, test_mode                  1     in    Scan shift enable, test mode
+scan_in, scan_out                   16    in,   Scan chains (tied low in RTL,
+                                            out   stitched in the layout)
+=================================== ===== ===== =====================================
+
+The APB slave follows AMBA APB (version 2.0 signals with ``pready`` and
+``pslverr``). Every access waits for the core domain, so ``apb_pready`` is low
+for at least four ``apb_clk`` cycles of the access phase. While the core is in
+reset an access completes with ``apb_pslverr`` and read data 0. An APB reset
+abandons an access in flight. An access that starts in the first cycle after
+either reset ends is served normally.
+
+Registers
+---------
+
+All registers are 32 bits wide and in the core domain. Unused bits read as 0
+and ignore writes. An address that is not listed reads as 0 and completes with
+``apb_pslverr``. A write marked *idle* is done only while STATUS.IDLE is set;
+otherwise nothing changes and the access completes with ``apb_pslverr``.
+
+=========== ================ ====== ======== =====================================================
+Address     Name             Access Reset    Fields
+=========== ================ ====== ======== =====================================================
+0x000       CTRL             rw              [0] ENABLE. Setting it is refused (pslverr) while
+                                             the plan's N is outside 1,024 to 4,000.
+0x004       STATUS           ro              [0] IDLE, [1] ENABLE as set
+0x008       ERRORS           rw1c            Sticky flags: [0] OUTSIDE, [1] UNFRAMED, [2] MISSING,
+                                             [3] REPEAT, [4] PARTIAL. Writing 1 clears a flag.
+0x00C       DROPS            ro     0        [15:0] dropped tones, saturating
+0x010       FILLS            ro     0        [15:0] zero tones inserted, saturating
+0x014       PLAN_INFO        ro              [11:0] N, [24:16] WPS
+0x020       PILOT_AMP        idle   3344     [11:0] pilot amplitude
+0x024       QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 32)
+0x028       NOISE_SHIFT      idle   3        [2:0]
+0x02C       Q_PHI            idle   1024     [15:0]
+0x030       Q_OMEGA          idle   16       [15:0]
+0x034       Q_TAP            idle   256      [15:0]
+0x03C       PLAN_NR          idle   8        [4:0] number of ranges, 1 to 16
+0x080+4r    RANGE[r]         idle   plan     [11:0] START, [27:16] STOP, r = 0 to 15
+0x100       PILOT_NP         idle   64       [6:0] number of pilots, 0 to 64
+0x200+4i    PILOT[i]         idle   plan     [11:0] pilot bin, i = 0 to 63
+0x400+32s+0 PHASE[s]         ro     0        [15:0] phase of stream s (top 16 bits of phi)
+0x400+32s+4 RATE[s]          ro     0        [23:0] omega, sign-extended to 32 bits
+0x400+32s+8 TAP_MINUS[s]     ro     0        [15:0] TM real, [31:16] TM imaginary
+0x400+32s+C TAP_PLUS[s]      ro     0        [15:0] TP real, [31:16] TP imaginary
+0x400+32s+10 NOISE[s]        ro     4096     [15:0] SIGMA2
+0x400+32s+14 SYMBOLS[s]      ro     0        [15:0] updates since the enable, wrapping
+=========== ================ ====== ======== =====================================================
+
+CTRL resets to 0, so the block starts disabled and idle. The reset values of
+RANGE and PILOT form the EHT 320 MHz plan of :doc:`specification`: RANGE[0..7]
+are (12, 509), (515, 1012), (1036, 1533), (1539, 2036), (2060, 2557), (2563,
+3060), (3084, 3581), (3587, 4084), RANGE[8..15] are 0, and PILOT[0..63] are the
+64 pilot bins in ascending order. Readback registers show the tracker's state
+after its last update, and the initial state from the enable on.
+
+Two requests that meet on one register are served in the order in which the
+core receives them; APB allows one access at a time, so no two APB accesses
+meet. A write to ERRORS that clears a flag in the same cycle in which the
+ingress sets it leaves the flag set. A counter saturates at 65,535 and is
+cleared only by reset.

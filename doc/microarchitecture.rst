@@ -1,0 +1,129 @@
+PNT microarchitecture
+=====================
+
+This page lists the signals between the units of :doc:`specification`, so
+that each unit can be written and tested on its own. Every unit runs on
+``clk`` and resets synchronously on ``rst`` (active high, from the core's
+reset synchronizer). Types are in ``rtl/pnt_pkg.sv``. All outputs listed
+here come from registers unless the table says *comb*.
+
+Configuration and control
+-------------------------
+
+``pnt_regs`` drives ``cfg`` (``cfg_t``), which changes only while the core is
+idle, and ``cfg_init``, a one-cycle pulse in the cycle after the enable is
+set. On ``cfg_init`` every unit returns its per-symbol state to the start
+state (expected positions, symbol numbers, ring pointers, accumulators, the
+tracker's state and gains, run tables). Each unit drives ``busy``, high while
+it holds a tone, a word, a statistic or a run that is not yet finished. The
+core is idle when the enable is clear and no unit is busy.
+
+``slot_phase`` is a one-bit register in ``pnt``, reset to 0 and inverted every
+cycle. Writes to the SRAMs are issued in cycles with ``slot_phase = 0`` and
+reads in cycles with ``slot_phase = 1``, so a write and a read never meet at a
+macro. This is how a write gets priority at its macro without an arbiter
+between the writer and the drain.
+
+Ingress
+-------
+
+=================== ======== ============ ===============================================
+Signal              Dir.     Width        Meaning
+=================== ======== ============ ===============================================
+``tone[1:0]``       out      ``tone_t``   Framed tones, slot 0 first. Positions of one
+                                          stream ascend across slots and cycles, with no
+                                          gap; zero tones have weight 0.
+``abort``           out      1            One cycle, after the last tone accepted before
+                                          the enable was cleared: drop partial symbols
+``wr_stall``        in       1            From the writer: emit no tone from the second
+                                          cycle after it rises
+``ev_flag``         out      5            Error flags raised this cycle (ERRORS bit order)
+``ev_drop``         out      2            Tones dropped this cycle
+``ev_fill``         out      2            Zero tones inserted this cycle
+``det_ready_q``     out      1            The registered ready, gated by reset in ``pnt``
+=================== ======== ============ ===============================================
+
+``tone_t.par`` is the symbol parity, ``last`` marks position ``N-1``, and
+``adj_prev`` is set when position ``pos-1`` is adjacent to ``pos`` in the plan.
+
+Front end and accumulators
+--------------------------
+
+The front end reads the rotation of each tone from ``rot_table`` (16 entries
+of ``{sin16, cos16}`` as ``ROT`` gives them, indexed by ``2 stream + par``)
+and passes ``abort`` along its pipeline in order with the tones. The
+accumulators drive the hand-off:
+
+=================== ======== ============ ===============================================
+Signal              Dir.     Width        Meaning
+=================== ======== ============ ===============================================
+``ho_valid``        out      1            A statistics entry is offered
+``ho_ready``        in       1            The tracker takes it this cycle (comb)
+``ho``              out      ``stats_t``  The entry
+=================== ======== ============ ===============================================
+
+Tracker
+-------
+
+=================== ======== ============ ===============================================
+Signal              Dir.     Width        Meaning
+=================== ======== ============ ===============================================
+``rot_table``       out      16 x 32      Rotation per stream and parity, for the front end
+``coef_table``      out      16 x 96      ``{CP, CM, C0}`` per stream and parity, each
+                                          ``{imag16, real16}``
+``coef_valid``      out      1            A coefficient set was stored this cycle
+``coef_stream``     out      3            Its stream
+``coef_par``        out      1            Its parity
+``rb_stream``       in       3            Readback select (comb path to ``rb_data``)
+``rb_field``        in       3            ``RB_*`` of ``pnt_pkg``
+``rb_data``         out      32           Readback value, comb from registers
+=================== ======== ============ ===============================================
+
+Writer and buffer
+-----------------
+
+=================== ======== ============ ===============================================
+Signal              Dir.     Width        Meaning
+=================== ======== ============ ===============================================
+``wr_en[s]``        wr->buf  8            Write of stream s this cycle (``slot_phase = 0``)
+``wr_word[s]``      wr->buf  8 x 9        Ring word address
+``wr_data[s]``      wr->buf  8 x 256      Word
+``sym_valid``       wr->dr   1            A symbol's last word was written
+``sym_stream``      wr->dr   3            Its stream
+``sym_par``         wr->dr   1            Its parity
+``sym_base``        wr->dr   10           Its first word (pointer modulo 1024)
+``rd_ptr[s]``       dr->wr   8 x 10       Lowest word of stream s that the drain may
+                                          still read; equals the write pointer when none
+``sym_drained[s]``  dr->wr   8            One cycle: stream s finished draining a symbol
+=================== ======== ============ ===============================================
+
+The drain never reads a word before ``sym_valid`` has announced its symbol.
+The writer writes word ``w`` of stream ``s`` only while ``w - rd_ptr[s] < 512``
+and starts symbol ``m`` only after ``sym_drained`` has reported symbol ``m-2``.
+
+Drain, buffer and lanes
+-----------------------
+
+=================== ======== ============ ===============================================
+Signal              Dir.     Width        Meaning
+=================== ======== ============ ===============================================
+``rd_en[l]``        dr->buf  LANES        Read for lane l this cycle (``slot_phase = 1``);
+                                          at most one read per macro per cycle
+``rd_stream[l]``    dr->buf  LANES x 3    Stream
+``rd_word[l]``      dr->buf  LANES x 9    Ring word address
+``rd_valid[l]``     buf->ln  LANES        Read data for lane l, exactly ``RD_LAT`` = 4
+                                          cycles after ``rd_en[l]``
+``rd_data[l]``      buf->ln  LANES x 256  The word
+=================== ======== ============ ===============================================
+
+The lanes, drain and egress share their own signals, which
+``pnt_drain``, ``pnt_lane`` and ``pnt_egress`` describe.
+
+Status
+------
+
+=================== ======== ============ ===============================================
+Signal              Dir.     Width        Meaning
+=================== ======== ============ ===============================================
+``busy``            out      1            From every unit, see above
+=================== ======== ============ ===============================================
