@@ -92,7 +92,7 @@ Address     Name             Access Reset    Fields
 0x010       FILLS            ro     0        [15:0] zero tones inserted, saturating
 0x014       PLAN_INFO        ro              [11:0] N, [24:16] WPS
 0x020       PILOT_AMP        idle   3344     [11:0] pilot amplitude
-0x024       QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 32)
+0x024       QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 64)
 0x028       NOISE_SHIFT      idle   3        [2:0]
 0x02C       Q_PHI            idle   1024     [15:0]
 0x030       Q_OMEGA          idle   16       [15:0]

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below gives the failing case, its severity, the fix now in
+:doc:`specification`, and the run that covers it. Runs are those of
+:doc:`verification`; flow figures are in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Last tones arrive two per cycle in bin-major bursts while the tracker
+       takes one stream per cycle. Stream 7 was taken at t+14 after its
+       accumulator had already counted bin 0 of the next symbol at t+13, so
+       its sums mixed two symbols.
+     - high
+     - Four-entry hand-off queue; a stream's accumulators restart in the
+       cycle of its last tone.
+     - workload, bit-exact across symbol boundaries
+   * - O2
+     - In the workload, streams 3 to 7 wait one or two runs for a lane
+       (stream 7 about 153 cycles at three lanes), so a latency over all
+       streams misses 36. Only the first stream meets the condition of no
+       other drain in progress.
+     - medium
+     - ``latency_cycles`` is the first stream of each symbol time to get a
+       lane, the largest over the run; a stream alone is checked for every
+       stream.
+     - workload (figure), alone (bound for every stream)
+   * - O3
+     - The ICI taps were normalized by the energy of all used tones. With 80%
+       of data tones qualifying both taps came out 20% low.
+     - medium
+     - Pair energies ``LM`` and ``LP`` over used pairs, one reciprocal each.
+     - model test of tap convergence with about half the tones qualifying
+   * - O4, B1
+     - 504 runs at three lanes leave 159 cycles of drain allowance, less than
+       one cycle per run switch; one lost cycle per switch gives 10,802 cycles
+       against 10,783, and fails at two and four lanes as well.
+     - high
+     - Run switch without a lost cycle: a second coefficient set per lane
+       selected by a run bit, next run fetched during the current one. Runs of
+       up to 16 words.
+     - workload: ``drain_cycles * lanes <= 32,350``
+   * - L1
+     - Symbol m's first 14 words land on symbol m-2's last 14 words, which
+       the interlock did not check; at 40% output duty up to 112 tones per
+       stream were overwritten. Short plans let three symbols into the ring
+       and reuse a coefficient parity.
+     - high
+     - Word-level limit against the drain pointer, and symbol m writes
+       nothing until m-2 is drained. At most two symbols per stream.
+     - backpressure, backpressure_short
+   * - L2
+     - Clearing the enable or an APB reset changed the configuration under
+       up to 20,000 cycles of symbols in flight; the core could never reach a
+       stopping point.
+     - high
+     - Configuration in the core domain behind a handshake, writable only
+       while idle (else ``apb_pslverr``); clearing the enable drops
+       ``det_ready``, discards partial symbols, drains complete ones, then
+       sets IDLE.
+     - enable, apb_reset
+   * - L3
+     - Symbols were framed by count. A core reset at position 1,234 shifted
+       every later symbol's bins, and a missing bin left words that the drain
+       read as X.
+     - high
+     - Framing by bin with zero fill, drops of repeated, out-of-order and
+       outside bins, and waiting for the plan's first bin.
+     - core_reset, errors
+   * - L4
+     - The interlock stalled only when a second word completed; with a
+       registered ``det_ready`` and staging words 325 um away, 4 to 8 tones of
+       the blocked stream were lost.
+     - high
+     - ``wr_stall`` rises while any stream's next write is within one word of
+       its limit; the ingress stops in the second cycle after; a second
+       staging word takes the tones in flight.
+     - stream_major, backpressure_short
+   * - L5
+     - ``det_ready`` and ``dm_valid`` came from synchronously reset flops, so
+       one transfer completed on the first edge of a reset.
+     - medium
+     - ``det_ready``, ``dm_valid`` and ``apb_pready`` are gated by their
+       domain's asynchronously asserted reset.
+     - core_reset, apb_reset
+   * - B2
+     - An early SRAM clock of 80 ps at SS shrinks to about 47 ps at FF, which
+       left about 3 ps of hold margin at the 4,256 SRAM inputs.
+     - medium
+     - The SRAM branch is at least 75 ps ahead at FF (about 125 ps at SS).
+     - sign-off hold at FF; clock offset report in ``runs/``
+   * - B3
+     - On the plan's estimates four lanes come nearer to 80,000 cells than
+       three, with read buses and east pins that the floorplan had not laid
+       out.
+     - medium
+     - ``LANES`` is chosen at the first synthesis; the floorplan and east edge
+       are laid out for four.
+     - first synthesis record in ``runs/``
+   * - B4
+     - The specification's cell ceiling of 160,000 lets synthesis pass at up
+       to 240,000 cells, above the 110,000 that sign-off holds on this machine.
+     - low
+     - No change to the limits. The synthesized and final cell counts are
+       reported against about 110,000 at every run.
+     - synthesis record in ``runs/``
+
+Changes made while writing the specification
+--------------------------------------------
+
+These changes to the plan were worked through in the same way, with the
+failing case that led to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the scheduler keeping each stream's last two tones between runs,
+       a stream alone cannot have two runs in two lanes at once, because the
+       second run's carry is the first run's last tone, not yet read. A lone
+       stream then drains at one tone per cycle.
+     - medium
+     - Each run also reads the word before and the word after it, so runs
+       are independent. This costs two reads per run of 16 words, 12.5% of
+       the read bandwidth, and no lane cycle.
+     - alone, workload
+   * - S2
+     - A write that has priority at its macro needs a grant from the channel
+       arbiter back to the drain in the same cycle, a path of about 200 um out
+       and back plus the arbitration, inside 694 ps.
+     - medium
+     - Writes use even cycles and reads odd cycles (``slot_phase``), and the
+       drain keeps its own reads apart by macro. A macro then serves one read
+       every two cycles, against at most one every seven that a lane needs.
+     - workload, backpressure
+   * - S3
+     - A shared gain unit of about 250 cycles a stream takes 2,000 cycles for
+       eight streams, while a stream alone can end its next symbol 512 cycles
+       after the last, so its gains would not be ready.
+     - high
+     - The gain step finishes within 500 cycles for every stream, and setting
+       the enable is refused for plans under 1,024 tones. The RTL asserts that
+       gains are ready when used.
+     - stream_major, alone, assertion in every run
+   * - S4
+     - After a symbol's last tone, a repeated last tone would be taken as a
+       jump into the next symbol and fill a whole symbol with zeros.
+     - low
+     - Between symbols only the plan's first bin starts a symbol; other tones
+       are dropped as UNFRAMED. A symbol whose first bin is missing is lost,
+       which the counters show.
+     - errors
+   * - S5
+     - With ``DMAX`` at 32 the qualification keeps mostly the data tones in
+       which noise or ICI cancels the residual phase, so the model measured a
+       0.1 degree phase as 0.01 degree, and with ICI taps of -33 dB (as large
+       as half the level spacing) the tap estimate never converged. The
+       workload's EVM improved only from -29.0 to -29.4 dB.
+     - medium
+     - ``DMAX`` resets to 64, so the slicer alone decides; the thresholds stay
+       programmable. The test signal is a link that can carry 4096-QAM (ICI
+       below -40 dB, SNR 42 to 46 dB), where the workload's EVM improves from
+       -35.1 to -37.6 dB.
+     - model tests; workload case

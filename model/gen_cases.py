@@ -1,0 +1,478 @@
+#!/usr/bin/env python3
+"""Write the testbench's cases into tests/cases/ from the reference model."""
+
+import cmath
+import math
+import os
+import random
+import sys
+import zlib
+
+import pnt_model as pm
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+WRITE = 1
+READ = 2
+
+SYMBOL_CYCLES = 19584
+
+# mean |d|^2 of the 4096-QAM constellation, about 3344^2
+CONSTELLATION_POWER = 2 * 4096 * 4095 / 3
+
+# plans other than the EHT plan
+SHORT_RANGES = [(0, 511), (3584, 4095)]
+SHORT_PILOTS = [0, 137, 300, 511, 3584, 3791, 3960, 4095]
+
+ERRORS_RANGES = [(520 + 192 * r, 583 + 192 * r) for r in range(16)]
+ERRORS_PILOTS = sorted([520 + 192 * r + 31 for r in (0, 3, 6, 9, 12, 15)] + [2048])
+
+RESTART_RANGES = [(700, 1211), (1212, 1723), (1800, 2306)]
+RESTART_PILOTS = [720, 850, 1000, 1150, 1211, 1212, 1400, 1600, 1850, 2000, 2150, 2306]
+
+
+# signal generator
+
+def db_amplitude(db):
+    return 10 ** (db / 20)
+
+
+class Channel:
+    """Impairments of one stream: phase, ICI taps, noise and weights."""
+
+    def __init__(self, rng, snr_db=None, taps=None, phase=None, offset=None,
+                 walk=0.1, drift=0.03, punctured=0.01, lowered=0.10):
+        self.rng = rng
+        if snr_db is None:
+            snr_db = rng.uniform(42, 46)
+        if taps is None:
+            taps = [cmath.rect(db_amplitude(rng.uniform(-44, -40)), rng.uniform(-math.pi, math.pi))
+                    for _ in range(2)]
+        if phase is None:
+            phase = rng.uniform(-0.5, 0.5)
+        if offset is None:
+            offset = rng.choice((-1, 1)) * rng.uniform(0.1, 0.4)
+
+        # phases in degrees, taps as complex factors
+        self.phase = phase
+        self.offset = offset
+        self.walk = walk
+        self.taps = list(taps)
+        self.drift = drift
+        self.sigma = math.sqrt(CONSTELLATION_POWER / 10 ** (snr_db / 10) / 2)
+        self.punctured = punctured
+        self.lowered = lowered
+
+    def weight(self):
+        draw = self.rng.random()
+        if draw < self.punctured:
+            return 0
+        if draw < self.punctured + self.lowered:
+            return self.rng.randint(4, 14)
+        return 15
+
+    def level(self):
+        return 64 * (2 * self.rng.randrange(64) - 63)
+
+    def symbol(self, plan, pilot_amp):
+        """One symbol: tones in position order and the sent points."""
+        rng = self.rng
+        sent = {}
+        for p, b in enumerate(plan.bins):
+            if plan.pilot[p]:
+                sent[b] = complex(rng.choice((-1, 1)) * pilot_amp, 0)
+            else:
+                sent[b] = complex(self.level(), self.level())
+
+        rotation = cmath.exp(1j * math.radians(self.phase))
+        minus, plus = self.taps
+        tones = []
+        for b in plan.bins:
+            value = sent[b] + minus * sent.get(b - 1, 0) + plus * sent.get(b + 1, 0)
+            value = value * rotation + complex(rng.gauss(0, self.sigma), rng.gauss(0, self.sigma))
+            i = pm.sat(math.floor(value.real + 0.5), 14)
+            q = pm.sat(math.floor(value.imag + 0.5), 14)
+            tones.append((b, self.weight(), i, q))
+
+        self.advance()
+        return tones, [sent[b] for b in plan.bins]
+
+    def advance(self):
+        self.phase += self.offset + self.rng.gauss(0, self.walk)
+        for k, tap in enumerate(self.taps):
+            step = complex(self.rng.gauss(0, 1), self.rng.gauss(0, 1))
+            self.taps[k] = tap + self.drift * abs(tap) * step
+
+
+# tone orders
+
+def interleave(lists):
+    """Position-major merge: element k of every list, then k+1."""
+    merged = []
+    for k in range(max(len(tones) for tones in lists)):
+        for stream, tones in enumerate(lists):
+            if k < len(tones):
+                merged.append((stream,) + tones[k])
+    return merged
+
+
+def sequential(stream, tones):
+    return [(stream,) + tone for tone in tones]
+
+
+# APB lines
+
+def write(block, address, data):
+    if not block.write(address, data):
+        raise RuntimeError(f"write of {address:#05x} refused")
+    return (WRITE, address, data)
+
+
+def read(block, address):
+    return (READ, address, block.read(address))
+
+
+def power_up_reads(block):
+    addresses = [pm.CTRL, pm.STATUS, pm.ERRORS, pm.DROPS, pm.FILLS, pm.PLAN_INFO,
+                 pm.PILOT_AMP, pm.QUALIFY, pm.NOISE_SHIFT, pm.Q_PHI, pm.Q_OMEGA, pm.Q_TAP,
+                 pm.PLAN_NR, pm.PILOT_NP]
+    addresses += [pm.RANGE_BASE + 4 * r for r in range(pm.RANGES)]
+    addresses += [pm.PILOT_BASE + 4 * i for i in range(pm.PILOTS)]
+    addresses += readback_addresses()
+    return [read(block, address) for address in addresses]
+
+
+def readback_addresses():
+    return [pm.READBACK_BASE + pm.READBACK_STRIDE * s + 4 * field
+            for s in range(pm.STREAMS) for field in range(pm.READBACK_FIELDS)]
+
+
+def setup(block, config=None, power_up=False):
+    lines = [read(block, pm.STATUS)]
+    if power_up:
+        lines += power_up_reads(block)
+    if config is not None:
+        lines += [write(block, address, data) for address, data in config.writes()]
+        lines += [read(block, pm.QUALIFY), read(block, pm.PLAN_NR), read(block, pm.PILOT_NP)]
+    lines.append(read(block, pm.PLAN_INFO))
+    lines.append(write(block, pm.CTRL, 1))
+    return lines
+
+
+# files
+
+def pack_tone(stream, bin_index, weight, i, q):
+    return (stream << 44) | (bin_index << 32) | (weight << 28) | ((q & 0x3FFF) << 14) | (i & 0x3FFF)
+
+
+def pack_line(line):
+    operation, address, data = line
+    return (operation << 44) | (address << 32) | data
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as out:
+        for word in words:
+            out.write(f"{word:0{digits}x}\n")
+    return os.path.getsize(path)
+
+
+class Case:
+    def __init__(self, name, block, summary, pace=0):
+        self.name = name
+        self.block = block
+        self.summary = summary
+        self.pace = pace
+        self.setup = []
+        self.tones = []
+        self.post = []
+
+    def run(self, tones):
+        for tone in tones:
+            self.block.push(*tone)
+        self.tones += tones
+
+    def save(self, root, streams):
+        block = self.block
+        counts = {len(block.outputs(s)) for s in range(streams)}
+        if len(counts) != 1:
+            raise RuntimeError(f"{self.name}: streams complete {sorted(counts)} symbols")
+        expected = [pack_tone(s, *tone)
+                    for s in range(streams)
+                    for symbol in block.outputs(s)
+                    for tone in symbol]
+        info = [len(self.tones), len(expected), len(self.setup), counts.pop(),
+                block.config.n, streams, self.pace]
+
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        size = write_hex(os.path.join(folder, "info.hex"), info, 8)
+        size += write_hex(os.path.join(folder, "setup.hex"), map(pack_line, self.setup), 12)
+        size += write_hex(os.path.join(folder, "tones.hex"), (pack_tone(*t) for t in self.tones), 12)
+        size += write_hex(os.path.join(folder, "expect.hex"), expected, 12)
+        size += write_hex(os.path.join(folder, "readback.hex"), block.readback(), 8)
+        post_path = os.path.join(folder, "post.hex")
+        if self.post:
+            size += write_hex(post_path, map(pack_line, self.post), 12)
+        elif os.path.exists(post_path):
+            os.remove(post_path)
+        self.info = info
+        self.size = size
+        return self
+
+
+# traffic
+
+def channels(name, streams):
+    rng = random.Random(zlib.crc32(name.encode()))
+    return [Channel(rng) for _ in range(streams)]
+
+
+def symbol_times(block, links, count, record=None):
+    """Bin-major traffic of every stream for `count` symbol times."""
+    tones = []
+    for _ in range(count):
+        symbols = [link.symbol(block.plan, block.config.pilot_amp) for link in links]
+        if record is not None:
+            record.append(symbols)
+        tones += interleave([symbol for symbol, _ in symbols])
+    return tones
+
+
+def evm(block, record):
+    """EVM of the input and of the corrected output over the data tones of nonzero weight."""
+    reference = error_in = error_out = 0.0
+    for n, symbols in enumerate(record):
+        for s, (tones, sent) in enumerate(symbols):
+            corrected = block.outputs(s)[n]
+            for p, ((_, weight, i, q), d) in enumerate(zip(tones, sent)):
+                if weight == 0 or block.plan.pilot[p]:
+                    continue
+                reference += abs(d) ** 2
+                error_in += abs(complex(i, q) - d) ** 2
+                _, _, zi, zq = corrected[p]
+                error_out += abs(complex(zi, zq) - d) ** 2
+    return 10 * math.log10(error_in / reference), 10 * math.log10(error_out / reference)
+
+
+def workload(root):
+    block = pm.Pnt()
+    case = Case("workload", block, "EHT plan, 8 streams, bin-major, real symbol rate", SYMBOL_CYCLES)
+    case.setup = setup(block)
+    links = channels(case.name, 8)
+    record = []
+    case.run(symbol_times(block, links, 4, record))
+    case.save(root, 8)
+    case.evm = evm(block, record)
+    return case
+
+
+def alone(root):
+    block = pm.Pnt()
+    case = Case("alone", block, "EHT plan, one symbol of each stream in turn")
+    case.setup = setup(block)
+    links = channels(case.name, 8)
+    for s, link in enumerate(links):
+        tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+        case.run(sequential(s, tones))
+    return case.save(root, 8)
+
+
+def backpressure(root):
+    block = pm.Pnt()
+    full = Case("backpressure", block, "EHT plan, 8 streams, bin-major")
+    full.setup = setup(block)
+    links = channels(full.name, 8)
+    full.run(symbol_times(block, links, 2))
+    full.save(root, 8)
+
+    # follows in the same run, after the enable is cleared and the block is idle
+    block.write(pm.CTRL, 0)
+    short = Case("backpressure_short", block, "1,024-tone plan of two ranges, 8 streams, bin-major")
+    short.setup = setup(block, pm.Config(SHORT_RANGES, SHORT_PILOTS))
+    links = channels(short.name, 8)
+    short.run(symbol_times(block, links, 4))
+    short.save(root, 8)
+    return full, short
+
+
+def stream_major(root):
+    block = pm.Pnt()
+    case = Case("stream_major", block, "EHT plan, both symbols of one stream, then the next")
+    case.setup = setup(block)
+    links = channels(case.name, 8)
+    for s, link in enumerate(links):
+        for _ in range(2):
+            tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+            case.run(sequential(s, tones))
+    return case.save(root, 8)
+
+
+def errors(root):
+    block = pm.Pnt()
+    case = Case("errors", block, "16-range plan with framing faults on 4 streams")
+    case.setup = setup(block, pm.Config(ERRORS_RANGES, ERRORS_PILOTS))
+    links = channels(case.name, 4)
+    clean = [[link.symbol(block.plan, block.config.pilot_amp)[0] for _ in range(4)] for link in links]
+
+    # stream 0: tail of an earlier symbol, missing bins, a repeated and an out-of-order bin
+    extra, a, b, c = clean[0]
+    b = b[:60] + b[71:500] + b[501:1023]
+    c = c[:301] + [c[300]] + c[301:401] + [c[399]] + c[401:]
+    stream0 = extra[900:] + a + b + c
+
+    # stream 1: bins outside the plan, one before the first bin and one after the last
+    a, b, c, _ = clean[1]
+    a = [(100, 15, 11, -7)] + a[:40] + [(584, 15, 1, 2)] + a[40:700] + [(0, 9, -5, 5), (4095, 15, 0, 0)] + a[700:]
+    c = c[:64] + [(2048, 15, 3, 3)] + c[64:] + [(3500, 15, 4, 4)]
+    stream1 = a + b + c
+
+    # stream 2: a symbol whose first bin is missing
+    a, b, c, d = clean[2]
+    stream2 = a + b[1:] + c + d
+
+    # stream 3: the first bin repeated, which ends a symbol of zero tones
+    a, b, _, _ = clean[3]
+    stream3 = [a[0], a[0]] + b[1:] + clean[3][2]
+
+    case.run(interleave([stream0, stream1, stream2, stream3]))
+    case.post = [read(block, pm.DROPS), read(block, pm.FILLS), read(block, pm.ERRORS),
+                 write(block, pm.ERRORS, 0x05), read(block, pm.ERRORS),
+                 write(block, pm.ERRORS, 0x1F), read(block, pm.ERRORS)]
+    return case.save(root, 4)
+
+
+def enable(root):
+    block = pm.Pnt()
+    first = Case("enable_a", block, "EHT plan, one symbol and a partial one, then the enable cleared")
+    first.setup = setup(block)
+    links = channels(first.name, 8)
+    partial = (0, 1, 500, 1992, 2000, 3000, 3983, 100)
+    tones = []
+    for link, length in zip(links, partial):
+        symbol0, _ = link.symbol(block.plan, block.config.pilot_amp)
+        symbol1, _ = link.symbol(block.plan, block.config.pilot_amp)
+        tones.append(symbol0 + symbol1[:length])
+    first.run(interleave(tones))
+    block.write(pm.CTRL, 0)
+    first.post = [read(block, pm.ERRORS), read(block, pm.STATUS), read(block, pm.CTRL)]
+    first.save(root, 8)
+
+    second = Case("enable_b", block, "new 3-range plan and parameters after a restart")
+    config = pm.Config(RESTART_RANGES, RESTART_PILOTS, pilot_amp=3000, wmin=6, dmax=40,
+                       noise_shift=2, q_phi=2048, q_omega=32, q_tap=512)
+    second.setup = setup(block, config)
+    links = channels(second.name, 8)
+    second.run(symbol_times(block, links, 2))
+    return first, second.save(root, 8)
+
+
+def reset(root):
+    block = pm.Pnt()
+    before = Case("reset_a", block, "EHT plan, own tracker parameters, traffic before the reset")
+    config = pm.Config(wmin=6, dmax=24, noise_shift=4, q_phi=512, q_omega=8, q_tap=128)
+    before.setup = setup(block, config)
+    links = channels(before.name, 8)
+    before.run(symbol_times(block, links, 2))
+    before.save(root, 8)
+
+    block.reset()
+    after = Case("reset_b", block, "power-up configuration checked, then traffic")
+    after.setup = setup(block, power_up=True)
+    links = channels(after.name, 8)
+    after.run(symbol_times(block, links, 1))
+    return before, after.save(root, 8)
+
+
+# index of the cases
+
+README_HEAD = """\
+Test cases
+==========
+
+Every file in this folder is written by ``model/gen_cases.py`` from the
+reference model. Do not edit them by hand: change the generator and run
+``python3 model/gen_cases.py``.
+
+The file formats are those of the verification plan (section Case files).
+The streams used (``info.hex`` word 5) are a count: a case uses streams 0 to
+count - 1. Expected tones are listed stream by stream, each stream's symbols in
+order.
+
+The cases ``errors`` and ``enable_a`` also have ``post.hex``, APB lines in the
+format of ``setup.hex`` that the testbench runs after the traffic.
+
+"""
+
+README_NOTES = """
+Runs that use two cases clear ``CTRL.ENABLE`` between them and wait for
+``STATUS.IDLE`` before the second case's set-up lines: ``backpressure`` is
+followed by ``backpressure_short``, and ``enable_a`` by ``enable_b``.
+
+``enable_a`` sends one complete symbol on every stream and then part of the
+next (0, 1, 500, 1,992, 2,000, 3,000, 3,983 and 100 tones for streams 0 to 7).
+The testbench clears the enable after the last tone, waits for idle and then
+runs ``post.hex``, which expects the PARTIAL flag. Only the complete symbols
+are in ``expect.hex``.
+
+``reset_a`` programs its own tracker parameters on the EHT plan. Under a core
+reset the testbench checks only the tones that leave before the reset, and
+``reset_b`` then reads every register at its power-up value before it enables
+the block. Under an APB reset alone the core keeps running,
+so all of ``reset_a`` is checked, readback included.
+
+``errors`` runs on streams 0 to 3. Stream 0 starts with 124 tones of an
+earlier symbol, then loses positions 60 to 70 (across the first range
+boundary), position 500 and its last position, and later repeats one bin and
+sends another out of order. Stream 1 sends six bins outside the plan. Stream 2
+loses the first bin of its second symbol, so that whole symbol is dropped. Stream 3 repeats the first bin of its first symbol, which
+fills the rest of that symbol with zero tones.
+
+The expected readback includes the gain step that follows the last update,
+which changes the noise estimate. It must therefore be read at least 500
+cycles after the last symbol's hand-off.
+"""
+
+
+def write_readme(root, cases):
+    rows = [("Case", "Plan N", "Streams", "Symbols", "Tones", "Outputs", "Setup", "Bytes", "Traffic")]
+    for case in cases:
+        tones, outputs, lines, symbols, n, streams, _ = case.info
+        rows.append((case.name, f"{n:,}", str(streams), str(symbols), f"{tones:,}", f"{outputs:,}",
+                     str(lines), f"{case.size:,}", case.summary))
+    widths = [max(len(row[k]) for row in rows) for k in range(len(rows[0]))]
+    rule = " ".join("=" * width for width in widths)
+    table = [rule]
+    for index, row in enumerate(rows):
+        table.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            table.append(rule)
+    table.append(rule)
+    with open(os.path.join(root, "README.rst"), "w") as out:
+        out.write(README_HEAD)
+        out.write("\n".join(table) + "\n")
+        out.write(README_NOTES)
+
+
+def generate(root):
+    cases = [workload(root), alone(root), *backpressure(root), stream_major(root), errors(root),
+             *enable(root), *reset(root)]
+    write_readme(root, cases)
+    return cases
+
+
+def main(argv):
+    cases = generate(argv[1] if len(argv) > 1 else CASES)
+    for case in cases:
+        tones, outputs = case.info[:2]
+        print(f"{case.name:20s} tones {tones:7d}  outputs {outputs:7d}  bytes {case.size:9d}")
+    total = sum(case.size for case in cases)
+    print(f"{'total':20s} {'':31s} bytes {total:9d}")
+    evm_in, evm_out = cases[0].evm
+    print(f"workload EVM of data tones: input {evm_in:.1f} dB, corrected {evm_out:.1f} dB")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

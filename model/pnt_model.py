@@ -1,0 +1,609 @@
+"""Bit-exact reference model of the PNT block."""
+
+from gen_tables import sintab
+
+STREAMS = 8
+BINS = 4096
+RANGES = 16
+PILOTS = 64
+N_MIN = 1024
+N_MAX = 4000
+COUNTER_MAX = 65535
+
+# error flags, in the bit order of ERRORS
+OUTSIDE = 1 << 0
+UNFRAMED = 1 << 1
+MISSING = 1 << 2
+REPEAT = 1 << 3
+PARTIAL = 1 << 4
+
+# register map
+CTRL = 0x000
+STATUS = 0x004
+ERRORS = 0x008
+DROPS = 0x00C
+FILLS = 0x010
+PLAN_INFO = 0x014
+PILOT_AMP = 0x020
+QUALIFY = 0x024
+NOISE_SHIFT = 0x028
+Q_PHI = 0x02C
+Q_OMEGA = 0x030
+Q_TAP = 0x034
+PLAN_NR = 0x03C
+RANGE_BASE = 0x080
+PILOT_NP = 0x100
+PILOT_BASE = 0x200
+READBACK_BASE = 0x400
+READBACK_STRIDE = 32
+READBACK_FIELDS = 6
+
+# EHT 320 MHz full-band plan
+CENTRES = (512, 1536, 2560, 3584)
+PILOT_OFFSETS = (24, 92, 158, 226, 302, 370, 436, 468)
+EHT_RANGES = [r for c in CENTRES for r in ((c - 500, c - 3), (c + 3, c + 500))]
+EHT_PILOTS = sorted(c + sign * k for c in CENTRES for k in PILOT_OFFSETS for sign in (-1, 1))
+
+# 4096-QAM levels per axis
+LEVEL_MAX = 4032
+
+SINTAB = sintab()
+
+
+# arithmetic helpers
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1)) - (1 if value < 0 else 0)) >> shift
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return min(max(value, low), high)
+
+
+def clamp(value, low, high):
+    return min(max(value, low), high)
+
+
+def wrap_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def product(u, v):
+    return (u[0] * v[0] - u[1] * v[1], u[0] * v[1] + u[1] * v[0])
+
+
+def product_conj(u, v):
+    return (u[0] * v[0] + u[1] * v[1], u[1] * v[0] - u[0] * v[1])
+
+
+def energy(u):
+    return u[0] * u[0] + u[1] * u[1]
+
+
+def rot(angle):
+    quadrant = (angle >> 8) & 3
+    index = angle & 255
+    near = SINTAB[index]
+    far = SINTAB[256 - index]
+    if quadrant == 0:
+        sin, cos = near, far
+    elif quadrant == 1:
+        sin, cos = far, -near
+    elif quadrant == 2:
+        sin, cos = -near, -far
+    else:
+        sin, cos = -far, near
+    return (cos, -sin)
+
+
+def ang(phi):
+    return ((phi + (1 << 13)) >> 14) % 1024
+
+
+def reciprocal(value):
+    lead = value.bit_length() - 1
+    if lead >= 15:
+        mantissa = value >> (lead - 15)
+    else:
+        mantissa = value << (15 - lead)
+    return lead, (1 << 31) // mantissa
+
+
+def norm(value, lead):
+    if lead >= 15:
+        return sat(value >> (lead - 15), 18)
+    return sat(value << (15 - lead), 18)
+
+
+def slice_level(component):
+    return clamp(((component >> 7) << 7) + 64, -LEVEL_MAX, LEVEL_MAX)
+
+
+def sat32(value):
+    return clamp(value, 0, (1 << 32) - 1)
+
+
+def sat32s(value):
+    return sat(value, 32)
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+# configuration
+
+class Config:
+    def __init__(self, ranges=None, pilots=None, pilot_amp=3344, wmin=8, dmax=64,
+                 noise_shift=3, q_phi=1024, q_omega=16, q_tap=256):
+        self.ranges = list(EHT_RANGES if ranges is None else ranges)
+        self.pilots = list(EHT_PILOTS if pilots is None else pilots)
+        self.pilot_amp = pilot_amp
+        self.wmin = wmin
+        self.dmax = dmax
+        self.noise_shift = noise_shift
+        self.q_phi = q_phi
+        self.q_omega = q_omega
+        self.q_tap = q_tap
+
+    @property
+    def n(self):
+        return sum(stop - start + 1 for start, stop in self.ranges)
+
+    @property
+    def wps(self):
+        return (self.n + 7) // 8
+
+    def writes(self):
+        lines = [
+            (PILOT_AMP, self.pilot_amp),
+            (QUALIFY, self.wmin | (self.dmax << 8)),
+            (NOISE_SHIFT, self.noise_shift),
+            (Q_PHI, self.q_phi),
+            (Q_OMEGA, self.q_omega),
+            (Q_TAP, self.q_tap),
+            (PLAN_NR, len(self.ranges)),
+        ]
+        for r, (start, stop) in enumerate(self.ranges):
+            lines.append((RANGE_BASE + 4 * r, start | (stop << 16)))
+        lines.append((PILOT_NP, len(self.pilots)))
+        for i, pilot in enumerate(self.pilots):
+            lines.append((PILOT_BASE + 4 * i, pilot))
+        return lines
+
+
+class Plan:
+    def __init__(self, config):
+        ranges = config.ranges
+        if not 1 <= len(ranges) <= RANGES:
+            raise ValueError("plan needs 1 to 16 ranges")
+        if len(config.pilots) > PILOTS:
+            raise ValueError("at most 64 pilots")
+        self.position = [-1] * BINS
+        self.bins = []
+        self.adjacent_prev = []
+        previous_stop = -1
+        for start, stop in ranges:
+            if not previous_stop < start <= stop < BINS:
+                raise ValueError(f"range ({start}, {stop}) out of order")
+            for b in range(start, stop + 1):
+                self.position[b] = len(self.bins)
+                self.adjacent_prev.append(b != start)
+                self.bins.append(b)
+            previous_stop = stop
+        self.n = len(self.bins)
+        self.wps = (self.n + 7) // 8
+        self.pilot = [False] * self.n
+        for b in config.pilots:
+            p = self.position[b]
+            if p >= 0:
+                self.pilot[p] = True
+
+    def adjacent_next(self, p):
+        return p + 1 < self.n and self.adjacent_prev[p + 1]
+
+
+# symbol statistics
+
+class Sums:
+    __slots__ = ("si", "sq", "p", "e", "w", "mmi", "mmq", "lm", "mpi", "mpq", "lp")
+
+    def __init__(self):
+        for name in self.__slots__:
+            setattr(self, name, 0)
+
+
+ACCUMULATOR_BITS = {
+    "si": 46, "sq": 46, "mmi": 46, "mmq": 46, "mpi": 46, "mpq": 46,
+    "p": 42, "lm": 42, "lp": 42, "e": 44, "w": 16,
+}
+
+
+def check_widths(sums):
+    for name, bits in ACCUMULATOR_BITS.items():
+        value = getattr(sums, name)
+        signed = bits == 46
+        low = -(1 << (bits - 1)) if signed else 0
+        high = (1 << (bits - 1)) - 1 if signed else (1 << bits) - 1
+        if not low <= value <= high:
+            raise OverflowError(f"accumulator {name} = {value} exceeds {bits} bits")
+
+
+# lane correction
+
+def correct(plan, stored, c0, cm, cp):
+    tones = []
+    for p, (weight, i, q) in enumerate(stored):
+        if weight == 0:
+            tones.append((plan.bins[p], 0, 0, 0))
+            continue
+        zi, zq = product(c0, (i, q))
+        if plan.adjacent_prev[p] and stored[p - 1][0] != 0:
+            left = product(cm, stored[p - 1][1:])
+            zi += left[0]
+            zq += left[1]
+        if plan.adjacent_next(p) and stored[p + 1][0] != 0:
+            right = product(cp, stored[p + 1][1:])
+            zi += right[0]
+            zq += right[1]
+        tones.append((plan.bins[p], weight, sat(rnd(zi, 14), 14), sat(rnd(zq, 14), 14)))
+    return tones
+
+
+# one stream: framing, front end, accumulators and tracker
+
+class Stream:
+    def __init__(self, config, plan):
+        self.config = config
+        self.plan = plan
+        self.symbols = []
+        self.history = []
+
+        # tracker state
+        self.phi = 0
+        self.omega = 0
+        self.tm = (0, 0)
+        self.tp = (0, 0)
+        self.sigma2 = 4096
+        self.p00 = 1 << 24
+        self.p01 = 0
+        self.p11 = 1 << 16
+        self.qm = 1 << 20
+        self.qp = 1 << 20
+        self.angles = [0, 0]
+        self.coefs = [None, None]
+        self.updates = 0
+        self.gains = self.gain_step(Sums())
+
+        # framing
+        self.expected = 0
+        self.number = 0
+        self.start_symbol()
+
+    def start_symbol(self):
+        self.sums = Sums()
+        self.stored = []
+        self.previous = None
+        self.used_data = 0
+        self.data_tones = 0
+
+    # framing table
+
+    def push(self, bin_index, weight, i, q):
+        """Frame one arriving tone. Returns (flags, drops, fills)."""
+        p = self.plan.position[bin_index]
+        if p < 0:
+            return OUTSIDE, 1, 0
+        if self.expected == 0 and p > 0:
+            return UNFRAMED, 1, 0
+        if p == self.expected:
+            self.take(p, weight, i, q)
+            return 0, 0, 0
+        if p > self.expected:
+            fills = p - self.expected
+            for position in range(self.expected, p):
+                self.take(position, 0, 0, 0)
+            self.take(p, weight, i, q)
+            return MISSING, 0, fills
+        if p == 0:
+            fills = self.plan.n - self.expected
+            for position in range(self.expected, self.plan.n):
+                self.take(position, 0, 0, 0)
+            self.take(0, weight, i, q)
+            return MISSING, 0, fills
+        return REPEAT, 1, 0
+
+    def abort(self):
+        """Discard a partial symbol. Returns True when there was one."""
+        partial = self.expected != 0
+        self.expected = 0
+        self.start_symbol()
+        return partial
+
+    # front end and accumulators
+
+    def take(self, p, weight, i, q):
+        config = self.config
+        sums = self.sums
+        pilot = self.plan.pilot[p]
+        rotation = rot(self.angles[self.number & 1])
+        derotated = product((i, q), rotation)
+        y = (sat(rnd(derotated[0], 14), 14), sat(rnd(derotated[1], 14), 14))
+        if pilot:
+            d = (-config.pilot_amp if y[0] < 0 else config.pilot_amp, 0)
+        else:
+            d = (slice_level(y[0]), slice_level(y[1]))
+        e = (y[0] - d[0], y[1] - d[1])
+
+        if pilot:
+            used = weight != 0
+        else:
+            used = (weight != 0 and weight >= config.wmin
+                    and abs(e[0]) <= config.dmax and abs(e[1]) <= config.dmax)
+            self.data_tones += weight != 0
+            self.used_data += used
+
+        if used:
+            correlation = product_conj(y, d)
+            sums.si += weight * correlation[0]
+            sums.sq += weight * correlation[1]
+            sums.p += weight * energy(d)
+            sums.e += weight * energy(e)
+            sums.w += weight
+
+        # adjacent pairs
+        previous = self.previous
+        if used and previous is not None and self.plan.adjacent_prev[p]:
+            previous_weight, previous_d, previous_e = previous
+            minus = product_conj(e, previous_d)
+            sums.mmi += weight * minus[0]
+            sums.mmq += weight * minus[1]
+            sums.lm += weight * energy(previous_d)
+            plus = product_conj(previous_e, d)
+            sums.mpi += previous_weight * plus[0]
+            sums.mpq += previous_weight * plus[1]
+            sums.lp += previous_weight * energy(d)
+        self.previous = (weight, d, e) if used else None
+
+        self.stored.append((weight, i, q))
+        self.expected = p + 1
+        if p == self.plan.n - 1:
+            self.hand_off()
+
+    def hand_off(self):
+        sums = self.sums
+        check_widths(sums)
+        coefs = self.update(sums)
+        self.symbols.append(correct(self.plan, self.stored, *coefs))
+        self.history.append({
+            "used_data": self.used_data,
+            "data_tones": self.data_tones,
+            "phi": self.phi,
+            "tm": self.tm,
+            "tp": self.tp,
+        })
+        self.gains = self.gain_step(sums)
+        self.expected = 0
+        self.number += 1
+        self.start_symbol()
+
+    # gain step
+
+    def gain_step(self, sums):
+        config = self.config
+
+        # noise
+        if sums.w > 0:
+            mean = min(sums.e // sums.w, COUNTER_MAX)
+            self.sigma2 = self.sigma2 + ((mean - self.sigma2) >> config.noise_shift)
+
+        # measurement variances
+        limit = (1 << 32) - 1
+        r_phi = min((self.sigma2 << 26) // sums.p, limit) if sums.p else 0
+        r_m = min((self.sigma2 << 28) // sums.lm, limit) if sums.lm else 0
+        r_p = min((self.sigma2 << 28) // sums.lp, limit) if sums.lp else 0
+
+        # phase filter
+        a00 = sat32(self.p00 + 2 * self.p01 + self.p11 + config.q_phi)
+        a01 = sat32s(self.p01 + self.p11)
+        a11 = sat32(self.p11 + config.q_omega)
+        den = a00 + r_phi
+        if den == 0:
+            k0 = 0
+            k1 = 0
+        else:
+            k0 = min((a00 << 16) // den, 65535)
+            k1 = sign(a01) * min((abs(a01) << 16) // den, 32767)
+        self.p00 = a00 - ((k0 * a00) >> 16)
+        self.p01 = a01 - ((k0 * a01) >> 16)
+        self.p11 = max(0, a11 - ((k1 * a01) >> 16))
+
+        # tap filters
+        gm, self.qm = self.tap_gain(self.qm, r_m)
+        gp, self.qp = self.tap_gain(self.qp, r_p)
+        return k0, k1, gm, gp
+
+    def tap_gain(self, covariance, variance):
+        b = sat32(covariance + self.config.q_tap)
+        den = b + variance
+        gain = 0 if den == 0 else min((b << 16) // den, 65535)
+        return gain, b - ((gain * b) >> 16)
+
+    # update at the hand-off
+
+    def update(self, sums):
+        k0, k1, gm, gp = self.gains
+        parity = self.number & 1
+
+        # phase
+        pred = (self.phi + self.omega) % (1 << 24)
+        if sums.p > 0:
+            lead, inverse = reciprocal(sums.p)
+            theta = clamp(rnd(norm(sums.sq, lead) * inverse * 10430, 23), -(1 << 22), 1 << 22)
+            meas = ((self.angles[parity] << 14) + theta) % (1 << 24)
+            innov = wrap_signed(meas - pred, 24)
+            self.phi = (pred + rnd(k0 * innov, 16)) % (1 << 24)
+            self.omega = sat(self.omega + rnd(k1 * innov, 16), 24)
+        else:
+            self.phi = pred
+
+        # taps
+        self.tm = self.tap_update(self.tm, sums.mmi, sums.mmq, sums.lm, gm)
+        self.tp = self.tap_update(self.tp, sums.mpi, sums.mpq, sums.lp, gp)
+
+        # coefficients
+        c0 = rot(ang(self.phi))
+        cm = tuple(sat(-rnd(v, 14), 16) for v in product(c0, self.tm))
+        cp = tuple(sat(-rnd(v, 14), 16) for v in product(c0, self.tp))
+        self.coefs[parity] = (c0, cm, cp)
+
+        # prediction for symbol n+2
+        self.angles[parity] = ang((self.phi + 2 * self.omega) % (1 << 24))
+        self.updates += 1
+        return c0, cm, cp
+
+    @staticmethod
+    def tap_update(tap, real, imag, level, gain):
+        if level == 0:
+            return tap
+        lead, inverse = reciprocal(level)
+        measured = (sat(rnd(norm(real, lead) * inverse, 17), 16),
+                    sat(rnd(norm(imag, lead) * inverse, 17), 16))
+        return tuple(sat(t + rnd(gain * sat(m - t, 17), 16), 16) for t, m in zip(tap, measured))
+
+    def readback(self):
+        return [
+            self.phi >> 8,
+            self.omega & 0xFFFFFFFF,
+            (self.tm[0] & 0xFFFF) | ((self.tm[1] & 0xFFFF) << 16),
+            (self.tp[0] & 0xFFFF) | ((self.tp[1] & 0xFFFF) << 16),
+            self.sigma2,
+            self.updates & 0xFFFF,
+        ]
+
+
+# the block with its registers
+
+class Pnt:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """Power-up state, as after a core reset."""
+        self.registers = {}
+        for address, value in Config().writes():
+            self.registers[address] = value
+        for r in range(len(EHT_RANGES), RANGES):
+            self.registers[RANGE_BASE + 4 * r] = 0
+        self.enabled = False
+        self.errors = 0
+        self.drops = 0
+        self.fills = 0
+        self.config = self.config_from_registers()
+        self.plan = None
+        self.streams = [Stream(self.config, None) for _ in range(STREAMS)]
+
+    def config_from_registers(self):
+        regs = self.registers
+        nr = regs[PLAN_NR]
+        ranges = []
+        for r in range(min(nr, RANGES)):
+            value = regs[RANGE_BASE + 4 * r]
+            ranges.append((value & 0xFFF, (value >> 16) & 0xFFF))
+        np = regs[PILOT_NP]
+        pilots = [regs[PILOT_BASE + 4 * i] for i in range(min(np, PILOTS))]
+        qualify = regs[QUALIFY]
+        return Config(ranges, pilots, regs[PILOT_AMP], qualify & 0xF, (qualify >> 8) & 0x7F,
+                      regs[NOISE_SHIFT], regs[Q_PHI], regs[Q_OMEGA], regs[Q_TAP])
+
+    # APB
+
+    WRITE_MASKS = {
+        PILOT_AMP: 0xFFF, QUALIFY: 0x7F0F, NOISE_SHIFT: 0x7, Q_PHI: 0xFFFF,
+        Q_OMEGA: 0xFFFF, Q_TAP: 0xFFFF, PLAN_NR: 0x1F, PILOT_NP: 0x7F,
+    }
+
+    def write_mask(self, address):
+        if address in self.WRITE_MASKS:
+            return self.WRITE_MASKS[address]
+        if RANGE_BASE <= address < RANGE_BASE + 4 * RANGES:
+            return 0x0FFF0FFF
+        if PILOT_BASE <= address < PILOT_BASE + 4 * PILOTS:
+            return 0xFFF
+        return None
+
+    def write(self, address, data):
+        """APB write. Returns False where the access ends with pslverr."""
+        if address == CTRL:
+            if data & 1 and not self.enabled:
+                return self.enable()
+            if not data & 1 and self.enabled:
+                self.disable()
+            return True
+        if address == ERRORS:
+            self.errors &= ~data & 0x1F
+            return True
+        mask = self.write_mask(address)
+        if mask is None or self.enabled:
+            return False
+        self.registers[address] = data & mask
+        return True
+
+    def read(self, address):
+        if address == CTRL:
+            return int(self.enabled)
+        if address == STATUS:
+            return int(not self.enabled) | (int(self.enabled) << 1)
+        if address == ERRORS:
+            return self.errors
+        if address == DROPS:
+            return self.drops
+        if address == FILLS:
+            return self.fills
+        if address == PLAN_INFO:
+            config = self.config_from_registers()
+            return (config.n & 0xFFF) | ((config.wps & 0x1FF) << 16)
+        if address in self.registers:
+            return self.registers[address]
+        offset = address - READBACK_BASE
+        if 0 <= offset < STREAMS * READBACK_STRIDE:
+            field = (offset % READBACK_STRIDE) // 4
+            if offset % 4 == 0 and field < READBACK_FIELDS:
+                return self.streams[offset // READBACK_STRIDE].readback()[field]
+        return 0
+
+    # enable and traffic
+
+    def enable(self):
+        config = self.config_from_registers()
+        if not N_MIN <= config.n <= N_MAX:
+            return False
+        self.config = config
+        self.plan = Plan(config)
+        self.streams = [Stream(config, self.plan) for _ in range(STREAMS)]
+        self.enabled = True
+        return True
+
+    def disable(self):
+        for stream in self.streams:
+            if stream.abort():
+                self.errors |= PARTIAL
+        self.enabled = False
+
+    def push(self, stream, bin_index, weight, i, q):
+        if not self.enabled:
+            raise RuntimeError("tone offered while the enable is clear")
+        flags, drops, fills = self.streams[stream].push(bin_index, weight, i, q)
+        self.errors |= flags
+        self.drops = min(self.drops + drops, COUNTER_MAX)
+        self.fills = min(self.fills + fills, COUNTER_MAX)
+        return flags
+
+    def readback(self):
+        return [value for stream in self.streams for value in stream.readback()]
+
+    def outputs(self, stream):
+        return self.streams[stream].symbols
