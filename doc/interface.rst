@@ -91,7 +91,7 @@ Address     Name             Access Reset    Fields
 0x00C       DROPS            ro     0        [15:0] dropped tones, saturating
 0x010       FILLS            ro     0        [15:0] zero tones inserted, saturating
 0x014       PLAN_INFO        ro              [11:0] N, [24:16] WPS
-0x020       PILOT_AMP        idle   3344     [11:0] pilot amplitude
+0x020       PILOT_AMP        idle   52       [5:0] pilot amplitude in units of 64 (3,328)
 0x024       QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 64)
 0x028       NOISE_SHIFT      idle   3        [2:0]
 0x02C       Q_PHI            idle   1024     [15:0]

@@ -81,7 +81,7 @@ class Channel:
         sent = {}
         for p, b in enumerate(plan.bins):
             if plan.pilot[p]:
-                sent[b] = complex(rng.choice((-1, 1)) * pilot_amp, 0)
+                sent[b] = complex(rng.choice((-1, 1)) * 64 * pilot_amp, 0)
             else:
                 sent[b] = complex(self.level(), self.level())
 
@@ -360,7 +360,7 @@ def enable(root):
     first.save(root, 8)
 
     second = Case("enable_b", block, "new 3-range plan and parameters after a restart")
-    config = pm.Config(RESTART_RANGES, RESTART_PILOTS, pilot_amp=3000, wmin=6, dmax=40,
+    config = pm.Config(RESTART_RANGES, RESTART_PILOTS, pilot_amp=47, wmin=6, dmax=40,
                        noise_shift=2, q_phi=2048, q_omega=32, q_tap=512)
     second.setup = setup(block, config)
     links = channels(second.name, 8)

@@ -137,7 +137,7 @@ def sign(value):
 # configuration
 
 class Config:
-    def __init__(self, ranges=None, pilots=None, pilot_amp=3344, wmin=8, dmax=64,
+    def __init__(self, ranges=None, pilots=None, pilot_amp=52, wmin=8, dmax=64,
                  noise_shift=3, q_phi=1024, q_omega=16, q_tap=256):
         self.ranges = list(EHT_RANGES if ranges is None else ranges)
         self.pilots = list(EHT_PILOTS if pilots is None else pilots)
@@ -217,15 +217,16 @@ class Sums:
 
 
 ACCUMULATOR_BITS = {
-    "si": 46, "sq": 46, "mmi": 46, "mmq": 46, "mpi": 46, "mpq": 46,
-    "p": 42, "lm": 42, "lp": 42, "e": 44, "w": 16,
+    "si": 38, "sq": 38, "mmi": 31, "mmq": 31, "mpi": 31, "mpq": 31,
+    "p": 29, "lm": 29, "lp": 29, "e": 31, "w": 16,
 }
+SIGNED_SUMS = ("si", "sq", "mmi", "mmq", "mpi", "mpq")
 
 
 def check_widths(sums):
     for name, bits in ACCUMULATOR_BITS.items():
         value = getattr(sums, name)
-        signed = bits == 46
+        signed = name in SIGNED_SUMS
         low = -(1 << (bits - 1)) if signed else 0
         high = (1 << (bits - 1)) - 1 if signed else (1 << bits) - 1
         if not low <= value <= high:
@@ -333,10 +334,12 @@ class Stream:
         derotated = product((i, q), rotation)
         y = (sat(rnd(derotated[0], 14), 14), sat(rnd(derotated[1], 14), 14))
         if pilot:
-            d = (-config.pilot_amp if y[0] < 0 else config.pilot_amp, 0)
+            d = (-64 * config.pilot_amp if y[0] < 0 else 64 * config.pilot_amp, 0)
         else:
             d = (slice_level(y[0]), slice_level(y[1]))
         e = (y[0] - d[0], y[1] - d[1])
+        k = (d[0] // 64, d[1] // 64)
+        ec = (clamp(e[0], -127, 127), clamp(e[1], -127, 127))
 
         if pilot:
             used = weight != 0
@@ -347,26 +350,26 @@ class Stream:
             self.used_data += used
 
         if used:
-            correlation = product_conj(y, d)
+            correlation = product_conj(y, k)
             sums.si += weight * correlation[0]
             sums.sq += weight * correlation[1]
-            sums.p += weight * energy(d)
-            sums.e += weight * energy(e)
+            sums.p += weight * energy(k)
+            sums.e += weight * energy(ec)
             sums.w += weight
 
         # adjacent pairs
         previous = self.previous
         if used and previous is not None and self.plan.adjacent_prev[p]:
-            previous_weight, previous_d, previous_e = previous
-            minus = product_conj(e, previous_d)
+            previous_weight, previous_k, previous_ec = previous
+            minus = product_conj(ec, previous_k)
             sums.mmi += weight * minus[0]
             sums.mmq += weight * minus[1]
-            sums.lm += weight * energy(previous_d)
-            plus = product_conj(previous_e, d)
+            sums.lm += weight * energy(previous_k)
+            plus = product_conj(previous_ec, k)
             sums.mpi += previous_weight * plus[0]
             sums.mpq += previous_weight * plus[1]
-            sums.lp += previous_weight * energy(d)
-        self.previous = (weight, d, e) if used else None
+            sums.lp += previous_weight * energy(k)
+        self.previous = (weight, k, ec) if used else None
 
         self.stored.append((weight, i, q))
         self.expected = p + 1
@@ -402,9 +405,9 @@ class Stream:
 
         # measurement variances
         limit = (1 << 32) - 1
-        r_phi = min((self.sigma2 << 26) // sums.p, limit) if sums.p else 0
-        r_m = min((self.sigma2 << 28) // sums.lm, limit) if sums.lm else 0
-        r_p = min((self.sigma2 << 28) // sums.lp, limit) if sums.lp else 0
+        r_phi = min((self.sigma2 << 14) // sums.p, limit) if sums.p else 0
+        r_m = min((self.sigma2 << 16) // sums.lm, limit) if sums.lm else 0
+        r_p = min((self.sigma2 << 16) // sums.lp, limit) if sums.lp else 0
 
         # phase filter
         a00 = sat32(self.p00 + 2 * self.p01 + self.p11 + config.q_phi)
@@ -442,7 +445,7 @@ class Stream:
         pred = (self.phi + self.omega) % (1 << 24)
         if sums.p > 0:
             lead, inverse = reciprocal(sums.p)
-            theta = clamp(rnd(norm(sums.sq, lead) * inverse * 10430, 23), -(1 << 22), 1 << 22)
+            theta = clamp(rnd(norm(sums.sq, lead + 6) * inverse * 10430, 23), -(1 << 22), 1 << 22)
             meas = ((self.angles[parity] << 14) + theta) % (1 << 24)
             innov = wrap_signed(meas - pred, 24)
             self.phi = (pred + rnd(k0 * innov, 16)) % (1 << 24)
@@ -470,8 +473,8 @@ class Stream:
         if level == 0:
             return tap
         lead, inverse = reciprocal(level)
-        measured = (sat(rnd(norm(real, lead) * inverse, 17), 16),
-                    sat(rnd(norm(imag, lead) * inverse, 17), 16))
+        measured = (sat(rnd(norm(real, lead + 6) * inverse, 17), 16),
+                    sat(rnd(norm(imag, lead + 6) * inverse, 17), 16))
         return tuple(sat(t + rnd(gain * sat(m - t, 17), 16), 16) for t, m in zip(tap, measured))
 
     def readback(self):
@@ -522,7 +525,7 @@ class Pnt:
     # APB
 
     WRITE_MASKS = {
-        PILOT_AMP: 0xFFF, QUALIFY: 0x7F0F, NOISE_SHIFT: 0x7, Q_PHI: 0xFFFF,
+        PILOT_AMP: 0x3F, QUALIFY: 0x7F0F, NOISE_SHIFT: 0x7, Q_PHI: 0xFFFF,
         Q_OMEGA: 0xFFFF, Q_TAP: 0xFFFF, PLAN_NR: 0x1F, PILOT_NP: 0x7F,
     }
 

@@ -83,7 +83,7 @@ def test_power_up_registers():
     assert block.read(pm.CTRL) == 0
     assert block.read(pm.STATUS) == 1
     assert block.read(pm.PLAN_INFO) == 3984 | (498 << 16)
-    assert block.read(pm.PILOT_AMP) == 3344
+    assert block.read(pm.PILOT_AMP) == 52
     assert block.read(pm.QUALIFY) == 8 | (64 << 8)
     assert block.read(pm.NOISE_SHIFT) == 3
     assert [block.read(a) for a in (pm.Q_PHI, pm.Q_OMEGA, pm.Q_TAP)] == [1024, 16, 256]
@@ -289,7 +289,7 @@ def test_clean_signal_passes_unchanged():
                              drift=0, punctured=0.02, lowered=0)
     tones = []
     for _ in range(3):
-        symbol, _ = link.symbol(block.plan, 3344)
+        symbol, _ = link.symbol(block.plan, 52)
         tones.append(symbol)
         for tone in symbol:
             block.push(0, *tone)

@@ -13,9 +13,10 @@ package pnt_pkg;
   localparam int N_MAX      = 4000;
 
   // accumulator widths
-  localparam int ACC_S = 46;
-  localparam int ACC_P = 42;
-  localparam int ACC_E = 44;
+  localparam int ACC_S = 38;
+  localparam int ACC_M = 31;
+  localparam int ACC_P = 29;
+  localparam int ACC_E = 31;
   localparam int ACC_W = 16;
 
   // tone from the ingress to the front end and the writer
@@ -42,11 +43,11 @@ package pnt_pkg;
     logic [ACC_P-1:0]        p;
     logic [ACC_E-1:0]        e;
     logic [ACC_W-1:0]        w;
-    logic signed [ACC_S-1:0] mmi;
-    logic signed [ACC_S-1:0] mmq;
+    logic signed [ACC_M-1:0] mmi;
+    logic signed [ACC_M-1:0] mmq;
     logic [ACC_P-1:0]        lm;
-    logic signed [ACC_S-1:0] mpi;
-    logic signed [ACC_S-1:0] mpq;
+    logic signed [ACC_M-1:0] mpi;
+    logic signed [ACC_M-1:0] mpq;
     logic [ACC_P-1:0]        lp;
   } stats_t;
 
@@ -61,7 +62,7 @@ package pnt_pkg;
     logic [8:0]                  wps;
     logic [6:0]                  np;
     logic [PILOTS-1:0][11:0]     pilot;
-    logic [11:0]                 pilot_amp;
+    logic [5:0]                  pilot_amp;
     logic [3:0]                  wmin;
     logic [6:0]                  dmax;
     logic [2:0]                  noise_shift;
