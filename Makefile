@@ -1,0 +1,162 @@
+# PNT block: synthesis, layout and hand-off views
+
+THREADS ?= 8
+LANES ?= 3
+TOP := pnt
+BUILD_DIR ?= build/pnt
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILE := constraints/pnt_func.sdc
+
+include tools/tools.mk
+
+export THREADS LANES TOP BUILD_DIR PLATFORM_DIR RTL_FILES SDC_FILE FLOW_HOOKS
+export SYNTH_DIR := $(BUILD_DIR)
+
+B := $(BUILD_DIR)
+SETTINGS := flow/settings.tcl constraints/pnt_func.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route finish views picture eco signoff early check-floorplan sram-lead FORCE
+
+all: finish
+
+# Stamps
+# A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they
+# change. Stages depend on stamps, so a stage reruns when content changes, not when a file is
+# only touched, and each stage restarts from the saved database of the stage before.
+define stamp
+	@mkdir -p $(B)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(B)/synth.v
+
+$(B)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),lanes=$(LANES) threads=$(THREADS))
+
+$(B)/synth.v: $(B)/synth.stamp
+	$(run_synthesis) > $(B)/synth.log 2>&1 || (tail -20 $(B)/synth.log; false)
+	@$(synthesis_summary) $(B)/synth.log
+
+# floorplan, power grid and scan swap
+floorplan: $(B)/2_scan.odb
+
+$(B)/floorplan.stamp: $(B)/synth.v FORCE
+	$(call stamp,$(B)/synth.v $(SETTINGS) flow/floorplan.tcl)
+
+$(B)/1_floorplan.odb: $(B)/floorplan.stamp
+	$(run_layout) flow/floorplan.tcl > $(B)/floorplan.log 2>&1 || (tail -20 $(B)/floorplan.log; false)
+
+$(B)/power.stamp: $(B)/1_floorplan.odb FORCE
+	$(call stamp,$(B)/1_floorplan.odb $(SETTINGS) flow/power.tcl)
+
+$(B)/2_power.odb: $(B)/power.stamp
+	$(run_layout) flow/power.tcl > $(B)/power.log 2>&1 || (tail -20 $(B)/power.log; false)
+
+$(B)/scan_swap.stamp: $(B)/2_power.odb FORCE
+	$(call stamp,$(B)/2_power.odb $(SETTINGS) flow/scan_swap.tcl)
+
+$(B)/2_scan.odb: $(B)/scan_swap.stamp
+	$(run_layout) flow/scan_swap.tcl > $(B)/scan_swap.log 2>&1 || (tail -20 $(B)/scan_swap.log; false)
+
+# placement with scan stitch
+place: $(B)/3_place.odb
+
+$(B)/place.stamp: $(B)/2_scan.odb FORCE
+	$(call stamp,$(B)/2_scan.odb $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl)
+
+$(B)/3_place.odb: $(B)/place.stamp
+	$(run_layout) flow/place.tcl > $(B)/place.log 2>&1 || (tail -20 $(B)/place.log; false)
+	STAGE=3_place $(run_layout) flow/write_def.tcl > $(B)/place_def.log 2>&1
+
+# clock tree
+cts: $(B)/4_cts.odb
+
+$(B)/cts.stamp: $(B)/3_place.odb FORCE
+	$(call stamp,$(B)/3_place.odb $(SETTINGS) flow/cts.tcl scripts/sram_clock_lead.tcl)
+
+$(B)/4_cts.odb: $(B)/cts.stamp
+	$(run_layout) flow/cts.tcl > $(B)/cts.log 2>&1 || (tail -20 $(B)/cts.log; false)
+
+# routing
+route: $(B)/5_route.odb
+
+$(B)/route.stamp: $(B)/4_cts.odb FORCE
+	$(call stamp,$(B)/4_cts.odb $(SETTINGS) flow/route.tcl)
+
+$(B)/5_route.odb: $(B)/route.stamp
+	$(run_layout) flow/route.tcl > $(B)/route.log 2>&1 || (tail -20 $(B)/route.log; false)
+
+# finish: fill, checks, final database, DEF, netlist and GDS
+finish: $(B)/6_final.gds
+
+$(B)/finish.stamp: $(B)/5_route.odb FORCE
+	$(call stamp,$(B)/5_route.odb $(SETTINGS) flow/finish.tcl scripts/sram_clock_lead.tcl)
+
+$(B)/6_final.odb: $(B)/finish.stamp
+	$(run_layout) flow/finish.tcl > $(B)/finish.log 2>&1 || (tail -20 $(B)/finish.log; false)
+
+$(B)/6_final.def $(B)/6_final.v: $(B)/6_final.odb
+
+$(B)/gds.stamp: $(B)/6_final.def FORCE
+	$(call stamp,$(B)/6_final.def scripts/def_to_gds.py)
+
+$(B)/6_final.gds: $(B)/gds.stamp
+	klayout -zz -r scripts/def_to_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(B)/6_final.def -rd gds_file=$@ > $(B)/gds.log 2>&1 || (tail -20 $(B)/gds.log; false)
+
+# hand-off views: abstract LEF, SPEF, netlist, SDC, and Liberty at SS and FF
+views: $(B)/views/pnt.lef $(B)/views/pnt_SS.lib $(B)/views/pnt_FF.lib $(B)/6_final.gds
+
+$(B)/views.stamp: $(B)/6_final.odb FORCE
+	$(call stamp,$(B)/6_final.odb $(SETTINGS) constraints/pnt_scan_shift.sdc flow/views.tcl)
+
+$(B)/views/pnt.lef: $(B)/views.stamp
+	$(run_layout) flow/views.tcl > $(B)/views.log 2>&1 || (tail -20 $(B)/views.log; false)
+
+$(B)/liberty.stamp: $(B)/6_final.odb FORCE
+	$(call stamp,$(B)/6_final.odb $(SETTINGS) flow/liberty.tcl)
+
+$(B)/views/pnt_%.lib: $(B)/liberty.stamp
+	LIBERTY_CORNER=$* $(run_layout) flow/liberty.tcl > $(B)/liberty_$*.log 2>&1 || (tail -20 $(B)/liberty_$*.log; false)
+
+# picture for the README
+picture: $(B)/pnt_layout.png
+
+$(B)/pnt_layout.png: $(B)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(B)/picture.log 2>&1
+
+# timing repair on the sign-off parasitics, as a later round on the final database
+ECO_PARASITICS ?= build/signoff/pnt/parasitics
+export ECO_PARASITICS
+
+eco: $(B)/7_eco.def
+
+$(B)/eco.stamp: $(B)/6_final.odb FORCE
+	$(call stamp,$(B)/6_final.odb $(SETTINGS) flow/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+
+$(B)/7_eco.def: $(B)/eco.stamp
+	$(run_layout) flow/eco.tcl > $(B)/eco.log 2>&1 || (tail -20 $(B)/eco.log; false)
+
+# checks
+check-floorplan: $(B)/3_place.def
+	CHECK_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl > $(B)/check_floorplan.log 2>&1 || (cat $(B)/check_floorplan.log; false)
+	@tail -1 $(B)/check_floorplan.log
+
+$(B)/3_place.def: $(B)/3_place.odb
+
+# SRAM clock lead at SS and FF on the parasitics of the last sign-off run
+sram-lead: $(B)/6_final.odb
+	LEAD_PARASITICS=build/signoff/pnt/parasitics $(run_layout) scripts/sram_clock_lead.tcl > $(B)/sram_lead.log 2>&1 || (tail -5 $(B)/sram_lead.log; false)
+	@grep "SRAM clock lead" $(B)/sram_lead.log
+
+early: $(B)/3_place.def
+	signoff run signoff/pnt.toml --early $<
+
+signoff: $(B)/6_final.gds views check-floorplan
+	signoff run signoff/pnt.toml
+	$(MAKE) sram-lead
+
+FORCE:

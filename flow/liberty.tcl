@@ -1,0 +1,21 @@
+# Timing view of the routed block at one corner (LIBERTY_CORNER: SS or FF), in a session of its own
+
+source flow/settings.tcl
+set corner $::env(LIBERTY_CORNER)
+load_corner $corner $build_dir/6_final.odb
+file mkdir $build_dir/views
+set ::clock_tree_built 1
+
+# The model must not carry the ports' driver into every arc, clock port included, so the
+# constraints are read here with set_driving_cell passed over; the parent supplies its own.
+rename set_driving_cell constraints_driving_cell
+proc set_driving_cell {args} {}
+read_sdc constraints/pnt_func.sdc
+rename set_driving_cell ""
+rename constraints_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/views/pnt_$corner.spef
+read_spef $build_dir/views/pnt_$corner.spef
+write_timing_model -library_name pnt_$corner -cell_name pnt $build_dir/views/pnt_$corner.lib

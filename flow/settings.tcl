@@ -1,0 +1,164 @@
+# Flow settings for the PNT block, by stage
+
+# platform
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set sram_master fakeram7_256x256
+set sram_lef $platform_dir/lef/$sram_master.lef
+set rc_rules $platform_dir/rcx_patterns.rules
+set build_dir $::env(BUILD_DIR)
+
+# Liberty files of one corner (SS, TT or FF). Flops and clock gates come from LVT alone.
+proc corner_libs {corner} {
+  global lib_dir sram_master
+  set files [list $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+  foreach vt {LVT SLVT RVT} {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  lappend files $lib_dir/$sram_master.lib
+  return $files
+}
+
+# Every stage times setup at the slow corner and hold at the fast one.
+proc load_design {database} {
+  global tech_lef cell_lefs sram_lef
+  define_corners slow fast
+  foreach file [corner_libs SS] { read_liberty -corner slow $file }
+  foreach file [corner_libs FF] { read_liberty -corner fast $file }
+  read_lef $tech_lef
+  foreach file $cell_lefs { read_lef $file }
+  read_lef $sram_lef
+  if {$database ne ""} { read_db $database }
+}
+
+# A session of one corner, for the timing views: with several corners loaded, the fast view
+# would take the slow corner's clock-to-output.
+proc load_corner {corner database} {
+  global tech_lef cell_lefs sram_lef
+  foreach file [corner_libs $corner] { read_liberty $file }
+  read_lef $tech_lef
+  foreach file $cell_lefs { read_lef $file }
+  read_lef $sram_lef
+  read_db $database
+}
+
+# The layout reads the functional constraints with scan_en left free, so that shift paths get
+# hold repair. scan_en is constant in both modes, so its own paths are not timed here.
+proc read_flow_constraints {} {
+  read_sdc constraints/pnt_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# The clock port behind a clock net, through clock gates and buffers
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A} && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net eq ""} { return "" }
+  }
+  return ""
+}
+
+# Stage hooks and extra options of the layout tool, from the folder that FLOW_HOOKS names
+proc stage_hook {stage} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+    source $::env(FLOW_HOOKS)/$stage.tcl
+  }
+}
+
+set tool_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/options.tcl]} {
+  source $::env(FLOW_HOOKS)/options.tcl
+}
+proc tool_options {command} {
+  if {[dict exists $::tool_options $command]} { return [subst [dict get $::tool_options $command]] }
+  return {}
+}
+
+# wire estimates
+# Clock nets are estimated on M5, where the tree is routed, instead of the platform's average.
+proc set_wire_estimates {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+}
+
+# cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* DHL* DLL* ICG* SDF*}
+set tap_cell TAPCELL_ASAP7_75t_L
+# Fill must match the implant of its neighbours, so every flavour gets its own fill.
+set fill_cells [concat {*}[lmap vt {L SL R} {
+  lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt }
+}]]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# floorplan
+# The core holds the synthesized cells and the SRAMs at 56% and is 1.4 times as wide as high.
+# Sizes snap to 2.16 um, which is a whole number of rows (0.27) and of M4 tracks (0.048).
+# For example, 10,424 um2 of cells and 44,688 um2 of SRAM outline give 98,414 um2 of core,
+# so H = sqrt(98,414 / 1.4) = 265.1 um, rounded up to 265.68, and W = 1.4 H = 371.95 um,
+# rounded up to 373.68. That is 55.5% utilization, a channel of (373.68 - 8 x 33.25) / 4 =
+# 26.92 um and a logic band of 265.68 - 168.96 = 96.72 um below the SRAM field.
+# frozen_core holds {W H} once the outline is fixed at RTL freeze; while it is empty, the
+# floorplan derives the outline from the netlist as above.
+set core_utilization 0.56
+set core_aspect 1.4
+set frozen_core {}
+set core_margin 2.16
+set size_step 2.16
+set macro_halo 1.08
+
+# The two SRAM rows stand 0.96 um (20 M4 tracks) apart: abutted, the router cannot reach the
+# topmost pins of the lower macros past the obstruction of the macro above.
+set sram_row_gap 0.96
+
+# M7 keeps one track in three for the converter buses of the top: a stripe of 50 tracks
+# (3.2 um) in every 150 (9.6 um), starting at the west edge of the die.
+set m7_stripe_pitch 9.6
+set m7_stripe_width 3.2
+
+# pins
+set edge_pin_layer M4
+set south_pin_layer M5
+
+# power grid
+# M9 pairs sit in the free part of every other M7 period so that their via stacks never pass a
+# reserved stripe. M8 runs parallel to the rails and would cut off every rail under it, so the
+# M8 straps are narrow and run midway between two rails (0.135 um off the row grid), where the
+# stacks of both nets pass beside them.
+set strap_width 1.6
+set m9_pitch 19.2
+set m8_width 0.1
+set m8_pitch 19.44
+set m8_first 4.995
+set m8_separation 9.72
+
+# placement
+set place_density 0.62
+
+# clock tree
+# The SRAM clock pins get their own branch that must lead the registers by at least 75 ps at FF.
+# The register tree's skew is held to 30 ps, which the port budgets allow at the port registers.
+set sram_clock_lead_ff 75
+set clock_skew_limit 30
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set hold_margin 10
+set setup_margin 0
