@@ -1,0 +1,1327 @@
+`timescale 1ns/1ps
+
+// Block-level testbench of pnt, driven by the case files of tests/cases
+module pnt_tb;
+
+  // limits of the specification
+  localparam int LATENCY_LIMIT    = 36;
+  localparam int DRAIN_LANE_LIMIT = 32350;
+
+  // bench capacity
+  localparam int MAX_LANES        = 4;
+  // the design's default LANES, which the bench may not override or read from the design
+  localparam int DESIGN_LANES     = 3;
+  localparam int MAX_TONES        = 1 << 18;
+  localparam int MAX_LINES        = 4096;
+  localparam int MAX_STREAM_TONES = 1 << 16;
+  localparam int MAX_SYMBOLS      = 256;
+  localparam int MAX_FAILURES     = 20;
+
+  // watchdogs, in core and APB cycles
+  localparam int PROGRESS_LIMIT   = 60000;
+  localparam int APB_WAIT_LIMIT   = 2000;
+
+  // register map
+  localparam logic [11:0] REG_CTRL      = 12'h000;
+  localparam logic [11:0] REG_STATUS    = 12'h004;
+  localparam logic [11:0] REG_ERRORS    = 12'h008;
+  localparam logic [11:0] REG_DROPS     = 12'h00C;
+  localparam logic [11:0] REG_FILLS     = 12'h010;
+  localparam logic [11:0] REG_PLAN_INFO = 12'h014;
+  localparam logic [11:0] REG_PILOT_AMP = 12'h020;
+  localparam logic [11:0] REG_QUALIFY   = 12'h024;
+  localparam logic [11:0] REG_NOISE_SH  = 12'h028;
+  localparam logic [11:0] REG_Q_PHI     = 12'h02C;
+  localparam logic [11:0] REG_Q_OMEGA   = 12'h030;
+  localparam logic [11:0] REG_Q_TAP     = 12'h034;
+  localparam logic [11:0] REG_PLAN_NR   = 12'h03C;
+  localparam logic [11:0] REG_RANGE     = 12'h080;
+  localparam logic [11:0] REG_PILOT_NP  = 12'h100;
+  localparam logic [11:0] REG_PILOT     = 12'h200;
+  localparam logic [11:0] REG_READBACK  = 12'h400;
+
+  localparam logic [31:0] STATUS_IDLE   = 32'h1;
+
+  // power-up tone plan
+  localparam int PLAN_CENTRE [4] = '{512, 1536, 2560, 3584};
+  localparam int PILOT_OFFSET [8] = '{468, 436, 370, 302, 226, 158, 92, 24};
+  localparam int POWER_UP_N = 3984;
+
+  // output ready patterns
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES} ready_pattern_t;
+
+  // clocks and resets
+  real  clk_period;
+  logic clk;
+  logic rst_n;
+  logic apb_clk;
+  logic apb_rst_n;
+
+  // detector link
+  logic [1:0]  det_valid;
+  logic        det_ready;
+  logic [27:0] det_i;
+  logic [27:0] det_q;
+  logic [7:0]  det_weight;
+  logic [5:0]  det_stream;
+  logic [23:0] det_bin;
+
+  // Demapper wires are sized for the widest block. The pins are connected
+  // from bit 0, and only the low `lanes` slots are looked at.
+  logic [MAX_LANES-1:0]    dm_valid;
+  logic                    dm_ready;
+  logic [MAX_LANES*14-1:0] dm_i;
+  logic [MAX_LANES*14-1:0] dm_q;
+  logic [MAX_LANES*4-1:0]  dm_weight;
+  logic [MAX_LANES*3-1:0]  dm_stream;
+  logic [MAX_LANES*12-1:0] dm_bin;
+  int                      lanes;
+
+  // APB
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // test
+  logic        scan_en;
+  logic        test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  pnt dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .det_valid   (det_valid),
+    .det_ready   (det_ready),
+    .det_i       (det_i),
+    .det_q       (det_q),
+    .det_weight  (det_weight),
+    .det_stream  (det_stream),
+    .det_bin     (det_bin),
+    .dm_valid    (dm_valid),
+    .dm_ready    (dm_ready),
+    .dm_i        (dm_i),
+    .dm_q        (dm_q),
+    .dm_weight   (dm_weight),
+    .dm_stream   (dm_stream),
+    .dm_bin      (dm_bin),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run options
+  string test_name;
+  string case_root;
+  string case_override;
+  int    seed;
+  int    cycle_limit;
+
+  // bookkeeping
+  int    cycle;
+  int    failures;
+  int    last_progress;
+  logic  finished;
+  logic  [31:0] random_state;
+
+  // case files, with bit 48 or 32 marking an empty line
+  logic [32:0] info_mem     [16];
+  logic [48:0] setup_mem    [MAX_LINES];
+  logic [48:0] post_mem     [MAX_LINES];
+  logic [48:0] tone_mem     [MAX_TONES];
+  logic [48:0] expect_mem   [MAX_TONES];
+  logic [32:0] readback_mem [64];
+  int          tone_count;
+  int          expect_count;
+  int          setup_count;
+  int          post_count;
+  int          readback_count;
+  string       case_name;
+  int          plan_n;
+  int          case_symbols;
+  int          symbol_time_cycles;
+  int          symbol_time_tones;
+
+  // expected tones by stream, and plan position by bin
+  int          expect_index [8][MAX_STREAM_TONES];
+  int          expect_length [8];
+  int          expect_symbols [8];
+  int          bin_position [4096];
+  int          position_bin [4096];
+
+  // detector driver
+  logic        drive_on;
+  logic        drive_abandon;
+  logic        drive_alone;
+  int          drive_gap_percent;
+  int          drive_single_percent;
+  int          drive_start_cycle;
+  int          drive_next;
+  int          drive_offered;
+  int          tones_sent;
+  int          stream_sent [8];
+  int          completed_tones;
+  int          input_stalls;
+  logic        first_transfer_seen;
+  int          last_input_cycle [8][MAX_SYMBOLS];
+  logic [1:0]  next_det_valid;
+  logic [27:0] next_det_i;
+  logic [27:0] next_det_q;
+  logic [7:0]  next_det_weight;
+  logic [5:0]  next_det_stream;
+  logic [23:0] next_det_bin;
+
+  // demapper side
+  ready_pattern_t ready_pattern;
+  int             ready_percent;
+  int             ready_stretch;
+  logic           next_dm_ready;
+  logic           checking;
+  logic           expect_active;
+  logic           core_in_reset;
+  logic           det_ready_must_be_low;
+  int             tones_received;
+  int             delivered [8][4096];
+  int             symbol_outputs [8][MAX_SYMBOLS];
+  int             time_first [MAX_SYMBOLS];
+  int             time_last [MAX_SYMBOLS];
+  int             latency_first_max;
+  int             latency_all_max;
+  logic           latency_every_stream;
+  logic [MAX_LANES-1:0] slot_held;
+  logic [46:0]    slot_tone [MAX_LANES];
+  logic [MAX_LANES-1:0] slot_seen;
+  int             slot_stream [MAX_LANES];
+  int             slot_symbol [MAX_LANES];
+  int             slot_position [MAX_LANES];
+
+  // APB checks
+  logic           apb_in_reset;
+
+  // ------------------------------------------------------------------
+  // helpers
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= MAX_FAILURES)
+      $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+  endfunction
+
+  function automatic int random_below(input int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (limit <= 1) ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic int random_between(input int low, input int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic logic [11:0] readback_address(input int index);
+    return REG_READBACK + 12'((index / 6) * 32 + (index % 6) * 4);
+  endfunction
+
+  function automatic logic any_slot_valid();
+    for (int l = 0; l < lanes; l++)
+      if (dm_valid[l])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    clk = 1'b0;
+    apb_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.694;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        // odd offset, so the two clocks never share an edge pattern
+        #1.237;
+        forever #2.5 apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  // ------------------------------------------------------------------
+  // core clock: driver, monitor and output ready
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (cycle > cycle_limit && !finished) begin
+      fail($sformatf("watchdog: %0d cycles", cycle_limit));
+      finish_bench();
+    end
+    if (cycle - last_progress > PROGRESS_LIMIT && !finished) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles", PROGRESS_LIMIT));
+      finish_bench();
+    end
+
+    if (core_in_reset) begin
+      if (det_ready !== 1'b0)
+        fail("det_ready high during core reset");
+      for (int l = 0; l < lanes; l++)
+        if (dm_valid[l] !== 1'b0)
+          fail($sformatf("dm_valid[%0d] high during core reset", l));
+    end else begin
+      if (det_ready_must_be_low && det_ready !== 1'b0)
+        fail("det_ready high with the enable clear");
+      drive_edge();
+      if (checking)
+        monitor_edge();
+    end
+
+    ready_edge();
+  end
+
+  always @(negedge clk) begin
+    det_valid  <= next_det_valid;
+    det_i      <= next_det_i;
+    det_q      <= next_det_q;
+    det_weight <= next_det_weight;
+    det_stream <= next_det_stream;
+    det_bin    <= next_det_bin;
+    dm_ready   <= next_dm_ready;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_in_reset && apb_pready !== 1'b0)
+      fail("apb_pready high during APB reset");
+  end
+
+  // detector driver, one edge
+  task automatic drive_edge();
+    logic accepted;
+    accepted = det_valid[0] && det_ready;
+
+    if (accepted) begin
+      note_input(tone_mem[drive_next - drive_offered][47:0]);
+      if (drive_offered == 2)
+        note_input(tone_mem[drive_next - 1][47:0]);
+      drive_offered = 0;
+      first_transfer_seen = 1'b1;
+      last_progress = cycle;
+    end else if (det_valid[0] && first_transfer_seen) begin
+      input_stalls++;
+    end
+
+    if (drive_abandon || !drive_on) begin
+      next_det_valid = 2'b00;
+      drive_offered = 0;
+    end else if (drive_offered == 0) begin
+      offer_next();
+    end
+  endtask
+
+  task automatic note_input(input logic [47:0] tone);
+    int stream;
+    int count;
+    stream = int'(tone[46:44]);
+    tones_sent++;
+    stream_sent[stream]++;
+    count = stream_sent[stream];
+    if (plan_n > 0 && count % plan_n == 0) begin
+      if (count / plan_n <= MAX_SYMBOLS)
+        last_input_cycle[stream][count / plan_n - 1] = cycle;
+      if (count <= expect_length[stream])
+        completed_tones += plan_n;
+    end
+  endtask
+
+  // A tone may go once its symbol time has started. In the run with one
+  // stream at a time, a symbol starts only after every earlier complete
+  // symbol has left the block, and never from slot 1.
+  function automatic logic tone_may_go(input int index, input logic second_slot, input int first_stream);
+    int stream;
+    int count;
+    stream = int'(tone_mem[index][46:44]);
+    if (symbol_time_cycles > 0 && symbol_time_tones > 0)
+      if (cycle < drive_start_cycle + (index / symbol_time_tones) * symbol_time_cycles)
+        return 1'b0;
+    if (drive_alone) begin
+      count = stream_sent[stream] + ((second_slot && stream == first_stream) ? 1 : 0);
+      if (count % plan_n == 0 && (second_slot || tones_received < completed_tones))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic offer_next();
+    logic [47:0] first;
+    logic [47:0] second;
+    logic        pair;
+
+    next_det_valid = 2'b00;
+    if (drive_next >= tone_count)
+      return;
+    if (!tone_may_go(drive_next, 1'b0, 0))
+      return;
+    if (random_below(100) < drive_gap_percent)
+      return;
+
+    first = tone_mem[drive_next][47:0];
+    pair = drive_next + 1 < tone_count && random_below(100) >= drive_single_percent;
+    if (pair)
+      pair = tone_may_go(drive_next + 1, 1'b1, int'(first[46:44]));
+    second = pair ? tone_mem[drive_next + 1][47:0] : 48'h0;
+
+    next_det_valid  = {pair, 1'b1};
+    next_det_i      = {second[13:0], first[13:0]};
+    next_det_q      = {second[27:14], first[27:14]};
+    next_det_weight = {second[31:28], first[31:28]};
+    next_det_bin    = {second[43:32], first[43:32]};
+    next_det_stream = {second[46:44], first[46:44]};
+    drive_offered = pair ? 2 : 1;
+    drive_next += drive_offered;
+  endtask
+
+  // output ready for the next cycle
+  task automatic ready_edge();
+    case (ready_pattern)
+      READY_ALWAYS:
+        next_dm_ready = 1'b1;
+      READY_RANDOM:
+        next_dm_ready = random_below(100) < ready_percent;
+      READY_STRETCHES: begin
+        if (ready_stretch <= 0) begin
+          next_dm_ready = !next_dm_ready;
+          ready_stretch = next_dm_ready ? random_between(200, 1500) : random_between(300, 2500);
+        end
+        ready_stretch--;
+      end
+      default:
+        next_dm_ready = 1'b1;
+    endcase
+  endtask
+
+  // demapper monitor, one edge
+  task automatic monitor_edge();
+    logic [46:0] tone;
+    for (int l = 0; l < lanes; l++) begin
+      tone = {dm_stream[3*l +: 3], dm_bin[12*l +: 12], dm_weight[4*l +: 4], dm_q[14*l +: 14], dm_i[14*l +: 14]};
+      if (slot_held[l] && (dm_valid[l] !== 1'b1 || slot_tone[l] !== tone))
+        fail($sformatf("slot %0d changed its tone while dm_ready was low", l));
+      if (dm_valid[l] && dm_ready)
+        check_output(l);
+      slot_held[l] = dm_valid[l] && !dm_ready;
+      slot_tone[l] = tone;
+    end
+  endtask
+
+  task automatic check_output(input int l);
+    int          stream;
+    int          bin;
+    int          position;
+    int          symbol;
+    int          latency;
+    logic [47:0] want;
+    logic [47:0] got;
+
+    stream = int'(dm_stream[3*l +: 3]);
+    bin = int'(dm_bin[12*l +: 12]);
+    got = {1'b0, dm_stream[3*l +: 3], dm_bin[12*l +: 12], dm_weight[4*l +: 4], dm_q[14*l +: 14], dm_i[14*l +: 14]};
+    last_progress = cycle;
+
+    if (!expect_active)
+      return;
+
+    position = bin_position[bin];
+    if (position < 0) begin
+      fail($sformatf("slot %0d: stream %0d bin %0d is not in the plan", l, stream, bin));
+      return;
+    end
+    symbol = delivered[stream][bin];
+    if (symbol >= expect_symbols[stream]) begin
+      fail($sformatf("slot %0d: stream %0d bin %0d has no expected symbol left", l, stream, bin));
+      return;
+    end
+    delivered[stream][bin]++;
+    tones_received++;
+
+    want = expect_mem[expect_index[stream][symbol * plan_n + position]][47:0];
+    if (got !== want)
+      fail($sformatf("slot %0d: stream %0d symbol %0d bin %0d: got I %0d Q %0d weight %0d, expected I %0d Q %0d weight %0d",
+                     l, stream, symbol, bin,
+                     $signed(got[13:0]), $signed(got[27:14]), got[31:28],
+                     $signed(want[13:0]), $signed(want[27:14]), want[31:28]));
+
+    // Runs are whole words of consecutive positions on one slot, so a slot
+    // either moves to the next position or ends a word and starts another.
+    if (!(slot_seen[l] && stream == slot_stream[l] && symbol == slot_symbol[l] && position == slot_position[l] + 1)) begin
+      if (slot_seen[l] && slot_position[l] % 8 != 7 && slot_position[l] != plan_n - 1)
+        fail($sformatf("slot %0d left stream %0d symbol %0d at position %0d, inside a word",
+                       l, slot_stream[l], slot_symbol[l], slot_position[l]));
+      if (position % 8 != 0)
+        fail($sformatf("slot %0d started stream %0d symbol %0d at position %0d, inside a word",
+                       l, stream, symbol, position));
+    end
+    slot_seen[l] = 1'b1;
+    slot_stream[l] = stream;
+    slot_symbol[l] = symbol;
+    slot_position[l] = position;
+
+    if (symbol >= MAX_SYMBOLS)
+      return;
+    if (symbol_outputs[stream][symbol] == 0 && last_input_cycle[stream][symbol] >= 0) begin
+      latency = cycle - last_input_cycle[stream][symbol];
+      if (latency > latency_all_max)
+        latency_all_max = latency;
+      if (latency_every_stream) begin
+        $display("stream %0d symbol %0d: latency %0d cycles", stream, symbol, latency);
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("stream %0d symbol %0d: latency %0d cycles", stream, symbol, latency));
+      end
+      if (time_first[symbol] < 0 && latency > latency_first_max)
+        latency_first_max = latency;
+    end
+    symbol_outputs[stream][symbol]++;
+    if (time_first[symbol] < 0)
+      time_first[symbol] = cycle;
+    time_last[symbol] = cycle;
+  endtask
+
+  // ------------------------------------------------------------------
+  // case files
+
+  function automatic logic file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+    int    first_stream;
+    int    stream;
+    int    total;
+
+    case_name = name;
+    directory = {case_root, "/", name};
+    foreach (info_mem[i]) info_mem[i] = '1;
+    foreach (setup_mem[i]) setup_mem[i] = '1;
+    foreach (post_mem[i]) post_mem[i] = '1;
+    foreach (tone_mem[i]) tone_mem[i] = '1;
+    foreach (expect_mem[i]) expect_mem[i] = '1;
+    foreach (readback_mem[i]) readback_mem[i] = '1;
+
+    if (!file_exists({directory, "/info.hex"}) || !file_exists({directory, "/setup.hex"}) ||
+        !file_exists({directory, "/tones.hex"}) || !file_exists({directory, "/expect.hex"}) ||
+        !file_exists({directory, "/readback.hex"})) begin
+      fail($sformatf("case %s: a file is missing in %s", name, directory));
+      finish_bench();
+    end
+    $readmemh({directory, "/info.hex"}, info_mem);
+    $readmemh({directory, "/setup.hex"}, setup_mem);
+    $readmemh({directory, "/tones.hex"}, tone_mem);
+    $readmemh({directory, "/expect.hex"}, expect_mem);
+    $readmemh({directory, "/readback.hex"}, readback_mem);
+    post_count = 0;
+    if (file_exists({directory, "/post.hex"})) begin
+      $readmemh({directory, "/post.hex"}, post_mem);
+      while (post_count < MAX_LINES && !post_mem[post_count][48])
+        post_count++;
+    end
+
+    tone_count = 0;
+    while (tone_count < MAX_TONES && !tone_mem[tone_count][48])
+      tone_count++;
+    expect_count = 0;
+    while (expect_count < MAX_TONES && !expect_mem[expect_count][48])
+      expect_count++;
+    setup_count = 0;
+    while (setup_count < MAX_LINES && !setup_mem[setup_count][48])
+      setup_count++;
+    readback_count = 0;
+    while (readback_count < 64 && !readback_mem[readback_count][32])
+      readback_count++;
+
+    for (int i = 0; i <= 6; i++)
+      if (info_mem[i][32])
+        fail($sformatf("case %s: info.hex has fewer than 7 lines", name));
+    if (tone_count != int'(info_mem[0][31:0]))
+      fail($sformatf("case %s: %0d tones read, info gives %0d", name, tone_count, info_mem[0][31:0]));
+    if (expect_count != int'(info_mem[1][31:0]))
+      fail($sformatf("case %s: %0d expected tones read, info gives %0d", name, expect_count, info_mem[1][31:0]));
+    if (setup_count != int'(info_mem[2][31:0]))
+      fail($sformatf("case %s: %0d set-up lines read, info gives %0d", name, setup_count, info_mem[2][31:0]));
+    if (readback_count != 48)
+      fail($sformatf("case %s: %0d readback lines, 48 needed", name, readback_count));
+
+    plan_n = int'(info_mem[4][31:0]);
+    case_symbols = int'(info_mem[3][31:0]);
+    symbol_time_cycles = int'(info_mem[6][31:0]);
+    symbol_time_tones = case_symbols > 0 ? tone_count / case_symbols : 0;
+    if (plan_n < 1 || plan_n > 4095) begin
+      fail($sformatf("case %s: N = %0d", name, plan_n));
+      finish_bench();
+    end
+
+    // expected tones of each stream, in symbol order
+    foreach (expect_length[s]) expect_length[s] = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      stream = int'(expect_mem[i][46:44]);
+      if (expect_length[stream] >= MAX_STREAM_TONES) begin
+        fail($sformatf("case %s: stream %0d has too many expected tones", name, stream));
+        finish_bench();
+      end
+      expect_index[stream][expect_length[stream]] = i;
+      expect_length[stream]++;
+    end
+
+    // plan positions, from the first complete symbol
+    foreach (bin_position[b]) bin_position[b] = -1;
+    first_stream = -1;
+    for (int s = 0; s < 8; s++) begin
+      if (expect_length[s] % plan_n != 0)
+        fail($sformatf("case %s: stream %0d has %0d expected tones, not whole symbols of %0d",
+                       name, s, expect_length[s], plan_n));
+      expect_symbols[s] = expect_length[s] / plan_n;
+      if (first_stream < 0 && expect_symbols[s] > 0)
+        first_stream = s;
+    end
+    if (first_stream >= 0) begin
+      for (int p = 0; p < plan_n; p++) begin
+        position_bin[p] = int'(expect_mem[expect_index[first_stream][p]][43:32]);
+        if (p > 0 && position_bin[p] <= position_bin[p - 1])
+          fail($sformatf("case %s: expected bins do not ascend at position %0d", name, p));
+        bin_position[position_bin[p]] = p;
+      end
+      total = 0;
+      for (int s = 0; s < 8; s++)
+        for (int j = 0; j < expect_symbols[s] * plan_n; j++)
+          if (int'(expect_mem[expect_index[s][j]][43:32]) != position_bin[j % plan_n])
+            total++;
+      if (total != 0)
+        fail($sformatf("case %s: %0d expected tones are not at their plan position", name, total));
+    end
+
+    reset_case_state();
+    $display("case %s: %0d tones, %0d expected, N %0d, %0d symbols per stream, %0d set-up lines, %0d post lines",
+             name, tone_count, expect_count, plan_n, case_symbols, setup_count, post_count);
+  endtask
+
+  task automatic reset_case_state();
+    drive_on = 1'b0;
+    drive_abandon = 1'b0;
+    drive_next = 0;
+    drive_offered = 0;
+    tones_sent = 0;
+    completed_tones = 0;
+    input_stalls = 0;
+    first_transfer_seen = 1'b0;
+    tones_received = 0;
+    latency_first_max = 0;
+    latency_all_max = 0;
+    foreach (stream_sent[s]) stream_sent[s] = 0;
+    foreach (delivered[s, b]) delivered[s][b] = 0;
+    foreach (last_input_cycle[s, k]) last_input_cycle[s][k] = -1;
+    foreach (symbol_outputs[s, k]) symbol_outputs[s][k] = 0;
+    foreach (time_first[k]) time_first[k] = -1;
+    foreach (time_last[k]) time_last[k] = -1;
+    reset_slots();
+  endtask
+
+  task automatic reset_slots();
+    slot_held = '0;
+    slot_seen = '0;
+    foreach (slot_tone[l]) slot_tone[l] = '0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB master
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, output logic abandoned);
+    int waits;
+    read_data = '0;
+    error = 1'b0;
+    abandoned = 1'b0;
+
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+
+    waits = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        // An access crosses to the core and back, so its access phase lasts
+        // at least four cycles. Under core reset it is answered at once.
+        if (waits + 1 < 4 && !core_in_reset)
+          fail($sformatf("APB access to 0x%03x answered in access cycle %0d", address, waits + 1));
+        break;
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to 0x%03x got no pready", address));
+        finish_bench();
+      end
+    end
+
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // det_ready must stay low while the enable is clear. The check is let go
+  // before an enable is written, because det_ready may rise before the
+  // write's response.
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic expect_error);
+    logic [31:0] read_data;
+    logic        error;
+    logic        abandoned;
+    if (address == REG_CTRL && data[0])
+      det_ready_must_be_low = 1'b0;
+    apb_access(1'b1, address, data, read_data, error, abandoned);
+    if (error !== expect_error)
+      fail($sformatf("write 0x%08x to 0x%03x: pslverr %0b, expected %0b", data, address, error, expect_error));
+    if (address == REG_CTRL && !error && !abandoned)
+      det_ready_must_be_low = !data[0];
+    if (address == REG_CTRL && data[0] && error)
+      det_ready_must_be_low = 1'b1;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    logic abandoned;
+    apb_access(1'b0, address, 32'h0, data, error, abandoned);
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] want, input logic expect_error, input string what);
+    logic [31:0] data;
+    logic        error;
+    apb_read(address, data, error);
+    if (error !== expect_error)
+      fail($sformatf("%s: read of 0x%03x gave pslverr %0b, expected %0b", what, address, error, expect_error));
+    if (data !== want)
+      fail($sformatf("%s: read of 0x%03x gave 0x%08x, expected 0x%08x", what, address, data, want));
+  endtask
+
+  task automatic run_lines(input string file, input int count, input logic from_post);
+    logic [47:0] line;
+    for (int i = 0; i < count; i++) begin
+      line = from_post ? post_mem[i][47:0] : setup_mem[i][47:0];
+      case (line[47:44])
+        4'd1: apb_write(line[43:32], line[31:0], 1'b0);
+        4'd2: apb_expect(line[43:32], line[31:0], 1'b0, $sformatf("%s %s line %0d", case_name, file, i + 1));
+        default: fail($sformatf("%s %s line %0d: operation %0d", case_name, file, i + 1, line[47:44]));
+      endcase
+    end
+  endtask
+
+  task automatic check_readback(input string when);
+    for (int i = 0; i < 48; i++)
+      apb_expect(readback_address(i), readback_mem[i][31:0], 1'b0, $sformatf("%s %s", case_name, when));
+  endtask
+
+  // initial tracker state: NOISE 4096, the rest 0
+  task automatic check_initial_readback(input string what);
+    for (int i = 0; i < 48; i++)
+      apb_expect(readback_address(i), (i % 6 == 4) ? 32'd4096 : 32'd0, 1'b0, what);
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] data;
+    logic        error;
+    int          polls;
+    polls = 0;
+    forever begin
+      apb_read(REG_STATUS, data, error);
+      if (error)
+        fail($sformatf("%s: STATUS read gave pslverr", what));
+      if (data[0])
+        break;
+      polls++;
+      if (polls > 5000) begin
+        fail($sformatf("%s: STATUS.IDLE never set", what));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic disable_and_wait_idle(input string what);
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    wait_idle(what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic
+
+  task automatic start_traffic(input int gap_percent, input int single_percent, input logic paced, input logic alone);
+    drive_gap_percent = gap_percent;
+    drive_single_percent = single_percent;
+    drive_alone = alone;
+    if (!paced)
+      symbol_time_cycles = 0;
+    expect_active = 1'b1;
+    @(negedge clk);
+    drive_start_cycle = cycle + 1;
+    last_progress = cycle;
+    drive_on = 1'b1;
+  endtask
+
+  task automatic wait_inputs_sent();
+    while (drive_next < tone_count || drive_offered != 0)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_outputs_done();
+    while (tones_received < expect_count)
+      @(negedge clk);
+    // Stray tones after the last expected one still fail in the monitor. The
+    // wait also covers the gain step of 500 cycles that follows the last
+    // update, which the expected readback includes.
+    repeat (600) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(input int count);
+    while (tones_sent < count && !(drive_next >= tone_count && drive_offered == 0))
+      @(negedge clk);
+  endtask
+
+  task automatic finish_traffic();
+    wait_inputs_sent();
+    wait_outputs_done();
+    drive_on = 1'b0;
+    if (tones_received != expect_count)
+      fail($sformatf("case %s: %0d of %0d expected tones received", case_name, tones_received, expect_count));
+  endtask
+
+  // one whole case: set-up, traffic, post lines and readback
+  task automatic run_case(input string name, input int gap_percent, input int single_percent, input logic paced,
+                          input logic alone);
+    load_case(name);
+    run_lines("setup.hex", setup_count, 1'b0);
+    check_initial_readback({name, " initial readback"});
+    start_traffic(gap_percent, single_percent, paced, alone);
+    finish_traffic();
+    run_lines("post.hex", post_count, 1'b1);
+    check_readback("final readback");
+    $display("case %s: %0d tones in, %0d out, %0d input stall cycles, done at cycle %0d",
+             name, tones_sent, tones_received, input_stalls, cycle);
+  endtask
+
+  function automatic int drain_cycles_max();
+    int result;
+    result = 0;
+    for (int k = 0; k < MAX_SYMBOLS; k++)
+      if (time_first[k] >= 0 && time_last[k] - time_first[k] + 1 > result)
+        result = time_last[k] - time_first[k] + 1;
+    return result;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    repeat (8) @(posedge clk);
+
+    // the gating has acted by now
+    if (det_ready !== 1'b0 || any_slot_valid() || apb_pready !== 1'b0)
+      fail("an output is high during the power-up reset");
+
+    @(posedge apb_clk);
+    #1.1;
+    apb_rst_n = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+    checking = 1'b1;
+    det_ready_must_be_low = 1'b1;
+  endtask
+
+  // rst_n is asserted between core edges, and the gated outputs must drop
+  // before the next edge
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    #(clk_period * 0.1);
+    if (det_ready !== 1'b0)
+      fail("det_ready did not fall in the cycle rst_n was asserted");
+    if (any_slot_valid())
+      fail("dm_valid did not fall in the cycle rst_n was asserted");
+    core_in_reset = 1'b1;
+    drive_abandon = 1'b1;
+    expect_active = 1'b0;
+  endtask
+
+  // released just after an APB edge, so the next access starts in the
+  // first APB cycle after the reset ends
+  task automatic release_core_reset();
+    @(posedge apb_clk);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    det_ready_must_be_low = 1'b1;
+    reset_slots();
+  endtask
+
+  task automatic check_power_up_registers(input string what);
+    int centre;
+    int index;
+    apb_expect(REG_CTRL, 32'h0, 1'b0, what);
+    apb_expect(REG_STATUS, STATUS_IDLE, 1'b0, what);
+    apb_expect(REG_ERRORS, 32'h0, 1'b0, what);
+    apb_expect(REG_DROPS, 32'h0, 1'b0, what);
+    apb_expect(REG_FILLS, 32'h0, 1'b0, what);
+    apb_expect(REG_PLAN_INFO, (32'd498 << 16) | 32'(POWER_UP_N), 1'b0, what);
+    apb_expect(REG_PILOT_AMP, 32'd52, 1'b0, what);
+    apb_expect(REG_QUALIFY, (32'd64 << 8) | 32'd8, 1'b0, what);
+    apb_expect(REG_NOISE_SH, 32'd3, 1'b0, what);
+    apb_expect(REG_Q_PHI, 32'd1024, 1'b0, what);
+    apb_expect(REG_Q_OMEGA, 32'd16, 1'b0, what);
+    apb_expect(REG_Q_TAP, 32'd256, 1'b0, what);
+    apb_expect(REG_PLAN_NR, 32'd8, 1'b0, what);
+    for (int r = 0; r < 16; r++) begin
+      centre = PLAN_CENTRE[(r / 2) % 4];
+      if (r >= 8)
+        apb_expect(REG_RANGE + 12'(4 * r), 32'h0, 1'b0, what);
+      else if (r % 2 == 0)
+        apb_expect(REG_RANGE + 12'(4 * r), (32'(centre - 3) << 16) | 32'(centre - 500), 1'b0, what);
+      else
+        apb_expect(REG_RANGE + 12'(4 * r), (32'(centre + 500) << 16) | 32'(centre + 3), 1'b0, what);
+    end
+    apb_expect(REG_PILOT_NP, 32'd64, 1'b0, what);
+    index = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        apb_expect(REG_PILOT + 12'(4 * index), 32'(PLAN_CENTRE[c] - PILOT_OFFSET[k]), 1'b0, what);
+        index++;
+      end
+      for (int k = 7; k >= 0; k--) begin
+        apb_expect(REG_PILOT + 12'(4 * index), 32'(PLAN_CENTRE[c] + PILOT_OFFSET[k]), 1'b0, what);
+        index++;
+      end
+    end
+    check_initial_readback(what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    int drain;
+    ready_pattern = READY_ALWAYS;
+    load_case(case_override != "" ? case_override : "workload");
+    run_lines("setup.hex", setup_count, 1'b0);
+    check_initial_readback("workload initial readback");
+
+    // the pacing clock starts once the block accepts
+    while (det_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - last_progress > 1000) begin
+        fail("det_ready did not rise after the enable");
+        finish_bench();
+      end
+    end
+    start_traffic(0, 0, 1'b1, 1'b0);
+    finish_traffic();
+    run_lines("post.hex", post_count, 1'b1);
+    check_readback("final readback");
+
+    drain = drain_cycles_max();
+    $display("FIGURE latency_cycles %0d", latency_first_max);
+    $display("FIGURE drain_cycles %0d", drain);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE input_stall_cycles %0d", input_stalls);
+    $display("latency of the last stream to get a lane: %0d cycles", latency_all_max);
+    if (latency_first_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles, limit %0d", latency_first_max, LATENCY_LIMIT));
+    if (drain * lanes > DRAIN_LANE_LIMIT)
+      fail($sformatf("drain %0d cycles at %0d lanes, limit %0d lane cycles", drain, lanes, DRAIN_LANE_LIMIT));
+    if (input_stalls != 0)
+      fail($sformatf("%0d input stall cycles without backpressure", input_stalls));
+  endtask
+
+  task automatic run_alone();
+    ready_pattern = READY_ALWAYS;
+    latency_every_stream = 1'b1;
+    run_case(case_override != "" ? case_override : "alone", 10, 10, 1'b0, 1'b1);
+    $display("FIGURE alone_latency_cycles %0d", latency_all_max);
+  endtask
+
+  task automatic run_backpressure();
+    ready_pattern = READY_RANDOM;
+    ready_percent = 40;
+    run_case("backpressure", 5, 5, 1'b0, 1'b0);
+    disable_and_wait_idle("backpressure");
+    run_case("backpressure_short", 0, 0, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_stream_major();
+    ready_pattern = READY_STRETCHES;
+    ready_stretch = 0;
+    run_case(case_override != "" ? case_override : "stream_major", 0, 0, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] drops;
+    logic [31:0] fills;
+    logic        error;
+    ready_pattern = READY_RANDOM;
+    ready_percent = 70;
+    run_case(case_override != "" ? case_override : "errors", 20, 15, 1'b0, 1'b0);
+
+    // flags clear on a write of ones, counters only on reset
+    disable_and_wait_idle("errors");
+    apb_read(REG_DROPS, drops, error);
+    apb_read(REG_FILLS, fills, error);
+    apb_write(REG_ERRORS, 32'h1F, 1'b0);
+    apb_expect(REG_ERRORS, 32'h0, 1'b0, "ERRORS after clearing");
+    apb_expect(REG_DROPS, drops, 1'b0, "DROPS after clearing the flags");
+    apb_expect(REG_FILLS, fills, 1'b0, "FILLS after clearing the flags");
+
+    // unused bits and unlisted addresses
+    apb_write(REG_PILOT_AMP, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(REG_PILOT_AMP, 32'h0000_003F, 1'b0, "PILOT_AMP unused bits");
+    apb_write(REG_NOISE_SH, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(REG_NOISE_SH, 32'h0000_0007, 1'b0, "NOISE_SHIFT unused bits");
+    apb_expect(12'h038, 32'h0, 1'b1, "unlisted address");
+    apb_expect(12'h418, 32'h0, 1'b1, "unlisted address");
+    apb_expect(12'hFFC, 32'h0, 1'b1, "unlisted address");
+  endtask
+
+  // Part A stops mid-symbol by clearing the enable, part B restarts with
+  // its own plan. Every refused write must leave the register as it was.
+  task automatic run_enable();
+    int          partial_start;
+    int          clear_at;
+    int          count [8];
+    logic [31:0] kept;
+    logic [31:0] data;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] plan_nr;
+    logic [31:0] range_zero;
+    logic [31:0] plan_info;
+    logic        error;
+    logic        abandoned;
+    logic        refused;
+    logic        partial;
+
+    ready_pattern = READY_RANDOM;
+    ready_percent = 60;
+    load_case("enable_a");
+    run_lines("setup.hex", setup_count, 1'b0);
+    check_initial_readback("enable_a initial readback");
+
+    // first tone that no complete symbol holds
+    foreach (count[s]) count[s] = 0;
+    partial_start = tone_count;
+    for (int i = 0; i < tone_count; i++) begin
+      count[tone_mem[i][46:44]]++;
+      if (count[tone_mem[i][46:44]] > expect_length[tone_mem[i][46:44]]) begin
+        partial_start = i;
+        break;
+      end
+    end
+    clear_at = partial_start + (tone_count - partial_start) / 2;
+
+    start_traffic(10, 10, 1'b0, 1'b0);
+
+    // plan write while enabled
+    wait_sent(tone_count / 4);
+    apb_read(REG_RANGE, kept, error);
+    apb_write(REG_RANGE, kept ^ 32'h0000_0001, 1'b1);
+    apb_expect(REG_RANGE, kept, 1'b0, "RANGE[0] after a refused write");
+
+    // clear the enable inside the partial symbol
+    wait_sent(clear_at);
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    if (det_ready !== 1'b0)
+      fail("det_ready high after the enable was cleared");
+    drive_abandon = 1'b1;
+
+    // plan write while draining
+    apb_read(REG_STATUS, status_before, error);
+    apb_read(REG_PLAN_NR, plan_nr, error);
+    apb_access(1'b1, REG_PLAN_NR, plan_nr ^ 32'h1, data, refused, abandoned);
+    apb_read(REG_STATUS, status_after, error);
+    apb_read(REG_PLAN_NR, data, error);
+    if (!status_after[0]) begin
+      if (!refused)
+        fail("PLAN_NR write while draining completed without pslverr");
+      if (data !== plan_nr)
+        fail($sformatf("PLAN_NR changed from %0d to %0d by a refused write", plan_nr, data));
+    end else begin
+      $display("note: the core went idle before the refused write could be tried");
+      if (!refused)
+        apb_write(REG_PLAN_NR, plan_nr, 1'b0);
+    end
+    if (status_before[1])
+      fail("STATUS.ENABLE still set after clearing it");
+
+    wait_idle("enable_a");
+    if (tones_received != expect_count)
+      fail($sformatf("enable_a: %0d of %0d complete-symbol tones received by idle", tones_received, expect_count));
+    drive_on = 1'b0;
+    run_lines("post.hex", post_count, 1'b1);
+
+    // PARTIAL only when some stream was inside a symbol
+    partial = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (stream_sent[s] % plan_n != 0)
+        partial = 1'b1;
+    apb_read(REG_ERRORS, data, error);
+    if (data[4] !== partial)
+      fail($sformatf("ERRORS.PARTIAL is %0b, streams inside a symbol: %0b", data[4], partial));
+    check_readback("readback at idle");
+    $display("case enable_a: %0d tones in, %0d out, enable cleared after %0d tones (partial part starts at %0d)",
+             tones_sent, tones_received, clear_at, partial_start);
+
+    // an enable with N outside 1,024 to 4,000 is refused
+    apb_read(REG_PLAN_NR, plan_nr, error);
+    apb_read(REG_RANGE, range_zero, error);
+    apb_read(REG_PLAN_INFO, plan_info, error);
+    apb_write(REG_PLAN_NR, 32'd1, 1'b0);
+    apb_write(REG_RANGE, (32'd2100 << 16) | 32'd2000, 1'b0);
+    apb_expect(REG_PLAN_INFO, (32'd13 << 16) | 32'd101, 1'b0, "PLAN_INFO of a 101-tone plan");
+    apb_write(REG_CTRL, 32'h1, 1'b1);
+    apb_expect(REG_STATUS, STATUS_IDLE, 1'b0, "STATUS after a refused enable");
+    apb_write(REG_RANGE, (32'd4000 << 16) | 32'd0, 1'b0);
+    apb_expect(REG_PLAN_INFO, (32'd501 << 16) | 32'd4001, 1'b0, "PLAN_INFO of a 4,001-tone plan");
+    apb_write(REG_CTRL, 32'h1, 1'b1);
+    apb_expect(REG_STATUS, STATUS_IDLE, 1'b0, "STATUS after a refused enable");
+    apb_write(REG_PLAN_NR, plan_nr, 1'b0);
+    apb_write(REG_RANGE, range_zero, 1'b0);
+    apb_expect(REG_PLAN_INFO, plan_info, 1'b0, "PLAN_INFO after restoring the plan");
+
+    ready_pattern = READY_RANDOM;
+    ready_percent = 75;
+    run_case("enable_b", 10, 10, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_core_reset();
+    int tries;
+
+    ready_pattern = READY_RANDOM;
+    ready_percent = 80;
+    load_case("reset_a");
+    run_lines("setup.hex", setup_count, 1'b0);
+    start_traffic(10, 10, 1'b0, 1'b0);
+
+    // assert in a cycle where both links are moving
+    wait_sent(tone_count * 3 / 5);
+    tries = 0;
+    forever begin
+      @(posedge clk);
+      #(clk_period * 0.2);
+      if ((det_ready && det_valid[0] && any_slot_valid()) || tries > 20000)
+        break;
+      tries++;
+    end
+    if (tries > 20000)
+      $display("note: no cycle with both links busy was found before the reset");
+    assert_core_reset();
+    $display("core reset asserted after %0d tones in and %0d out", tones_sent, tones_received);
+
+    // accesses during the reset
+    repeat (6) @(posedge apb_clk);
+    apb_expect(REG_PILOT_AMP, 32'h0, 1'b1, "read during core reset");
+    apb_write(REG_CTRL, 32'h1, 1'b1);
+    repeat (20) @(posedge clk);
+
+    release_core_reset();
+    apb_expect(REG_PILOT_AMP, 32'd52, 1'b0, "read in the first APB cycle after core reset");
+    check_power_up_registers("registers after core reset");
+
+    ready_pattern = READY_ALWAYS;
+    run_case("reset_b", 10, 10, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic [31:0] plan_info;
+    logic        error;
+    logic        abandoned;
+
+    ready_pattern = READY_RANDOM;
+    ready_percent = 70;
+    load_case(case_override != "" ? case_override : "reset_a");
+    run_lines("setup.hex", setup_count, 1'b0);
+    check_initial_readback("initial readback");
+    apb_read(REG_PLAN_INFO, plan_info, error);
+    start_traffic(10, 10, 1'b0, 1'b0);
+
+    // reset during the access phase of a STATUS read, with both links moving
+    wait_sent(tone_count * 3 / 5);
+    fork
+      begin
+        apb_access(1'b0, REG_STATUS, 32'h0, data, error, abandoned);
+        if (!abandoned)
+          fail("the access did not see the APB reset");
+      end
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #1.1;
+        apb_rst_n = 1'b0;
+        #0.2;
+        if (apb_pready !== 1'b0)
+          fail("apb_pready did not fall in the cycle apb_rst_n was asserted");
+        apb_in_reset = 1'b1;
+      end
+    join
+    repeat (6) @(posedge apb_clk);
+
+    // release just after an edge, and start at once
+    @(posedge apb_clk);
+    #1.1;
+    apb_rst_n = 1'b1;
+    apb_in_reset = 1'b0;
+    apb_expect(REG_PLAN_INFO, plan_info, 1'b0, "read in the first APB cycle after APB reset");
+    apb_read(REG_STATUS, data, error);
+    if (error || !data[1])
+      fail($sformatf("STATUS 0x%08x (pslverr %0b) after APB reset, the enable should hold", data, error));
+    $display("APB reset done after %0d tones in and %0d out", tones_sent, tones_received);
+
+    finish_traffic();
+    run_lines("post.hex", post_count, 1'b1);
+    check_readback("final readback");
+    $display("case %s: %0d tones in, %0d out, done at cycle %0d", case_name, tones_sent, tones_received, cycle);
+  endtask
+
+  // ------------------------------------------------------------------
+  // end of run
+
+  task automatic finish_bench();
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", failures, test_name);
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (failures > MAX_FAILURES && !finished)
+      finish_bench();
+
+  // ------------------------------------------------------------------
+  // main sequence
+
+  initial begin
+    cycle = 0;
+    failures = 0;
+    last_progress = 0;
+    finished = 1'b0;
+    checking = 1'b0;
+    expect_active = 1'b0;
+    core_in_reset = 1'b0;
+    apb_in_reset = 1'b0;
+    det_ready_must_be_low = 1'b0;
+    latency_every_stream = 1'b0;
+    ready_pattern = READY_ALWAYS;
+    ready_percent = 100;
+    ready_stretch = 0;
+    plan_n = 0;
+    tone_count = 0;
+    symbol_time_cycles = 0;
+    symbol_time_tones = 0;
+    reset_case_state();
+    foreach (expect_length[s]) expect_length[s] = 0;
+
+    next_det_valid = 2'b00;
+    next_det_i = '0;
+    next_det_q = '0;
+    next_det_weight = '0;
+    next_det_stream = '0;
+    next_det_bin = '0;
+    next_dm_ready = 1'b1;
+    det_valid = 2'b00;
+    det_i = '0;
+    det_q = '0;
+    det_weight = '0;
+    det_stream = '0;
+    det_bin = '0;
+    dm_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+
+    lanes = DESIGN_LANES;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    if (!$value$plusargs("case=%s", case_override))
+      case_override = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_cycles=%d", cycle_limit))
+      cycle_limit = 2000000;
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    for (int i = 0; i < test_name.len(); i++)
+      random_state = (random_state << 5) + random_state + 32'(test_name[i]);
+    if (random_state == 0)
+      random_state = 1;
+    $display("test %s, seed %0d, clock %.3f ns, %0d lanes", test_name, seed, clk_period, lanes);
+
+    power_up();
+
+    case (test_name)
+      "workload":     run_workload();
+      "alone":        run_alone();
+      "backpressure": run_backpressure();
+      "stream_major": run_stream_major();
+      "errors":       run_errors();
+      "enable":       run_enable();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_bench();
+  end
+
+endmodule
