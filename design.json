@@ -13,6 +13,7 @@
   "rtl/pnt_front_product.sv",
   "rtl/pnt_front_slice.sv",
   "rtl/pnt_gain.sv",
+  "rtl/pnt_gain_divider.sv",
   "rtl/pnt_ingress.sv",
   "rtl/pnt_ingress_lookup.sv",
   "rtl/pnt_ingress_skid.sv",

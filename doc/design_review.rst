@@ -155,11 +155,13 @@ failing case that led to each.
    * - S3
      - A shared gain unit of about 250 cycles a stream takes 2,000 cycles for
        eight streams, while a stream alone can end its next symbol 512 cycles
-       after the last, so its gains would not be ready.
+       after the last (at 1,024 tones), so its gains would not be ready. Eight
+       separate units cost 24,000 cells.
      - high
-     - The gain step finishes within 500 cycles for every stream, and setting
-       the enable is refused for plans under 1,024 tones. The RTL asserts that
-       gains are ready when used.
+     - One shared gain unit serves the streams in turn and finishes each
+       stream within 1,024 cycles; setting the enable is refused for plans
+       under 2,048 tones, whose symbols last at least 1,024 cycles. The RTL
+       asserts that gains are ready when used.
      - stream_major, alone, assertion in every run
    * - S4
      - After a symbol's last tone, a repeated last tone would be taken as a

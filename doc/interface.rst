@@ -84,7 +84,7 @@ otherwise nothing changes and the access completes with ``apb_pslverr``.
 Address     Name             Access Reset    Fields
 =========== ================ ====== ======== =====================================================
 0x000       CTRL             rw              [0] ENABLE. Setting it is refused (pslverr) while
-                                             the plan's N is outside 1,024 to 4,000.
+                                             the plan's N is outside 2,048 to 4,000.
 0x004       STATUS           ro              [0] IDLE, [1] ENABLE as set
 0x008       ERRORS           rw1c            Sticky flags: [0] OUTSIDE, [1] UNFRAMED, [2] MISSING,
                                              [3] REPEAT, [4] PARTIAL. Writing 1 clears a flag.
@@ -100,7 +100,7 @@ Address     Name             Access Reset    Fields
 0x03C       PLAN_NR          idle   8        [4:0] number of ranges, 1 to 16
 0x080+4r    RANGE[r]         idle   plan     [11:0] START, [27:16] STOP, r = 0 to 15
 0x100       PILOT_NP         idle   64       [6:0] number of pilots, 0 to 64
-0x200+4i    PILOT[i]         idle   plan     [11:0] pilot bin, i = 0 to 63
+0x200+4i    PILOT[i]         idle   plan     [11:0] pilot bin, i = 0 to 63, ascending
 0x400+32s+0 PHASE[s]         ro     0        [15:0] phase of stream s (top 16 bits of phi)
 0x400+32s+4 RATE[s]          ro     0        [23:0] omega, sign-extended to 32 bits
 0x400+32s+8 TAP_MINUS[s]     ro     0        [15:0] TM real, [31:16] TM imaginary

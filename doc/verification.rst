@@ -50,7 +50,7 @@ Run (plusargs)                  What it shows
 ``+test=alone``                 One stream's symbol at a time, for each stream:
                                 latency at most 36 cycles for every stream
 ``+test=backpressure``          Random ``dm_ready`` at about 40%, full plan, then a
-                                1,024-tone plan that lets the writer interlock act
+                                2,048-tone plan that lets the writer interlock act
 ``+test=stream_major``          Whole symbols of one stream at a time, two tones of
                                 the stream per transfer, long backpressure
 ``+test=errors``                Missing, repeated, out-of-order and outside bins,

@@ -22,13 +22,13 @@ SYMBOL_CYCLES = 19584
 CONSTELLATION_POWER = 2 * 4096 * 4095 / 3
 
 # plans other than the EHT plan
-SHORT_RANGES = [(0, 511), (3584, 4095)]
-SHORT_PILOTS = [0, 137, 300, 511, 3584, 3791, 3960, 4095]
+SHORT_RANGES = [(0, 1023), (3072, 4095)]
+SHORT_PILOTS = [0, 137, 300, 1023, 3072, 3791, 3960, 4095]
 
-ERRORS_RANGES = [(520 + 192 * r, 583 + 192 * r) for r in range(16)]
-ERRORS_PILOTS = sorted([520 + 192 * r + 31 for r in (0, 3, 6, 9, 12, 15)] + [2048])
+ERRORS_RANGES = [(256 * r, 127 + 256 * r) for r in range(16)]
+ERRORS_PILOTS = sorted([256 * r + 31 for r in (0, 3, 6, 9, 12, 15)] + [2048])
 
-RESTART_RANGES = [(700, 1211), (1212, 1723), (1800, 2306)]
+RESTART_RANGES = [(400, 1211), (1212, 1723), (1800, 2535)]
 RESTART_PILOTS = [720, 850, 1000, 1150, 1211, 1212, 1400, 1600, 1850, 2000, 2150, 2306]
 
 
@@ -289,7 +289,7 @@ def backpressure(root):
 
     # follows in the same run, after the enable is cleared and the block is idle
     block.write(pm.CTRL, 0)
-    short = Case("backpressure_short", block, "1,024-tone plan of two ranges, 8 streams, bin-major")
+    short = Case("backpressure_short", block, "2,048-tone plan of two ranges, 8 streams, bin-major")
     short.setup = setup(block, pm.Config(SHORT_RANGES, SHORT_PILOTS))
     links = channels(short.name, 8)
     short.run(symbol_times(block, links, 4))
@@ -324,8 +324,8 @@ def errors(root):
 
     # stream 1: bins outside the plan, one before the first bin and one after the last
     a, b, c, _ = clean[1]
-    a = [(100, 15, 11, -7)] + a[:40] + [(584, 15, 1, 2)] + a[40:700] + [(0, 9, -5, 5), (4095, 15, 0, 0)] + a[700:]
-    c = c[:64] + [(2048, 15, 3, 3)] + c[64:] + [(3500, 15, 4, 4)]
+    a = [(200, 15, 11, -7)] + a[:40] + [(700, 15, 1, 2)] + a[40:700] + [(4000, 9, -5, 5), (4095, 15, 0, 0)] + a[700:]
+    c = c[:64] + [(2200, 15, 3, 3)] + c[64:] + [(3500, 15, 4, 4)]
     stream1 = a + b + c
 
     # stream 2: a symbol whose first bin is missing

@@ -12,8 +12,8 @@ import tempfile
 import gen_cases
 import pnt_model as pm
 
-SHORT_RANGES = [(100, 611), (700, 1211)]
-SHORT_PILOTS = [150, 400, 800, 1100]
+SHORT_RANGES = [(100, 1123), (1200, 2223)]
+SHORT_PILOTS = [150, 400, 1300, 1700]
 
 
 def make_block(ranges=SHORT_RANGES, pilots=SHORT_PILOTS, **options):
@@ -117,7 +117,7 @@ def test_register_access():
 
 
 def test_enable_checks_tone_count():
-    for stop, accepted in ((1022, False), (1023, True), (3999, True), (4000, False)):
+    for stop, accepted in ((2046, False), (2047, True), (3999, True), (4000, False)):
         block = pm.Pnt()
         for address, data in pm.Config([(0, stop)], []).writes():
             block.write(address, data)
@@ -203,7 +203,7 @@ def test_outside_bins_are_dropped():
     rng = random.Random(6)
     block = make_block()
     plan = block.plan
-    for b in (0, 99, 612, 699, 1212, 4095):
+    for b in (0, 99, 1124, 1199, 2224, 4095):
         block.push(0, *grid_tone(rng, b))
     send(block, 0, plan, range(plan.n), rng)
     assert block.read(pm.ERRORS) == pm.OUTSIDE and block.read(pm.DROPS) == 6

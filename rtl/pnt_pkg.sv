@@ -9,7 +9,7 @@ package pnt_pkg;
   localparam int WORD_BITS  = 256;
   localparam int TONE_BITS  = 32;
   localparam int RD_LAT     = 4;
-  localparam int N_MIN      = 1024;
+  localparam int N_MIN      = 2048;
   localparam int N_MAX      = 4000;
 
   // accumulator widths

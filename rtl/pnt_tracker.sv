@@ -1,0 +1,621 @@
+// Kalman tracker of the eight streams. A twelve-stage pipeline takes one
+// statistics entry a cycle: reciprocals and measurements in stages 1 to 7,
+// the state update with the gains that pnt_gain prepared a symbol ahead in 8
+// to 10, and the coefficient products and the tables in 11 and 12. A stream's
+// state is read a few stages before it is written, with no bypass, because two
+// entries of one stream are at least a symbol apart.
+module pnt_tracker
+  import pnt_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  cfg_t                          cfg,
+  input  logic                          cfg_init,
+  input  logic                          ho_valid,
+  output logic                          ho_ready,
+  input  stats_t                        ho,
+  output logic [2*STREAMS-1:0][31:0]    rot_table,
+  output logic [2*STREAMS-1:0][95:0]    coef_table,
+  output logic                          coef_valid,
+  output logic [2:0]                    coef_stream,
+  output logic                          coef_par,
+  input  logic [2:0]                    rb_stream,
+  input  logic [2:0]                    rb_field,
+  output logic [31:0]                   rb_data,
+  output logic                          busy
+);
+
+  localparam int DEPTH = 12;
+  localparam logic [31:0] ROTATION_ZERO = {16'sd0, 16'sd16384};
+
+  // per-stream state
+  logic [STREAMS-1:0][23:0]        phi;
+  logic [STREAMS-1:0][23:0]        omega;
+  logic [STREAMS-1:0][1:0][15:0]   tap_minus;
+  logic [STREAMS-1:0][1:0][15:0]   tap_plus;
+  logic [STREAMS-1:0][1:0][9:0]    angle;
+  logic [STREAMS-1:0][15:0]        updates;
+
+  // gains from pnt_gain
+  logic [STREAMS-1:0][15:0]        gain_k0;
+  logic [STREAMS-1:0][15:0]        gain_k1;
+  logic [STREAMS-1:0][15:0]        gain_minus;
+  logic [STREAMS-1:0][15:0]        gain_plus;
+  logic [STREAMS-1:0][15:0]        noise;
+  logic [STREAMS-1:0]              gain_ready;
+  logic                            gain_busy;
+
+  // pipeline control, index k is stage k; stage 12 is the table itself
+  logic [DEPTH-1:1]                valid;
+  logic [DEPTH-1:1][2:0]           stream;
+  logic [DEPTH-1:1]                par;
+  logic                            accept;
+
+  assign ho_ready = 1'b1;
+  assign accept = ho_valid && ho_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || cfg_init) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[DEPTH-2:1], accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream <= {stream[DEPTH-2:1], ho.stream};
+    par <= {par[DEPTH-2:1], ho.par};
+  end
+
+  // gain steps, loaded at the hand-off and started once stage 9 has read the gains
+  // The initial steps start a cycle after cfg_init, which keeps the wide fan-out
+  // of the restart behind a local register. No statistics arrive that early.
+  logic gain_init;
+
+  always_ff @(posedge clk) begin
+    gain_init <= !rst && cfg_init;
+  end
+
+  pnt_gain u_gain (
+    .clk(clk),
+    .rst(rst),
+    .init(gain_init),
+    .load(accept),
+    .load_stream(ho.stream),
+    .stat_e(ho.e),
+    .stat_w(ho.w),
+    .stat_p(ho.p),
+    .stat_lm(ho.lm),
+    .stat_lp(ho.lp),
+    .start(valid[9]),
+    .start_stream(stream[9]),
+    .noise_shift(cfg.noise_shift),
+    .q_phi(cfg.q_phi),
+    .q_omega(cfg.q_omega),
+    .q_tap(cfg.q_tap),
+    .k0(gain_k0),
+    .k1(gain_k1),
+    .gm(gain_minus),
+    .gp(gain_plus),
+    .sigma2(noise),
+    .ready(gain_ready),
+    .busy(gain_busy)
+  );
+
+  // stages 1 to 6: reciprocals of P, LM and LP
+  logic [5:0]  lead_p;
+  logic [5:0]  lead_lm;
+  logic [5:0]  lead_lp;
+  logic        nonzero_p;
+  logic        nonzero_lm;
+  logic        nonzero_lp;
+  logic [16:6] recip_top_p;
+  logic [16:2] recip_upper_p;
+  logic [16:0] recip_p;
+  logic [16:0] recip_lm;
+  logic [16:0] recip_lp;
+  logic [16:2] recip_upper_lm;
+  logic [16:2] recip_upper_lp;
+
+  pnt_recip #(.WIDTH(ACC_P)) u_recip_p (
+    .clk(clk),
+    .value(ho.p),
+    .lead(lead_p),
+    .nonzero(nonzero_p),
+    .recip_top(recip_top_p),
+    .recip_upper(recip_upper_p),
+    .recip(recip_p)
+  );
+
+  pnt_recip #(.WIDTH(ACC_P)) u_recip_lm (
+    .clk(clk),
+    .value(ho.lm),
+    .lead(lead_lm),
+    .nonzero(nonzero_lm),
+    .recip_top(),
+    .recip_upper(recip_upper_lm),
+    .recip(recip_lm)
+  );
+
+  pnt_recip #(.WIDTH(ACC_P)) u_recip_lp (
+    .clk(clk),
+    .value(ho.lp),
+    .lead(lead_lp),
+    .nonzero(nonzero_lp),
+    .recip_top(),
+    .recip_upper(recip_upper_lp),
+    .recip(recip_lp)
+  );
+
+  typedef logic signed [15:0] component_t;
+
+  // NORM(u, z + 6) = SAT18(u * 2^15 >>> (z + 6)) = SAT18(u * 2^9 >>> z)
+  function automatic logic signed [17:0] normalize(input logic signed [ACC_S-1:0] value,
+                                                   input logic [5:0] lead);
+    logic signed [ACC_S+8:0] shifted;
+    shifted = $signed({value, 9'd0}) >>> lead;
+    if (shifted > (ACC_S+9)'(131071)) begin
+      return 18'sd131071;
+    end
+    if (shifted < -(ACC_S+9)'(131072)) begin
+      return -18'sd131072;
+    end
+    return shifted[17:0];
+  endfunction
+
+  function automatic component_t saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -24'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  // stage 1: statistics of the update
+  logic signed [ACC_S-1:0] sq_1;
+  logic signed [ACC_M-1:0] minus_1 [2];
+  logic signed [ACC_M-1:0] plus_1 [2];
+
+  always_ff @(posedge clk) begin
+    sq_1 <= ho.sq;
+    minus_1[0] <= ho.mmi;
+    minus_1[1] <= ho.mmq;
+    plus_1[0] <= ho.mpi;
+    plus_1[1] <= ho.mpq;
+  end
+
+  // stage 2: normalized sums
+  logic signed [17:0] sq_2;
+  logic signed [17:0] minus_2 [2];
+  logic signed [17:0] plus_2 [2];
+
+  always_ff @(posedge clk) begin
+    sq_2 <= normalize(sq_1, lead_p);
+    for (int part = 0; part < 2; part++) begin
+      minus_2[part] <= normalize(ACC_S'(minus_1[part]), lead_lm);
+      plus_2[part] <= normalize(ACC_S'(plus_1[part]), lead_lp);
+    end
+  end
+
+  // stage 3: the phase scale, 10430 = 2^13 + 2^11 + 2^7 + 2^6 - 2
+  logic signed [31:0] scaled_3;
+  logic signed [17:0] minus_3 [2];
+  logic signed [17:0] plus_3 [2];
+
+  always_ff @(posedge clk) begin
+    scaled_3 <= (32'(sq_2) <<< 13) + (32'(sq_2) <<< 11) + (32'(sq_2) <<< 7) + (32'(sq_2) <<< 6)
+              - (32'(sq_2) <<< 1);
+    minus_3 <= minus_2;
+    plus_3 <= plus_2;
+  end
+
+  // stage 4: wait for the reciprocals
+  logic signed [31:0] scaled_4;
+  logic signed [17:0] minus_4 [2];
+  logic signed [17:0] plus_4 [2];
+
+  always_ff @(posedge clk) begin
+    scaled_4 <= scaled_3;
+    minus_4 <= minus_3;
+    plus_4 <= plus_3;
+  end
+
+  // stages 5 and 6: the phase product, over the reciprocal bits as they come
+  logic signed [37:0] phase_top_5;
+  logic signed [36:0] phase_middle_5;
+  logic signed [31:0] scaled_5;
+  logic signed [17:0] minus_5 [2];
+  logic signed [17:0] plus_5 [2];
+  logic [23:0]        offset_5;
+
+  always_ff @(posedge clk) begin
+    phase_top_5 <= 38'(scaled_4) * $signed({1'b0, recip_top_p[16:11]});
+    phase_middle_5 <= 37'(scaled_4) * $signed({1'b0, recip_top_p[10:6]});
+    scaled_5 <= scaled_4;
+    minus_5 <= minus_4;
+    plus_5 <= plus_4;
+  end
+
+  // measured angle minus prediction, before the measured phase is added
+  always_ff @(posedge clk) begin
+    offset_5 <= {angle[stream[4]][par[4]], 14'd0} - phi[stream[4]] - omega[stream[4]];
+  end
+
+  // theta = clamp(RND(NORM * R * 10430, 23)) needs the product with the last two
+  // reciprocal bits in stage 7. Both sums that stage 7 completes, the measured
+  // phase and the innovation with the offset added above bit 23, start here
+  // with their rounding, so that stage 7 decides the clamp right after its adder.
+  logic signed [46:0] phase_upper;
+  logic signed [48:0] theta_rounding;
+  logic signed [48:0] theta_base_6;
+  logic signed [48:0] innovation_base_6;
+  logic signed [31:0] scaled_6;
+  logic signed [17:0] minus_6 [2];
+  logic signed [17:0] plus_6 [2];
+  logic signed [28:0] minus_upper_6 [2];
+  logic signed [28:0] plus_upper_6 [2];
+  logic [23:0]        offset_6;
+
+  assign phase_upper = (47'(phase_top_5) <<< 9) + (47'(phase_middle_5) <<< 4)
+                     + 47'(scaled_5) * $signed({1'b0, recip_upper_p[5:2]});
+  assign theta_rounding = scaled_5[31] ? 49'sd4194303 : 49'sd4194304;
+
+  always_ff @(posedge clk) begin
+    theta_base_6 <= (49'(phase_upper) <<< 2) + theta_rounding;
+    innovation_base_6 <= (49'(phase_upper) <<< 2) + theta_rounding + $signed({2'b0, offset_5, 23'd0});
+    scaled_6 <= scaled_5;
+    minus_6 <= minus_5;
+    plus_6 <= plus_5;
+    offset_6 <= offset_5;
+    for (int part = 0; part < 2; part++) begin
+      minus_upper_6[part] <= minus_5[part] * $signed({1'b0, recip_upper_lm[16:6]});
+      plus_upper_6[part] <= plus_5[part] * $signed({1'b0, recip_upper_lp[16:6]});
+    end
+  end
+
+  // nonzero flags travel with the entry
+  logic [6:2] nonzero_p_at;
+  logic [7:2] nonzero_lm_at;
+  logic [7:2] nonzero_lp_at;
+
+  always_ff @(posedge clk) begin
+    nonzero_p_at <= {nonzero_p_at[5:2], nonzero_p};
+    nonzero_lm_at <= {nonzero_lm_at[6:2], nonzero_lm};
+    nonzero_lp_at <= {nonzero_lp_at[6:2], nonzero_lp};
+  end
+
+  // stage 7: innovation and raw tap measurements
+  logic signed [48:0] phase_lower;
+  logic signed [48:0] theta_sum;
+  logic signed [48:0] innovation_sum;
+  logic signed [25:0] theta;
+  logic [23:0]        innovation;
+  logic [23:0]        innovation_7;
+  logic [15:0]        k0_7;
+  logic signed [15:0] k1_7;
+  logic signed [35:0] minus_7 [2];
+  logic signed [35:0] plus_7 [2];
+  component_t         minus_old_7 [2];
+  component_t         plus_old_7 [2];
+
+  assign phase_lower = 49'(scaled_6) * $signed({1'b0, recip_p[1:0]});
+  assign theta_sum = theta_base_6 + phase_lower;
+  assign innovation_sum = innovation_base_6 + phase_lower;
+  assign theta = theta_sum[48:23];
+
+  always_comb begin
+    if (!nonzero_p_at[6]) begin
+      innovation = '0;
+    end else if (theta > 26'sd4194304) begin
+      innovation = {offset_6[23:22] + 2'd1, offset_6[21:0]};
+    end else if (theta < -26'sd4194304) begin
+      innovation = {offset_6[23:22] - 2'd1, offset_6[21:0]};
+    end else begin
+      innovation = innovation_sum[46:23];
+    end
+  end
+
+  // TMM before its shift: NORM * R + 2^16 - (NORM < 0)
+  always_ff @(posedge clk) begin
+    innovation_7 <= innovation;
+    k0_7 <= gain_k0[stream[6]];
+    k1_7 <= gain_k1[stream[6]];
+    for (int part = 0; part < 2; part++) begin
+      minus_old_7[part] <= tap_minus[stream[6]][part];
+      plus_old_7[part] <= tap_plus[stream[6]][part];
+      minus_7[part] <= (36'(minus_upper_6[part]) <<< 6) + 36'(minus_6[part]) * $signed({1'b0, recip_lm[5:0]})
+                     + (minus_6[part] < 0 ? 36'sd65535 : 36'sd65536);
+      plus_7[part] <= (36'(plus_upper_6[part]) <<< 6) + 36'(plus_6[part]) * $signed({1'b0, recip_lp[5:0]})
+                    + (plus_6[part] < 0 ? 36'sd65535 : 36'sd65536);
+    end
+  end
+
+  // stage 8: gain products split by gain byte, tap differences
+  // TMM - TM of two 16-bit values always fits 17 bits, so its SAT17 is omitted.
+  logic [15:0]        gm_8;
+  logic [15:0]        gp_8;
+  logic signed [31:0] k0_high_8;
+  logic signed [31:0] k0_low_8;
+  logic signed [31:0] k1_high_8;
+  logic signed [31:0] k1_low_8;
+  logic               k0_negative_8;
+  logic               k1_negative_8;
+  logic signed [16:0] minus_difference_8 [2];
+  logic signed [16:0] plus_difference_8 [2];
+  component_t         minus_old_8 [2];
+  component_t         plus_old_8 [2];
+  component_t         minus_measured [2];
+  component_t         plus_measured [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      minus_measured[part] = saturate16(24'(minus_7[part] >>> 17));
+      plus_measured[part] = saturate16(24'(plus_7[part] >>> 17));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k0_high_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[15:8]});
+    k0_low_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[7:0]});
+    k1_high_8 <= $signed(innovation_7) * $signed(k1_7[15:8]);
+    k1_low_8 <= $signed(innovation_7) * $signed({1'b0, k1_7[7:0]});
+    k0_negative_8 <= innovation_7[23];
+    k1_negative_8 <= innovation_7[23] ^ k1_7[15];
+    gm_8 <= gain_minus[stream[7]];
+    gp_8 <= gain_plus[stream[7]];
+    for (int part = 0; part < 2; part++) begin
+      minus_old_8[part] <= minus_old_7[part];
+      plus_old_8[part] <= plus_old_7[part];
+      minus_difference_8[part] <= nonzero_lm_at[7] ? 17'(minus_measured[part]) - 17'(minus_old_7[part]) : '0;
+      plus_difference_8[part] <= nonzero_lp_at[7] ? 17'(plus_measured[part]) - 17'(plus_old_7[part]) : '0;
+    end
+  end
+
+  // stage 9: phase and rate, tap gain products
+  // phi = pred + RND(K0 innov, 16) is formed as one sum over pred << 16, and the
+  // angle of phi takes its own adder with 2^13 added, to keep it off phi's adder.
+  logic [40:0]        phase_sum;
+  logic [40:0]        angle_sum;
+  logic signed [41:0] rate_sum;
+  logic signed [25:0] rate_new;
+  logic [23:0]        phi_9;
+  logic [23:0]        omega_9;
+  logic [9:0]         angle_9;
+  component_t         minus_old_9 [2];
+  component_t         plus_old_9 [2];
+  logic signed [25:0] minus_high_9 [2];
+  logic signed [25:0] minus_low_9 [2];
+  logic signed [25:0] plus_high_9 [2];
+  logic signed [25:0] plus_low_9 [2];
+  logic               minus_negative_9 [2];
+  logic               plus_negative_9 [2];
+
+  assign phase_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + (41'(k0_high_8) << 8)
+                   + 41'(k0_low_8) + (k0_negative_8 ? 41'h7fff : 41'h8000);
+  assign angle_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + (41'(k0_high_8) << 8)
+                   + 41'(k0_low_8) + (k0_negative_8 ? 41'h2000_7fff : 41'h2000_8000);
+  assign rate_sum = 42'($signed({omega[stream[8]], 16'd0})) + (42'(k1_high_8) <<< 8) + 42'(k1_low_8)
+                  + (k1_negative_8 ? 42'sd32767 : 42'sd32768);
+  assign rate_new = 26'(rate_sum >>> 16);
+
+  always_ff @(posedge clk) begin
+    phi_9 <= phase_sum[39:16];
+    angle_9 <= angle_sum[39:30];
+    if (rate_new > 26'sd8388607) begin
+      omega_9 <= 24'h7f_ffff;
+    end else if (rate_new < -26'sd8388608) begin
+      omega_9 <= 24'h80_0000;
+    end else begin
+      omega_9 <= rate_new[23:0];
+    end
+    minus_old_9 <= minus_old_8;
+    plus_old_9 <= plus_old_8;
+    for (int part = 0; part < 2; part++) begin
+      minus_negative_9[part] <= minus_difference_8[part] < 0;
+      plus_negative_9[part] <= plus_difference_8[part] < 0;
+    end
+    for (int part = 0; part < 2; part++) begin
+      minus_high_9[part] <= minus_difference_8[part] * $signed({1'b0, gm_8[15:8]});
+      minus_low_9[part] <= minus_difference_8[part] * $signed({1'b0, gm_8[7:0]});
+      plus_high_9[part] <= plus_difference_8[part] * $signed({1'b0, gp_8[15:8]});
+      plus_low_9[part] <= plus_difference_8[part] * $signed({1'b0, gp_8[7:0]});
+    end
+  end
+
+  // stage 10: rotation of phi, the next applied angle, updated taps
+  component_t  c0_real;
+  component_t  c0_imag;
+  component_t  c0_real_10;
+  component_t  c0_imag_10;
+  logic [23:0] predicted;
+  logic [9:0]  angle_10;
+  component_t  minus_10 [2];
+  component_t  plus_10 [2];
+
+  pnt_sintab u_sintab_phase (
+    .angle(angle_9),
+    .rot_c(c0_real),
+    .rot_s(c0_imag)
+  );
+
+  assign predicted = phi_9 + {omega_9[22:0], 1'b0} + 24'h00_2000;
+
+  // TM + RND(GM (TMM - TM), 16), formed over TM << 16 from the two gain bytes;
+  // GM is not negative, so the product has the sign of the difference
+  function automatic component_t tap_update(input component_t tap, input logic signed [25:0] upper,
+                                            input logic signed [25:0] lower, input logic negative);
+    logic signed [39:0] sum;
+    sum = 40'($signed({tap, 16'd0})) + (40'(upper) <<< 8) + 40'(lower) + (negative ? 40'sd32767 : 40'sd32768);
+    return saturate16(24'(sum >>> 16));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    c0_real_10 <= c0_real;
+    c0_imag_10 <= c0_imag;
+    angle_10 <= predicted[23:14];
+    for (int part = 0; part < 2; part++) begin
+      minus_10[part] <= tap_update(minus_old_9[part], minus_high_9[part], minus_low_9[part], minus_negative_9[part]);
+      plus_10[part] <= tap_update(plus_old_9[part], plus_high_9[part], plus_low_9[part], plus_negative_9[part]);
+    end
+  end
+
+  // stage 11: coefficient products, one per C0 component and tap byte
+  component_t         rot_real;
+  component_t         rot_imag;
+  logic [31:0]        rotation_11;
+  component_t         c0_real_11;
+  component_t         c0_imag_11;
+  logic [9:0]         angle_11;
+  logic signed [24:0] minus_products_11 [2][2][2];
+  logic signed [24:0] plus_products_11 [2][2][2];
+
+  pnt_sintab u_sintab_prediction (
+    .angle(angle_10),
+    .rot_c(rot_real),
+    .rot_s(rot_imag)
+  );
+
+  // index [c0 part][tap part][byte]: 0 is real and the lower byte
+  function automatic logic signed [24:0] byte_product(input component_t c0, input component_t tap, input int upper);
+    return upper != 0 ? c0 * $signed(tap[15:8]) : c0 * $signed({1'b0, tap[7:0]});
+  endfunction
+
+  always_ff @(posedge clk) begin
+    rotation_11 <= {rot_imag, rot_real};
+    c0_real_11 <= c0_real_10;
+    c0_imag_11 <= c0_imag_10;
+    angle_11 <= angle_10;
+    for (int tap_part = 0; tap_part < 2; tap_part++) begin
+      for (int upper = 0; upper < 2; upper++) begin
+        minus_products_11[0][tap_part][upper] <= byte_product(c0_real_10, minus_10[tap_part], upper);
+        minus_products_11[1][tap_part][upper] <= byte_product(c0_imag_10, minus_10[tap_part], upper);
+        plus_products_11[0][tap_part][upper] <= byte_product(c0_real_10, plus_10[tap_part], upper);
+        plus_products_11[1][tap_part][upper] <= byte_product(c0_imag_10, plus_10[tap_part], upper);
+      end
+    end
+  end
+
+  // stage 12: coefficient sums, rounding and the tables
+  // CM = -(C0 TM) rounds as RND(-(C0 TM)), because RND is symmetric, so the
+  // negation goes into the sums: real s ti - c tr, imaginary -(c ti + s tr).
+  // The sum is also formed with either rounding constant, and its sign picks
+  // one, so that no adder follows the sum.
+  function automatic component_t coefficient(input logic signed [24:0] plus_upper, input logic signed [24:0] plus_lower,
+                                             input logic signed [24:0] minus_upper,
+                                             input logic signed [24:0] minus_lower);
+    logic signed [33:0] product;
+    logic signed [33:0] rounded_up;
+    logic signed [33:0] rounded_down;
+    product = (34'(plus_upper) <<< 8) + 34'(plus_lower) - (34'(minus_upper) <<< 8) - 34'(minus_lower);
+    rounded_up = (34'(plus_upper) <<< 8) + 34'(plus_lower) - (34'(minus_upper) <<< 8) - 34'(minus_lower) + 34'sd8192;
+    rounded_down = (34'(plus_upper) <<< 8) + 34'(plus_lower) - (34'(minus_upper) <<< 8) - 34'(minus_lower)
+                 + 34'sd8191;
+    return saturate16(24'((product < 0 ? rounded_down : rounded_up) >>> 14));
+  endfunction
+
+  function automatic component_t coefficient_negated(input logic signed [24:0] first_upper,
+                                                     input logic signed [24:0] first_lower,
+                                                     input logic signed [24:0] second_upper,
+                                                     input logic signed [24:0] second_lower);
+    logic signed [33:0] product;
+    logic signed [33:0] rounded_up;
+    logic signed [33:0] rounded_down;
+    product = -(34'(first_upper) <<< 8) - 34'(first_lower) - (34'(second_upper) <<< 8) - 34'(second_lower);
+    rounded_up = -(34'(first_upper) <<< 8) - 34'(first_lower) - (34'(second_upper) <<< 8) - 34'(second_lower)
+               + 34'sd8192;
+    rounded_down = -(34'(first_upper) <<< 8) - 34'(first_lower) - (34'(second_upper) <<< 8) - 34'(second_lower)
+                 + 34'sd8191;
+    return saturate16(24'((product < 0 ? rounded_down : rounded_up) >>> 14));
+  endfunction
+
+  logic [95:0] coefficients;
+
+  // [c0 part][tap part][byte]: s ti is [1][1], c tr is [0][0], c ti is [0][1], s tr is [1][0]
+  assign coefficients = {coefficient_negated(plus_products_11[0][1][1], plus_products_11[0][1][0],
+                                             plus_products_11[1][0][1], plus_products_11[1][0][0]),
+                         coefficient(plus_products_11[1][1][1], plus_products_11[1][1][0],
+                                     plus_products_11[0][0][1], plus_products_11[0][0][0]),
+                         coefficient_negated(minus_products_11[0][1][1], minus_products_11[0][1][0],
+                                             minus_products_11[1][0][1], minus_products_11[1][0][0]),
+                         coefficient(minus_products_11[1][1][1], minus_products_11[1][1][0],
+                                     minus_products_11[0][0][1], minus_products_11[0][0][0]),
+                         c0_imag_11, c0_real_11};
+
+  // Coefficient sets need no reset, because the drain reads a set only after it was stored.
+  always_ff @(posedge clk) begin
+    if (valid[11]) begin
+      coef_table[{stream[11], par[11]}] <= coefficients;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_valid <= 1'b0;
+      coef_stream <= '0;
+      coef_par <= 1'b0;
+    end else begin
+      coef_valid <= valid[11] && !cfg_init;
+      coef_stream <= stream[11];
+      coef_par <= par[11];
+    end
+  end
+
+  // state writes
+  always_ff @(posedge clk) begin
+    if (rst || cfg_init) begin
+      phi <= '0;
+      omega <= '0;
+      tap_minus <= '0;
+      tap_plus <= '0;
+      angle <= '0;
+      updates <= '0;
+      rot_table <= {2*STREAMS{ROTATION_ZERO}};
+    end else begin
+      if (valid[9]) begin
+        phi[stream[9]] <= phi_9;
+        omega[stream[9]] <= omega_9;
+      end
+      if (valid[10]) begin
+        tap_minus[stream[10]] <= {minus_10[1], minus_10[0]};
+        tap_plus[stream[10]] <= {plus_10[1], plus_10[0]};
+      end
+      if (valid[11]) begin
+        angle[stream[11]][par[11]] <= angle_11;
+        rot_table[{stream[11], par[11]}] <= rotation_11;
+        updates[stream[11]] <= updates[stream[11]] + 16'd1;
+      end
+    end
+  end
+
+  // readback
+  always_comb begin
+    case (rb_field)
+      RB_PHASE: rb_data = {16'd0, phi[rb_stream][23:8]};
+      RB_RATE: rb_data = {{8{omega[rb_stream][23]}}, omega[rb_stream]};
+      RB_TAP_MINUS: rb_data = {tap_minus[rb_stream][1], tap_minus[rb_stream][0]};
+      RB_TAP_PLUS: rb_data = {tap_plus[rb_stream][1], tap_plus[rb_stream][0]};
+      RB_NOISE: rb_data = {16'd0, noise[rb_stream]};
+      RB_SYMBOLS: rb_data = {16'd0, updates[rb_stream]};
+      default: rb_data = '0;
+    endcase
+  end
+
+  assign busy = |valid || coef_valid || gain_busy;
+
+  // hazards
+  // Entries of one stream are a symbol apart, so an entry never finds its
+  // stream in the pipeline and always finds the gains of its symbol ready.
+  always_ff @(posedge clk) begin
+    if (!rst && accept) begin
+      assert (gain_ready[ho.stream])
+        else $error("gains of stream %0d are not ready at its hand-off", ho.stream);
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        assert (!(valid[stage] && stream[stage] == ho.stream))
+          else $error("stream %0d handed off while its last entry is in stage %0d", ho.stream, stage);
+      end
+    end
+  end
+
+endmodule
