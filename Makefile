@@ -1,7 +1,7 @@
 # PNT block: synthesis, layout and hand-off views
 
 THREADS ?= 8
-LANES ?= 3
+LANES ?= 2
 TOP := pnt
 BUILD_DIR ?= build/pnt
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

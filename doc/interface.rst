@@ -66,17 +66,25 @@ scan_in, scan_out                   16    in,   Scan chains (tied low in RTL,
 =================================== ===== ===== =====================================
 
 The APB slave follows AMBA APB (version 2.0 signals with ``pready`` and
-``pslverr``). Every access waits for the core domain, so ``apb_pready`` is low
-for at least four ``apb_clk`` cycles of the access phase. While the core is in
-reset an access completes with ``apb_pslverr`` and read data 0. An APB reset
-abandons an access in flight. An access that starts in the first cycle after
-either reset ends is served normally.
+``pslverr``). Every access waits for the core domain, so the access phase
+lasts at least four ``apb_clk`` cycles (five when an access follows another at
+once) at the specified clocks. While the core is in reset an access completes
+with ``apb_pslverr`` and read data 0, after three cycles of the APB side's
+reset synchronizer. An APB reset abandons an access in flight, and the first
+handshake after it is a read of the held address that answers nobody, so the
+core never holds half an access. An access that starts in the first cycle
+after either reset ends is served normally. A write that meets a reset of
+either domain may or may not take effect.
 
 Registers
 ---------
 
 All registers are 32 bits wide and in the core domain. Unused bits read as 0
-and ignore writes. An address that is not listed reads as 0 and completes with
+and ignore writes. A write to a read-only register is ignored without
+``apb_pslverr``, and a write returns read data 0. A range whose STOP is
+START - 1 is empty; one with STOP further below START makes N too large, so the
+enable is refused. PLAN_NR reads back as written, and values above 16 count as
+16. An address that is not listed reads as 0 and completes with
 ``apb_pslverr``. A write marked *idle* is done only while STATUS.IDLE is set;
 otherwise nothing changes and the access completes with ``apb_pslverr``.
 
@@ -84,7 +92,8 @@ otherwise nothing changes and the access completes with ``apb_pslverr``.
 Address     Name             Access Reset    Fields
 =========== ================ ====== ======== =====================================================
 0x000       CTRL             rw              [0] ENABLE. Setting it is refused (pslverr) while
-                                             the plan's N is outside 2,048 to 4,000.
+                                             the plan's N is outside 2,048 to 4,000, or while
+                                             the core is not idle.
 0x004       STATUS           ro              [0] IDLE, [1] ENABLE as set
 0x008       ERRORS           rw1c            Sticky flags: [0] OUTSIDE, [1] UNFRAMED, [2] MISSING,
                                              [3] REPEAT, [4] PARTIAL. Writing 1 clears a flag.

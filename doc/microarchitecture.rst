@@ -87,7 +87,8 @@ Signal              Dir.     Width        Meaning
 =================== ======== ============ ===============================================
 ``wr_en[s]``        wr->buf  8            Write of stream s this cycle (``slot_phase = 0``)
 ``wr_word[s]``      wr->buf  8 x 9        Ring word address
-``wr_data[s]``      wr->buf  8 x 256      Word
+``wr_data[s]``      wr->buf  8 x 256      Word, held in the cycle after ``wr_en[s]`` as
+                                          well, when the macro takes it
 ``sym_valid``       wr->dr   1            A symbol's last word was written
 ``sym_stream``      wr->dr   3            Its stream
 ``sym_par``         wr->dr   1            Its parity
@@ -108,7 +109,8 @@ Drain, buffer and lanes
 Signal              Dir.     Width        Meaning
 =================== ======== ============ ===============================================
 ``rd_en[l]``        dr->buf  LANES        Read for lane l this cycle (``slot_phase = 1``);
-                                          at most one read per macro per cycle
+                                          at most one read per group of two streams
+                                          (2g and 2g+1) per cycle
 ``rd_stream[l]``    dr->buf  LANES x 3    Stream
 ``rd_word[l]``      dr->buf  LANES x 9    Ring word address
 ``rd_valid[l]``     buf->ln  LANES        Read data for lane l, exactly ``RD_LAT`` = 4

@@ -28,8 +28,27 @@ foreach inst [$block getInsts] {
   [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Clock gates that synthesis inferred from register enables have their test enable tied low.
+# They move to scan_en like the gates of the RTL, so that shift clocks every flop.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || [$net getName] eq "scan_en"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr opened
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $opened inferred clock gates on scan_en"
 
 stage_hook scan_swap
 write_db $build_dir/2_scan.odb

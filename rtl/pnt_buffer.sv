@@ -29,15 +29,15 @@ module pnt_buffer
 
   // read requests on their way to the lanes
   logic [LANES-1:0]                          macro_valid;
-  logic [LANES-1:0][2:0]                     macro_stream;
-  logic [LANES-1:0]                          macro_side;
+  logic [LANES-1:0][1:0]                     macro_group;
   logic [LANES-1:0]                          capture_valid;
-  logic [LANES-1:0][2:0]                     capture_stream;
-  logic [LANES-1:0]                          capture_side;
+  logic [LANES-1:0][1:0]                     capture_group;
   logic [LANES-1:0]                          select_valid;
+  logic [LANES-1:0][1:0]                     select_group;
 
   logic [STREAMS-1:0][1:0][WORD_BITS-1:0]    macro_data;
-  logic [GROUPS-1:0][LANES-1:0][WORD_BITS-1:0] group_word;
+  logic [STREAMS-1:0][1:0]                   macro_read;
+  logic [GROUPS-1:0][WORD_BITS-1:0]          group_word;
   logic [LANES-1:0][WORD_BITS-1:0]           lane_word;
   logic                                      busy_next;
 
@@ -57,11 +57,10 @@ module pnt_buffer
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      macro_stream[lane] <= rd_stream[lane];
-      macro_side[lane] <= rd_word[lane][0];
+      macro_group[lane] <= rd_stream[lane][2:1];
     end
-    capture_stream <= macro_stream;
-    capture_side <= macro_side;
+    capture_group <= macro_group;
+    select_group <= capture_group;
   end
 
   // channel registers and macros of each stream
@@ -72,7 +71,6 @@ module pnt_buffer
     logic [1:0]             enable;
     logic [1:0]             write;
     logic [1:0][7:0]        address;
-    logic [WORD_BITS-1:0]   write_data;
 
     always_comb begin
       for (int side = 0; side < 2; side++) begin
@@ -89,29 +87,30 @@ module pnt_buffer
       if (rst) begin
         enable <= '0;
         write <= '0;
+        macro_read[s] <= '0;
       end else begin
         for (int side = 0; side < 2; side++) begin
           enable[side] <= write_hit[side] || read_hit[side] != '0;
           write[side] <= write_hit[side];
+          macro_read[s][side] <= enable[side] && !write[side];
         end
       end
     end
 
-    // The write word is taken every cycle rather than only with wr_en, to save a load
-    // select on 2,048 flops. It changes only as the writer's staging word fills.
     always_ff @(posedge clk) begin
       for (int side = 0; side < 2; side++) begin
         address[side] <= write_hit[side] ? wr_word[s][8:1] : read_address[side];
       end
-      write_data <= wr_data[s];
     end
 
+    // The write word comes straight from the writer, which holds it in the cycle after
+    // wr_en, when the macro takes it.
     pnt_sram u_sram_a (
       .clk        (clk),
       .enable     (enable[0]),
       .write      (write[0]),
       .address    (address[0]),
-      .write_data (write_data),
+      .write_data (wr_data[s]),
       .read_data  (macro_data[s][0])
     );
 
@@ -120,7 +119,7 @@ module pnt_buffer
       .enable     (enable[1]),
       .write      (write[1]),
       .address    (address[1]),
-      .write_data (write_data),
+      .write_data (wr_data[s]),
       .read_data  (macro_data[s][1])
     );
 
@@ -129,39 +128,46 @@ module pnt_buffer
       if (!rst) begin
         for (int side = 0; side < 2; side++) begin
           assert (!(write_hit[side] && read_hit[side] != '0));
-          assert ($onehot0(read_hit[side]));
         end
       end
     end
   end
 
-  // first select, in the channel of each group of two streams
-  // Unread macros show X, so every source is masked by its own select and a word that
-  // no lane asked for is taken as zero.
+  // group registers, in the channel of each group of two streams
+  // Unread macros show X, so every macro is masked by its own read flag and a group that
+  // served no read takes zero.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [LANES-1:0][WORD_BITS-1:0] word_next;
+    logic [LANES-1:0]     group_hit;
+    logic [WORD_BITS-1:0] word_next;
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        word_next[lane] = '0;
-        for (int macro = 0; macro < 4; macro++) begin
-          word_next[lane] = word_next[lane] | (macro_data[2 * g + macro / 2][macro % 2] & {WORD_BITS{capture_valid[lane] && {capture_stream[lane], capture_side[lane]} == 4'(4 * g + macro)}});
-        end
+        group_hit[lane] = rd_en[lane] && rd_stream[lane][2:1] == 2'(g);
+      end
+      word_next = '0;
+      for (int macro = 0; macro < 4; macro++) begin
+        word_next = word_next | (macro_data[2 * g + macro / 2][macro % 2] & {WORD_BITS{macro_read[2 * g + macro / 2][macro % 2]}});
       end
     end
 
     always_ff @(posedge clk) begin
       group_word[g] <= word_next;
     end
+
+    // one read per group
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert ($onehot0(group_hit));
+      end
+    end
   end
 
-  // second select, per lane
-  // A group that the lane did not read holds zero for it, so the groups are simply joined.
+  // lane select
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_word[lane] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        lane_word[lane] = lane_word[lane] | group_word[g][lane];
+        lane_word[lane] = lane_word[lane] | (group_word[g] & {WORD_BITS{select_valid[lane] && select_group[lane] == 2'(g)}});
       end
     end
   end

@@ -81,10 +81,10 @@ module pnt_drain
   logic [LANES-1:0][1:0][9:0] slot_low;
   logic [LANES-1:0]           read_request;
   logic [LANES-1:0][2:0]      read_stream;
-  logic [LANES-1:0][9:0]      read_ptr;
   logic [LANES-1:0]           read_grant;
   logic [LANES-1:0]           lane_busy;
   logic                       read_turn;
+  logic [LANE_BITS-1:0]       read_first;
 
   // assignment
   logic                 pick_lane_found;
@@ -215,7 +215,6 @@ module pnt_drain
       .slot_low       (slot_low[l]),
       .read_request   (read_request[l]),
       .read_stream    (read_stream[l]),
-      .read_ptr       (read_ptr[l]),
       .read_grant     (read_grant[l]),
       .rd_en          (rd_en[l]),
       .rd_stream      (rd_stream[l]),
@@ -241,17 +240,29 @@ module pnt_drain
   end
 
   // read arbitration
-  // One read per macro and cycle: a lower lane wins a macro (stream and word
-  // parity) that a higher one also asks for.
+  // The buffer serves one read per group of two streams and cycle. Lanes that ask
+  // for the same group are ranked from read_first, which moves on every read turn.
+  function automatic int read_rank(input int lane, input logic [LANE_BITS-1:0] first);
+    read_rank = (lane >= int'(first)) ? lane - int'(first) : lane + LANES - int'(first);
+  endfunction
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       read_grant[l] = 1'b1;
-      for (int k = 0; k < l; k++) begin
-        if (read_request[k] && read_stream[k] == read_stream[l]
-            && read_ptr[k][0] == read_ptr[l][0]) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (k != l && read_request[k] && read_stream[k][2:1] == read_stream[l][2:1]
+            && read_rank(k, read_first) < read_rank(l, read_first)) begin
           read_grant[l] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || cfg_init) begin
+      read_first <= '0;
+    end else if (read_turn) begin
+      read_first <= (read_first == LANE_BITS'(LANES - 1)) ? '0 : read_first + 1'b1;
     end
   end
 

@@ -41,7 +41,6 @@ module pnt_drain_lane
 
   output logic                    read_request,
   output logic [2:0]              read_stream,
-  output logic [9:0]              read_ptr,
   input  logic                    read_grant,
   output logic                    rd_en,
   output logic [2:0]              rd_stream,
@@ -117,6 +116,7 @@ module pnt_drain_lane
   logic        read_slot;
   logic [1:0]  read_kind;
   logic        read_take;
+  logic [8:0]  read_ptr;
   logic        last_word;
   logic        final_tone;
   logic        first_tone;
@@ -154,9 +154,9 @@ module pnt_drain_lane
 
   always_comb begin
     case (read_kind)
-      READ_PREV:  read_ptr = run_ptr[read_slot] - 10'd1;
-      READ_WORDS: read_ptr = run_ptr[read_slot] + {6'd0, read_count[read_slot]};
-      default:    read_ptr = run_ptr[read_slot] + {6'd0, run_last_word[read_slot]} + 10'd1;
+      READ_PREV:  read_ptr = 9'(run_ptr[read_slot] - 10'd1);
+      READ_WORDS: read_ptr = 9'(run_ptr[read_slot] + {6'd0, read_count[read_slot]});
+      default:    read_ptr = 9'(run_ptr[read_slot] + {6'd0, run_last_word[read_slot]} + 10'd1);
     endcase
   end
 
@@ -351,7 +351,7 @@ module pnt_drain_lane
 
   always_ff @(posedge read_clk) begin
     rd_stream <= read_stream;
-    rd_word   <= read_ptr[8:0];
+    rd_word   <= read_ptr;
   end
 
   assign land_word = tag_word[RD_LAT];

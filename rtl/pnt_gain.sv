@@ -1,10 +1,11 @@
 // Gain step of the eight streams: noise estimate, measurement variances and
 // the Riccati recursion of the phase and tap filters. One engine serves the
 // streams in turn, round robin over those with a step pending, and runs each
-// step as a fixed schedule of 52 cycles on three dividers (two quotient bits a
-// cycle), one adder and a three-stage multiplier. Eight steps queued at once
-// therefore end within 416 cycles. Statistics are stored at the hand-off, and
-// the step is queued once the update has read the old gains.
+// step as a fixed schedule of 111 cycles around one divider (two quotient bits
+// a cycle), one adder and a multiplier that takes two gain bits a cycle, so
+// eight steps queued together end within 888 cycles. The predicted and updated
+// covariances are written back into the stream's own registers as they are
+// formed, so the engine holds no copy of them.
 module pnt_gain
   import pnt_pkg::*;
 (
@@ -33,29 +34,33 @@ module pnt_gain
   output logic                         busy
 );
 
-  // schedule of a step, by cycle
-  localparam logic [5:0] AT_FETCH = 6'd0;
-  localparam logic [5:0] AT_PHASE = 6'd1;
-  localparam logic [5:0] AT_PHASE_RATE = 6'd2;
-  localparam logic [5:0] AT_RATE = 6'd3;
-  localparam logic [5:0] AT_MINUS = 6'd4;
-  localparam logic [5:0] AT_PLUS = 6'd5;
-  localparam logic [5:0] AT_NOISE_SET = 6'd10;
-  localparam logic [5:0] AT_VARIANCES = 6'd11;
-  localparam logic [5:0] AT_PHASE_DENOMINATOR = 6'd27;
-  localparam logic [5:0] AT_MINUS_DENOMINATOR = 6'd28;
-  localparam logic [5:0] AT_PLUS_DENOMINATOR = 6'd29;
-  localparam logic [5:0] AT_PHASE_GAIN = 6'd28;
-  localparam logic [5:0] AT_MINUS_GAIN = 6'd29;
-  localparam logic [5:0] AT_PLUS_GAIN = 6'd30;
-  localparam logic [5:0] AT_K0 = 6'd38;
-  localparam logic [5:0] AT_GM = 6'd39;
-  localparam logic [5:0] AT_GP = 6'd40;
-  localparam logic [5:0] AT_PHASE_RATE_PRODUCT = 6'd41;
-  localparam logic [5:0] AT_K1 = 6'd47;
-  localparam logic [5:0] AT_DONE = 6'd50;
+  // Schedule of a step, by cycle. A division loaded in cycle L with 2S
+  // quotient bits leaves its quotient to be read in cycle L + S + 1, where the
+  // next division is loaded. A product loaded in cycle L is read in L + 9.
+  localparam logic [6:0] AT_PREDICT_PHASE = 7'd0;
+  localparam logic [6:0] AT_PREDICT_CROSS = 7'd1;
+  localparam logic [6:0] AT_PREDICT_RATE = 7'd2;
+  localparam logic [6:0] AT_PREDICT_MINUS = 7'd3;
+  localparam logic [6:0] AT_PREDICT_PLUS = 7'd4;
+  localparam logic [6:0] AT_NOISE = 7'd10;
+  localparam logic [6:0] AT_PHASE_VARIANCE = 7'd11;
+  localparam logic [6:0] AT_RATE_GAIN = 7'd27;
+  localparam logic [6:0] AT_PHASE_GAIN = 7'd36;
+  localparam logic [6:0] AT_RATE_UPDATE = 7'd45;
+  localparam logic [6:0] AT_MINUS_VARIANCE = 7'd46;
+  localparam logic [6:0] AT_PHASE_UPDATE = 7'd55;
+  localparam logic [6:0] AT_CROSS_PRODUCT = 7'd56;
+  localparam logic [6:0] AT_MINUS_GAIN = 7'd63;
+  localparam logic [6:0] AT_CROSS_UPDATE = 7'd65;
+  localparam logic [6:0] AT_PLUS_VARIANCE = 7'd73;
+  localparam logic [6:0] AT_MINUS_UPDATE = 7'd82;
+  localparam logic [6:0] AT_PLUS_GAIN = 7'd90;
+  localparam logic [6:0] AT_PLUS_PRODUCT = 7'd100;
+  localparam logic [6:0] AT_PLUS_UPDATE = 7'd109;
+  localparam logic [6:0] AT_DONE = 7'd110;
 
-  // products and the covariance each one updates
+  localparam int GAIN_LIMIT = N_MIN / 2;
+
   typedef enum logic [2:0] {
     TO_P00,
     TO_P01,
@@ -80,17 +85,7 @@ module pnt_gain
   // engine
   logic                            active;
   logic [2:0]                      current;
-  logic [5:0]                      cycle;
-  logic [31:0]                     phase_variance;
-  logic signed [31:0]              phase_rate;
-  logic [31:0]                     phase_rate_magnitude;
-  logic [31:0]                     rate_variance;
-  logic [31:0]                     minus_variance;
-  logic [31:0]                     plus_variance;
-  logic [15:0]                     noise;
-  logic                            weight_zero;
-  logic [32:0]                     phase_denominator;
-  logic [15:0]                     phase_gain;
+  logic [6:0]                      cycle;
 
   // next stream, round robin after the current one
   logic [2*STREAMS-1:0]            doubled;
@@ -124,7 +119,7 @@ module pnt_gain
         cycle <= '0;
       end
     end else begin
-      cycle <= cycle + 6'd1;
+      cycle <= cycle + 7'd1;
       if (cycle == AT_DONE) begin
         active <= 1'b0;
       end
@@ -156,16 +151,157 @@ module pnt_gain
 
   assign busy = active || |pending;
 
-  // the adder: predicted covariances, then the denominators of the gains
-  logic signed [35:0] add_a;
-  logic signed [35:0] add_b;
-  logic signed [35:0] add_c;
-  logic signed [35:0] add_d;
+  // the current stream's registers
+  logic [31:0]        phase_variance;
+  logic signed [31:0] cross_variance;
+  logic [31:0]        rate_variance;
+  logic [31:0]        minus_variance;
+  logic [31:0]        plus_variance;
+  logic [31:0]        cross_magnitude;
+  logic [15:0]        noise;
+  logic [15:0]        noise_next;
+  logic               weight_zero;
+
+  assign phase_variance = p00[current];
+  assign cross_variance = p01[current];
+  assign rate_variance = p11[current];
+  assign minus_variance = qm[current];
+  assign plus_variance = qp[current];
+  assign cross_magnitude = cross_variance < 0 ? 32'(-cross_variance) : cross_variance;
+
+  // divider
+  logic        divide_load;
+  logic        divisor_keep;
+  logic [33:0] remainder_start;
+  logic [32:0] dividend_low;
+  logic [32:0] divisor_start;
+  logic        divisor_start_zero;
+  logic [32:0] quotient;
+  logic        divisor_zero;
+
+  // adder, for the predictions, the gain denominators and the updates
+  logic signed [35:0] add_first;
+  logic signed [35:0] add_second;
+  logic signed [35:0] add_third;
+  logic [15:0]        add_constant;
   logic signed [35:0] add_sum;
+  logic               sum_write;
+  target_t            sum_target;
+
+  // multiplier
+  logic [15:0]        multiplier;
+  logic signed [32:0] multiplicand;
+  logic signed [33:0] product;
+  logic [3:0]         product_left;
 
   function automatic logic signed [35:0] word(input logic [31:0] value);
     return $signed({4'd0, value});
   endfunction
+
+  always_comb begin
+    add_first = '0;
+    add_second = '0;
+    add_third = '0;
+    add_constant = '0;
+    sum_write = 1'b1;
+    sum_target = TO_P00;
+    case (cycle)
+      AT_PREDICT_PHASE: begin
+        add_first = word(phase_variance);
+        add_second = 36'(cross_variance) <<< 1;
+        add_third = word(rate_variance);
+        add_constant = q_phi;
+      end
+      AT_PREDICT_CROSS: begin
+        add_first = 36'(cross_variance);
+        add_third = word(rate_variance);
+        sum_target = TO_P01;
+      end
+      AT_PREDICT_RATE: begin
+        add_third = word(rate_variance);
+        add_constant = q_omega;
+        sum_target = TO_P11;
+      end
+      AT_PREDICT_MINUS: begin
+        add_first = word(minus_variance);
+        add_constant = q_tap;
+        sum_target = TO_QM;
+      end
+      AT_PREDICT_PLUS: begin
+        add_first = word(plus_variance);
+        add_constant = q_tap;
+        sum_target = TO_QP;
+      end
+      AT_RATE_GAIN: begin
+        add_first = word(phase_variance);
+        add_second = divisor_zero ? '0 : word({2'd0, quotient[29:0]});
+        sum_write = 1'b0;
+      end
+      AT_MINUS_GAIN: begin
+        add_first = word(minus_variance);
+        add_second = divisor_zero ? '0 : word(quotient[31:0]);
+        sum_write = 1'b0;
+      end
+      AT_PLUS_GAIN: begin
+        add_first = word(plus_variance);
+        add_second = divisor_zero ? '0 : word(quotient[31:0]);
+        sum_write = 1'b0;
+      end
+      AT_RATE_UPDATE: begin
+        add_second = ~36'(product);
+        add_third = word(rate_variance);
+        add_constant = 16'd1;
+        sum_target = TO_P11;
+      end
+      AT_PHASE_UPDATE: begin
+        add_first = word(phase_variance);
+        add_second = ~36'(product);
+        add_constant = 16'd1;
+      end
+      AT_CROSS_UPDATE: begin
+        add_first = 36'(cross_variance);
+        add_second = ~36'(product);
+        add_constant = 16'd1;
+        sum_target = TO_P01;
+      end
+      AT_MINUS_UPDATE: begin
+        add_first = word(minus_variance);
+        add_second = ~36'(product);
+        add_constant = 16'd1;
+        sum_target = TO_QM;
+      end
+      AT_PLUS_UPDATE: begin
+        add_first = word(plus_variance);
+        add_second = ~36'(product);
+        add_constant = 16'd1;
+        sum_target = TO_QP;
+      end
+      default: begin
+        sum_write = 1'b0;
+      end
+    endcase
+  end
+
+  assign add_sum = add_first + add_second + add_third + $signed({20'd0, add_constant});
+
+  // Sums are written a cycle later, from a register, so that the saturation
+  // and the write select stay off the adder's cycle.
+  logic signed [35:0] sum;
+  logic               write;
+  target_t            write_target;
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      write <= 1'b0;
+    end else begin
+      write <= active && sum_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum <= add_sum;
+    write_target <= sum_target;
+  end
 
   function automatic logic [31:0] saturate_unsigned(input logic signed [35:0] value);
     if (value < 0) begin
@@ -187,372 +323,234 @@ module pnt_gain
     return value[31:0];
   endfunction
 
-  logic [32:0] quotient_phase;
-  logic [32:0] quotient_minus;
-  logic [32:0] quotient_plus;
-  logic        zero_phase;
-  logic        zero_minus;
-  logic        zero_plus;
+  logic [31:0] covariance_next;
 
-  // The covariances of the stream are fetched into the working registers first,
-  // so the stream select stays off the adder. Each prediction then replaces its
-  // own covariance, after the last sum that reads it.
-  always_comb begin
-    add_a = word(phase_variance);
-    add_b = $signed({{4{phase_rate[31]}}, phase_rate}) <<< 1;
-    add_c = word(rate_variance);
-    add_d = word({16'd0, q_phi});
-    case (cycle)
-      AT_PHASE_RATE: begin
-        add_a = $signed({{4{phase_rate[31]}}, phase_rate});
-        add_b = '0;
-        add_d = '0;
-      end
-      AT_RATE: begin
-        add_a = '0;
-        add_b = '0;
-        add_d = word({16'd0, q_omega});
-      end
-      AT_MINUS: begin
-        add_a = word(minus_variance);
-        add_b = '0;
-        add_c = '0;
-        add_d = word({16'd0, q_tap});
-      end
-      AT_PLUS: begin
-        add_a = word(plus_variance);
-        add_b = '0;
-        add_c = '0;
-        add_d = word({16'd0, q_tap});
-      end
-      AT_PHASE_DENOMINATOR: begin
-        add_a = word(phase_variance);
-        add_b = zero_phase ? '0 : word({2'd0, quotient_phase[29:0]});
-        add_c = '0;
-        add_d = '0;
-      end
-      AT_MINUS_DENOMINATOR: begin
-        add_a = word(minus_variance);
-        add_b = zero_minus ? '0 : word(quotient_minus[31:0]);
-        add_c = '0;
-        add_d = '0;
-      end
-      AT_PLUS_DENOMINATOR: begin
-        add_a = word(plus_variance);
-        add_b = zero_plus ? '0 : word(quotient_plus[31:0]);
-        add_c = '0;
-        add_d = '0;
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign covariance_next = write_target == TO_P01 ? saturate_signed(sum) : saturate_unsigned(sum);
 
-  assign add_sum = add_a + add_b + add_c + add_d;
-
-  // predicted covariances of the step
-  always_ff @(posedge clk) begin
-    if (active) begin
-      case (cycle)
-        AT_FETCH: begin
-          phase_variance <= p00[current];
-          phase_rate <= p01[current];
-          rate_variance <= p11[current];
-          minus_variance <= qm[current];
-          plus_variance <= qp[current];
-        end
-        AT_PHASE: phase_variance <= saturate_unsigned(add_sum);
-        AT_PHASE_RATE: phase_rate <= saturate_signed(add_sum);
-        AT_RATE: rate_variance <= saturate_unsigned(add_sum);
-        AT_MINUS: minus_variance <= saturate_unsigned(add_sum);
-        AT_PLUS: plus_variance <= saturate_unsigned(add_sum);
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  // denominators of the gains, a cycle before their divisions start
-  logic [32:0] minus_denominator;
-  logic [32:0] plus_denominator;
-
-  always_ff @(posedge clk) begin
-    case (cycle)
-      AT_PHASE_DENOMINATOR: phase_denominator <= add_sum[32:0];
-      AT_MINUS_DENOMINATOR: minus_denominator <= add_sum[32:0];
-      AT_PLUS_DENOMINATOR: plus_denominator <= add_sum[32:0];
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    phase_rate_magnitude <= phase_rate < 0 ? 32'(-phase_rate) : phase_rate;
-  end
-
-  // dividers
-  logic        load_phase;
-  logic        load_minus;
-  logic        load_plus;
-  logic [33:0] start_phase;
-  logic [32:0] low_phase;
-  logic [32:0] divisor_phase;
-  logic [5:0]  steps_phase;
-  logic [33:0] start_minus;
-  logic [32:0] low_minus;
-  logic [32:0] divisor_minus;
-  logic [33:0] start_plus;
-  logic [32:0] low_plus;
-  logic [32:0] divisor_plus;
-  logic [5:0]  steps_tap;
-
-  // m = E / W with an overflow step, then RPHI = (SIGMA2 << 14) / P, K0 and K1.
+  // Divisions, each with 2S quotient bits:
+  //   cycle 0,  E / W, 18 bits, of which bit 17 or 16 saturates the mean
+  //   cycle 11, RPHI = (SIGMA2 << 14) / P, 30 bits
+  //   cycle 27, K1 = (|a01| << 16) / den, 16 bits, with den = a00 + RPHI
+  //   cycle 36, K0 = (a00 << 16) / den, 18 bits, on the same divisor
+  //   cycle 46, RM = (SIGMA2 << 16) / LM, 32 bits, then GM in cycle 63
+  //   cycle 73, RP = (SIGMA2 << 16) / LP, 32 bits, then GP in cycle 90
   // SIGMA2 << 14 is below 2^30 and SIGMA2 << 16 below 2^32, so RPHI, RM and RP
-  // reach their limit only for a zero divisor and need no overflow step.
+  // reach their limit only for a zero divisor, where they count as 0.
   always_comb begin
-    load_phase = active;
-    start_phase = '0;
-    low_phase = '0;
-    divisor_phase = phase_denominator;
-    steps_phase = '0;
+    divide_load = active;
+    divisor_keep = 1'b0;
+    remainder_start = '0;
+    dividend_low = '0;
+    divisor_start = '0;
     case (cycle)
-      AT_FETCH: begin
-        start_phase = 34'(level_e[current] >> 17);
-        low_phase = {level_e[current][16:0], 16'd0};
-        divisor_phase = 33'(level_w[current]);
-        steps_phase = 6'd17;
+      AT_PREDICT_PHASE: begin
+        remainder_start = 34'(level_e[current] >> 18);
+        dividend_low = {level_e[current][17:0], 15'd0};
+        divisor_start = 33'(level_w[current]);
       end
-      AT_VARIANCES: begin
-        low_phase = {noise, 14'd0, 3'd0};
-        divisor_phase = 33'(level_p[current]);
-        steps_phase = 6'd30;
+      AT_PHASE_VARIANCE: begin
+        dividend_low = {noise, 17'd0};
+        divisor_start = 33'(level_p[current]);
+      end
+      AT_RATE_GAIN: begin
+        remainder_start = 34'(cross_magnitude);
+        divisor_start = add_sum[32:0];
       end
       AT_PHASE_GAIN: begin
-        start_phase = 34'(phase_variance[31:1]);
-        low_phase = {phase_variance[0], 32'd0};
-        steps_phase = 6'd17;
+        remainder_start = 34'(phase_variance[31:2]);
+        dividend_low = {phase_variance[1:0], 31'd0};
+        divisor_keep = 1'b1;
       end
-      AT_K0: begin
-        start_phase = 34'(phase_rate_magnitude);
-        steps_phase = 6'd16;
+      AT_MINUS_VARIANCE: begin
+        dividend_low = {noise, 17'd0};
+        divisor_start = 33'(level_lm[current]);
+      end
+      AT_MINUS_GAIN: begin
+        remainder_start = 34'(minus_variance[31:2]);
+        dividend_low = {minus_variance[1:0], 31'd0};
+        divisor_start = add_sum[32:0];
+      end
+      AT_PLUS_VARIANCE: begin
+        dividend_low = {noise, 17'd0};
+        divisor_start = 33'(level_lp[current]);
+      end
+      AT_PLUS_GAIN: begin
+        remainder_start = 34'(plus_variance[31:2]);
+        dividend_low = {plus_variance[1:0], 31'd0};
+        divisor_start = add_sum[32:0];
       end
       default: begin
-        load_phase = 1'b0;
+        divide_load = 1'b0;
       end
     endcase
   end
 
-  // RM = (SIGMA2 << 16) / LM, then GM; the same for the plus tap
+  // A denominator a + R is zero only where both terms are, which keeps the
+  // zero test of the divisor off the adder.
+  logic quotient_zero;
+
+  assign quotient_zero = divisor_zero || quotient[31:0] == '0;
+
   always_comb begin
-    load_minus = active && (cycle == AT_VARIANCES || cycle == AT_MINUS_GAIN);
-    load_plus = active && (cycle == AT_VARIANCES || cycle == AT_PLUS_GAIN);
-    steps_tap = cycle == AT_VARIANCES ? 6'd32 : 6'd17;
-    if (cycle == AT_VARIANCES) begin
-      start_minus = '0;
-      low_minus = {noise, 16'd0, 1'b0};
-      divisor_minus = 33'(level_lm[current]);
-      start_plus = '0;
-      low_plus = {noise, 16'd0, 1'b0};
-      divisor_plus = 33'(level_lp[current]);
-    end else begin
-      start_minus = 34'(minus_variance[31:1]);
-      low_minus = {minus_variance[0], 32'd0};
-      divisor_minus = minus_denominator;
-      start_plus = 34'(plus_variance[31:1]);
-      low_plus = {plus_variance[0], 32'd0};
-      divisor_plus = plus_denominator;
-    end
+    case (cycle)
+      AT_RATE_GAIN: divisor_start_zero = phase_variance == '0 && quotient_zero;
+      AT_MINUS_GAIN: divisor_start_zero = minus_variance == '0 && quotient_zero;
+      AT_PLUS_GAIN: divisor_start_zero = plus_variance == '0 && quotient_zero;
+      AT_PHASE_VARIANCE: divisor_start_zero = level_p[current] == '0;
+      AT_MINUS_VARIANCE: divisor_start_zero = level_lm[current] == '0;
+      AT_PLUS_VARIANCE: divisor_start_zero = level_lp[current] == '0;
+      default: divisor_start_zero = level_w[current] == '0;
+    endcase
   end
 
-  pnt_gain_divider u_divider_phase (
+  pnt_gain_divider u_divider (
     .clk(clk),
-    .rst(rst),
-    .load(load_phase),
-    .remainder_start(start_phase),
-    .dividend_low(low_phase),
-    .divisor_start(divisor_phase),
-    .steps(steps_phase),
-    .quotient(quotient_phase),
-    .divisor_zero(zero_phase)
+    .step(active),
+    .load(divide_load),
+    .divisor_keep(divisor_keep),
+    .remainder_start(remainder_start),
+    .dividend_low(dividend_low),
+    .divisor_start(divisor_start),
+    .divisor_start_zero(divisor_start_zero),
+    .quotient(quotient),
+    .divisor_zero(divisor_zero)
   );
 
-  pnt_gain_divider u_divider_minus (
-    .clk(clk),
-    .rst(rst),
-    .load(load_minus),
-    .remainder_start(start_minus),
-    .dividend_low(low_minus),
-    .divisor_start(divisor_minus),
-    .steps(steps_tap),
-    .quotient(quotient_minus),
-    .divisor_zero(zero_minus)
-  );
-
-  pnt_gain_divider u_divider_plus (
-    .clk(clk),
-    .rst(rst),
-    .load(load_plus),
-    .remainder_start(start_plus),
-    .dividend_low(low_plus),
-    .divisor_start(divisor_plus),
-    .steps(steps_tap),
-    .quotient(quotient_plus),
-    .divisor_zero(zero_plus)
-  );
-
-  // gains from the quotients: 0 for a zero divisor, saturated on overflow
-  logic [15:0] mean;
-  logic [15:0] gain_phase;
-  logic [15:0] gain_minus;
-  logic [15:0] gain_plus;
-  logic [15:0] rate_gain;
-  logic signed [16:0] noise_step;
-  logic [15:0] noise_next;
-
-  assign mean = quotient_phase[16] ? 16'hffff : quotient_phase[15:0];
-  assign noise_step = ($signed({1'b0, mean}) - $signed({1'b0, noise})) >>> noise_shift;
-  assign noise_next = weight_zero ? noise : 16'($signed({1'b0, noise}) + noise_step);
-  assign gain_phase = zero_phase ? 16'd0 : quotient_phase[16] ? 16'hffff : quotient_phase[15:0];
-  assign gain_minus = zero_minus ? 16'd0 : quotient_minus[16] ? 16'hffff : quotient_minus[15:0];
-  assign gain_plus = zero_plus ? 16'd0 : quotient_plus[16] ? 16'hffff : quotient_plus[15:0];
-  assign rate_gain = zero_phase ? 16'd0 : quotient_phase[15] ? 16'd32767 : {1'b0, quotient_phase[14:0]};
-
-  // the noise estimate and W are fetched with the statistics, to keep the
-  // stream select off the noise update
+  // The noise estimate and W = 0 are fetched at the start of the step, which
+  // keeps the stream select off the noise update.
   always_ff @(posedge clk) begin
-    if (active && cycle == AT_FETCH) begin
+    if (active && cycle == AT_PREDICT_PHASE) begin
       noise <= sigma2[current];
       weight_zero <= level_w[current] == '0;
-    end
-    if (active && cycle == AT_NOISE_SET) begin
+    end else if (active && cycle == AT_NOISE) begin
       noise <= noise_next;
     end
-    if (active && cycle == AT_K0) begin
-      phase_gain <= gain_phase;
-    end
   end
 
-  // multiplier: (K X) >>> 16 in three stages, operands, bytes of the gain, sum
-  logic               multiply;
-  logic [15:0]        multiplier;
-  logic signed [32:0] multiplicand;
-  target_t            target;
-  logic               operand_valid;
-  logic [15:0]        operand_gain;
-  logic signed [32:0] operand_covariance;
-  target_t            operand_target;
-  logic               product_valid;
-  target_t            product_target;
-  logic signed [40:0] product_high;
-  logic signed [40:0] product_low;
-  logic signed [48:0] product;
-  logic signed [32:0] covariance;
-  logic signed [33:0] updated;
+  // gains and the mean from the quotient: 0 for a zero divisor, saturated on overflow
+  logic [15:0]        saturated;
+  logic [15:0]        rate_magnitude;
+  logic [15:0]        gain;
+  logic signed [16:0] noise_step;
+
+  assign saturated = quotient[17] || quotient[16] ? 16'hffff : quotient[15:0];
+  assign rate_magnitude = divisor_zero ? 16'd0 : quotient[15] ? 16'd32767 : {1'b0, quotient[14:0]};
+  assign noise_step = ($signed({1'b0, saturated}) - $signed({1'b0, noise})) >>> noise_shift;
+  assign noise_next = weight_zero ? noise : 16'($signed({1'b0, noise}) + noise_step);
 
   always_comb begin
-    multiply = active;
-    multiplier = gain_phase;
-    multiplicand = $signed({1'b0, phase_variance});
-    target = TO_P00;
-    case (cycle)
-      AT_K0: begin
-      end
-      AT_GM: begin
-        multiplier = gain_minus;
-        multiplicand = $signed({1'b0, minus_variance});
-        target = TO_QM;
-      end
-      AT_GP: begin
-        multiplier = gain_plus;
-        multiplicand = $signed({1'b0, plus_variance});
-        target = TO_QP;
-      end
-      AT_PHASE_RATE_PRODUCT: begin
-        multiplier = phase_gain;
-        multiplicand = $signed({phase_rate[31], phase_rate});
-        target = TO_P01;
-      end
-      AT_K1: begin
-        multiplier = rate_gain;
-        multiplicand = $signed({1'b0, phase_rate_magnitude});
-        target = TO_P11;
-      end
-      default: begin
-        multiply = 1'b0;
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || init) begin
-      operand_valid <= 1'b0;
-      product_valid <= 1'b0;
+    if (cycle == AT_PHASE_GAIN) begin
+      gain = cross_variance < 0 ? 16'(-rate_magnitude) : rate_magnitude;
     end else begin
-      operand_valid <= multiply;
-      product_valid <= operand_valid;
+      gain = divisor_zero ? 16'd0 : saturated;
     end
   end
 
-  always_ff @(posedge clk) begin
-    operand_gain <= multiplier;
-    operand_covariance <= multiplicand;
-    operand_target <= target;
-    product_target <= operand_target;
-    product_high <= operand_covariance * $signed({1'b0, operand_gain[15:8]});
-    product_low <= operand_covariance * $signed({1'b0, operand_gain[7:0]});
-  end
+  // Multiplier: floor(K X / 2^16), from the lowest two bits of K a cycle. K
+  // rotates, so after a product it is in place again for the next one, which
+  // is how K0 serves both a00 and a01.
+  logic               product_load;
+  logic signed [34:0] partial_first;
+  logic signed [34:0] partial_second;
 
-  assign product = (49'(product_high) <<< 8) + 49'(product_low);
+  assign product_load = active && (cycle == AT_PHASE_GAIN || cycle == AT_MINUS_VARIANCE || cycle == AT_CROSS_PRODUCT
+                                   || cycle == AT_PLUS_VARIANCE || cycle == AT_PLUS_PRODUCT);
 
-  always_comb begin
-    case (product_target)
-      TO_P00: covariance = $signed({1'b0, phase_variance});
-      TO_P01: covariance = $signed({phase_rate[31], phase_rate});
-      TO_P11: covariance = $signed({1'b0, rate_variance});
-      TO_QM: covariance = $signed({1'b0, minus_variance});
-      default: covariance = $signed({1'b0, plus_variance});
-    endcase
-  end
+  assign partial_first = 35'(product) + (multiplier[0] ? 35'(multiplicand) : 35'sd0);
+  assign partial_second = (partial_first >>> 1) + (multiplier[1] ? 35'(multiplicand) : 35'sd0);
 
-  assign updated = 34'(covariance) - 34'(product >>> 16);
-
-  // results into the stream's state
   always_ff @(posedge clk) begin
     if (rst || init) begin
-      sigma2 <= {STREAMS{16'd4096}};
-    end else if (active && cycle == AT_NOISE_SET) begin
-      sigma2[current] <= noise_next;
+      product_left <= '0;
+    end else if (product_load) begin
+      product_left <= 4'd8;
+    end else if (product_left != '0) begin
+      product_left <= product_left - 4'd1;
     end
   end
 
+  // Operands need no reset: a load writes them before any product is used.
   always_ff @(posedge clk) begin
-    if (init) begin
-      p00 <= {STREAMS{32'd1 << 24}};
-      p01 <= '0;
-      p11 <= {STREAMS{32'd1 << 16}};
-      qm <= {STREAMS{32'd1 << 20}};
-      qp <= {STREAMS{32'd1 << 20}};
-    end else if (product_valid) begin
-      case (product_target)
-        TO_P00: p00[current] <= updated[31:0];
-        TO_P01: p01[current] <= updated[31:0];
-        TO_P11: p11[current] <= updated < 0 ? 32'd0 : updated[31:0];
-        TO_QM: qm[current] <= updated[31:0];
-        default: qp[current] <= updated[31:0];
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (active) begin
+    if (product_load) begin
+      product <= '0;
       case (cycle)
-        AT_K0: k0[current] <= gain_phase;
-        AT_GM: gm[current] <= gain_minus;
-        AT_GP: gp[current] <= gain_plus;
-        AT_K1: k1[current] <= phase_rate < 0 ? 16'(-rate_gain) : rate_gain;
+        AT_PHASE_GAIN: begin
+          multiplier <= rate_magnitude;
+          multiplicand <= $signed({1'b0, cross_magnitude});
+        end
+        AT_MINUS_VARIANCE: begin
+          multiplier <= gain;
+          multiplicand <= $signed({1'b0, phase_variance});
+        end
+        AT_CROSS_PRODUCT: begin
+          multiplicand <= 33'(cross_variance);
+        end
+        AT_PLUS_VARIANCE: begin
+          multiplier <= gain;
+          multiplicand <= $signed({1'b0, minus_variance});
+        end
         default: begin
+          multiplier <= gain;
+          multiplicand <= $signed({1'b0, plus_variance});
         end
       endcase
+    end else if (product_left != '0) begin
+      product <= 34'(partial_second >>> 1);
+      multiplier <= {multiplier[1:0], multiplier[15:2]};
+    end
+  end
+
+  // results into the stream's registers
+  logic [STREAMS-1:0] selected;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      selected[s] = active && current == 3'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (rst || init) begin
+        sigma2[s] <= 16'd4096;
+      end else if (selected[s] && cycle == AT_NOISE) begin
+        sigma2[s] <= noise_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (init) begin
+        p00[s] <= 32'd1 << 24;
+        p01[s] <= '0;
+        p11[s] <= 32'd1 << 16;
+        qm[s] <= 32'd1 << 20;
+        qp[s] <= 32'd1 << 20;
+      end else if (write && current == 3'(s)) begin
+        case (write_target)
+          TO_P00: p00[s] <= covariance_next;
+          TO_P01: p01[s] <= covariance_next;
+          TO_P11: p11[s] <= covariance_next;
+          TO_QM: qm[s] <= covariance_next;
+          default: qp[s] <= covariance_next;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (selected[s]) begin
+        case (cycle)
+          AT_PHASE_GAIN: k1[s] <= gain;
+          AT_MINUS_VARIANCE: k0[s] <= gain;
+          AT_PLUS_VARIANCE: gm[s] <= gain;
+          AT_PLUS_PRODUCT: gp[s] <= gain;
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
@@ -570,6 +568,33 @@ module pnt_gain
       level_p[load_stream] <= stat_p;
       level_lm[load_stream] <= stat_lm;
       level_lp[load_stream] <= stat_lp;
+    end
+  end
+
+  // The step of a stream must end within GAIN_LIMIT cycles of its hand-off,
+  // the shortest time to its next one. These counters serve the check alone.
+  logic [STREAMS-1:0][11:0] waited;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (rst) begin
+        waited[s] <= '0;
+      end else if (init || (load && load_stream == 3'(s))) begin
+        waited[s] <= 12'd1;
+      end else if (ready[s]) begin
+        waited[s] <= '0;
+      end else if (waited[s] != '0) begin
+        waited[s] <= waited[s] + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        assert (waited[s] <= 12'(GAIN_LIMIT))
+          else $error("gain step of stream %0d not done %0d cycles after its hand-off", s, GAIN_LIMIT);
+      end
     end
   end
 

@@ -1,23 +1,24 @@
 // Restoring divider of the gain step, two quotient bits a cycle.
 // A load gives the part of the dividend above the quotient bits as the first
 // remainder and the remaining dividend bits left-aligned in the shift register.
-// The quotient bits enter the shift register from the right, so after the
-// given number of steps they are its low bits. An odd count ends with one step.
+// The quotient bits enter the shift register from the right, so after S cycles
+// of steps the low 2S bits are the quotient. The divider steps in every cycle
+// without a load; the caller reads the quotient in the cycle it needs it.
 module pnt_gain_divider (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        step,
   input  logic        load,
+  input  logic        divisor_keep,
   input  logic [33:0] remainder_start,
   input  logic [32:0] dividend_low,
   input  logic [32:0] divisor_start,
-  input  logic [5:0]  steps,
+  input  logic        divisor_start_zero,
   output logic [32:0] quotient,
   output logic        divisor_zero
 );
 
   logic [33:0] remainder;
   logic [32:0] divisor;
-  logic [5:0]  left;
 
   typedef struct packed {
     logic        bit_value;
@@ -43,31 +44,21 @@ module pnt_gain_divider (
   assign first = divide_step(remainder, quotient[32], divisor);
   assign second = divide_step(first.remainder, quotient[31], divisor);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      left <= '0;
-    end else if (load) begin
-      left <= steps;
-    end else if (left == 6'd1) begin
-      left <= '0;
-    end else if (left != '0) begin
-      left <= left - 6'd2;
-    end
-  end
-
   // Operands need no reset: a load writes them before any result is used.
   always_ff @(posedge clk) begin
     if (load) begin
       remainder <= remainder_start;
       quotient <= dividend_low;
-      divisor <= divisor_start;
-      divisor_zero <= divisor_start == '0;
-    end else if (left == 6'd1) begin
-      remainder <= first.remainder;
-      quotient <= {quotient[31:0], first.bit_value};
-    end else if (left != '0) begin
+    end else if (step) begin
       remainder <= second.remainder;
       quotient <= {quotient[30:0], first.bit_value, second.bit_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && !divisor_keep) begin
+      divisor <= divisor_start;
+      divisor_zero <= divisor_start_zero;
     end
   end
 

@@ -34,6 +34,8 @@ module pnt_regs_apb (
   logic       free;
   logic       answered;
   logic       raise_access;
+  logic [1:0] reset_cycles;
+  logic       give_up;
 
   // crossings
   pnt_sync u_acknowledge_sync (
@@ -58,6 +60,19 @@ module pnt_regs_apb (
   assign answered = request && acknowledge_sync;
 
   assign raise_access = free && !flush && (pending || start) && !core_rst_sync;
+
+  // The core's reset is seen two cycles late. An access gives up only after the synchronized
+  // reset has stayed high for three cycles of it, so one that starts in the first cycle after
+  // the reset ends waits for the synchronizer to clear and is served.
+  assign give_up = pending && core_rst_sync && (reset_cycles == 2'd2);
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst || !pending || !core_rst_sync) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+  end
 
   // After a reset of this side, or when an access is given up because the core went into
   // reset, the core may not have seen the request fall and can still answer the old one. The
@@ -101,10 +116,7 @@ module pnt_regs_apb (
       end
 
       // core in reset: the access ends now, and its raised request falls
-      // The access is given up only once it is pending, so the reset sample that ends it was
-      // taken no earlier than its setup phase, and an access that starts in the first cycle
-      // after the core's reset ends is served.
-      if (pending && core_rst_sync && !(answered && !flush)) begin
+      if (give_up && !(answered && !flush)) begin
         pending <= 1'b0;
         apb_pready_q <= 1'b1;
         apb_pslverr <= 1'b1;

@@ -1,9 +1,11 @@
 // Kalman tracker of the eight streams. A twelve-stage pipeline takes one
 // statistics entry a cycle: reciprocals and measurements in stages 1 to 7,
 // the state update with the gains that pnt_gain prepared a symbol ahead in 8
-// to 10, and the coefficient products and the tables in 11 and 12. A stream's
-// state is read a few stages before it is written, with no bypass, because two
-// entries of one stream are at least a symbol apart.
+// to 10, and the coefficient products and the table in 11 and 12. A single
+// rotation table gives C0, and in the cycles that no entry needs it, the
+// rotations of the predicted angles. A stream's state is read a few stages
+// before it is written, with no bypass, because two entries of one stream are
+// at least a symbol apart.
 module pnt_tracker
   import pnt_pkg::*;
 (
@@ -111,11 +113,11 @@ module pnt_tracker
   logic        nonzero_lp;
   logic [16:6] recip_top_p;
   logic [16:2] recip_upper_p;
+  logic [16:2] recip_upper_lm;
+  logic [16:2] recip_upper_lp;
   logic [16:0] recip_p;
   logic [16:0] recip_lm;
   logic [16:0] recip_lp;
-  logic [16:2] recip_upper_lm;
-  logic [16:2] recip_upper_lp;
 
   pnt_recip #(.WIDTH(ACC_P)) u_recip_p (
     .clk(clk),
@@ -149,7 +151,8 @@ module pnt_tracker
 
   typedef logic signed [15:0] component_t;
 
-  // NORM(u, z + 6) = SAT18(u * 2^15 >>> (z + 6)) = SAT18(u * 2^9 >>> z)
+  // NORM(u, z + 6) = SAT18(u * 2^15 >>> (z + 6)) = SAT18(u * 2^9 >>> z), for
+  // SQ and, narrower, for the pair sums
   function automatic logic signed [17:0] normalize(input logic signed [ACC_S-1:0] value,
                                                    input logic [5:0] lead);
     logic signed [ACC_S+8:0] shifted;
@@ -158,6 +161,19 @@ module pnt_tracker
       return 18'sd131071;
     end
     if (shifted < -(ACC_S+9)'(131072)) begin
+      return -18'sd131072;
+    end
+    return shifted[17:0];
+  endfunction
+
+  function automatic logic signed [17:0] normalize_pair(input logic signed [ACC_M-1:0] value,
+                                                        input logic [5:0] lead);
+    logic signed [ACC_M+8:0] shifted;
+    shifted = $signed({value, 9'd0}) >>> lead;
+    if (shifted > (ACC_M+9)'(131071)) begin
+      return 18'sd131071;
+    end
+    if (shifted < -(ACC_M+9)'(131072)) begin
       return -18'sd131072;
     end
     return shifted[17:0];
@@ -194,8 +210,8 @@ module pnt_tracker
   always_ff @(posedge clk) begin
     sq_2 <= normalize(sq_1, lead_p);
     for (int part = 0; part < 2; part++) begin
-      minus_2[part] <= normalize(ACC_S'(minus_1[part]), lead_lm);
-      plus_2[part] <= normalize(ACC_S'(plus_1[part]), lead_lp);
+      minus_2[part] <= normalize_pair(minus_1[part], lead_lm);
+      plus_2[part] <= normalize_pair(plus_1[part], lead_lp);
     end
   end
 
@@ -254,9 +270,9 @@ module pnt_tracker
   logic signed [31:0] scaled_6;
   logic signed [17:0] minus_6 [2];
   logic signed [17:0] plus_6 [2];
+  logic [23:0]        offset_6;
   logic signed [28:0] minus_upper_6 [2];
   logic signed [28:0] plus_upper_6 [2];
-  logic [23:0]        offset_6;
 
   assign phase_upper = (47'(phase_top_5) <<< 9) + (47'(phase_middle_5) <<< 4)
                      + 47'(scaled_5) * $signed({1'b0, recip_upper_p[5:2]});
@@ -295,10 +311,8 @@ module pnt_tracker
   logic [23:0]        innovation_7;
   logic [15:0]        k0_7;
   logic signed [15:0] k1_7;
-  logic signed [35:0] minus_7 [2];
-  logic signed [35:0] plus_7 [2];
-  component_t         minus_old_7 [2];
-  component_t         plus_old_7 [2];
+  logic signed [18:0] minus_7 [2];
+  logic signed [18:0] plus_7 [2];
 
   assign phase_lower = 49'(scaled_6) * $signed({1'b0, recip_p[1:0]});
   assign theta_sum = theta_base_6 + phase_lower;
@@ -317,104 +331,86 @@ module pnt_tracker
     end
   end
 
-  // TMM before its shift: NORM * R + 2^16 - (NORM < 0)
+  // TMM before its saturation: RND(NORM * R, 17), of which NORM times the top
+  // eleven bits of R was formed in stage 6
+  function automatic logic signed [18:0] measure(input logic signed [17:0] normalized,
+                                                 input logic signed [28:0] upper, input logic [5:0] lower);
+    logic signed [35:0] product;
+    product = (36'(upper) <<< 6) + 36'(normalized) * $signed({1'b0, lower})
+            + (normalized < 0 ? 36'sd65535 : 36'sd65536);
+    return 19'(product >>> 17);
+  endfunction
+
   always_ff @(posedge clk) begin
     innovation_7 <= innovation;
     k0_7 <= gain_k0[stream[6]];
     k1_7 <= gain_k1[stream[6]];
     for (int part = 0; part < 2; part++) begin
-      minus_old_7[part] <= tap_minus[stream[6]][part];
-      plus_old_7[part] <= tap_plus[stream[6]][part];
-      minus_7[part] <= (36'(minus_upper_6[part]) <<< 6) + 36'(minus_6[part]) * $signed({1'b0, recip_lm[5:0]})
-                     + (minus_6[part] < 0 ? 36'sd65535 : 36'sd65536);
-      plus_7[part] <= (36'(plus_upper_6[part]) <<< 6) + 36'(plus_6[part]) * $signed({1'b0, recip_lp[5:0]})
-                    + (plus_6[part] < 0 ? 36'sd65535 : 36'sd65536);
+      minus_7[part] <= measure(minus_6[part], minus_upper_6[part], recip_lm[5:0]);
+      plus_7[part] <= measure(plus_6[part], plus_upper_6[part], recip_lp[5:0]);
     end
   end
 
-  // stage 8: gain products split by gain byte, tap differences
+  // stage 8: gain products, tap differences
   // TMM - TM of two 16-bit values always fits 17 bits, so its SAT17 is omitted.
   logic [15:0]        gm_8;
   logic [15:0]        gp_8;
-  logic signed [31:0] k0_high_8;
-  logic signed [31:0] k0_low_8;
-  logic signed [31:0] k1_high_8;
-  logic signed [31:0] k1_low_8;
-  logic               k0_negative_8;
-  logic               k1_negative_8;
+  logic signed [39:0] k0_product_8;
+  logic signed [39:0] k1_product_8;
   logic signed [16:0] minus_difference_8 [2];
   logic signed [16:0] plus_difference_8 [2];
-  component_t         minus_old_8 [2];
-  component_t         plus_old_8 [2];
   component_t         minus_measured [2];
   component_t         plus_measured [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      minus_measured[part] = saturate16(24'(minus_7[part] >>> 17));
-      plus_measured[part] = saturate16(24'(plus_7[part] >>> 17));
+      minus_measured[part] = saturate16(24'(minus_7[part]));
+      plus_measured[part] = saturate16(24'(plus_7[part]));
     end
   end
 
   always_ff @(posedge clk) begin
-    k0_high_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[15:8]});
-    k0_low_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[7:0]});
-    k1_high_8 <= $signed(innovation_7) * $signed(k1_7[15:8]);
-    k1_low_8 <= $signed(innovation_7) * $signed({1'b0, k1_7[7:0]});
-    k0_negative_8 <= innovation_7[23];
-    k1_negative_8 <= innovation_7[23] ^ k1_7[15];
+    k0_product_8 <= 40'($signed(innovation_7)) * $signed({1'b0, k0_7});
+    k1_product_8 <= 40'($signed(innovation_7)) * 40'(k1_7);
     gm_8 <= gain_minus[stream[7]];
     gp_8 <= gain_plus[stream[7]];
     for (int part = 0; part < 2; part++) begin
-      minus_old_8[part] <= minus_old_7[part];
-      plus_old_8[part] <= plus_old_7[part];
-      minus_difference_8[part] <= nonzero_lm_at[7] ? 17'(minus_measured[part]) - 17'(minus_old_7[part]) : '0;
-      plus_difference_8[part] <= nonzero_lp_at[7] ? 17'(plus_measured[part]) - 17'(plus_old_7[part]) : '0;
+      minus_difference_8[part] <= nonzero_lm_at[7]
+                                  ? 17'(minus_measured[part]) - 17'($signed(tap_minus[stream[7]][part])) : '0;
+      plus_difference_8[part] <= nonzero_lp_at[7]
+                                 ? 17'(plus_measured[part]) - 17'($signed(tap_plus[stream[7]][part])) : '0;
     end
   end
 
   // stage 9: phase and rate, tap gain products
-  // phi = pred + RND(K0 innov, 16) is formed as one sum over pred << 16, and the
-  // angle of phi takes its own adder with 2^13 added, to keep it off phi's adder.
+  // phi = pred + RND(K0 innov, 16) is formed as one sum over pred << 16. The sum
+  // also adds the 2^13 of ANG, so that the rotation table reads its angle
+  // straight from the register, and phi is restored by a decrement before it
+  // is stored.
   logic [40:0]        phase_sum;
-  logic [40:0]        angle_sum;
   logic signed [41:0] rate_sum;
   logic signed [25:0] rate_new;
-  logic [23:0]        phi_9;
+  logic [23:0]        centred_9;
   logic [23:0]        omega_9;
-  logic [9:0]         angle_9;
-  component_t         minus_old_9 [2];
-  component_t         plus_old_9 [2];
   logic signed [25:0] minus_high_9 [2];
   logic signed [25:0] minus_low_9 [2];
   logic signed [25:0] plus_high_9 [2];
   logic signed [25:0] plus_low_9 [2];
-  logic               minus_negative_9 [2];
-  logic               plus_negative_9 [2];
 
-  assign phase_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + (41'(k0_high_8) << 8)
-                   + 41'(k0_low_8) + (k0_negative_8 ? 41'h7fff : 41'h8000);
-  assign angle_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + (41'(k0_high_8) << 8)
-                   + 41'(k0_low_8) + (k0_negative_8 ? 41'h2000_7fff : 41'h2000_8000);
-  assign rate_sum = 42'($signed({omega[stream[8]], 16'd0})) + (42'(k1_high_8) <<< 8) + 42'(k1_low_8)
-                  + (k1_negative_8 ? 42'sd32767 : 42'sd32768);
+  assign phase_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + 41'(k0_product_8)
+                   + (k0_product_8 < 0 ? 41'h2000_7fff : 41'h2000_8000);
+  assign rate_sum = 42'($signed({omega[stream[8]], 16'd0})) + 42'(k1_product_8)
+                  + (k1_product_8 < 0 ? 42'sd32767 : 42'sd32768);
   assign rate_new = 26'(rate_sum >>> 16);
 
   always_ff @(posedge clk) begin
-    phi_9 <= phase_sum[39:16];
-    angle_9 <= angle_sum[39:30];
+    centred_9 <= phase_sum[39:16];
     if (rate_new > 26'sd8388607) begin
       omega_9 <= 24'h7f_ffff;
     end else if (rate_new < -26'sd8388608) begin
       omega_9 <= 24'h80_0000;
     end else begin
       omega_9 <= rate_new[23:0];
-    end
-    minus_old_9 <= minus_old_8;
-    plus_old_9 <= plus_old_8;
-    for (int part = 0; part < 2; part++) begin
-      minus_negative_9[part] <= minus_difference_8[part] < 0;
-      plus_negative_9[part] <= plus_difference_8[part] < 0;
     end
     for (int part = 0; part < 2; part++) begin
       minus_high_9[part] <= minus_difference_8[part] * $signed({1'b0, gm_8[15:8]});
@@ -424,123 +420,164 @@ module pnt_tracker
     end
   end
 
-  // stage 10: rotation of phi, the next applied angle, updated taps
-  component_t  c0_real;
-  component_t  c0_imag;
-  component_t  c0_real_10;
-  component_t  c0_imag_10;
-  logic [23:0] predicted;
-  logic [9:0]  angle_10;
-  component_t  minus_10 [2];
-  component_t  plus_10 [2];
+  // Rotations of the predictions. One rotation table serves C0 and the
+  // predicted angles: an entry in stage 9 takes it for C0, and in any other
+  // cycle it looks up one angle whose rotation is out of date. The front end
+  // needs a prediction only two symbols later, and a burst of hand-offs is at
+  // most eight cycles long, so the table entry is always written in time.
+  logic [2*STREAMS-1:0] stale;
+  logic [3:0]           first_stale;
+  logic                 refresh_valid;
+  logic [3:0]           refresh_index;
+  logic [9:0]           refresh_angle;
+  logic                 refresh_done;
+  logic                 refresh_pick;
+  logic [2*STREAMS-1:0] predicted_at;
 
-  pnt_sintab u_sintab_phase (
-    .angle(angle_9),
-    .rot_c(c0_real),
-    .rot_s(c0_imag)
-  );
-
-  assign predicted = phi_9 + {omega_9[22:0], 1'b0} + 24'h00_2000;
-
-  // TM + RND(GM (TMM - TM), 16), formed over TM << 16 from the two gain bytes;
-  // GM is not negative, so the product has the sign of the difference
-  function automatic component_t tap_update(input component_t tap, input logic signed [25:0] upper,
-                                            input logic signed [25:0] lower, input logic negative);
-    logic signed [39:0] sum;
-    sum = 40'($signed({tap, 16'd0})) + (40'(upper) <<< 8) + 40'(lower) + (negative ? 40'sd32767 : 40'sd32768);
-    return saturate16(24'(sum >>> 16));
-  endfunction
-
-  always_ff @(posedge clk) begin
-    c0_real_10 <= c0_real;
-    c0_imag_10 <= c0_imag;
-    angle_10 <= predicted[23:14];
-    for (int part = 0; part < 2; part++) begin
-      minus_10[part] <= tap_update(minus_old_9[part], minus_high_9[part], minus_low_9[part], minus_negative_9[part]);
-      plus_10[part] <= tap_update(plus_old_9[part], plus_high_9[part], plus_low_9[part], plus_negative_9[part]);
-    end
-  end
-
-  // stage 11: coefficient products, one per C0 component and tap byte
-  component_t         rot_real;
-  component_t         rot_imag;
-  logic [31:0]        rotation_11;
-  component_t         c0_real_11;
-  component_t         c0_imag_11;
-  logic [9:0]         angle_11;
-  logic signed [24:0] minus_products_11 [2][2][2];
-  logic signed [24:0] plus_products_11 [2][2][2];
-
-  pnt_sintab u_sintab_prediction (
-    .angle(angle_10),
-    .rot_c(rot_real),
-    .rot_s(rot_imag)
-  );
-
-  // index [c0 part][tap part][byte]: 0 is real and the lower byte
-  function automatic logic signed [24:0] byte_product(input component_t c0, input component_t tap, input int upper);
-    return upper != 0 ? c0 * $signed(tap[15:8]) : c0 * $signed({1'b0, tap[7:0]});
-  endfunction
-
-  always_ff @(posedge clk) begin
-    rotation_11 <= {rot_imag, rot_real};
-    c0_real_11 <= c0_real_10;
-    c0_imag_11 <= c0_imag_10;
-    angle_11 <= angle_10;
-    for (int tap_part = 0; tap_part < 2; tap_part++) begin
-      for (int upper = 0; upper < 2; upper++) begin
-        minus_products_11[0][tap_part][upper] <= byte_product(c0_real_10, minus_10[tap_part], upper);
-        minus_products_11[1][tap_part][upper] <= byte_product(c0_imag_10, minus_10[tap_part], upper);
-        plus_products_11[0][tap_part][upper] <= byte_product(c0_real_10, plus_10[tap_part], upper);
-        plus_products_11[1][tap_part][upper] <= byte_product(c0_imag_10, plus_10[tap_part], upper);
+  always_comb begin
+    first_stale = '0;
+    for (int index = 2 * STREAMS - 1; index >= 0; index--) begin
+      if (stale[index]) begin
+        first_stale = 4'(index);
       end
     end
   end
 
-  // stage 12: coefficient sums, rounding and the tables
-  // CM = -(C0 TM) rounds as RND(-(C0 TM)), because RND is symmetric, so the
-  // negation goes into the sums: real s ti - c tr, imaginary -(c ti + s tr).
-  // The sum is also formed with either rounding constant, and its sign picks
-  // one, so that no adder follows the sum.
-  function automatic component_t coefficient(input logic signed [24:0] plus_upper, input logic signed [24:0] plus_lower,
-                                             input logic signed [24:0] minus_upper,
-                                             input logic signed [24:0] minus_lower);
-    logic signed [33:0] product;
-    logic signed [33:0] rounded_up;
-    logic signed [33:0] rounded_down;
-    product = (34'(plus_upper) <<< 8) + 34'(plus_lower) - (34'(minus_upper) <<< 8) - 34'(minus_lower);
-    rounded_up = (34'(plus_upper) <<< 8) + 34'(plus_lower) - (34'(minus_upper) <<< 8) - 34'(minus_lower) + 34'sd8192;
-    rounded_down = (34'(plus_upper) <<< 8) + 34'(plus_lower) - (34'(minus_upper) <<< 8) - 34'(minus_lower)
-                 + 34'sd8191;
-    return saturate16(24'((product < 0 ? rounded_down : rounded_up) >>> 14));
+  assign refresh_done = refresh_valid && !valid[9];
+  assign refresh_pick = |stale && (!refresh_valid || refresh_done);
+
+  always_comb begin
+    for (int index = 0; index < 2 * STREAMS; index++) begin
+      predicted_at[index] = valid[9] && {stream[9], par[9]} == 4'(index);
+    end
+  end
+
+  // A prediction stored in the cycle that its entry is picked keeps it stale,
+  // so the newer angle is looked up as well.
+  always_ff @(posedge clk) begin
+    if (rst || cfg_init) begin
+      stale <= '0;
+      refresh_valid <= 1'b0;
+    end else begin
+      for (int index = 0; index < 2 * STREAMS; index++) begin
+        if (predicted_at[index]) begin
+          stale[index] <= 1'b1;
+        end else if (refresh_pick && first_stale == 4'(index)) begin
+          stale[index] <= 1'b0;
+        end
+      end
+      if (refresh_pick) begin
+        refresh_valid <= 1'b1;
+      end else if (refresh_done) begin
+        refresh_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh_pick) begin
+      refresh_index <= first_stale;
+      refresh_angle <= angle[first_stale[3:1]][first_stale[0]];
+    end
+  end
+
+  // stage 10: rotation of phi, updated taps
+  logic [9:0]  rotation_angle;
+  component_t  rotation_real;
+  component_t  rotation_imag;
+  component_t  c0_real_10;
+  component_t  c0_imag_10;
+  logic [23:0] phi_new;
+  logic [23:0] predicted;
+  component_t  minus_10 [2];
+  component_t  plus_10 [2];
+
+  assign rotation_angle = valid[9] ? centred_9[23:14] : refresh_angle;
+
+  pnt_sintab u_sintab (
+    .angle(rotation_angle),
+    .rot_c(rotation_real),
+    .rot_s(rotation_imag)
+  );
+
+  // phi + 2 omega + 2^13, from phi + 2^13
+  assign phi_new = centred_9 - 24'h00_2000;
+  assign predicted = centred_9 + {omega_9[22:0], 1'b0};
+
+  // TM + RND(GM (TMM - TM), 16), formed over TM << 16 from the two gain bytes.
+  // GM is not negative, so the product has the sign of the difference, and a
+  // product of zero rounds to zero with either constant.
+  function automatic component_t tap_update(input component_t tap, input logic signed [25:0] upper,
+                                            input logic signed [25:0] lower);
+    logic signed [39:0] sum;
+    sum = 40'($signed({tap, 16'd0})) + (40'(upper) <<< 8) + 40'(lower)
+        + (upper < 0 || lower < 0 ? 40'sd32767 : 40'sd32768);
+    return saturate16(24'(sum >>> 16));
   endfunction
 
-  function automatic component_t coefficient_negated(input logic signed [24:0] first_upper,
-                                                     input logic signed [24:0] first_lower,
-                                                     input logic signed [24:0] second_upper,
-                                                     input logic signed [24:0] second_lower);
-    logic signed [33:0] product;
-    logic signed [33:0] rounded_up;
-    logic signed [33:0] rounded_down;
-    product = -(34'(first_upper) <<< 8) - 34'(first_lower) - (34'(second_upper) <<< 8) - 34'(second_lower);
-    rounded_up = -(34'(first_upper) <<< 8) - 34'(first_lower) - (34'(second_upper) <<< 8) - 34'(second_lower)
-               + 34'sd8192;
-    rounded_down = -(34'(first_upper) <<< 8) - 34'(first_lower) - (34'(second_upper) <<< 8) - 34'(second_lower)
-                 + 34'sd8191;
+  always_ff @(posedge clk) begin
+    c0_real_10 <= rotation_real;
+    c0_imag_10 <= rotation_imag;
+    for (int part = 0; part < 2; part++) begin
+      minus_10[part] <= tap_update(tap_minus[stream[9]][part], minus_high_9[part], minus_low_9[part]);
+      plus_10[part] <= tap_update(tap_plus[stream[9]][part], plus_high_9[part], plus_low_9[part]);
+    end
+  end
+
+  // stage 11: coefficient products, summed per component and tap byte
+  // CM = -(C0 TM) rounds as RND(-(C0 TM)), because RND is symmetric, so the
+  // negation goes into the sums: real s ti - c tr, imaginary -(c ti + s tr).
+  // Each part sums two products of a 16-bit C0 component and a tap byte.
+  component_t         c0_real_11;
+  component_t         c0_imag_11;
+  logic signed [23:0] minus_parts_11 [2][2];
+  logic signed [23:0] plus_parts_11 [2][2];
+
+  function automatic logic signed [8:0] tap_byte(input component_t tap, input int upper);
+    return upper != 0 ? 9'($signed(tap[15:8])) : {1'b0, tap[7:0]};
+  endfunction
+
+  // index [component][byte]: 0 is real and the lower byte
+  function automatic logic signed [23:0] real_part(input component_t c, input component_t s, input component_t tap_real,
+                                                   input component_t tap_imag, input int upper);
+    return 24'(s) * 24'(tap_byte(tap_imag, upper)) - 24'(c) * 24'(tap_byte(tap_real, upper));
+  endfunction
+
+  function automatic logic signed [23:0] imag_part(input component_t c, input component_t s, input component_t tap_real,
+                                                   input component_t tap_imag, input int upper);
+    return -(24'(c) * 24'(tap_byte(tap_imag, upper))) - 24'(s) * 24'(tap_byte(tap_real, upper));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    c0_real_11 <= c0_real_10;
+    c0_imag_11 <= c0_imag_10;
+    for (int upper = 0; upper < 2; upper++) begin
+      minus_parts_11[0][upper] <= real_part(c0_real_10, c0_imag_10, minus_10[0], minus_10[1], upper);
+      minus_parts_11[1][upper] <= imag_part(c0_real_10, c0_imag_10, minus_10[0], minus_10[1], upper);
+      plus_parts_11[0][upper] <= real_part(c0_real_10, c0_imag_10, plus_10[0], plus_10[1], upper);
+      plus_parts_11[1][upper] <= imag_part(c0_real_10, c0_imag_10, plus_10[0], plus_10[1], upper);
+    end
+  end
+
+  // stage 12: coefficient sums, rounding and the table
+  // The sum is also formed with either rounding constant, and its sign picks
+  // one, so that no adder follows the sum.
+  function automatic component_t coefficient(input logic signed [23:0] upper, input logic signed [23:0] lower);
+    logic signed [32:0] product;
+    logic signed [32:0] rounded_up;
+    logic signed [32:0] rounded_down;
+    product = (33'(upper) <<< 8) + 33'(lower);
+    rounded_up = (33'(upper) <<< 8) + 33'(lower) + 33'sd8192;
+    rounded_down = (33'(upper) <<< 8) + 33'(lower) + 33'sd8191;
     return saturate16(24'((product < 0 ? rounded_down : rounded_up) >>> 14));
   endfunction
 
   logic [95:0] coefficients;
 
-  // [c0 part][tap part][byte]: s ti is [1][1], c tr is [0][0], c ti is [0][1], s tr is [1][0]
-  assign coefficients = {coefficient_negated(plus_products_11[0][1][1], plus_products_11[0][1][0],
-                                             plus_products_11[1][0][1], plus_products_11[1][0][0]),
-                         coefficient(plus_products_11[1][1][1], plus_products_11[1][1][0],
-                                     plus_products_11[0][0][1], plus_products_11[0][0][0]),
-                         coefficient_negated(minus_products_11[0][1][1], minus_products_11[0][1][0],
-                                             minus_products_11[1][0][1], minus_products_11[1][0][0]),
-                         coefficient(minus_products_11[1][1][1], minus_products_11[1][1][0],
-                                     minus_products_11[0][0][1], minus_products_11[0][0][0]),
+  assign coefficients = {coefficient(plus_parts_11[1][1], plus_parts_11[1][0]),
+                         coefficient(plus_parts_11[0][1], plus_parts_11[0][0]),
+                         coefficient(minus_parts_11[1][1], minus_parts_11[1][0]),
+                         coefficient(minus_parts_11[0][1], minus_parts_11[0][0]),
                          c0_imag_11, c0_real_11};
 
   // Coefficient sets need no reset, because the drain reads a set only after it was stored.
@@ -574,16 +611,18 @@ module pnt_tracker
       rot_table <= {2*STREAMS{ROTATION_ZERO}};
     end else begin
       if (valid[9]) begin
-        phi[stream[9]] <= phi_9;
+        phi[stream[9]] <= phi_new;
         omega[stream[9]] <= omega_9;
+        angle[stream[9]][par[9]] <= predicted[23:14];
+      end
+      if (refresh_done) begin
+        rot_table[refresh_index] <= {rotation_imag, rotation_real};
       end
       if (valid[10]) begin
         tap_minus[stream[10]] <= {minus_10[1], minus_10[0]};
         tap_plus[stream[10]] <= {plus_10[1], plus_10[0]};
       end
       if (valid[11]) begin
-        angle[stream[11]][par[11]] <= angle_11;
-        rot_table[{stream[11], par[11]}] <= rotation_11;
         updates[stream[11]] <= updates[stream[11]] + 16'd1;
       end
     end
@@ -602,7 +641,7 @@ module pnt_tracker
     endcase
   end
 
-  assign busy = |valid || coef_valid || gain_busy;
+  assign busy = |valid || coef_valid || gain_busy || |stale || refresh_valid;
 
   // hazards
   // Entries of one stream are a symbol apart, so an entry never finds its
@@ -615,6 +654,8 @@ module pnt_tracker
         assert (!(valid[stage] && stream[stage] == ho.stream))
           else $error("stream %0d handed off while its last entry is in stage %0d", ho.stream, stage);
       end
+      assert (!stale[{ho.stream, 1'b0}] && !stale[{ho.stream, 1'b1}])
+        else $error("rotations of stream %0d are out of date at its hand-off", ho.stream);
     end
   end
 

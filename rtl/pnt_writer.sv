@@ -191,6 +191,10 @@ module pnt_writer
     logic [1:0][FIELDS-1:0]          load;
     logic [SLOTS-1:0][FIELDS-1:0]    pass_field;
     logic [2:0]                      out_final;
+    logic [FIELDS-1:0]               clear_field;
+    logic [FIELDS-1:0]               cleared;
+    logic [1:0][TONE_BITS-1:0]       low_copy;
+    logic                            reused;
     logic [FIELDS-1:0][TONE_BITS-1:0] out_word;
 
     always_comb begin
@@ -294,10 +298,13 @@ module pnt_writer
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         for (int field = 0; field < FIELDS; field++) begin
-          pass_field[slot][field] = load_field[out_side][slot][field] && !complete[out_side];
+          pass_field[slot][field] = !slot_phase && load_field[out_side][slot][field] && !complete[out_side];
         end
       end
       out_final = complete[out_side] ? final_field[out_side] : last_field;
+      for (int field = 0; field < FIELDS; field++) begin
+        clear_field[field] = !slot_phase && write_last && 3'(field) > out_final;
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -314,6 +321,7 @@ module pnt_writer
         announce_flag <= 1'b0;
         stall_flag <= 1'b0;
         out_side <= 1'b0;
+        cleared <= '0;
         head_allowed <= 1'b1;
         room <= '1;
         stepped <= 1'b0;
@@ -331,7 +339,8 @@ module pnt_writer
         symbol_parity <= parity_next;
         announce_flag <= announce_next;
         stall_flag <= stall_next;
-        out_side <= pointer_next[0];
+        out_side <= write_pointer[0];
+        cleared <= write ? clear_field : '0;
         head_allowed <= head_allowed_next;
         room <= room_next;
         stepped <= write;
@@ -343,6 +352,12 @@ module pnt_writer
     // staging words
     // Fields are never cleared. A word leaves with the fields after its symbol's last tone
     // masked to zero, and every other field has been loaded by its own occupant.
+    // A written word must stay on the port in the cycle after wr_en, so its staging word takes
+    // no new tone before that cycle, with one exception. After a short last word, or when a
+    // stall ends, the next occupant's first tones can arrive in the write cycle itself. An
+    // occupant starts at field 0 and at most two tones arrive per cycle, so they land in
+    // fields 0 and 1, and low_copy keeps those two fields of the written word for the cycle
+    // after.
     always_ff @(posedge clk) begin
       final_field <= final_next;
       if (write && write_last) begin
@@ -358,22 +373,25 @@ module pnt_writer
     end
 
     // write port
-    // The head word is shown with this cycle's tones merged in, whether or not it is written.
-    // Its side is a copy of the pointer's low bit, which keeps the 256-bit selects off the
-    // write decision.
+    // In a write slot the head word is shown with this cycle's tones merged in, whether or not
+    // it is written. Its side is a copy of the pointer's low bit taken a cycle late, which keeps
+    // the 256-bit selects off the write decision and keeps a written word on the port in the
+    // cycle after wr_en, when the buffer's macro takes it.
     always_comb begin
       for (int field = 0; field < FIELDS; field++) begin
-        if (pass_field[0][field]) begin
-          out_word[field] = arrival_data[G][0];
-        end else if (pass_field[1][field]) begin
-          out_word[field] = arrival_data[G][1];
-        end else begin
-          out_word[field] = staging[out_side][field];
+        out_word[field] = staging[out_side][field];
+        if (field < 2 && reused) begin
+          out_word[field] = low_copy[field];
         end
-        if (write_last && 3'(field) > out_final) begin
+        if (cleared[field]) begin
           out_word[field] = '0;
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      low_copy <= {staging[out_side][1], staging[out_side][0]};
+      reused <= write && !write_through;
     end
 
     assign wr_en[s] = write;
@@ -394,6 +412,9 @@ module pnt_writer
         end
         for (int slot = 0; slot < SLOTS; slot++) begin
           assert (!(hit[slot] && arrival_last[G][slot] && arrival_par[G][slot] != symbol_parity));
+        end
+        for (int word = 0; word < 2; word++) begin
+          assert (!(written[word] && !through[word] && load[word][FIELDS-1:2] != '0));
         end
         assert (!(drained && unread == 2'd0));
         assert (!(arrival_abort[G] && hit != '0));

@@ -10,7 +10,7 @@ module pnt_tb;
   // bench capacity
   localparam int MAX_LANES        = 4;
   // the design's default LANES, which the bench may not override or read from the design
-  localparam int DESIGN_LANES     = 3;
+  localparam int DESIGN_LANES     = 2;
   localparam int MAX_TONES        = 1 << 18;
   localparam int MAX_LINES        = 4096;
   localparam int MAX_STREAM_TONES = 1 << 16;

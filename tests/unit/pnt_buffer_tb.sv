@@ -85,11 +85,15 @@ module pnt_buffer_tb;
     end
   endtask
 
-  // writes in slot_phase 0, reads in slot_phase 1, never two reads on one macro
+  // writes in slot_phase 0, reads in slot_phase 1, at most one read per group of two streams
+  // The write word is held in the cycle after wr_en, as the writer does, and is noise in every
+  // other cycle.
   task automatic drive(int write_percent, int read_percent, int recent_percent);
-    bit [STREAMS-1:0][1:0] taken;
+    bit [STREAMS/2-1:0] taken;
+    logic [STREAMS-1:0] held;
     int stream;
     int word;
+    held = wr_en;
     wr_en <= '0;
     rd_en <= '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -111,6 +115,12 @@ module pnt_buffer_tb;
         end
       end
     end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        wr_word[s] <= 9'($urandom);
+        if (!held[s]) begin
+          wr_data[s] <= random_word();
+        end
+      end
       taken = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         rd_stream[lane] <= 3'($urandom);
@@ -118,8 +128,8 @@ module pnt_buffer_tb;
         if ($urandom_range(99) < read_percent) begin
           stream = $urandom_range(STREAMS - 1);
           word = ($urandom_range(99) < recent_percent) ? last_written[stream] : $urandom_range(RING_WORDS - 1);
-          if (!taken[stream][word % 2]) begin
-            taken[stream][word % 2] = 1'b1;
+          if (!taken[stream / 2]) begin
+            taken[stream / 2] = 1'b1;
             rd_en[lane] <= 1'b1;
             rd_stream[lane] <= 3'(stream);
             rd_word[lane] <= 9'(word);

@@ -567,8 +567,7 @@ module pnt_drain_tb;
               $sformatf("lane %0d read stream %0d word %0d of a symbol not announced or already drained",
                         l, s, rd_word[l]));
         for (int k = 0; k < l; k++) begin
-          check(!(rd_en[k] && rd_stream[k] == rd_stream[l] && rd_word[k][0] == rd_word[l][0]),
-                "two reads at one macro");
+          check(!(rd_en[k] && rd_stream[k][2:1] == rd_stream[l][2:1]), "two reads in one group");
         end
       end
     end
@@ -804,11 +803,13 @@ module pnt_drain_tb;
     $display("rate: drain_cycles %0d at %0d lanes, %0d per lane (limit %0d), ideal %0d",
              worst, LANES, worst * LANES, DRAIN_LANE_LIMIT, (STREAMS * n_tones + LANES - 1) / LANES);
     check(worst * LANES <= DRAIN_LANE_LIMIT, "drain rate");
-    // The first run of each symbol time waits one cycle for its coefficient load.
+    // The first run of each symbol time waits one cycle for its coefficient load. The last
+    // runs of a symbol time start together, and where two of them share a group the buffer's
+    // one read per group holds the second back by up to four cycles.
     for (int l = 0; l < LANES; l++) begin
       $display("rate: lane %0d issued %0d tones, idle %0d cycles while holding a run with coefficients",
                l, issued[l], idle_with_work[l]);
-      check(idle_with_work[l] <= symbol_times, $sformatf("lane %0d idle between runs", l));
+      check(idle_with_work[l] <= 5 * symbol_times, $sformatf("lane %0d idle between runs", l));
     end
   endtask
 

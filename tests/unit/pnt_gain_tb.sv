@@ -5,8 +5,8 @@ module pnt_gain_tb;
   import pnt_tracker_ref::*;
 
   localparam int ROUNDS = 300;
-  localparam int LIMIT = 500;
-  localparam int SPACING = 512;
+  localparam int LIMIT = pnt_pkg::N_MIN / 2;
+  localparam int SPACING = pnt_pkg::N_MIN / 2;
   localparam int START_DELAY = 9;
 
   logic                     clk;
@@ -127,21 +127,29 @@ module pnt_gain_tb;
     end
   end
 
-  task automatic configure();
+  // The first configuration is the usual one, the second random, and the third
+  // has no tap noise, so that a tap covariance can fall to 1 and a small pair
+  // energy then gives a zero tap gain.
+  task automatic configure(input int kind);
     noise_shift = 3'($urandom_range(7, 0));
     q_phi = 16'($urandom);
     q_omega = 16'($urandom);
     q_tap = 16'($urandom);
-    if ($urandom_range(3, 0) == 0) begin
+    if (kind == 0) begin
       q_phi = 16'd1024;
       q_omega = 16'd16;
       q_tap = 16'd256;
       noise_shift = 3'd3;
     end
+    if (kind == 2) begin
+      q_phi = 16'($urandom_range(64, 0));
+      q_omega = 16'($urandom_range(4, 0));
+      q_tap = 16'd0;
+    end
   endtask
 
-  task automatic restart();
-    configure();
+  task automatic restart(input int kind);
+    configure(kind);
     init = 1'b1;
     @(posedge clk);
     #2;
@@ -268,7 +276,7 @@ module pnt_gain_tb;
       waiting[s] = 1'b0;
       start_due[s] = -1;
     end
-    configure();
+    configure(0);
     repeat (3) @(posedge clk);
     #2;
     rst = 1'b0;
@@ -279,7 +287,7 @@ module pnt_gain_tb;
 
     for (int round = 0; round < ROUNDS; round++) begin
       if (round % 100 == 0) begin
-        restart();
+        restart(round / 100);
         wait_all();
       end
 

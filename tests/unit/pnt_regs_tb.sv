@@ -699,14 +699,14 @@ module pnt_regs_tb;
   endtask
 
   task automatic test_enable_check();
-    int totals [9] = '{1023, 1024, 4000, 4001, 3984, 2000, 1, 4096, 1500};
+    int totals [9] = '{N_MIN - 1, N_MIN, N_MAX, N_MAX + 1, 3984, (N_MIN + N_MAX) / 2, 1, 4096, N_MIN / 2};
     logic [31:0] read_data;
     foreach (totals[t]) begin
       program_plan($urandom_range(1, 16), totals[t]);
       wait_core(20);
       check_cfg(1'b1);
-      write_expect(12'h000, 32'd1, !(totals[t] >= 1024 && totals[t] <= 4000));
-      read_expect(12'h004, (totals[t] >= 1024 && totals[t] <= 4000) ? 32'd2 : 32'd1);
+      write_expect(12'h000, 32'd1, !(totals[t] >= N_MIN && totals[t] <= N_MAX));
+      read_expect(12'h004, (totals[t] >= N_MIN && totals[t] <= N_MAX) ? 32'd2 : 32'd1);
       write(12'h000, 32'd0);
     end
 
@@ -817,11 +817,11 @@ module pnt_regs_tb;
         end
       join
       wait (rst_n == 1'b0);
-      // accesses while the core is in reset
+      // accesses while the core is in reset; the APB side waits three cycles of its reset synchronizer
       for (int k = 0; k < 3; k++) begin
         apb_access($urandom_range(0, 1), random_address(), $urandom, read_data, error, abandoned);
         check(error && read_data == 0 && !access_served, "access during a core reset ends with pslverr and data 0");
-        check(last_access_cycles <= 3, $sformatf("access during a core reset takes %0d cycles", last_access_cycles));
+        check(last_access_cycles <= 4, $sformatf("access during a core reset takes %0d cycles", last_access_cycles));
         check(!cfg.enable && !cfg_init, "enable clear in reset");
       end
       // release between edges, then an access in the first APB cycle

@@ -5,8 +5,9 @@ module pnt_tracker_tb;
   import pnt_tracker_ref::*;
 
   localparam int UPDATES = 400;
-  localparam int SPACING = 512;
+  localparam int SPACING = N_MIN / 2;
   localparam int LATENCY = 12;
+  localparam int ROTATION_WAIT = 24;
 
   logic                        clk;
   logic                        rst;
@@ -57,6 +58,8 @@ module pnt_tracker_tb;
   int            checked;
   int            clamped;
   int            saturated;
+  longint        rotation_due [2*STREAMS];
+  logic [31:0]   rotation_want [2*STREAMS];
 
   always @(posedge clk) begin
     cycle <= rst ? 0 : cycle + 1;
@@ -224,10 +227,8 @@ module pnt_tracker_tb;
         $error("stream %0d update %0d: coefficients %h, expected %h", s, handed[s], coef_table[index], want);
         errors++;
       end
-      if (rot_table[index] !== want_rotation) begin
-        $error("stream %0d update %0d: rotation %h, expected %h", s, handed[s], rot_table[index], want_rotation);
-        errors++;
-      end
+      rotation_want[index] = want_rotation;
+      rotation_due[index] = cycle + ROTATION_WAIT;
 
       // the full state, of which the readback shows only a part
       if (dut.phi[s] !== 24'(reference[s].phi) || dut.omega[s] !== 24'(reference[s].omega)
@@ -241,6 +242,24 @@ module pnt_tracker_tb;
         errors++;
       end
       pending[s] = 1'b0;
+    end
+  end
+
+  // The rotation of a prediction is looked up when the rotation table is free,
+  // so it is checked a few cycles after its coefficient set.
+  task automatic check_rotation(input int index, input string when);
+    if (rot_table[index] !== rotation_want[index]) begin
+      $error("%s: rotation %0d is %h, expected %h", when, index, rot_table[index], rotation_want[index]);
+      errors++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    #1;
+    for (int index = 0; index < 2 * STREAMS; index++) begin
+      if (!rst && rotation_due[index] == cycle) begin
+        check_rotation(index, "rotation due");
+      end
     end
   end
 
@@ -263,6 +282,9 @@ module pnt_tracker_tb;
           errors++;
         end
       end
+    end
+    for (int index = 0; index < 2 * STREAMS; index++) begin
+      check_rotation(index, when);
     end
     rb_field = 3'd6;
     #1;
@@ -306,6 +328,10 @@ module pnt_tracker_tb;
                     int'(cfg.noise_shift));
       handed[s] = 0;
       pending[s] = 1'b0;
+      for (int parity = 0; parity < 2; parity++) begin
+        rotation_want[2*s+parity] = 32'h0000_4000;
+        rotation_due[2*s+parity] = -1;
+      end
       if (rot_table[2*s] !== 32'h0000_4000 || rot_table[2*s+1] !== 32'h0000_4000) begin
         $error("%s: rotation of stream %0d is not ROT(0)", when, s);
         errors++;
@@ -400,6 +426,9 @@ module pnt_tracker_tb;
     checked = 0;
     clamped = 0;
     saturated = 0;
+    for (int index = 0; index < 2 * STREAMS; index++) begin
+      rotation_due[index] = -1;
+    end
     rst = 1'b1;
     cfg = '0;
     cfg_init = 1'b0;

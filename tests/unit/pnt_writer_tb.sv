@@ -86,6 +86,8 @@ module pnt_writer_tb;
   bit                    stall_one_back;
   bit                    stall_two_back;
   bit                    busy_before;
+  bit                    hold_due[STREAMS];
+  logic [WORD_BITS-1:0]  hold_word[STREAMS];
 
   // statistics
   int  words_written = 0;
@@ -315,6 +317,15 @@ module pnt_writer_tb;
     int n;
     int latency;
 
+    // the buffer takes the word in the cycle after wr_en
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (hold_due[stream] && !rst) begin
+        check(wr_data[stream] == hold_word[stream], $sformatf("stream %0d word %0d data %h in the cycle after its write, expected %h", stream, next_write[stream] - 1, wr_data[stream], hold_word[stream]));
+      end
+      hold_due[stream] = wr_en[stream] && !rst && next_write[stream] < history_size[stream];
+      hold_word[stream] = history[key(stream, next_write[stream])];
+    end
+
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (wr_en[stream] && !rst) begin
         k = next_write[stream];
@@ -322,11 +333,10 @@ module pnt_writer_tb;
         check(k < history_size[stream], $sformatf("stream %0d writes word %0d before it is complete", stream, k));
         if (k < history_size[stream]) begin
           check(wr_word[stream] == 9'(k % RING_WORDS), $sformatf("stream %0d word %0d at address %0d", stream, k, wr_word[stream]));
-          check(wr_data[stream] == history[key(stream, k)], $sformatf("stream %0d word %0d data %h, expected %h", stream, k, wr_data[stream], history[key(stream, k)]));
         end
         check(10'(k - int'(rd_ptr[stream])) < 10'd512, $sformatf("stream %0d word %0d passes the drain at %0d", stream, k, rd_ptr[stream]));
         check(drained_count[stream] >= k / words_per_symbol - 1, $sformatf("stream %0d writes symbol %0d with %0d drained", stream, k / words_per_symbol, drained_count[stream]));
-        ring[stream][k % RING_WORDS] = wr_data[stream];
+        ring[stream][k % RING_WORDS] = (k < history_size[stream]) ? history[key(stream, k)] : wr_data[stream];
         next_write[stream]++;
         words_written++;
         check(busy_before || last_emission >= cycle - 4, "write while the writer was idle");
@@ -373,6 +383,19 @@ module pnt_writer_tb;
       end
     end
   endtask
+
+  // staging words that took their next occupant's first tones in their own write cycle
+  int reused_in_write = 0;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_reuse
+    always @(posedge clk) begin
+      for (int word = 0; word < 2; word++) begin
+        if (!rst && dut.g_stream[s].written[word] && !dut.g_stream[s].through[word] && dut.g_stream[s].load[word] != '0) begin
+          reused_in_write++;
+        end
+      end
+    end
+  end
 
   // checks at the falling edge, stimulus just after the rising edge
   task automatic step();
@@ -575,6 +598,7 @@ module pnt_writer_tb;
 
     $display("pnt_writer_tb: %0d segments, %0d cycles, %0d tones, %0d words, %0d symbols, %0d stall cycles", segments_run, cycle, tones_sent, words_written, symbols_announced, stall_cycles);
     $display("pnt_writer_tb: last tone to sym_valid %0d to %0d cycles, %0d at most in the plain workload", latency_low, latency_high, workload_latency_high);
+    $display("pnt_writer_tb: %0d words took new tones in their write cycle", reused_in_write);
     $display("pnt_writer_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "pnt_writer_tb failed");
