@@ -37,6 +37,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Instantiated clock gates stay as they are; one whose enable is constant would else go.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Enables of eight bits or more become clock gates; the layout puts their test enable on scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+
 synthesize -effort medium
 report_results
 report_cell_usage -flat > $out_dir/synth_cells.rpt
