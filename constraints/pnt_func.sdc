@@ -73,15 +73,15 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB to core crossing
-# The request toggle passes a two-flop synchronizer and the address and write data are held until
-# the acknowledge returns, so one core period bounds the skew between them.
+# The request level passes a two-flop synchronizer and the address and write data are held until
+# the acknowledge rises, so one core period bounds the skew between them.
 set_max_delay 694 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # Hold is covered by the synchronizer and the held data, not by the clocks' phase.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # core to APB crossing
-# The acknowledge toggle is synchronized in the APB domain and the readback word is held until
-# the next request, so one core period bounds the skew here too.
+# The acknowledge level is synchronized in the APB domain and the readback word is held until
+# the request falls, so one core period bounds the skew here too.
 set_max_delay 694 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # Hold is covered by the synchronizer and the held data, not by the clocks' phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -1,9 +1,9 @@
 // Gain step of the eight streams: noise estimate, measurement variances and
 // the Riccati recursion of the phase and tap filters. One engine serves the
 // streams in turn, round robin over those with a step pending, and runs each
-// step as a fixed schedule of 111 cycles around one divider (two quotient bits
+// step as a fixed schedule of 114 cycles around one divider (two quotient bits
 // a cycle), one adder and a multiplier that takes two gain bits a cycle, so
-// eight steps queued together end within 888 cycles. The predicted and updated
+// eight steps queued together end within 912 cycles. The predicted and updated
 // covariances are written back into the stream's own registers as they are
 // formed, so the engine holds no copy of them.
 module pnt_gain
@@ -35,8 +35,9 @@ module pnt_gain
 );
 
   // Schedule of a step, by cycle. A division loaded in cycle L with 2S
-  // quotient bits leaves its quotient to be read in cycle L + S + 1, where the
-  // next division is loaded. A product loaded in cycle L is read in L + 9.
+  // quotient bits leaves its quotient to be read in cycle L + S + 1, and a
+  // product loaded in cycle L is read in L + 9. A denominator a + R is summed
+  // in the cycle that R is read and loaded from the sum register in the next.
   localparam logic [6:0] AT_PREDICT_PHASE = 7'd0;
   localparam logic [6:0] AT_PREDICT_CROSS = 7'd1;
   localparam logic [6:0] AT_PREDICT_RATE = 7'd2;
@@ -44,20 +45,23 @@ module pnt_gain
   localparam logic [6:0] AT_PREDICT_PLUS = 7'd4;
   localparam logic [6:0] AT_NOISE = 7'd10;
   localparam logic [6:0] AT_PHASE_VARIANCE = 7'd11;
-  localparam logic [6:0] AT_RATE_GAIN = 7'd27;
-  localparam logic [6:0] AT_PHASE_GAIN = 7'd36;
-  localparam logic [6:0] AT_RATE_UPDATE = 7'd45;
-  localparam logic [6:0] AT_MINUS_VARIANCE = 7'd46;
-  localparam logic [6:0] AT_PHASE_UPDATE = 7'd55;
-  localparam logic [6:0] AT_CROSS_PRODUCT = 7'd56;
-  localparam logic [6:0] AT_MINUS_GAIN = 7'd63;
-  localparam logic [6:0] AT_CROSS_UPDATE = 7'd65;
-  localparam logic [6:0] AT_PLUS_VARIANCE = 7'd73;
-  localparam logic [6:0] AT_MINUS_UPDATE = 7'd82;
-  localparam logic [6:0] AT_PLUS_GAIN = 7'd90;
-  localparam logic [6:0] AT_PLUS_PRODUCT = 7'd100;
-  localparam logic [6:0] AT_PLUS_UPDATE = 7'd109;
-  localparam logic [6:0] AT_DONE = 7'd110;
+  localparam logic [6:0] AT_PHASE_DENOMINATOR = 7'd27;
+  localparam logic [6:0] AT_RATE_GAIN = 7'd28;
+  localparam logic [6:0] AT_PHASE_GAIN = 7'd37;
+  localparam logic [6:0] AT_RATE_UPDATE = 7'd46;
+  localparam logic [6:0] AT_MINUS_VARIANCE = 7'd47;
+  localparam logic [6:0] AT_PHASE_UPDATE = 7'd56;
+  localparam logic [6:0] AT_CROSS_PRODUCT = 7'd57;
+  localparam logic [6:0] AT_MINUS_DENOMINATOR = 7'd64;
+  localparam logic [6:0] AT_MINUS_GAIN = 7'd65;
+  localparam logic [6:0] AT_CROSS_UPDATE = 7'd66;
+  localparam logic [6:0] AT_PLUS_VARIANCE = 7'd75;
+  localparam logic [6:0] AT_MINUS_UPDATE = 7'd84;
+  localparam logic [6:0] AT_PLUS_DENOMINATOR = 7'd92;
+  localparam logic [6:0] AT_PLUS_GAIN = 7'd93;
+  localparam logic [6:0] AT_PLUS_PRODUCT = 7'd103;
+  localparam logic [6:0] AT_PLUS_UPDATE = 7'd112;
+  localparam logic [6:0] AT_DONE = 7'd113;
 
   localparam int GAIN_LIMIT = N_MIN / 2;
 
@@ -232,17 +236,17 @@ module pnt_gain
         add_constant = q_tap;
         sum_target = TO_QP;
       end
-      AT_RATE_GAIN: begin
+      AT_PHASE_DENOMINATOR: begin
         add_first = word(phase_variance);
         add_second = divisor_zero ? '0 : word({2'd0, quotient[29:0]});
         sum_write = 1'b0;
       end
-      AT_MINUS_GAIN: begin
+      AT_MINUS_DENOMINATOR: begin
         add_first = word(minus_variance);
         add_second = divisor_zero ? '0 : word(quotient[31:0]);
         sum_write = 1'b0;
       end
-      AT_PLUS_GAIN: begin
+      AT_PLUS_DENOMINATOR: begin
         add_first = word(plus_variance);
         add_second = divisor_zero ? '0 : word(quotient[31:0]);
         sum_write = 1'b0;
@@ -330,10 +334,10 @@ module pnt_gain
   // Divisions, each with 2S quotient bits:
   //   cycle 0,  E / W, 18 bits, of which bit 17 or 16 saturates the mean
   //   cycle 11, RPHI = (SIGMA2 << 14) / P, 30 bits
-  //   cycle 27, K1 = (|a01| << 16) / den, 16 bits, with den = a00 + RPHI
-  //   cycle 36, K0 = (a00 << 16) / den, 18 bits, on the same divisor
-  //   cycle 46, RM = (SIGMA2 << 16) / LM, 32 bits, then GM in cycle 63
-  //   cycle 73, RP = (SIGMA2 << 16) / LP, 32 bits, then GP in cycle 90
+  //   cycle 28, K1 = (|a01| << 16) / den, 16 bits, with den = a00 + RPHI
+  //   cycle 37, K0 = (a00 << 16) / den, 18 bits, on the same divisor
+  //   cycle 47, RM = (SIGMA2 << 16) / LM, 32 bits, then GM in cycle 65
+  //   cycle 75, RP = (SIGMA2 << 16) / LP, 32 bits, then GP in cycle 93
   // SIGMA2 << 14 is below 2^30 and SIGMA2 << 16 below 2^32, so RPHI, RM and RP
   // reach their limit only for a zero divisor, where they count as 0.
   always_comb begin
@@ -354,7 +358,7 @@ module pnt_gain
       end
       AT_RATE_GAIN: begin
         remainder_start = 34'(cross_magnitude);
-        divisor_start = add_sum[32:0];
+        divisor_start = sum[32:0];
       end
       AT_PHASE_GAIN: begin
         remainder_start = 34'(phase_variance[31:2]);
@@ -368,7 +372,7 @@ module pnt_gain
       AT_MINUS_GAIN: begin
         remainder_start = 34'(minus_variance[31:2]);
         dividend_low = {minus_variance[1:0], 31'd0};
-        divisor_start = add_sum[32:0];
+        divisor_start = sum[32:0];
       end
       AT_PLUS_VARIANCE: begin
         dividend_low = {noise, 17'd0};
@@ -377,7 +381,7 @@ module pnt_gain
       AT_PLUS_GAIN: begin
         remainder_start = 34'(plus_variance[31:2]);
         dividend_low = {plus_variance[1:0], 31'd0};
-        divisor_start = add_sum[32:0];
+        divisor_start = sum[32:0];
       end
       default: begin
         divide_load = 1'b0;
@@ -385,17 +389,11 @@ module pnt_gain
     endcase
   end
 
-  // A denominator a + R is zero only where both terms are, which keeps the
-  // zero test of the divisor off the adder.
-  logic quotient_zero;
-
-  assign quotient_zero = divisor_zero || quotient[31:0] == '0;
-
   always_comb begin
     case (cycle)
-      AT_RATE_GAIN: divisor_start_zero = phase_variance == '0 && quotient_zero;
-      AT_MINUS_GAIN: divisor_start_zero = minus_variance == '0 && quotient_zero;
-      AT_PLUS_GAIN: divisor_start_zero = plus_variance == '0 && quotient_zero;
+      AT_RATE_GAIN: divisor_start_zero = sum[32:0] == '0;
+      AT_MINUS_GAIN: divisor_start_zero = sum[32:0] == '0;
+      AT_PLUS_GAIN: divisor_start_zero = sum[32:0] == '0;
       AT_PHASE_VARIANCE: divisor_start_zero = level_p[current] == '0;
       AT_MINUS_VARIANCE: divisor_start_zero = level_lm[current] == '0;
       AT_PLUS_VARIANCE: divisor_start_zero = level_lp[current] == '0;

@@ -351,12 +351,16 @@ module pnt_tracker
     end
   end
 
-  // stage 8: gain products, tap differences
+  // stage 8: gain products split by gain byte, tap differences
   // TMM - TM of two 16-bit values always fits 17 bits, so its SAT17 is omitted.
   logic [15:0]        gm_8;
   logic [15:0]        gp_8;
-  logic signed [39:0] k0_product_8;
-  logic signed [39:0] k1_product_8;
+  logic signed [31:0] k0_high_8;
+  logic signed [31:0] k0_low_8;
+  logic signed [31:0] k1_high_8;
+  logic signed [31:0] k1_low_8;
+  logic               k0_negative_8;
+  logic               k1_negative_8;
   logic signed [16:0] minus_difference_8 [2];
   logic signed [16:0] plus_difference_8 [2];
   component_t         minus_measured [2];
@@ -370,8 +374,12 @@ module pnt_tracker
   end
 
   always_ff @(posedge clk) begin
-    k0_product_8 <= 40'($signed(innovation_7)) * $signed({1'b0, k0_7});
-    k1_product_8 <= 40'($signed(innovation_7)) * 40'(k1_7);
+    k0_high_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[15:8]});
+    k0_low_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[7:0]});
+    k1_high_8 <= $signed(innovation_7) * $signed(k1_7[15:8]);
+    k1_low_8 <= $signed(innovation_7) * $signed({1'b0, k1_7[7:0]});
+    k0_negative_8 <= innovation_7[23];
+    k1_negative_8 <= innovation_7[23] ^ k1_7[15];
     gm_8 <= gain_minus[stream[7]];
     gp_8 <= gain_plus[stream[7]];
     for (int part = 0; part < 2; part++) begin
@@ -397,10 +405,10 @@ module pnt_tracker
   logic signed [25:0] plus_high_9 [2];
   logic signed [25:0] plus_low_9 [2];
 
-  assign phase_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + 41'(k0_product_8)
-                   + (k0_product_8 < 0 ? 41'h2000_7fff : 41'h2000_8000);
-  assign rate_sum = 42'($signed({omega[stream[8]], 16'd0})) + 42'(k1_product_8)
-                  + (k1_product_8 < 0 ? 42'sd32767 : 42'sd32768);
+  assign phase_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + (41'(k0_high_8) << 8)
+                   + 41'(k0_low_8) + (k0_negative_8 ? 41'h2000_7fff : 41'h2000_8000);
+  assign rate_sum = 42'($signed({omega[stream[8]], 16'd0})) + (42'(k1_high_8) <<< 8) + 42'(k1_low_8)
+                  + (k1_negative_8 ? 42'sd32767 : 42'sd32768);
   assign rate_new = 26'(rate_sum >>> 16);
 
   always_ff @(posedge clk) begin
