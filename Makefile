@@ -7,10 +7,11 @@ BUILD_DIR ?= build/pnt
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE := constraints/pnt_func.sdc
+SYNTH_SDC_FILE := constraints/pnt_synthesis.sdc
 
 include tools/tools.mk
 
-export THREADS LANES TOP BUILD_DIR PLATFORM_DIR RTL_FILES SDC_FILE FLOW_HOOKS
+export THREADS LANES TOP BUILD_DIR PLATFORM_DIR RTL_FILES SDC_FILE SYNTH_SDC_FILE FLOW_HOOKS
 export SYNTH_DIR := $(BUILD_DIR)
 
 B := $(BUILD_DIR)
@@ -35,7 +36,7 @@ endef
 synth: $(B)/synth.v
 
 $(B)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),lanes=$(LANES) threads=$(THREADS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SYNTH_SDC_FILE),lanes=$(LANES) threads=$(THREADS))
 
 $(B)/synth.v: $(B)/synth.stamp
 	$(run_synthesis) > $(B)/synth.log 2>&1 || (tail -20 $(B)/synth.log; false)
@@ -160,3 +161,46 @@ signoff: $(B)/6_final.gds views check-floorplan
 	$(MAKE) sram-lead
 
 FORCE:
+
+# project checks
+# Their results go to build/checks; the flow's folder is only read.
+C := build/checks
+include tools/checks.mk
+
+.PHONY: ci model-test check-route equiv check-targets scan-flush reset-x
+
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 model/test_model.py
+
+check-route: $(B)/5_route.odb
+	@mkdir -p $(C)
+	ROUTE_LOG_READER=$(ROUTE_LOG_READER) $(run_layout) scripts/check_route.tcl > $(C)/check_route.log 2>&1 \
+	  || (grep -E "^(PASS|OPEN|FAIL) |passed|rror" $(C)/check_route.log; false)
+	@grep -E "^(PASS|OPEN|FAIL) |passed" $(C)/check_route.log
+
+equiv: $(B)/6_final.v
+	$(call prove_equivalence,$<,$(C)/equiv)
+
+check-targets: $(B)/6_final.def
+	@mkdir -p $(C)
+	CHECK_DEF=$< SYNTH_NETLIST=$(B)/synth.v openroad -no_init -exit scripts/check_targets.tcl > $(C)/check_targets.log 2>&1 \
+	  || (grep -E "^(PASS|FAIL) |passed|rror" $(C)/check_targets.log; false)
+	@grep -E "^(PASS|FAIL) |passed" $(C)/check_targets.log
+
+# The simulator's exit code alone is not enough: a run that stops early prints no verdict.
+scan-flush: $(B)/6_final.v
+	python3 scripts/scan_flush.py $< $(B)/scan_chains.txt $(C)/scan_flush
+	$(call simulate_netlist,scan_flush_tb,$(C)/scan_flush/files.f,$(C)/scan_flush/simulation.log) \
+	  || (tail -25 $(C)/scan_flush/simulation.log; false)
+	@grep -q "^SCAN FLUSH PASS" $(C)/scan_flush/simulation.log || (tail -25 $(C)/scan_flush/simulation.log; false)
+	@grep -E "^chain|^SCAN FLUSH" $(C)/scan_flush/simulation.log
+
+reset-x: $(B)/6_final.v
+	python3 scripts/reset_x.py $< $(C)/reset_x
+	$(call simulate_netlist,reset_x_tb,$(C)/reset_x/files.f,$(C)/reset_x/simulation.log) \
+	  || (tail -25 $(C)/reset_x/simulation.log; false)
+	@grep -q "^RESET X PASS" $(C)/reset_x/simulation.log || (tail -25 $(C)/reset_x/simulation.log; false)
+	@grep -E "cycles|answered|^RESET X" $(C)/reset_x/simulation.log
