@@ -33,6 +33,7 @@ set_keep_registers
 
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc $::env(SYNTH_SDC_FILE)
 
 # Instantiated clock gates stay as they are; one whose enable is constant would else go.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
