@@ -42,19 +42,23 @@ module pnt #(
   // resets
   logic rst;
   logic apb_rst;
+  logic rst_async;
+  logic apb_rst_async;
 
   pnt_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_async (rst_async)
   );
 
   pnt_reset_sync u_apb_reset (
     .clk       (apb_clk),
     .rst_n     (apb_rst_n),
     .test_mode (test_mode),
-    .rst       (apb_rst)
+    .rst       (apb_rst),
+    .rst_async (apb_rst_async)
   );
 
   // SRAM port phase: writes when 0, reads when 1
@@ -447,9 +451,9 @@ module pnt #(
   // port gating
   // The reset synchronizers assert asynchronously, so these fall in the cycle in which their
   // domain's reset is asserted and no transfer is taken by logic that is in reset.
-  assign det_ready = det_ready_q && !rst;
-  assign dm_valid = dm_valid_q & {LANES{!rst}};
-  assign apb_pready = apb_pready_q && !apb_rst;
+  assign det_ready = det_ready_q && !rst_async;
+  assign dm_valid = dm_valid_q & {LANES{!rst_async}};
+  assign apb_pready = apb_pready_q && !apb_rst_async;
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;

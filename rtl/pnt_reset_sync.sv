@@ -1,13 +1,18 @@
-// Reset synchronizer: asserts with the raw reset, releases on the second clock edge
+// Reset synchronizer: the raw reset clears two flops at once and is released on the second
+// clock edge. A third, plain flop gives the domain's logic a reset that asserts and releases on
+// a clock edge, so the raw reset reaches only this chain; the early output rst_async, taken
+// before that flop, gates the ports that must close in the cycle in which the reset asserts.
 module pnt_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_async
 );
 
   // These two are the only flip-flops of the design with an asynchronous reset.
   logic [1:0] release_stage;
+  logic       domain_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -17,7 +22,12 @@ module pnt_reset_sync (
     end
   end
 
+  always_ff @(posedge clk) begin
+    domain_stage <= !release_stage[1];
+  end
+
   // In test mode the pin drives the domain reset directly, so scan controls it.
-  assign rst = test_mode ? !rst_n : !release_stage[1];
+  assign rst = test_mode ? !rst_n : domain_stage;
+  assign rst_async = test_mode ? !rst_n : !release_stage[1];
 
 endmodule

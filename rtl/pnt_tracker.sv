@@ -1,7 +1,7 @@
-// Kalman tracker of the eight streams. A twelve-stage pipeline takes one
-// statistics entry a cycle: reciprocals and measurements in stages 1 to 7,
-// the state update with the gains that pnt_gain prepared a symbol ahead in 8
-// to 10, and the coefficient products and the table in 11 and 12. A single
+// Kalman tracker of the eight streams. A thirteen-stage pipeline takes one
+// statistics entry a cycle: reciprocals and measurements in stages 1 to 8,
+// the state update with the gains that pnt_gain prepared a symbol ahead in 9
+// to 11, and the coefficient products and the table in 12 and 13. A single
 // rotation table gives C0, and in the cycles that no entry needs it, the
 // rotations of the predicted angles. A stream's state is read a few stages
 // before it is written, with no bypass, because two entries of one stream are
@@ -27,7 +27,7 @@ module pnt_tracker
   output logic                          busy
 );
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 13;
   localparam logic [31:0] ROTATION_ZERO = {16'sd0, 16'sd16384};
 
   // per-stream state
@@ -47,7 +47,7 @@ module pnt_tracker
   logic [STREAMS-1:0]              gain_ready;
   logic                            gain_busy;
 
-  // pipeline control, index k is stage k; stage 12 is the table itself
+  // pipeline control, index k is stage k; stage 13 is the table itself
   logic [DEPTH-1:1]                valid;
   logic [DEPTH-1:1][2:0]           stream;
   logic [DEPTH-1:1]                par;
@@ -69,7 +69,7 @@ module pnt_tracker
     par <= {par[DEPTH-2:1], ho.par};
   end
 
-  // gain steps, loaded at the hand-off and started once stage 9 has read the gains
+  // gain steps, loaded at the hand-off and started once stage 10 has read the gains
   // The initial steps start a cycle after cfg_init, which keeps the wide fan-out
   // of the restart behind a local register. No statistics arrive that early.
   logic gain_init;
@@ -89,8 +89,8 @@ module pnt_tracker
     .stat_p(ho.p),
     .stat_lm(ho.lm),
     .stat_lp(ho.lp),
-    .start(valid[9]),
-    .start_stream(stream[9]),
+    .start(valid[10]),
+    .start_stream(stream[10]),
     .noise_shift(cfg.noise_shift),
     .q_phi(cfg.q_phi),
     .q_omega(cfg.q_omega),
@@ -238,7 +238,7 @@ module pnt_tracker
     plus_4 <= plus_3;
   end
 
-  // stages 5 and 6: the phase product, over the reciprocal bits as they come
+  // stage 5: the phase product over the top reciprocal bits
   logic signed [37:0] phase_top_5;
   logic signed [36:0] phase_middle_5;
   logic signed [31:0] scaled_5;
@@ -259,14 +259,11 @@ module pnt_tracker
     offset_5 <= {angle[stream[4]][par[4]], 14'd0} - phi[stream[4]] - omega[stream[4]];
   end
 
-  // theta = clamp(RND(NORM * R * 10430, 23)) needs the product with the last two
-  // reciprocal bits in stage 7. Both sums that stage 7 completes, the measured
-  // phase and the innovation with the offset added above bit 23, start here
-  // with their rounding, so that stage 7 decides the clamp right after its adder.
-  logic signed [46:0] phase_upper;
-  logic signed [48:0] theta_rounding;
-  logic signed [48:0] theta_base_6;
-  logic signed [48:0] innovation_base_6;
+  // stage 6: upper phase product, tap products
+  // Reciprocal bits 5 to 2 leave the divider late in the cycle, so their
+  // product is only added to the two partial products here, and the long sums
+  // wait for stage 7.
+  logic signed [46:0] phase_upper_6;
   logic signed [31:0] scaled_6;
   logic signed [17:0] minus_6 [2];
   logic signed [17:0] plus_6 [2];
@@ -274,13 +271,9 @@ module pnt_tracker
   logic signed [28:0] minus_upper_6 [2];
   logic signed [28:0] plus_upper_6 [2];
 
-  assign phase_upper = (47'(phase_top_5) <<< 9) + (47'(phase_middle_5) <<< 4)
-                     + 47'(scaled_5) * $signed({1'b0, recip_upper_p[5:2]});
-  assign theta_rounding = scaled_5[31] ? 49'sd4194303 : 49'sd4194304;
-
   always_ff @(posedge clk) begin
-    theta_base_6 <= (49'(phase_upper) <<< 2) + theta_rounding;
-    innovation_base_6 <= (49'(phase_upper) <<< 2) + theta_rounding + $signed({2'b0, offset_5, 23'd0});
+    phase_upper_6 <= (47'(phase_top_5) <<< 9) + (47'(phase_middle_5) <<< 4)
+                   + 47'(scaled_5) * $signed({1'b0, recip_upper_p[5:2]});
     scaled_6 <= scaled_5;
     minus_6 <= minus_5;
     plus_6 <= plus_5;
@@ -292,44 +285,35 @@ module pnt_tracker
   end
 
   // nonzero flags travel with the entry
-  logic [6:2] nonzero_p_at;
-  logic [7:2] nonzero_lm_at;
-  logic [7:2] nonzero_lp_at;
+  logic [7:2] nonzero_p_at;
+  logic [8:2] nonzero_lm_at;
+  logic [8:2] nonzero_lp_at;
 
   always_ff @(posedge clk) begin
-    nonzero_p_at <= {nonzero_p_at[5:2], nonzero_p};
-    nonzero_lm_at <= {nonzero_lm_at[6:2], nonzero_lm};
-    nonzero_lp_at <= {nonzero_lp_at[6:2], nonzero_lp};
+    nonzero_p_at <= {nonzero_p_at[6:2], nonzero_p};
+    nonzero_lm_at <= {nonzero_lm_at[7:2], nonzero_lm};
+    nonzero_lp_at <= {nonzero_lp_at[7:2], nonzero_lp};
   end
 
-  // stage 7: innovation and raw tap measurements
+  // stage 7: measured phase and innovation sums, raw tap measurements
+  // theta = clamp(RND(NORM * R * 10430, 23)). Both sums, the measured phase and
+  // the innovation with the offset added above bit 23, take the last two
+  // reciprocal bits and the rounding here, so that stage 8 only decides the clamp.
   logic signed [48:0] phase_lower;
+  logic signed [48:0] theta_rounding;
   logic signed [48:0] theta_sum;
   logic signed [48:0] innovation_sum;
-  logic signed [25:0] theta;
-  logic [23:0]        innovation;
-  logic [23:0]        innovation_7;
-  logic [15:0]        k0_7;
-  logic signed [15:0] k1_7;
+  logic signed [25:0] theta_7;
+  logic [23:0]        innovation_sum_7;
+  logic [23:0]        offset_7;
   logic signed [18:0] minus_7 [2];
   logic signed [18:0] plus_7 [2];
 
   assign phase_lower = 49'(scaled_6) * $signed({1'b0, recip_p[1:0]});
-  assign theta_sum = theta_base_6 + phase_lower;
-  assign innovation_sum = innovation_base_6 + phase_lower;
-  assign theta = theta_sum[48:23];
-
-  always_comb begin
-    if (!nonzero_p_at[6]) begin
-      innovation = '0;
-    end else if (theta > 26'sd4194304) begin
-      innovation = {offset_6[23:22] + 2'd1, offset_6[21:0]};
-    end else if (theta < -26'sd4194304) begin
-      innovation = {offset_6[23:22] - 2'd1, offset_6[21:0]};
-    end else begin
-      innovation = innovation_sum[46:23];
-    end
-  end
+  assign theta_rounding = scaled_6[31] ? 49'sd4194303 : 49'sd4194304;
+  assign theta_sum = (49'(phase_upper_6) <<< 2) + theta_rounding + phase_lower;
+  assign innovation_sum = (49'(phase_upper_6) <<< 2) + theta_rounding + phase_lower
+                        + $signed({2'b0, offset_6, 23'd0});
 
   // TMM before its saturation: RND(NORM * R, 17), of which NORM times the top
   // eleven bits of R was formed in stage 6
@@ -342,55 +326,76 @@ module pnt_tracker
   endfunction
 
   always_ff @(posedge clk) begin
-    innovation_7 <= innovation;
-    k0_7 <= gain_k0[stream[6]];
-    k1_7 <= gain_k1[stream[6]];
+    theta_7 <= theta_sum[48:23];
+    innovation_sum_7 <= innovation_sum[46:23];
+    offset_7 <= offset_6;
     for (int part = 0; part < 2; part++) begin
       minus_7[part] <= measure(minus_6[part], minus_upper_6[part], recip_lm[5:0]);
       plus_7[part] <= measure(plus_6[part], plus_upper_6[part], recip_lp[5:0]);
     end
   end
 
-  // stage 8: gain products split by gain byte, tap differences
-  // TMM - TM of two 16-bit values always fits 17 bits, so its SAT17 is omitted.
-  logic [15:0]        gm_8;
-  logic [15:0]        gp_8;
-  logic signed [31:0] k0_high_8;
-  logic signed [31:0] k0_low_8;
-  logic signed [31:0] k1_high_8;
-  logic signed [31:0] k1_low_8;
-  logic               k0_negative_8;
-  logic               k1_negative_8;
-  logic signed [16:0] minus_difference_8 [2];
-  logic signed [16:0] plus_difference_8 [2];
-  component_t         minus_measured [2];
-  component_t         plus_measured [2];
+  // stage 8: innovation, saturated tap measurements
+  logic [23:0]        innovation;
+  logic [23:0]        innovation_8;
+  logic [15:0]        k0_8;
+  logic signed [15:0] k1_8;
+  component_t         minus_measured_8 [2];
+  component_t         plus_measured_8 [2];
 
   always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      minus_measured[part] = saturate16(24'(minus_7[part]));
-      plus_measured[part] = saturate16(24'(plus_7[part]));
+    if (!nonzero_p_at[7]) begin
+      innovation = '0;
+    end else if (theta_7 > 26'sd4194304) begin
+      innovation = {offset_7[23:22] + 2'd1, offset_7[21:0]};
+    end else if (theta_7 < -26'sd4194304) begin
+      innovation = {offset_7[23:22] - 2'd1, offset_7[21:0]};
+    end else begin
+      innovation = innovation_sum_7;
     end
   end
 
   always_ff @(posedge clk) begin
-    k0_high_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[15:8]});
-    k0_low_8 <= $signed(innovation_7) * $signed({1'b0, k0_7[7:0]});
-    k1_high_8 <= $signed(innovation_7) * $signed(k1_7[15:8]);
-    k1_low_8 <= $signed(innovation_7) * $signed({1'b0, k1_7[7:0]});
-    k0_negative_8 <= innovation_7[23];
-    k1_negative_8 <= innovation_7[23] ^ k1_7[15];
-    gm_8 <= gain_minus[stream[7]];
-    gp_8 <= gain_plus[stream[7]];
+    innovation_8 <= innovation;
+    k0_8 <= gain_k0[stream[7]];
+    k1_8 <= gain_k1[stream[7]];
     for (int part = 0; part < 2; part++) begin
-      minus_difference_8[part] <= nonzero_lm_at[7]
-                                  ? 17'(minus_measured[part]) - 17'($signed(tap_minus[stream[7]][part])) : '0;
-      plus_difference_8[part] <= nonzero_lp_at[7]
-                                 ? 17'(plus_measured[part]) - 17'($signed(tap_plus[stream[7]][part])) : '0;
+      minus_measured_8[part] <= saturate16(24'(minus_7[part]));
+      plus_measured_8[part] <= saturate16(24'(plus_7[part]));
     end
   end
 
-  // stage 9: phase and rate, tap gain products
+  // stage 9: gain products split by gain byte, tap differences
+  // TMM - TM of two 16-bit values always fits 17 bits, so its SAT17 is omitted.
+  logic [15:0]        gm_9;
+  logic [15:0]        gp_9;
+  logic signed [31:0] k0_high_9;
+  logic signed [31:0] k0_low_9;
+  logic signed [31:0] k1_high_9;
+  logic signed [31:0] k1_low_9;
+  logic               k0_negative_9;
+  logic               k1_negative_9;
+  logic signed [16:0] minus_difference_9 [2];
+  logic signed [16:0] plus_difference_9 [2];
+
+  always_ff @(posedge clk) begin
+    k0_high_9 <= $signed(innovation_8) * $signed({1'b0, k0_8[15:8]});
+    k0_low_9 <= $signed(innovation_8) * $signed({1'b0, k0_8[7:0]});
+    k1_high_9 <= $signed(innovation_8) * $signed(k1_8[15:8]);
+    k1_low_9 <= $signed(innovation_8) * $signed({1'b0, k1_8[7:0]});
+    k0_negative_9 <= innovation_8[23];
+    k1_negative_9 <= innovation_8[23] ^ k1_8[15];
+    gm_9 <= gain_minus[stream[8]];
+    gp_9 <= gain_plus[stream[8]];
+    for (int part = 0; part < 2; part++) begin
+      minus_difference_9[part] <= nonzero_lm_at[8]
+                                  ? 17'(minus_measured_8[part]) - 17'($signed(tap_minus[stream[8]][part])) : '0;
+      plus_difference_9[part] <= nonzero_lp_at[8]
+                                 ? 17'(plus_measured_8[part]) - 17'($signed(tap_plus[stream[8]][part])) : '0;
+    end
+  end
+
+  // stage 10: phase and rate, tap gain products
   // phi = pred + RND(K0 innov, 16) is formed as one sum over pred << 16. The sum
   // also adds the 2^13 of ANG, so that the rotation table reads its angle
   // straight from the register, and phi is restored by a decrement before it
@@ -398,38 +403,38 @@ module pnt_tracker
   logic [40:0]        phase_sum;
   logic signed [41:0] rate_sum;
   logic signed [25:0] rate_new;
-  logic [23:0]        centred_9;
-  logic [23:0]        omega_9;
-  logic signed [25:0] minus_high_9 [2];
-  logic signed [25:0] minus_low_9 [2];
-  logic signed [25:0] plus_high_9 [2];
-  logic signed [25:0] plus_low_9 [2];
+  logic [23:0]        centred_10;
+  logic [23:0]        omega_10;
+  logic signed [25:0] minus_high_10 [2];
+  logic signed [25:0] minus_low_10 [2];
+  logic signed [25:0] plus_high_10 [2];
+  logic signed [25:0] plus_low_10 [2];
 
-  assign phase_sum = {phi[stream[8]], 16'd0} + {omega[stream[8]], 16'd0} + (41'(k0_high_8) << 8)
-                   + 41'(k0_low_8) + (k0_negative_8 ? 41'h2000_7fff : 41'h2000_8000);
-  assign rate_sum = 42'($signed({omega[stream[8]], 16'd0})) + (42'(k1_high_8) <<< 8) + 42'(k1_low_8)
-                  + (k1_negative_8 ? 42'sd32767 : 42'sd32768);
+  assign phase_sum = {phi[stream[9]], 16'd0} + {omega[stream[9]], 16'd0} + (41'(k0_high_9) << 8)
+                   + 41'(k0_low_9) + (k0_negative_9 ? 41'h2000_7fff : 41'h2000_8000);
+  assign rate_sum = 42'($signed({omega[stream[9]], 16'd0})) + (42'(k1_high_9) <<< 8) + 42'(k1_low_9)
+                  + (k1_negative_9 ? 42'sd32767 : 42'sd32768);
   assign rate_new = 26'(rate_sum >>> 16);
 
   always_ff @(posedge clk) begin
-    centred_9 <= phase_sum[39:16];
+    centred_10 <= phase_sum[39:16];
     if (rate_new > 26'sd8388607) begin
-      omega_9 <= 24'h7f_ffff;
+      omega_10 <= 24'h7f_ffff;
     end else if (rate_new < -26'sd8388608) begin
-      omega_9 <= 24'h80_0000;
+      omega_10 <= 24'h80_0000;
     end else begin
-      omega_9 <= rate_new[23:0];
+      omega_10 <= rate_new[23:0];
     end
     for (int part = 0; part < 2; part++) begin
-      minus_high_9[part] <= minus_difference_8[part] * $signed({1'b0, gm_8[15:8]});
-      minus_low_9[part] <= minus_difference_8[part] * $signed({1'b0, gm_8[7:0]});
-      plus_high_9[part] <= plus_difference_8[part] * $signed({1'b0, gp_8[15:8]});
-      plus_low_9[part] <= plus_difference_8[part] * $signed({1'b0, gp_8[7:0]});
+      minus_high_10[part] <= minus_difference_9[part] * $signed({1'b0, gm_9[15:8]});
+      minus_low_10[part] <= minus_difference_9[part] * $signed({1'b0, gm_9[7:0]});
+      plus_high_10[part] <= plus_difference_9[part] * $signed({1'b0, gp_9[15:8]});
+      plus_low_10[part] <= plus_difference_9[part] * $signed({1'b0, gp_9[7:0]});
     end
   end
 
   // Rotations of the predictions. One rotation table serves C0 and the
-  // predicted angles: an entry in stage 9 takes it for C0, and in any other
+  // predicted angles: an entry in stage 10 takes it for C0, and in any other
   // cycle it looks up one angle whose rotation is out of date. The front end
   // needs a prediction only two symbols later, and a burst of hand-offs is at
   // most eight cycles long, so the table entry is always written in time.
@@ -451,12 +456,12 @@ module pnt_tracker
     end
   end
 
-  assign refresh_done = refresh_valid && !valid[9];
+  assign refresh_done = refresh_valid && !valid[10];
   assign refresh_pick = |stale && (!refresh_valid || refresh_done);
 
   always_comb begin
     for (int index = 0; index < 2 * STREAMS; index++) begin
-      predicted_at[index] = valid[9] && {stream[9], par[9]} == 4'(index);
+      predicted_at[index] = valid[10] && {stream[10], par[10]} == 4'(index);
     end
   end
 
@@ -489,18 +494,18 @@ module pnt_tracker
     end
   end
 
-  // stage 10: rotation of phi, updated taps
+  // stage 11: rotation of phi, updated taps
   logic [9:0]  rotation_angle;
   component_t  rotation_real;
   component_t  rotation_imag;
-  component_t  c0_real_10;
-  component_t  c0_imag_10;
+  component_t  c0_real_11;
+  component_t  c0_imag_11;
   logic [23:0] phi_new;
   logic [23:0] predicted;
-  component_t  minus_10 [2];
-  component_t  plus_10 [2];
+  component_t  minus_11 [2];
+  component_t  plus_11 [2];
 
-  assign rotation_angle = valid[9] ? centred_9[23:14] : refresh_angle;
+  assign rotation_angle = valid[10] ? centred_10[23:14] : refresh_angle;
 
   pnt_sintab u_sintab (
     .angle(rotation_angle),
@@ -509,8 +514,8 @@ module pnt_tracker
   );
 
   // phi + 2 omega + 2^13, from phi + 2^13
-  assign phi_new = centred_9 - 24'h00_2000;
-  assign predicted = centred_9 + {omega_9[22:0], 1'b0};
+  assign phi_new = centred_10 - 24'h00_2000;
+  assign predicted = centred_10 + {omega_10[22:0], 1'b0};
 
   // TM + RND(GM (TMM - TM), 16), formed over TM << 16 from the two gain bytes.
   // GM is not negative, so the product has the sign of the difference, and a
@@ -524,22 +529,22 @@ module pnt_tracker
   endfunction
 
   always_ff @(posedge clk) begin
-    c0_real_10 <= rotation_real;
-    c0_imag_10 <= rotation_imag;
+    c0_real_11 <= rotation_real;
+    c0_imag_11 <= rotation_imag;
     for (int part = 0; part < 2; part++) begin
-      minus_10[part] <= tap_update(tap_minus[stream[9]][part], minus_high_9[part], minus_low_9[part]);
-      plus_10[part] <= tap_update(tap_plus[stream[9]][part], plus_high_9[part], plus_low_9[part]);
+      minus_11[part] <= tap_update(tap_minus[stream[10]][part], minus_high_10[part], minus_low_10[part]);
+      plus_11[part] <= tap_update(tap_plus[stream[10]][part], plus_high_10[part], plus_low_10[part]);
     end
   end
 
-  // stage 11: coefficient products, summed per component and tap byte
+  // stage 12: coefficient products, summed per component and tap byte
   // CM = -(C0 TM) rounds as RND(-(C0 TM)), because RND is symmetric, so the
   // negation goes into the sums: real s ti - c tr, imaginary -(c ti + s tr).
   // Each part sums two products of a 16-bit C0 component and a tap byte.
-  component_t         c0_real_11;
-  component_t         c0_imag_11;
-  logic signed [23:0] minus_parts_11 [2][2];
-  logic signed [23:0] plus_parts_11 [2][2];
+  component_t         c0_real_12;
+  component_t         c0_imag_12;
+  logic signed [23:0] minus_parts_12 [2][2];
+  logic signed [23:0] plus_parts_12 [2][2];
 
   function automatic logic signed [8:0] tap_byte(input component_t tap, input int upper);
     return upper != 0 ? 9'($signed(tap[15:8])) : {1'b0, tap[7:0]};
@@ -557,17 +562,17 @@ module pnt_tracker
   endfunction
 
   always_ff @(posedge clk) begin
-    c0_real_11 <= c0_real_10;
-    c0_imag_11 <= c0_imag_10;
+    c0_real_12 <= c0_real_11;
+    c0_imag_12 <= c0_imag_11;
     for (int upper = 0; upper < 2; upper++) begin
-      minus_parts_11[0][upper] <= real_part(c0_real_10, c0_imag_10, minus_10[0], minus_10[1], upper);
-      minus_parts_11[1][upper] <= imag_part(c0_real_10, c0_imag_10, minus_10[0], minus_10[1], upper);
-      plus_parts_11[0][upper] <= real_part(c0_real_10, c0_imag_10, plus_10[0], plus_10[1], upper);
-      plus_parts_11[1][upper] <= imag_part(c0_real_10, c0_imag_10, plus_10[0], plus_10[1], upper);
+      minus_parts_12[0][upper] <= real_part(c0_real_11, c0_imag_11, minus_11[0], minus_11[1], upper);
+      minus_parts_12[1][upper] <= imag_part(c0_real_11, c0_imag_11, minus_11[0], minus_11[1], upper);
+      plus_parts_12[0][upper] <= real_part(c0_real_11, c0_imag_11, plus_11[0], plus_11[1], upper);
+      plus_parts_12[1][upper] <= imag_part(c0_real_11, c0_imag_11, plus_11[0], plus_11[1], upper);
     end
   end
 
-  // stage 12: coefficient sums, rounding and the table
+  // stage 13: coefficient sums, rounding and the table
   // The sum is also formed with either rounding constant, and its sign picks
   // one, so that no adder follows the sum.
   function automatic component_t coefficient(input logic signed [23:0] upper, input logic signed [23:0] lower);
@@ -582,16 +587,16 @@ module pnt_tracker
 
   logic [95:0] coefficients;
 
-  assign coefficients = {coefficient(plus_parts_11[1][1], plus_parts_11[1][0]),
-                         coefficient(plus_parts_11[0][1], plus_parts_11[0][0]),
-                         coefficient(minus_parts_11[1][1], minus_parts_11[1][0]),
-                         coefficient(minus_parts_11[0][1], minus_parts_11[0][0]),
-                         c0_imag_11, c0_real_11};
+  assign coefficients = {coefficient(plus_parts_12[1][1], plus_parts_12[1][0]),
+                         coefficient(plus_parts_12[0][1], plus_parts_12[0][0]),
+                         coefficient(minus_parts_12[1][1], minus_parts_12[1][0]),
+                         coefficient(minus_parts_12[0][1], minus_parts_12[0][0]),
+                         c0_imag_12, c0_real_12};
 
   // Coefficient sets need no reset, because the drain reads a set only after it was stored.
   always_ff @(posedge clk) begin
-    if (valid[11]) begin
-      coef_table[{stream[11], par[11]}] <= coefficients;
+    if (valid[12]) begin
+      coef_table[{stream[12], par[12]}] <= coefficients;
     end
   end
 
@@ -601,9 +606,9 @@ module pnt_tracker
       coef_stream <= '0;
       coef_par <= 1'b0;
     end else begin
-      coef_valid <= valid[11] && !cfg_init;
-      coef_stream <= stream[11];
-      coef_par <= par[11];
+      coef_valid <= valid[12] && !cfg_init;
+      coef_stream <= stream[12];
+      coef_par <= par[12];
     end
   end
 
@@ -618,20 +623,20 @@ module pnt_tracker
       updates <= '0;
       rot_table <= {2*STREAMS{ROTATION_ZERO}};
     end else begin
-      if (valid[9]) begin
-        phi[stream[9]] <= phi_new;
-        omega[stream[9]] <= omega_9;
-        angle[stream[9]][par[9]] <= predicted[23:14];
+      if (valid[10]) begin
+        phi[stream[10]] <= phi_new;
+        omega[stream[10]] <= omega_10;
+        angle[stream[10]][par[10]] <= predicted[23:14];
       end
       if (refresh_done) begin
         rot_table[refresh_index] <= {rotation_imag, rotation_real};
       end
-      if (valid[10]) begin
-        tap_minus[stream[10]] <= {minus_10[1], minus_10[0]};
-        tap_plus[stream[10]] <= {plus_10[1], plus_10[0]};
-      end
       if (valid[11]) begin
-        updates[stream[11]] <= updates[stream[11]] + 16'd1;
+        tap_minus[stream[11]] <= {minus_11[1], minus_11[0]};
+        tap_plus[stream[11]] <= {plus_11[1], plus_11[0]};
+      end
+      if (valid[12]) begin
+        updates[stream[12]] <= updates[stream[12]] + 16'd1;
       end
     end
   end

@@ -25,6 +25,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after the first placement; the RTL ties scan_out low"
 
+# the core's reset pin, seen from the APB side
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["*u_core_rst_sync*"]
+reason = "the core reset pin passes the APB side's two-flop synchronizer, so an access meets a core in reset with pslverr"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -66,12 +73,6 @@ scheme = "qualified"
 from = ["*u_core.response_data*", "*u_core.response_error"]
 reason = "held while the acknowledge is high, and read only after the synchronized acknowledge rises"
 
-# the core's reset state, seen from the APB side
-[[crossing]]
-scheme = "synchroniser"
-from = ["*release_stage*"]
-to = ["*u_core_rst_sync*"]
-reason = "the core reset level passes the APB side's two-flop synchronizer, so an access meets a core in reset with pslverr"
 
 # Bumps of a flip-chip array, 50 um apart on each rail, on the nearest M9 strap of their net.
 # scripts/power_sources.tcl prints these lines from the final DEF; they follow the outline.

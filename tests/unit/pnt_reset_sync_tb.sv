@@ -1,4 +1,5 @@
-// Unit test of pnt_reset_sync: asynchronous assertion, release on the second edge, test bypass
+// Unit test of pnt_reset_sync: asynchronous assertion of rst_async and release on the second
+// edge, rst one edge later, and the test bypass of both
 `timescale 1ps / 1ps
 module pnt_reset_sync_tb;
 
@@ -6,6 +7,7 @@ module pnt_reset_sync_tb;
   logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic rst;
+  logic rst_sync;
   int   passed = 0;
   int   failed = 0;
 
@@ -13,8 +15,25 @@ module pnt_reset_sync_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst_sync),
+    .rst_async (rst)
   );
+
+  // the domain reset follows the early output one edge later
+  logic rst_before;
+
+  always @(posedge clk) begin
+    rst_before <= rst;
+  end
+
+  always @(negedge clk) begin
+    #2;
+    if (!test_mode) begin
+      check(rst_sync == rst_before, "domain reset follows rst_async by one edge");
+    end else begin
+      check(rst_sync == !rst_n, "domain reset follows the pin in test mode");
+    end
+  end
 
   initial begin
     forever #500 clk = !clk;
