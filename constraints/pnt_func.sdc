@@ -72,6 +72,15 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Release is retimed by the reset synchronizers, so the resets carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
+# reset release at the port gates
+# The port gates take the early output of each reset synchronizer, which releases one edge
+# before the domain's registers leave reset. Those registers hold the gates' other inputs at 0
+# in that cycle, so the release edge never moves det_ready, dm_valid or apb_pready; an assertion
+# in pnt checks it in every simulation. Assertion of the resets is timed above.
+set_false_path -setup -from [get_cells {u_core_reset.release_stage\[1\]*}] -to [get_ports {det_ready dm_valid*}]
+# The same holds for the APB reset and apb_pready.
+set_false_path -setup -from [get_cells {u_apb_reset.release_stage\[1\]*}] -to [get_ports apb_pready]
+
 # APB to core crossing
 # The request level passes a two-flop synchronizer and the address and write data are held until
 # the acknowledge rises, so one core period bounds the skew between them.

@@ -118,7 +118,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 # floorplan derives the outline from the netlist as above.
 set core_utilization 0.56
 set core_aspect 1.4
-set frozen_core {}
+set frozen_core {408.24 291.60}
 set core_margin 2.16
 set size_step 2.16
 set macro_halo 1.08

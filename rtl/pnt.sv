@@ -451,6 +451,21 @@ module pnt #(
   // port gating
   // The reset synchronizers assert asynchronously, so these fall in the cycle in which their
   // domain's reset is asserted and no transfer is taken by logic that is in reset.
+  // The early reset releases the port gates one edge before the domain's registers leave
+  // reset, so the registered ready and valid are still low in that cycle and the release never
+  // moves a port. The functional SDC relies on this.
+  always_ff @(posedge clk) begin
+    if (!rst_async && rst) begin
+      assert (!det_ready_q && dm_valid_q == '0);
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_async && apb_rst) begin
+      assert (!apb_pready_q);
+    end
+  end
+
   assign det_ready = det_ready_q && !rst_async;
   assign dm_valid = dm_valid_q & {LANES{!rst_async}};
   assign apb_pready = apb_pready_q && !apb_rst_async;
