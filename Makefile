@@ -15,7 +15,7 @@ export THREADS LANES TOP BUILD_DIR PLATFORM_DIR RTL_FILES SDC_FILE SYNTH_SDC_FIL
 export SYNTH_DIR := $(BUILD_DIR)
 
 B := $(BUILD_DIR)
-SETTINGS := flow/settings.tcl constraints/pnt_func.sdc
+SETTINGS := flow/settings.tcl constraints/pnt_func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish views picture eco signoff early check-floorplan sram-lead FORCE

@@ -61,12 +61,43 @@ proc column_order {insts direction} {
   lmap entry [lsort $order -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Registers behind one clock gate share a clock net and so a branch of the tree, whose skew
+# against other branches the tree builder balances only coarsely. The chain takes each such
+# group in one run, in the same snake order by the group's centre, so that shift paths cross
+# between branches once per group instead of at most stages, which saves hold buffers.
+proc gated_order {insts direction} {
+  global band_height
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [location $member] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set band [expr {int($sum_y / $count / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$sum_x / $count : $sum_x / $count}] $members]
+  }
+  set order [expr {$direction eq "up" ? "-increasing" : "-decreasing"}]
+  set result {}
+  foreach entry [lsort $order -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set result [concat $result [column_order [lindex $entry 2] $direction]]
+  }
+  return $result
+}
+
 proc slab_order {insts} {
   set by_x [lsort -real -index 0 [lmap inst $insts { list [lindex [location $inst] 0] $inst }]]
   set half [expr {[llength $by_x] / 2}]
   set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] { lindex $entry 1 }]
   set east [lmap entry [lrange $by_x $half end] { lindex $entry 1 }]
-  concat [column_order $west up] [column_order $east down]
+  concat [gated_order $west up] [gated_order $east down]
 }
 
 proc port_net {name} {

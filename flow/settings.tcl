@@ -36,7 +36,10 @@ proc load_design {database} {
   read_lef $tech_lef
   foreach file $cell_lefs { read_lef $file }
   read_lef $sram_lef
-  if {$database ne ""} { read_db $database }
+  if {$database ne ""} {
+    read_db $database
+    stage_hook loaded
+  }
 }
 
 # A session of one corner, for the timing views: with several corners loaded, the fast view
