@@ -24,21 +24,20 @@ def main(path):
         "  logic signed [15:0] near;",
         "  logic signed [15:0] far;",
         "",
-        "  function automatic logic signed [15:0] entry(input logic [8:0] k);",
-        "    case (k)",
+        "  // quarter-wave table, SINTAB[i] = round(16384 sin(2 pi i / 1024))",
+        "  localparam logic signed [15:0] SINTAB [257] = '{",
     ]
     for i, v in enumerate(table):
-        lines.append(f"      9'd{i}: entry = 16'sd{v};")
+        sep = "," if i < len(table) - 1 else ""
+        lines.append(f"    16'sd{v}{sep}")
     lines += [
-        "      default: entry = 16'sd0;",
-        "    endcase",
-        "  endfunction",
+        "  };",
         "",
         "  assign quadrant = angle[9:8];",
         "  assign index = {1'b0, angle[7:0]};",
         "  assign mirror = 9'd256 - index;",
-        "  assign near = entry(index);",
-        "  assign far = entry(mirror);",
+        "  assign near = SINTAB[index];",
+        "  assign far = SINTAB[mirror];",
         "",
         "  // ROT(a) = (cos a, -sin a)",
         "  always_comb begin",

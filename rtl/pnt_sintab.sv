@@ -11,274 +11,272 @@ module pnt_sintab (
   logic signed [15:0] near;
   logic signed [15:0] far;
 
-  function automatic logic signed [15:0] entry(input logic [8:0] k);
-    case (k)
-      9'd0: entry = 16'sd0;
-      9'd1: entry = 16'sd101;
-      9'd2: entry = 16'sd201;
-      9'd3: entry = 16'sd302;
-      9'd4: entry = 16'sd402;
-      9'd5: entry = 16'sd503;
-      9'd6: entry = 16'sd603;
-      9'd7: entry = 16'sd704;
-      9'd8: entry = 16'sd804;
-      9'd9: entry = 16'sd904;
-      9'd10: entry = 16'sd1005;
-      9'd11: entry = 16'sd1105;
-      9'd12: entry = 16'sd1205;
-      9'd13: entry = 16'sd1306;
-      9'd14: entry = 16'sd1406;
-      9'd15: entry = 16'sd1506;
-      9'd16: entry = 16'sd1606;
-      9'd17: entry = 16'sd1706;
-      9'd18: entry = 16'sd1806;
-      9'd19: entry = 16'sd1906;
-      9'd20: entry = 16'sd2006;
-      9'd21: entry = 16'sd2105;
-      9'd22: entry = 16'sd2205;
-      9'd23: entry = 16'sd2305;
-      9'd24: entry = 16'sd2404;
-      9'd25: entry = 16'sd2503;
-      9'd26: entry = 16'sd2603;
-      9'd27: entry = 16'sd2702;
-      9'd28: entry = 16'sd2801;
-      9'd29: entry = 16'sd2900;
-      9'd30: entry = 16'sd2999;
-      9'd31: entry = 16'sd3098;
-      9'd32: entry = 16'sd3196;
-      9'd33: entry = 16'sd3295;
-      9'd34: entry = 16'sd3393;
-      9'd35: entry = 16'sd3492;
-      9'd36: entry = 16'sd3590;
-      9'd37: entry = 16'sd3688;
-      9'd38: entry = 16'sd3786;
-      9'd39: entry = 16'sd3883;
-      9'd40: entry = 16'sd3981;
-      9'd41: entry = 16'sd4078;
-      9'd42: entry = 16'sd4176;
-      9'd43: entry = 16'sd4273;
-      9'd44: entry = 16'sd4370;
-      9'd45: entry = 16'sd4467;
-      9'd46: entry = 16'sd4563;
-      9'd47: entry = 16'sd4660;
-      9'd48: entry = 16'sd4756;
-      9'd49: entry = 16'sd4852;
-      9'd50: entry = 16'sd4948;
-      9'd51: entry = 16'sd5044;
-      9'd52: entry = 16'sd5139;
-      9'd53: entry = 16'sd5235;
-      9'd54: entry = 16'sd5330;
-      9'd55: entry = 16'sd5425;
-      9'd56: entry = 16'sd5520;
-      9'd57: entry = 16'sd5614;
-      9'd58: entry = 16'sd5708;
-      9'd59: entry = 16'sd5803;
-      9'd60: entry = 16'sd5897;
-      9'd61: entry = 16'sd5990;
-      9'd62: entry = 16'sd6084;
-      9'd63: entry = 16'sd6177;
-      9'd64: entry = 16'sd6270;
-      9'd65: entry = 16'sd6363;
-      9'd66: entry = 16'sd6455;
-      9'd67: entry = 16'sd6547;
-      9'd68: entry = 16'sd6639;
-      9'd69: entry = 16'sd6731;
-      9'd70: entry = 16'sd6823;
-      9'd71: entry = 16'sd6914;
-      9'd72: entry = 16'sd7005;
-      9'd73: entry = 16'sd7096;
-      9'd74: entry = 16'sd7186;
-      9'd75: entry = 16'sd7276;
-      9'd76: entry = 16'sd7366;
-      9'd77: entry = 16'sd7456;
-      9'd78: entry = 16'sd7545;
-      9'd79: entry = 16'sd7635;
-      9'd80: entry = 16'sd7723;
-      9'd81: entry = 16'sd7812;
-      9'd82: entry = 16'sd7900;
-      9'd83: entry = 16'sd7988;
-      9'd84: entry = 16'sd8076;
-      9'd85: entry = 16'sd8163;
-      9'd86: entry = 16'sd8250;
-      9'd87: entry = 16'sd8337;
-      9'd88: entry = 16'sd8423;
-      9'd89: entry = 16'sd8509;
-      9'd90: entry = 16'sd8595;
-      9'd91: entry = 16'sd8680;
-      9'd92: entry = 16'sd8765;
-      9'd93: entry = 16'sd8850;
-      9'd94: entry = 16'sd8935;
-      9'd95: entry = 16'sd9019;
-      9'd96: entry = 16'sd9102;
-      9'd97: entry = 16'sd9186;
-      9'd98: entry = 16'sd9269;
-      9'd99: entry = 16'sd9352;
-      9'd100: entry = 16'sd9434;
-      9'd101: entry = 16'sd9516;
-      9'd102: entry = 16'sd9598;
-      9'd103: entry = 16'sd9679;
-      9'd104: entry = 16'sd9760;
-      9'd105: entry = 16'sd9841;
-      9'd106: entry = 16'sd9921;
-      9'd107: entry = 16'sd10001;
-      9'd108: entry = 16'sd10080;
-      9'd109: entry = 16'sd10159;
-      9'd110: entry = 16'sd10238;
-      9'd111: entry = 16'sd10316;
-      9'd112: entry = 16'sd10394;
-      9'd113: entry = 16'sd10471;
-      9'd114: entry = 16'sd10549;
-      9'd115: entry = 16'sd10625;
-      9'd116: entry = 16'sd10702;
-      9'd117: entry = 16'sd10778;
-      9'd118: entry = 16'sd10853;
-      9'd119: entry = 16'sd10928;
-      9'd120: entry = 16'sd11003;
-      9'd121: entry = 16'sd11077;
-      9'd122: entry = 16'sd11151;
-      9'd123: entry = 16'sd11224;
-      9'd124: entry = 16'sd11297;
-      9'd125: entry = 16'sd11370;
-      9'd126: entry = 16'sd11442;
-      9'd127: entry = 16'sd11514;
-      9'd128: entry = 16'sd11585;
-      9'd129: entry = 16'sd11656;
-      9'd130: entry = 16'sd11727;
-      9'd131: entry = 16'sd11797;
-      9'd132: entry = 16'sd11866;
-      9'd133: entry = 16'sd11935;
-      9'd134: entry = 16'sd12004;
-      9'd135: entry = 16'sd12072;
-      9'd136: entry = 16'sd12140;
-      9'd137: entry = 16'sd12207;
-      9'd138: entry = 16'sd12274;
-      9'd139: entry = 16'sd12340;
-      9'd140: entry = 16'sd12406;
-      9'd141: entry = 16'sd12472;
-      9'd142: entry = 16'sd12537;
-      9'd143: entry = 16'sd12601;
-      9'd144: entry = 16'sd12665;
-      9'd145: entry = 16'sd12729;
-      9'd146: entry = 16'sd12792;
-      9'd147: entry = 16'sd12854;
-      9'd148: entry = 16'sd12916;
-      9'd149: entry = 16'sd12978;
-      9'd150: entry = 16'sd13039;
-      9'd151: entry = 16'sd13100;
-      9'd152: entry = 16'sd13160;
-      9'd153: entry = 16'sd13219;
-      9'd154: entry = 16'sd13279;
-      9'd155: entry = 16'sd13337;
-      9'd156: entry = 16'sd13395;
-      9'd157: entry = 16'sd13453;
-      9'd158: entry = 16'sd13510;
-      9'd159: entry = 16'sd13567;
-      9'd160: entry = 16'sd13623;
-      9'd161: entry = 16'sd13678;
-      9'd162: entry = 16'sd13733;
-      9'd163: entry = 16'sd13788;
-      9'd164: entry = 16'sd13842;
-      9'd165: entry = 16'sd13896;
-      9'd166: entry = 16'sd13949;
-      9'd167: entry = 16'sd14001;
-      9'd168: entry = 16'sd14053;
-      9'd169: entry = 16'sd14104;
-      9'd170: entry = 16'sd14155;
-      9'd171: entry = 16'sd14206;
-      9'd172: entry = 16'sd14256;
-      9'd173: entry = 16'sd14305;
-      9'd174: entry = 16'sd14354;
-      9'd175: entry = 16'sd14402;
-      9'd176: entry = 16'sd14449;
-      9'd177: entry = 16'sd14497;
-      9'd178: entry = 16'sd14543;
-      9'd179: entry = 16'sd14589;
-      9'd180: entry = 16'sd14635;
-      9'd181: entry = 16'sd14680;
-      9'd182: entry = 16'sd14724;
-      9'd183: entry = 16'sd14768;
-      9'd184: entry = 16'sd14811;
-      9'd185: entry = 16'sd14854;
-      9'd186: entry = 16'sd14896;
-      9'd187: entry = 16'sd14937;
-      9'd188: entry = 16'sd14978;
-      9'd189: entry = 16'sd15019;
-      9'd190: entry = 16'sd15059;
-      9'd191: entry = 16'sd15098;
-      9'd192: entry = 16'sd15137;
-      9'd193: entry = 16'sd15175;
-      9'd194: entry = 16'sd15213;
-      9'd195: entry = 16'sd15250;
-      9'd196: entry = 16'sd15286;
-      9'd197: entry = 16'sd15322;
-      9'd198: entry = 16'sd15357;
-      9'd199: entry = 16'sd15392;
-      9'd200: entry = 16'sd15426;
-      9'd201: entry = 16'sd15460;
-      9'd202: entry = 16'sd15493;
-      9'd203: entry = 16'sd15525;
-      9'd204: entry = 16'sd15557;
-      9'd205: entry = 16'sd15588;
-      9'd206: entry = 16'sd15619;
-      9'd207: entry = 16'sd15649;
-      9'd208: entry = 16'sd15679;
-      9'd209: entry = 16'sd15707;
-      9'd210: entry = 16'sd15736;
-      9'd211: entry = 16'sd15763;
-      9'd212: entry = 16'sd15791;
-      9'd213: entry = 16'sd15817;
-      9'd214: entry = 16'sd15843;
-      9'd215: entry = 16'sd15868;
-      9'd216: entry = 16'sd15893;
-      9'd217: entry = 16'sd15917;
-      9'd218: entry = 16'sd15941;
-      9'd219: entry = 16'sd15964;
-      9'd220: entry = 16'sd15986;
-      9'd221: entry = 16'sd16008;
-      9'd222: entry = 16'sd16029;
-      9'd223: entry = 16'sd16049;
-      9'd224: entry = 16'sd16069;
-      9'd225: entry = 16'sd16088;
-      9'd226: entry = 16'sd16107;
-      9'd227: entry = 16'sd16125;
-      9'd228: entry = 16'sd16143;
-      9'd229: entry = 16'sd16160;
-      9'd230: entry = 16'sd16176;
-      9'd231: entry = 16'sd16192;
-      9'd232: entry = 16'sd16207;
-      9'd233: entry = 16'sd16221;
-      9'd234: entry = 16'sd16235;
-      9'd235: entry = 16'sd16248;
-      9'd236: entry = 16'sd16261;
-      9'd237: entry = 16'sd16273;
-      9'd238: entry = 16'sd16284;
-      9'd239: entry = 16'sd16295;
-      9'd240: entry = 16'sd16305;
-      9'd241: entry = 16'sd16315;
-      9'd242: entry = 16'sd16324;
-      9'd243: entry = 16'sd16332;
-      9'd244: entry = 16'sd16340;
-      9'd245: entry = 16'sd16347;
-      9'd246: entry = 16'sd16353;
-      9'd247: entry = 16'sd16359;
-      9'd248: entry = 16'sd16364;
-      9'd249: entry = 16'sd16369;
-      9'd250: entry = 16'sd16373;
-      9'd251: entry = 16'sd16376;
-      9'd252: entry = 16'sd16379;
-      9'd253: entry = 16'sd16381;
-      9'd254: entry = 16'sd16383;
-      9'd255: entry = 16'sd16384;
-      9'd256: entry = 16'sd16384;
-      default: entry = 16'sd0;
-    endcase
-  endfunction
+  // quarter-wave table, SINTAB[i] = round(16384 sin(2 pi i / 1024))
+  localparam logic signed [15:0] SINTAB [257] = '{
+    16'sd0,
+    16'sd101,
+    16'sd201,
+    16'sd302,
+    16'sd402,
+    16'sd503,
+    16'sd603,
+    16'sd704,
+    16'sd804,
+    16'sd904,
+    16'sd1005,
+    16'sd1105,
+    16'sd1205,
+    16'sd1306,
+    16'sd1406,
+    16'sd1506,
+    16'sd1606,
+    16'sd1706,
+    16'sd1806,
+    16'sd1906,
+    16'sd2006,
+    16'sd2105,
+    16'sd2205,
+    16'sd2305,
+    16'sd2404,
+    16'sd2503,
+    16'sd2603,
+    16'sd2702,
+    16'sd2801,
+    16'sd2900,
+    16'sd2999,
+    16'sd3098,
+    16'sd3196,
+    16'sd3295,
+    16'sd3393,
+    16'sd3492,
+    16'sd3590,
+    16'sd3688,
+    16'sd3786,
+    16'sd3883,
+    16'sd3981,
+    16'sd4078,
+    16'sd4176,
+    16'sd4273,
+    16'sd4370,
+    16'sd4467,
+    16'sd4563,
+    16'sd4660,
+    16'sd4756,
+    16'sd4852,
+    16'sd4948,
+    16'sd5044,
+    16'sd5139,
+    16'sd5235,
+    16'sd5330,
+    16'sd5425,
+    16'sd5520,
+    16'sd5614,
+    16'sd5708,
+    16'sd5803,
+    16'sd5897,
+    16'sd5990,
+    16'sd6084,
+    16'sd6177,
+    16'sd6270,
+    16'sd6363,
+    16'sd6455,
+    16'sd6547,
+    16'sd6639,
+    16'sd6731,
+    16'sd6823,
+    16'sd6914,
+    16'sd7005,
+    16'sd7096,
+    16'sd7186,
+    16'sd7276,
+    16'sd7366,
+    16'sd7456,
+    16'sd7545,
+    16'sd7635,
+    16'sd7723,
+    16'sd7812,
+    16'sd7900,
+    16'sd7988,
+    16'sd8076,
+    16'sd8163,
+    16'sd8250,
+    16'sd8337,
+    16'sd8423,
+    16'sd8509,
+    16'sd8595,
+    16'sd8680,
+    16'sd8765,
+    16'sd8850,
+    16'sd8935,
+    16'sd9019,
+    16'sd9102,
+    16'sd9186,
+    16'sd9269,
+    16'sd9352,
+    16'sd9434,
+    16'sd9516,
+    16'sd9598,
+    16'sd9679,
+    16'sd9760,
+    16'sd9841,
+    16'sd9921,
+    16'sd10001,
+    16'sd10080,
+    16'sd10159,
+    16'sd10238,
+    16'sd10316,
+    16'sd10394,
+    16'sd10471,
+    16'sd10549,
+    16'sd10625,
+    16'sd10702,
+    16'sd10778,
+    16'sd10853,
+    16'sd10928,
+    16'sd11003,
+    16'sd11077,
+    16'sd11151,
+    16'sd11224,
+    16'sd11297,
+    16'sd11370,
+    16'sd11442,
+    16'sd11514,
+    16'sd11585,
+    16'sd11656,
+    16'sd11727,
+    16'sd11797,
+    16'sd11866,
+    16'sd11935,
+    16'sd12004,
+    16'sd12072,
+    16'sd12140,
+    16'sd12207,
+    16'sd12274,
+    16'sd12340,
+    16'sd12406,
+    16'sd12472,
+    16'sd12537,
+    16'sd12601,
+    16'sd12665,
+    16'sd12729,
+    16'sd12792,
+    16'sd12854,
+    16'sd12916,
+    16'sd12978,
+    16'sd13039,
+    16'sd13100,
+    16'sd13160,
+    16'sd13219,
+    16'sd13279,
+    16'sd13337,
+    16'sd13395,
+    16'sd13453,
+    16'sd13510,
+    16'sd13567,
+    16'sd13623,
+    16'sd13678,
+    16'sd13733,
+    16'sd13788,
+    16'sd13842,
+    16'sd13896,
+    16'sd13949,
+    16'sd14001,
+    16'sd14053,
+    16'sd14104,
+    16'sd14155,
+    16'sd14206,
+    16'sd14256,
+    16'sd14305,
+    16'sd14354,
+    16'sd14402,
+    16'sd14449,
+    16'sd14497,
+    16'sd14543,
+    16'sd14589,
+    16'sd14635,
+    16'sd14680,
+    16'sd14724,
+    16'sd14768,
+    16'sd14811,
+    16'sd14854,
+    16'sd14896,
+    16'sd14937,
+    16'sd14978,
+    16'sd15019,
+    16'sd15059,
+    16'sd15098,
+    16'sd15137,
+    16'sd15175,
+    16'sd15213,
+    16'sd15250,
+    16'sd15286,
+    16'sd15322,
+    16'sd15357,
+    16'sd15392,
+    16'sd15426,
+    16'sd15460,
+    16'sd15493,
+    16'sd15525,
+    16'sd15557,
+    16'sd15588,
+    16'sd15619,
+    16'sd15649,
+    16'sd15679,
+    16'sd15707,
+    16'sd15736,
+    16'sd15763,
+    16'sd15791,
+    16'sd15817,
+    16'sd15843,
+    16'sd15868,
+    16'sd15893,
+    16'sd15917,
+    16'sd15941,
+    16'sd15964,
+    16'sd15986,
+    16'sd16008,
+    16'sd16029,
+    16'sd16049,
+    16'sd16069,
+    16'sd16088,
+    16'sd16107,
+    16'sd16125,
+    16'sd16143,
+    16'sd16160,
+    16'sd16176,
+    16'sd16192,
+    16'sd16207,
+    16'sd16221,
+    16'sd16235,
+    16'sd16248,
+    16'sd16261,
+    16'sd16273,
+    16'sd16284,
+    16'sd16295,
+    16'sd16305,
+    16'sd16315,
+    16'sd16324,
+    16'sd16332,
+    16'sd16340,
+    16'sd16347,
+    16'sd16353,
+    16'sd16359,
+    16'sd16364,
+    16'sd16369,
+    16'sd16373,
+    16'sd16376,
+    16'sd16379,
+    16'sd16381,
+    16'sd16383,
+    16'sd16384,
+    16'sd16384
+  };
 
   assign quadrant = angle[9:8];
   assign index = {1'b0, angle[7:0]};
   assign mirror = 9'd256 - index;
-  assign near = entry(index);
-  assign far = entry(mirror);
+  assign near = SINTAB[index];
+  assign far = SINTAB[mirror];
 
   // ROT(a) = (cos a, -sin a)
   always_comb begin
