@@ -1,8 +1,8 @@
 // Each slot's tone takes its stream's rotation for the symbol's parity (stage 1), is derotated
-// (stage 2), rounded, sliced and qualified (stage 3), and turned into weighted measurement
-// products (stages 4 and 5). The pair products need the previous position of the same stream,
-// which stage 3 keeps per stream and takes straight from slot 0 when slot 1 carries the next
-// position. Unused tones and pairs contribute nothing because their weights are zero.
+// and rounded (stages 2 and 3), sliced and qualified (stage 4), and turned into weighted
+// measurement products (stages 5 and 6). The pair products need the previous position of the
+// same stream, which stage 4 keeps per stream and takes straight from slot 0 when slot 1 carries
+// the next position. Unused tones and pairs contribute nothing because their weights are zero.
 module pnt_front
   import pnt_pkg::*;
 (
@@ -83,14 +83,18 @@ module pnt_front
     end
   end
 
-  // stage 2: derotation
+  // stages 2 and 3: derotation
+  control_t [SLOTS-1:0]          control_multiply;
   control_t [SLOTS-1:0]          control_rotate;
   logic signed [SLOTS-1:0][13:0] y_i;
   logic signed [SLOTS-1:0][13:0] y_q;
 
   always_ff @(posedge clk) begin
-    control_rotate <= control_select;
+    control_multiply <= control_select;
+    control_rotate <= control_multiply;
     if (rst) begin
+      control_multiply[0].valid <= 1'b0;
+      control_multiply[1].valid <= 1'b0;
       control_rotate[0].valid <= 1'b0;
       control_rotate[1].valid <= 1'b0;
     end
@@ -108,7 +112,7 @@ module pnt_front
     );
   end
 
-  // stage 3: slice, error and qualification
+  // stage 4: slice, error and qualification
   decision_t [SLOTS-1:0] sliced;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slice
@@ -199,7 +203,7 @@ module pnt_front
     end
   end
 
-  // stages 4 and 5: products and weights; a pair needs both of its positions used
+  // stages 5 and 6: products and weights; a pair needs both of its positions used
   tag_t [SLOTS-1:0]      tag_product;
   logic [SLOTS-1:0]      pair;
   logic [SLOTS-1:0][3:0] w_pair;
@@ -293,19 +297,19 @@ module pnt_front
   end
 
   // abort, in step with the tones
-  logic [3:0] abort_delay;
+  logic [4:0] abort_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       abort_delay <= '0;
       meas_abort <= 1'b0;
     end else begin
-      abort_delay <= {abort_delay[2:0], abort};
-      meas_abort <= abort_delay[3];
+      abort_delay <= {abort_delay[3:0], abort};
+      meas_abort <= abort_delay[4];
     end
   end
 
-  assign busy = |{control_select[0].valid, control_rotate[0].valid, tag_slice[0].valid, tag_product[0].valid,
-                  meas_valid[0], abort_delay, meas_abort};
+  assign busy = |{control_select[0].valid, control_multiply[0].valid, control_rotate[0].valid, tag_slice[0].valid,
+                  tag_product[0].valid, meas_valid[0], abort_delay, meas_abort};
 
 endmodule

@@ -1,4 +1,5 @@
-// Derotation of one tone by its symbol's rotation: products in one stage, rounding after it
+// Derotation of one tone by its symbol's rotation: the four products in one stage, their sums,
+// rounding and saturation in the next
 module pnt_front_derotate (
   input  logic               clk,
   input  logic signed [13:0] x_i,
@@ -40,21 +41,29 @@ module pnt_front_derotate (
     return 14'(rounded);
   endfunction
 
-  // x * r at full precision
-  logic signed [30:0] real_full;
-  logic signed [30:0] imag_full;
-  product_t           real_part;
-  product_t           imag_part;
-
-  assign real_full = 31'(x_i * rot_re) - 31'(x_q * rot_im);
-  assign imag_full = 31'(x_i * rot_im) + 31'(x_q * rot_re);
+  // stage 1: x * r as four products
+  logic signed [29:0] real_real;
+  logic signed [29:0] imag_imag;
+  logic signed [29:0] real_imag;
+  logic signed [29:0] imag_real;
 
   always_ff @(posedge clk) begin
-    real_part <= split(real_full);
-    imag_part <= split(imag_full);
+    real_real <= 30'(x_i * rot_re);
+    imag_imag <= 30'(x_q * rot_im);
+    real_imag <= 30'(x_i * rot_im);
+    imag_real <= 30'(x_q * rot_re);
   end
 
-  assign y_i = round_saturate(real_part);
-  assign y_q = round_saturate(imag_part);
+  // stage 2: sums, rounding and saturation
+  logic signed [30:0] real_full;
+  logic signed [30:0] imag_full;
+
+  assign real_full = 31'(real_real) - 31'(imag_imag);
+  assign imag_full = 31'(real_imag) + 31'(imag_real);
+
+  always_ff @(posedge clk) begin
+    y_i <= round_saturate(split(real_full));
+    y_q <= round_saturate(split(imag_full));
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Measurement products of one tone and its pair: the products in one stage, the weights in the next
+// Measurement products of one tone and its pair: the products in one stage, their sums and the weights in the next
 module pnt_front_product (
   input  logic               clk,
   input  logic signed [13:0] y_i,
@@ -28,8 +28,10 @@ module pnt_front_product (
 );
 
   // stage 1: y conj(k), ec conj(k[p-1]), ec[p-1] conj(k) and the energies
-  logic signed [20:0] correlation_re;
-  logic signed [20:0] correlation_im;
+  logic signed [20:0] real_real;
+  logic signed [20:0] imag_imag;
+  logic signed [20:0] imag_real;
+  logic signed [20:0] real_imag;
   logic signed [14:0] minus_re;
   logic signed [14:0] minus_im;
   logic signed [14:0] plus_re;
@@ -42,8 +44,10 @@ module pnt_front_product (
   logic [3:0]         w_pair_neighbour_held;
 
   always_ff @(posedge clk) begin
-    correlation_re <= 21'(y_i * k_i) + 21'(y_q * k_q);
-    correlation_im <= 21'(y_q * k_i) - 21'(y_i * k_q);
+    real_real <= 21'(y_i * k_i);
+    imag_imag <= 21'(y_q * k_q);
+    imag_real <= 21'(y_q * k_i);
+    real_imag <= 21'(y_i * k_q);
     minus_re <= 15'(ec_i * neighbour_k_i) + 15'(ec_q * neighbour_k_q);
     minus_im <= 15'(ec_q * neighbour_k_i) - 15'(ec_i * neighbour_k_q);
     plus_re <= 15'(neighbour_ec_i * k_i) + 15'(neighbour_ec_q * k_q);
@@ -56,14 +60,18 @@ module pnt_front_product (
     w_pair_neighbour_held <= w_pair_neighbour;
   end
 
-  // stage 2: weights
-  logic signed [4:0] weight_used;
-  logic signed [4:0] weight_pair;
-  logic signed [4:0] weight_pair_neighbour;
+  // stage 2: weights, and the sums of y conj(k), which move here to balance the stages
+  logic signed [20:0] correlation_re;
+  logic signed [20:0] correlation_im;
+  logic signed [4:0]  weight_used;
+  logic signed [4:0]  weight_pair;
+  logic signed [4:0]  weight_pair_neighbour;
 
   assign weight_used = $signed({1'b0, w_used_held});
   assign weight_pair = $signed({1'b0, w_pair_held});
   assign weight_pair_neighbour = $signed({1'b0, w_pair_neighbour_held});
+  assign correlation_re = real_real + imag_imag;
+  assign correlation_im = imag_real - real_imag;
 
   always_ff @(posedge clk) begin
     si <= 25'(correlation_re * weight_used);

@@ -4,8 +4,8 @@
 module pnt_front_tb;
   import pnt_pkg::*;
 
-  // five register stages; inputs are driven at an edge and seen by the first stage one edge later
-  localparam int LATENCY = 5;
+  // six register stages; inputs are driven at an edge and seen by the first stage one edge later
+  localparam int LATENCY = 6;
   localparam int DELAY = LATENCY + 1;
 
   typedef struct {
@@ -226,7 +226,7 @@ module pnt_front_tb;
     return t;
   endfunction
 
-  // the checker compares what entered five stages ago
+  // the checker compares what entered six stages ago
   bit    hold = 1'b1;
   bit    random_phase = 1'b1;
   tone_t first;
