@@ -8,18 +8,19 @@ Ports and registers are in :doc:`interface`, the behaviour in
 Hand-off views
 --------------
 
-``make views`` writes them from the routed database into ``build/pnt/views/``.
+``make views`` writes them from the routed database into ``build/pnt/views/``,
+and ``make finish`` the GDS as ``build/pnt/6_final.gds``.
 
 ============================== ================================================
 View                           Content
 ============================== ================================================
-``pnt.gds``                    Layout, cells merged from the kit
-``pnt.lef``                    Abstract: outline, pins, obstructions on M1 to M7
-                               (including the reserved M7 stripes), supply pins
+``pnt.lef``                    Abstract: outline, pins, supply pins, and
+                               obstructions over the die on M1 to M7, except the
+                               reserved M7 stripes, which stay open for the top
 ``pnt_SS.lib``, ``pnt_FF.lib`` Timing views at the slow and fast corners, each
                                written in a session of its own corner
 ``pnt.v``                      Final netlist with scan chains
-``pnt_SS.spef``, ``pnt_FF.spef`` Extracted parasitics
+``pnt.spef``                   Extracted parasitics (the kit has one RC set)
 ``pnt_func.sdc``,              The block's constraints by mode
 ``pnt_scan_shift.sdc``
 ============================== ================================================

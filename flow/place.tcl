@@ -16,9 +16,16 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 estimate_parasitics -placement
 
 # port buffers
-# test_mode is held by case analysis, which buffer_ports passes over.
+# test_mode is held by case analysis, which buffer_ports passes over. It also passed over rst_n,
+# whose pin drives the synchronizer's clear directly, so every port left without a buffer gets
+# one here.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
-insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_buffer -net_name test_mode_buffered
+foreach port {test_mode rst_n apb_rst_n} {
+  set net [[ord::get_db_block] findNet $port]
+  set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 
 # repair and legalization
 repair_design

@@ -1,7 +1,7 @@
-// Kalman tracker of the eight streams. A thirteen-stage pipeline takes one
+// Kalman tracker of the eight streams. A fourteen-stage pipeline takes one
 // statistics entry a cycle: reciprocals and measurements in stages 1 to 8,
 // the state update with the gains that pnt_gain prepared a symbol ahead in 9
-// to 11, and the coefficient products and the table in 12 and 13. A single
+// to 11, the coefficient products in 12 and 13, and the table in 14. A single
 // rotation table gives C0, and in the cycles that no entry needs it, the
 // rotations of the predicted angles. A stream's state is read a few stages
 // before it is written, with no bypass, because two entries of one stream are
@@ -27,7 +27,7 @@ module pnt_tracker
   output logic                          busy
 );
 
-  localparam int DEPTH = 13;
+  localparam int DEPTH = 14;
   localparam logic [31:0] ROTATION_ZERO = {16'sd0, 16'sd16384};
 
   // per-stream state
@@ -47,7 +47,7 @@ module pnt_tracker
   logic [STREAMS-1:0]              gain_ready;
   logic                            gain_busy;
 
-  // pipeline control, index k is stage k; stage 13 is the table itself
+  // pipeline control, index k is stage k; stage 14 is the table itself
   logic [DEPTH-1:1]                valid;
   logic [DEPTH-1:1][2:0]           stream;
   logic [DEPTH-1:1]                par;
@@ -537,66 +537,77 @@ module pnt_tracker
     end
   end
 
-  // stage 12: coefficient products, summed per component and tap byte
-  // CM = -(C0 TM) rounds as RND(-(C0 TM)), because RND is symmetric, so the
-  // negation goes into the sums: real s ti - c tr, imaginary -(c ti + s tr).
-  // Each part sums two products of a 16-bit C0 component and a tap byte.
+  // stage 12: coefficient products, one per C0 component, tap component and tap byte
+  // index [tap component][C0 component][byte]: 0 is real and the lower byte
   component_t         c0_real_12;
   component_t         c0_imag_12;
-  logic signed [23:0] minus_parts_12 [2][2];
-  logic signed [23:0] plus_parts_12 [2][2];
+  logic signed [23:0] minus_products_12 [2][2][2];
+  logic signed [23:0] plus_products_12 [2][2][2];
 
   function automatic logic signed [8:0] tap_byte(input component_t tap, input int upper);
     return upper != 0 ? 9'($signed(tap[15:8])) : {1'b0, tap[7:0]};
   endfunction
 
-  // index [component][byte]: 0 is real and the lower byte
-  function automatic logic signed [23:0] real_part(input component_t c, input component_t s, input component_t tap_real,
-                                                   input component_t tap_imag, input int upper);
-    return 24'(s) * 24'(tap_byte(tap_imag, upper)) - 24'(c) * 24'(tap_byte(tap_real, upper));
-  endfunction
-
-  function automatic logic signed [23:0] imag_part(input component_t c, input component_t s, input component_t tap_real,
-                                                   input component_t tap_imag, input int upper);
-    return -(24'(c) * 24'(tap_byte(tap_imag, upper))) - 24'(s) * 24'(tap_byte(tap_real, upper));
-  endfunction
-
   always_ff @(posedge clk) begin
     c0_real_12 <= c0_real_11;
     c0_imag_12 <= c0_imag_11;
-    for (int upper = 0; upper < 2; upper++) begin
-      minus_parts_12[0][upper] <= real_part(c0_real_11, c0_imag_11, minus_11[0], minus_11[1], upper);
-      minus_parts_12[1][upper] <= imag_part(c0_real_11, c0_imag_11, minus_11[0], minus_11[1], upper);
-      plus_parts_12[0][upper] <= real_part(c0_real_11, c0_imag_11, plus_11[0], plus_11[1], upper);
-      plus_parts_12[1][upper] <= imag_part(c0_real_11, c0_imag_11, plus_11[0], plus_11[1], upper);
+    for (int part = 0; part < 2; part++) begin
+      for (int upper = 0; upper < 2; upper++) begin
+        minus_products_12[part][0][upper] <= 24'(c0_real_11) * 24'(tap_byte(minus_11[part], upper));
+        minus_products_12[part][1][upper] <= 24'(c0_imag_11) * 24'(tap_byte(minus_11[part], upper));
+        plus_products_12[part][0][upper] <= 24'(c0_real_11) * 24'(tap_byte(plus_11[part], upper));
+        plus_products_12[part][1][upper] <= 24'(c0_imag_11) * 24'(tap_byte(plus_11[part], upper));
+      end
     end
   end
 
-  // stage 13: coefficient sums, rounding and the table
+  // stage 13: coefficient sums and rounding
+  // CM = -(C0 TM) rounds as RND(-(C0 TM)), because RND is symmetric, so the
+  // negation goes into the sums: real s ti - c tr, imaginary -(c ti + s tr).
   // The sum is also formed with either rounding constant, and its sign picks
   // one, so that no adder follows the sum.
-  function automatic component_t coefficient(input logic signed [23:0] upper, input logic signed [23:0] lower);
-    logic signed [32:0] product;
-    logic signed [32:0] rounded_up;
-    logic signed [32:0] rounded_down;
-    product = (33'(upper) <<< 8) + 33'(lower);
-    rounded_up = (33'(upper) <<< 8) + 33'(lower) + 33'sd8192;
-    rounded_down = (33'(upper) <<< 8) + 33'(lower) + 33'sd8191;
+  function automatic component_t coefficient(input logic signed [24:0] upper, input logic signed [24:0] lower);
+    logic signed [33:0] product;
+    logic signed [33:0] rounded_up;
+    logic signed [33:0] rounded_down;
+    product = (34'(upper) <<< 8) + 34'(lower);
+    rounded_up = (34'(upper) <<< 8) + 34'(lower) + 34'sd8192;
+    rounded_down = (34'(upper) <<< 8) + 34'(lower) + 34'sd8191;
     return saturate16(24'((product < 0 ? rounded_down : rounded_up) >>> 14));
   endfunction
 
+  function automatic component_t real_coefficient(input logic signed [23:0] products [2][2][2]);
+    return coefficient(25'(products[1][1][1]) - 25'(products[0][0][1]), 25'(products[1][1][0]) - 25'(products[0][0][0]));
+  endfunction
+
+  function automatic component_t imag_coefficient(input logic signed [23:0] products [2][2][2]);
+    return coefficient(-25'(products[1][0][1]) - 25'(products[0][1][1]), -25'(products[1][0][0]) - 25'(products[0][1][0]));
+  endfunction
+
+  component_t c0_real_13;
+  component_t c0_imag_13;
+  component_t minus_coefficient_13 [2];
+  component_t plus_coefficient_13 [2];
+
+  always_ff @(posedge clk) begin
+    c0_real_13 <= c0_real_12;
+    c0_imag_13 <= c0_imag_12;
+    minus_coefficient_13[0] <= real_coefficient(minus_products_12);
+    minus_coefficient_13[1] <= imag_coefficient(minus_products_12);
+    plus_coefficient_13[0] <= real_coefficient(plus_products_12);
+    plus_coefficient_13[1] <= imag_coefficient(plus_products_12);
+  end
+
+  // stage 14: the table
   logic [95:0] coefficients;
 
-  assign coefficients = {coefficient(plus_parts_12[1][1], plus_parts_12[1][0]),
-                         coefficient(plus_parts_12[0][1], plus_parts_12[0][0]),
-                         coefficient(minus_parts_12[1][1], minus_parts_12[1][0]),
-                         coefficient(minus_parts_12[0][1], minus_parts_12[0][0]),
-                         c0_imag_12, c0_real_12};
+  assign coefficients = {plus_coefficient_13[1], plus_coefficient_13[0], minus_coefficient_13[1],
+                         minus_coefficient_13[0], c0_imag_13, c0_real_13};
 
   // Coefficient sets need no reset, because the drain reads a set only after it was stored.
   always_ff @(posedge clk) begin
-    if (valid[12]) begin
-      coef_table[{stream[12], par[12]}] <= coefficients;
+    if (valid[13]) begin
+      coef_table[{stream[13], par[13]}] <= coefficients;
     end
   end
 
@@ -606,9 +617,9 @@ module pnt_tracker
       coef_stream <= '0;
       coef_par <= 1'b0;
     end else begin
-      coef_valid <= valid[12] && !cfg_init;
-      coef_stream <= stream[12];
-      coef_par <= par[12];
+      coef_valid <= valid[13] && !cfg_init;
+      coef_stream <= stream[13];
+      coef_par <= par[13];
     end
   end
 
@@ -635,8 +646,8 @@ module pnt_tracker
         tap_minus[stream[11]] <= {minus_11[1], minus_11[0]};
         tap_plus[stream[11]] <= {plus_11[1], plus_11[0]};
       end
-      if (valid[12]) begin
-        updates[stream[12]] <= updates[stream[12]] + 16'd1;
+      if (valid[13]) begin
+        updates[stream[13]] <= updates[stream[13]] + 16'd1;
       end
     end
   end

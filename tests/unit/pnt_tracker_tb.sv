@@ -6,7 +6,7 @@ module pnt_tracker_tb;
 
   localparam int UPDATES = 400;
   localparam int SPACING = N_MIN / 2;
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 14;
   localparam int ROTATION_WAIT = 24;
 
   logic                        clk;
