@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run of the flow on the full design, from the commit named. WNS
+and TNS are setup at the slow corner, hold is the worst hold slack at the fast
+corner, both from the flow's own extraction after the stage reached unless the
+row says sign-off. Overflow is global-route overflow, DRC the router's
+violations, and cells the placed instances without fill and taps.
+
+======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
+Run     Commit    Stage reached WNS (ps)  TNS (ns)   Hold     Overflow DRC   Cells    Record
+======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
+r01     591d206   synthesis     --        --         --       --       --    146,007  r01_lanes
+r02     fbf9d31   route, final  -208      -720       +1.1     0        0     183,003  r02_trial
+r03     fbf9d31   sign-off      -197      -653.5     -0.0001  --       --    183,003  r03_trial_signoff
+r04     71f835d   route         -59       -25.9      +0.0     0        0     156,107  r04_freeze
+r05     11f2580   route         -56       -14.8      +3.1     0        0     --       r05_scan_groups
+r06     9c470b1   route         -26       -4.1       +0.6     0        0     --       r06_derotation
+======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run --record``.
