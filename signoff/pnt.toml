@@ -78,7 +78,7 @@ reason = "held while the acknowledge is high, and read only after the synchroniz
 # scripts/power_sources.tcl prints these lines from the final DEF; they follow the outline.
 [power]
 sources.VDD = [["M9", 27.200, 25.000], ["M9", 65.600, 25.000], ["M9", 123.200, 25.000], ["M9", 180.800, 25.000], ["M9", 219.200, 25.000], ["M9", 276.800, 25.000], ["M9", 334.400, 25.000], ["M9", 372.800, 25.000], ["M9", 27.200, 75.000], ["M9", 65.600, 75.000], ["M9", 123.200, 75.000], ["M9", 180.800, 75.000], ["M9", 219.200, 75.000], ["M9", 276.800, 75.000], ["M9", 334.400, 75.000], ["M9", 372.800, 75.000], ["M9", 27.200, 125.000], ["M9", 65.600, 125.000], ["M9", 123.200, 125.000], ["M9", 180.800, 125.000], ["M9", 219.200, 125.000], ["M9", 276.800, 125.000], ["M9", 334.400, 125.000], ["M9", 372.800, 125.000], ["M9", 27.200, 175.000], ["M9", 65.600, 175.000], ["M9", 123.200, 175.000], ["M9", 180.800, 175.000], ["M9", 219.200, 175.000], ["M9", 276.800, 175.000], ["M9", 334.400, 175.000], ["M9", 372.800, 175.000], ["M9", 27.200, 225.000], ["M9", 65.600, 225.000], ["M9", 123.200, 225.000], ["M9", 180.800, 225.000], ["M9", 219.200, 225.000], ["M9", 276.800, 225.000], ["M9", 334.400, 225.000], ["M9", 372.800, 225.000], ["M9", 27.200, 275.000], ["M9", 65.600, 275.000], ["M9", 123.200, 275.000], ["M9", 180.800, 275.000], ["M9", 219.200, 275.000], ["M9", 276.800, 275.000], ["M9", 334.400, 275.000], ["M9", 372.800, 275.000]]
-sources.VSS = [["M9", 43.200, 50.000], ["M9", 100.800, 50.000], ["M9", 158.400, 50.000], ["M9", 196.800, 50.000], ["M9", 254.400, 50.000], ["M9", 292.800, 50.000], ["M9", 350.400, 50.000], ["M9", 388.800, 50.000], ["M9", 43.200, 100.000], ["M9", 100.800, 100.000], ["M9", 158.400, 100.000], ["M9", 196.800, 100.000], ["M9", 254.400, 100.000], ["M9", 292.800, 100.000], ["M9", 350.400, 100.000], ["M9", 388.800, 100.000], ["M9", 43.200, 150.000], ["M9", 100.800, 150.000], ["M9", 158.400, 150.000], ["M9", 196.800, 150.000], ["M9", 254.400, 150.000], ["M9", 292.800, 150.000], ["M9", 350.400, 150.000], ["M9", 388.800, 150.000], ["M9", 43.200, 200.000], ["M9", 100.800, 200.000], ["M9", 158.400, 200.000], ["M9", 196.800, 200.000], ["M9", 254.400, 200.000], ["M9", 292.800, 200.000], ["M9", 350.400, 200.000], ["M9", 388.800, 200.000], ["M9", 43.200, 250.000], ["M9", 100.800, 250.000], ["M9", 158.400, 250.000], ["M9", 196.800, 250.000], ["M9", 254.400, 250.000], ["M9", 292.800, 250.000], ["M9", 350.400, 250.000], ["M9", 388.800, 250.000]]
+sources.VSS = [["M9", 43.200, 50.000], ["M9", 100.800, 50.000], ["M9", 158.400, 50.000], ["M9", 196.800, 50.000], ["M9", 254.400, 50.000], ["M9", 292.800, 50.000], ["M9", 350.400, 50.000], ["M9", 408.000, 50.000], ["M9", 43.200, 100.000], ["M9", 100.800, 100.000], ["M9", 158.400, 100.000], ["M9", 196.800, 100.000], ["M9", 254.400, 100.000], ["M9", 292.800, 100.000], ["M9", 350.400, 100.000], ["M9", 408.000, 100.000], ["M9", 43.200, 150.000], ["M9", 100.800, 150.000], ["M9", 158.400, 150.000], ["M9", 196.800, 150.000], ["M9", 254.400, 150.000], ["M9", 292.800, 150.000], ["M9", 350.400, 150.000], ["M9", 408.000, 150.000], ["M9", 43.200, 200.000], ["M9", 100.800, 200.000], ["M9", 158.400, 200.000], ["M9", 196.800, 200.000], ["M9", 254.400, 200.000], ["M9", 292.800, 200.000], ["M9", 350.400, 200.000], ["M9", 408.000, 200.000], ["M9", 43.200, 250.000], ["M9", 100.800, 250.000], ["M9", 158.400, 250.000], ["M9", 196.800, 250.000], ["M9", 254.400, 250.000], ["M9", 292.800, 250.000], ["M9", 350.400, 250.000], ["M9", 408.000, 250.000]]
 
 # ports that the register file does not read
 [[allow]]
