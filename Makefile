@@ -123,8 +123,11 @@ $(B)/liberty.stamp: $(B)/6_final.odb FORCE
 $(B)/views/pnt_%.lib: $(B)/liberty.stamp
 	LIBERTY_CORNER=$* $(run_layout) flow/liberty.tcl > $(B)/liberty_$*.log 2>&1 || (tail -20 $(B)/liberty_$*.log; false)
 
-# picture for the README
-picture: $(B)/pnt_layout.png
+# pictures for the README: the layout, and the placed cells by unit
+picture: $(B)/pnt_layout.png $(B)/pnt_units.png
+
+$(B)/pnt_units.png: $(B)/6_final.def scripts/module_map.py
+	klayout -zz -r scripts/module_map.py -rd def_file=$< -rd png_file=$@ > $(B)/units_picture.log 2>&1
 
 $(B)/pnt_layout.png: $(B)/6_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(B)/picture.log 2>&1
@@ -178,8 +181,8 @@ model-test:
 check-route: $(B)/5_route.odb
 	@mkdir -p $(C)
 	ROUTE_LOG_READER=$(ROUTE_LOG_READER) $(run_layout) scripts/check_route.tcl > $(C)/check_route.log 2>&1 \
-	  || (grep -E "^(PASS|OPEN|FAIL) |passed|rror" $(C)/check_route.log; false)
-	@grep -E "^(PASS|OPEN|FAIL) |passed" $(C)/check_route.log
+	  || (grep -E "^(PASS|OPEN|FAIL) |^[0-9]+ passed|ERROR|Error" $(C)/check_route.log; false)
+	@grep -E "^(PASS|OPEN|FAIL) |^[0-9]+ passed" $(C)/check_route.log
 
 equiv: $(B)/6_final.v
 	$(call prove_equivalence,$<,$(C)/equiv)
@@ -187,8 +190,8 @@ equiv: $(B)/6_final.v
 check-targets: $(B)/6_final.def
 	@mkdir -p $(C)
 	CHECK_DEF=$< SYNTH_NETLIST=$(B)/synth.v openroad -no_init -exit scripts/check_targets.tcl > $(C)/check_targets.log 2>&1 \
-	  || (grep -E "^(PASS|FAIL) |passed|rror" $(C)/check_targets.log; false)
-	@grep -E "^(PASS|FAIL) |passed" $(C)/check_targets.log
+	  || (grep -E "^(PASS|FAIL) |^[0-9]+ passed|ERROR|Error" $(C)/check_targets.log; false)
+	@grep -E "^(PASS|FAIL) |^[0-9]+ passed" $(C)/check_targets.log
 
 # The simulator's exit code alone is not enough: a run that stops early prints no verdict.
 scan-flush: $(B)/6_final.v
