@@ -183,3 +183,15 @@ failing case that led to each.
        below -40 dB, SNR 42 to 46 dB), where the workload's EVM improves from
        -35.1 to -37.6 dB.
      - model tests; workload case
+   * - S6
+     - Every register resets synchronously from the synchronizer's output,
+       which the synchronizer's clear drives at once, so the raw reset reached
+       4,670 registers and clock-gate enables through the clear-to-output arc,
+       asynchronously to their clock; the sign-off crossing check found it on
+       the first routed trial.
+     - medium
+     - Each reset synchronizer has a plain third stage that resets the
+       domain's logic on a clock edge. Only the port gates take the early
+       output, and their release is proved harmless by an assertion (the
+       registers behind them are still in reset).
+     - core_reset, apb_reset; sign-off crossings
