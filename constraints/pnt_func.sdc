@@ -77,9 +77,9 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # before the domain's registers leave reset. Those registers hold the gates' other inputs at 0
 # in that cycle, so the release edge never moves det_ready, dm_valid or apb_pready; an assertion
 # in pnt checks it in every simulation. Assertion of the resets is timed above.
-set_false_path -setup -from [get_cells {u_core_reset.release_stage\[1\]*}] -to [get_ports {det_ready dm_valid*}]
+set_false_path -setup -from [get_cells {u_core_reset.release_stage*}] -to [get_ports {det_ready dm_valid*}]
 # The same holds for the APB reset and apb_pready.
-set_false_path -setup -from [get_cells {u_apb_reset.release_stage\[1\]*}] -to [get_ports apb_pready]
+set_false_path -setup -from [get_cells {u_apb_reset.release_stage*}] -to [get_ports apb_pready]
 
 # APB to core crossing
 # The request level passes a two-flop synchronizer and the address and write data are held until

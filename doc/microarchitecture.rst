@@ -62,6 +62,11 @@ Signal              Dir.     Width        Meaning
 ``ho``              out      ``stats_t``  The entry
 =================== ======== ============ ===============================================
 
+The front end takes six cycles and hands each slot's contributions to the
+accumulators as ``meas_*`` signals (valid, stream, parity, last, and the
+products of the sums), with ``meas_abort`` in order behind them. The hand-off
+queue is split by slot, two entries for slot 0 and three for slot 1.
+
 Tracker
 -------
 
@@ -71,13 +76,20 @@ Signal              Dir.     Width        Meaning
 ``rot_table``       out      16 x 32      Rotation per stream and parity, for the front end
 ``coef_table``      out      16 x 96      ``{CP, CM, C0}`` per stream and parity, each
                                           ``{imag16, real16}``
-``coef_valid``      out      1            A coefficient set was stored this cycle
+``coef_valid``      out      1            A coefficient set was stored this cycle,
+                                          14 cycles after its hand-off
 ``coef_stream``     out      3            Its stream
 ``coef_par``        out      1            Its parity
 ``rb_stream``       in       3            Readback select (comb path to ``rb_data``)
 ``rb_field``        in       3            ``RB_*`` of ``pnt_pkg``
 ``rb_data``         out      32           Readback value, comb from registers
 =================== ======== ============ ===============================================
+
+The rotation of a stream and parity is written up to 16 cycles after its
+``coef_valid``, in a cycle when the shared rotation table is free; it is
+needed only from symbol n+2 on, and the tracker asserts that it is up to date
+at the stream's next hand-off. The gain unit serves the streams in turn, 114
+cycles a step.
 
 Writer and buffer
 -----------------
