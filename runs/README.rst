@@ -16,6 +16,8 @@ r03     fbf9d31   sign-off      -197      -653.5     -0.0001  --       --    183
 r04     71f835d   route         -59       -25.9      +0.0     0        0     156,107  r04_freeze
 r05     11f2580   route         -56       -14.8      +3.1     0        0     --       r05_scan_groups
 r06     9c470b1   route         -26       -4.1       +0.6     0        0     --       r06_derotation
+r07     ec7276f   sign-off      -18.8     -1.27      -3.3     0        0     169,733  r07_final
+r08     ec7276f   ECO           -19.0     -1.34      +4.2     0        0     169,848  r08_eco
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
