@@ -160,8 +160,8 @@ early: $(B)/3_place.def
 	signoff run signoff/pnt.toml --early $<
 
 signoff: $(B)/6_final.gds views check-floorplan
-	signoff run signoff/pnt.toml
-	$(MAKE) sram-lead
+	status=0; signoff run signoff/pnt.toml || status=$$?; \
+	$(MAKE) sram-lead check-targets scan-flush reset-x equiv && exit $$status
 
 FORCE:
 
