@@ -66,3 +66,15 @@ Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
 model's own tests (``make model-test``) include the ICI tap estimate with about
 half of the data tones qualifying, which must converge to the tap that the
 case applies.
+
+Status
+------
+
+In the last whole sign-off run (``runs/r07_final.rst``) all eight runs passed
+on the RTL and on the synthesized and final netlists from random and all-ones
+starts, line and branch coverage passed the 90% bars, and the runs caught 24
+of 30 drawn mutants, two short of the bar; the survivors and the tests that
+would catch them are listed in ``signoff/pending``. The workload run measured
+latency 32, drain 15,937 cycles at two lanes and no input stall. The unit
+benches in ``tests/unit/`` were run by hand while the units were written and
+are not part of CI. The model's tests run in CI (``make model-test``).
