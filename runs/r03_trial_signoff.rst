@@ -3,8 +3,9 @@ r03: whole sign-off of the trial
 
 A whole ``signoff run`` (``-j 4``) on r02's layout, to find the
 configuration's faults early; the RTL under it was already newer, so the RTL
-checks compare unlike designs. It took about 57 minutes at 183,000 cells and
-used up to 24 GB.
+checks compare unlike designs. At 183,000 cells it used up to 24 GB; it was
+stopped after about 75 minutes, with DRC, IR, mutants and gate-level
+simulation unfinished, to free the machine for the next layout.
 
 ::
 
