@@ -18,3 +18,10 @@ tool_versions = $(SYNTHESIS) --version; $(LAYOUT) -version; $(SIMULATOR) --versi
 
 # the synthesis log's line with cells, registers and the slack expected after layout
 synthesis_summary = grep -h "\[FLOW-040\]"
+
+# every tool that the flow and the checks call; a missing one fails before any step
+TOOL_COMMANDS := $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) signoff verilator yosys openroad sta klayout python3
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
