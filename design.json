@@ -74,7 +74,10 @@
    "+test=errors",
    "+test=enable",
    "+test=core_reset",
-   "+test=apb_reset"
+   "+test=apb_reset",
+   "+test=packet",
+   "+test=edges",
+   "+test=gaps"
   ]
  },
  "spec": "doc/specification.rst",

@@ -31,7 +31,7 @@ set core [at_mean_arrival clk]
 set bus [at_mean_arrival apb_clk]
 
 # detector link, west edge
-set detector [get_ports {det_valid* det_i* det_q* det_weight* det_stream* det_bin*}]
+set detector [get_ports {det_valid* det_i* det_q* det_weight* det_stream* det_bin* det_first*}]
 set_input_delay {*}$core -max 280 $detector
 set_input_delay {*}$core -min 0 $detector
 set_output_delay {*}$core -max 280 [get_ports det_ready]

@@ -33,7 +33,7 @@ set bus [at_mean_arrival apb_clk]
 
 # core ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_in [get_ports {det_valid* det_i* det_q* det_weight* det_stream* det_bin* dm_ready scan_en test_mode}]
+set core_in [get_ports {det_valid* det_i* det_q* det_weight* det_stream* det_bin* det_first* dm_ready scan_en test_mode}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_input_delay {*}$core -max 4000 $core_scan_in

@@ -25,6 +25,8 @@ det_i, det_q   2x14  in    Tone, two's complement, 12 fraction bits
 det_weight     2x4   in    Reliability weight, 0 for a punctured tone
 det_stream     2x3   in    Stream index
 det_bin        2x12  in    FFT bin, 0 to 4095, DC at 2048
+det_first      2     in    Packet start: the tone opens its stream's first
+                           symbol of a packet (read at position 0 only)
 ============== ===== ===== ==================================================
 
 Demapper link (east edge)
@@ -115,7 +117,7 @@ Address     Name             Access Reset    Fields
 0x400+32s+8 TAP_MINUS[s]     ro     0        [15:0] TM real, [31:16] TM imaginary
 0x400+32s+C TAP_PLUS[s]      ro     0        [15:0] TP real, [31:16] TP imaginary
 0x400+32s+10 NOISE[s]        ro     4096     [15:0] SIGMA2
-0x400+32s+14 SYMBOLS[s]      ro     0        [15:0] updates since the enable, wrapping
+0x400+32s+14 SYMBOLS[s]      ro     0        [15:0] updates since the enable or packet start
 =========== ================ ====== ======== =====================================================
 
 CTRL resets to 0, so the block starts disabled and idle. The reset values of
@@ -123,7 +125,8 @@ RANGE and PILOT form the EHT 320 MHz plan of :doc:`specification`: RANGE[0..7]
 are (12, 509), (515, 1012), (1036, 1533), (1539, 2036), (2060, 2557), (2563,
 3060), (3084, 3581), (3587, 4084), RANGE[8..15] are 0, and PILOT[0..63] are the
 64 pilot bins in ascending order. Readback registers show the tracker's state
-after its last update, and the initial state from the enable on.
+after its last update, and the initial state from the enable on. SYMBOLS wraps
+at 65,536 and restarts at the update of a packet's first symbol.
 
 Two requests that meet on one register are served in the order in which the
 core receives them; APB allows one access at a time, so no two APB accesses

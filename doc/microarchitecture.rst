@@ -45,14 +45,21 @@ Signal              Dir.     Width        Meaning
 
 ``tone_t.par`` is the symbol parity, ``last`` marks position ``N-1``, and
 ``adj_prev`` is set when position ``pos-1`` is adjacent to ``pos`` in the plan.
+``restart`` is set on every tone of the first symbol of a packet, and
+``unrotated`` on every tone of that symbol and of the next one. The ingress
+keeps two bits per stream for them, the mark of the symbol being framed and
+that of the one before, and moves them on when it takes a tone at position 0.
+For example, when stream 3 takes a marked tone at position 0 in symbol 6,
+symbols 6 and 7 are sent ``unrotated`` and only symbol 6 carries ``restart``.
+Zero tones carry ``restart`` too, because the last tone of a symbol may be one.
 
 Front end and accumulators
 --------------------------
 
 The front end reads the rotation of each tone from ``rot_table`` (16 entries
-of ``{sin16, cos16}`` as ``ROT`` gives them, indexed by ``2 stream + par``)
-and passes ``abort`` along its pipeline in order with the tones. The
-accumulators drive the hand-off:
+of ``{sin16, cos16}`` as ``ROT`` gives them, indexed by ``2 stream + par``),
+or takes ``ROT(0)`` for an ``unrotated`` tone, and passes ``abort`` along its
+pipeline in order with the tones. The accumulators drive the hand-off:
 
 =================== ======== ============ ===============================================
 Signal              Dir.     Width        Meaning
@@ -63,9 +70,11 @@ Signal              Dir.     Width        Meaning
 =================== ======== ============ ===============================================
 
 The front end takes six cycles and hands each slot's contributions to the
-accumulators as ``meas_*`` signals (valid, stream, parity, last, and the
-products of the sums), with ``meas_abort`` in order behind them. The hand-off
-queue is split by slot, two entries for slot 0 and three for slot 1.
+accumulators as ``meas_*`` signals (valid, stream, parity, last, restart, and
+the products of the sums), with ``meas_abort`` in order behind them. The
+hand-off entry takes the restart bit of the symbol's last tone into
+``stats_t.restart``. The hand-off queue is split by slot, two entries for slot
+0 and three for slot 1.
 
 Tracker
 -------
@@ -90,6 +99,20 @@ The rotation of a stream and parity is written up to 16 cycles after its
 needed only from symbol n+2 on, and the tracker asserts that it is up to date
 at the stream's next hand-off. The gain unit serves the streams in turn, 114
 cycles a step.
+
+An entry with ``restart`` set returns its stream to the initial state in
+stage 1, a cycle after the hand-off. The tracker clears the stream's phase,
+rate, taps, both applied angles and the update count, and the gain unit loads
+the stream's gains, covariances and noise with their initial values in the
+same cycle. Nothing else writes that stream then, because its previous entry
+has left the pipeline and its gain step has ended (both are asserted). The
+update then reads zeros from stage 4 on, which gives the measurement with
+``A[n mod 2] = 0``, and leaves ``A[(n+1) mod 2]`` at 0. The initial values come
+from a copy of the first gain step after the enable. That step is the same for
+every stream, since it depends only on the configuration, so one copy serves
+all eight and a restart costs no gain-step time. The rotation table is not
+rewritten at a restart: the front end does not read it in the two unrotated
+symbols, and the update of symbol n+1 refreshes the entry of its parity.
 
 Writer and buffer
 -----------------
@@ -132,6 +155,29 @@ Signal              Dir.     Width        Meaning
 
 The lanes, drain and egress share their own signals, which
 ``pnt_drain``, ``pnt_lane`` and ``pnt_egress`` describe.
+
+A lane takes five cycles from a tone command to its output register, the four
+of the lane's row in the latency budget and the lane output register:
+
+===== ======================== ==================================================
+Stage Registers                Work
+===== ======================== ==================================================
+1     ``x0``, ``xm``, ``xp``   Tone and neighbours picked from the landed words,
+                               and the spare coefficient set moved to ``c`` at
+                               a run's first tone
+2     ``products``             24 products of a coefficient component and the
+                               upper or lower seven bits of a tone component
+3     ``partial_i/q``          Sums of the products of each tone half
+4     ``z_i/q``                Exact sum, the upper half shifted by seven bits
+5     ``out_*``                Rounding and saturation
+===== ======================== ==================================================
+
+We split the tone components because a whole 16 x 14 product did not fit the
+cycle at the slow corner, and a 16 x 7 product has half the partial product
+rows. Each stage is clocked through its own gate, enabled by the lane's copy of
+the registered ready and the stage's valid bit, so a stall holds all five. The
+valid bits are behind a gate that also opens in reset. The operand registers of
+stage 1 hold for a tone of weight 0, so the multipliers do not switch.
 
 Status
 ------

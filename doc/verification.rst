@@ -14,28 +14,40 @@ Case files
 Each case is a folder ``tests/cases/NAME/`` with these files, one hexadecimal
 word per line.
 
-============== ======= ========================================================
-File           Width   Content
-============== ======= ========================================================
-``info.hex``   32      [0] tones, [1] expected outputs, [2] set-up lines,
-                       [3] symbols per stream, [4] N, [5] streams used,
-                       [6] cycles per symbol time (0: as fast as allowed)
-``setup.hex``  48      APB operations before the enable: [47:44] operation
-                       (1 write, 2 read and compare), [43:32] address,
-                       [31:0] data
-``tones.hex``  48      Tones in arrival order: [46:44] stream, [43:32] bin,
-                       [31:28] weight, [27:14] Q, [13:0] I
-``expect.hex`` 48      Corrected tones, same packing, for each stream in
-                       symbol order and ascending bin within a symbol
-``readback.hex`` 32    The 48 readback registers (PHASE to SYMBOLS of streams
-                       0 to 7, in address order) after the last update
-============== ======= ========================================================
+================ ======= ======================================================
+File             Width   Content
+================ ======= ======================================================
+``info.hex``     32      [0] tones, [1] expected outputs, [2] set-up lines,
+                         [3] symbols per stream, [4] N, [5] streams used,
+                         [6] cycles per symbol time (0: as fast as allowed)
+``setup.hex``    48      APB operations before the enable: [47:44] operation
+                         (1 write, 2 read and compare), [43:32] address,
+                         [31:0] data
+``tones.hex``    48      Tones in arrival order: [47] ``det_first``,
+                         [46:44] stream, [43:32] bin, [31:28] weight,
+                         [27:14] Q, [13:0] I
+``expect.hex``   48      Corrected tones, same packing, for each stream in
+                         symbol order and ascending bin within a symbol
+``readback.hex`` 32      The 48 readback registers (PHASE to SYMBOLS of streams
+                         0 to 7, in address order) after the last update
+``post.hex``     48      Optional. APB operations after the traffic
+``hold.hex``     48      Optional. Operation 3 holds the detector before the
+                         tone whose index is in [31:0]; the operations after it
+                         run once every earlier tone is taken and 1,200 cycles
+                         have passed, and then the detector goes on
+================ ======= ======================================================
 
 The testbench packs tones two to a transfer in file order, never putting a
 tone in slot 1 without one in slot 0. It pairs each corrected tone with the
 oldest symbol of its stream that has not yet delivered that bin, so the free
 order between output slots is allowed for, while a lost, repeated or wrong tone
-fails.
+fails. A hold waits 1,200 cycles because the shared gain unit may take up to
+1,024 cycles after the last hand-off, and the readback includes its result.
+
+The demapper's ready is held low through the power-up reset and for 300
+cycles after it. From every core reset until the first tone of new traffic is
+taken, any ``dm_valid`` fails the run, so a tone left in a lane or slot from
+before the reset cannot pass unseen.
 
 Runs
 ----
@@ -54,27 +66,102 @@ Run (plusargs)                  What it shows
 ``+test=stream_major``          Whole symbols of one stream at a time, two tones of
                                 the stream per transfer, long backpressure
 ``+test=errors``                Missing, repeated, out-of-order and outside bins,
-                                tones before the first bin; flags and counters
-``+test=enable``                Enable cleared mid-symbol, wait for idle, reprogram,
-                                restart; refused writes while busy
-``+test=core_reset``            ``rst_n`` asserted between edges in mid-traffic; no
-                                transfer in reset; an access in the first cycle after
-``+test=apb_reset``             ``apb_rst_n`` alone in mid-traffic and mid-access
+                                tones before the first bin; flags, counters and
+                                back-to-back reads
+``+test=enable``                Enable cleared mid-symbol, wait for idle, reprogram
+                                with a full pilot table, restart; refused writes
+``+test=core_reset``            ``rst_n`` asserted between edges in mid-traffic with
+                                the demapper stalled; an access in the first cycle
+                                after
+``+test=apb_reset``             ``apb_rst_n`` alone in mid-traffic and mid-access,
+                                then short resets in each cycle around a read
+``+test=packet``                Packets of other stations, marked by ``det_first``,
+                                with the tracker read in mid-case
+``+test=edges``                 Slicer and qualification edges, exact negative ties
+                                at the derotation
+``+test=gaps``                  Ring full with the ingress empty, then 800-tone
+                                fills under long backpressure
 =============================== ====================================================
 
 Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
-model's own tests (``make model-test``) include the ICI tap estimate with about
-half of the data tones qualifying, which must converge to the tap that the
-case applies.
+eleven runs take 20 to 30 s together in the simulator.
+
+Test plan
+---------
+
+The checks that follow the packet start, the framing of a repeated first
+tone, the core reset under a stalled demapper and the mutants that survived
+the first whole sign-off run are listed here with the run that holds them.
+
+========================================================== ================
+Check                                                      Run
+========================================================== ================
+After a packet at 30 degrees, a marked packet from a        ``packet``
+station at 0 degrees gives the model's output, and the
+readback after its first symbol shows the restart
+(PHASE near 0, NOISE from the initial state, SYMBOLS 1)
+A packet of one symbol between two others                   ``packet``
+Marks on positions other than 0, and on a repeated first    ``packet``
+tone, are ignored
+A marked first tone that ends a short symbol with a fill    ``packet``
+starts the packet
+A repeated first tone (q = 1) is dropped with REPEAT        ``errors``,
+                                                            ``packet``
+A symbol without its last tone is filled by the next        ``errors``
+symbol's first tone, which keeps all its tones
+All eight streams skip the same 800 bins in bin-major       ``gaps``
+order; at least one fill must take 200 cycles longer than
+two tones per cycle, which shows that the writer held it
+With nothing drained, the writer holds the input as soon    ``gaps``
+as stream 0's next write is within one word of its limit,
+and no transfer is taken in the next 400 cycles although
+the ingress is empty
+Core reset while the slots hold tones and ``dm_ready`` is   ``core_reset``
+low through the reset and while every register is read
+back after it: no ``dm_valid`` until new traffic, STATUS
+idle
+The same at power-up, in every run                          all
+All 64 pilot entries written, read back and used            ``enable``
+(PILOT[45] at a bin whose bit 9 is clear)
+Derotated I or Q an exact negative tie at a slicer edge,    ``edges``
+64 tones per symbol on two streams, two symbols each
+I and Q at every multiple of 128 and one either side, at    ``edges``
+the clamp at 4,032, at the ``DMAX`` edge and at both ends
+of the range, with weights at and below ``WMIN``
+Transfers offered back to back while ``det_ready`` falls    ``gaps``,
+for fills and writer holds, so the skid is refilled while   ``errors``,
+full                                                        ``packet``
+An access in the first cycle after APB resets that start    ``apb_reset``
+in each of ten cycles around a read
+Reads that follow one another with no idle cycle return     ``errors``
+their own registers and last at least five cycles
+Latency 33 cycles (limit 36)                                ``workload``,
+                                                            ``alone``
+========================================================== ================
+
+The model's own tests (``make model-test``) check the framing and packet rules
+directly, for example that a restarted stream gives exactly what a fresh
+enable gives for the same packet. They also replay the ``packet``, ``edges``
+and ``enable_b`` cases through variants of the model that get one rule wrong
+(marks ignored or read at any position, the old rule for a repeated first
+tone, a restart that keeps the count, the noise, the phase or the angles,
+the symbol after the first one derotated, each bit of the I decision error
+inverted or stuck, the level edge moved, a lost negative tie, a stuck bit of
+PILOT[45]) and require that the case tells each variant from the model.
 
 Status
 ------
 
-In the last whole sign-off run (``runs/r07_final.rst``) all eight runs passed
-on the RTL and on the synthesized and final netlists from random and all-ones
-starts, line and branch coverage passed the 90% bars, and the runs caught 24
-of 30 drawn mutants, two short of the bar; the survivors and the tests that
-would catch them are listed in ``signoff/pending``. The workload run measured
-latency 32, drain 15,937 cycles at two lanes and no input stall. The unit
-benches in ``tests/unit/`` were run by hand while the units were written and
-are not part of CI. The model's tests run in CI (``make model-test``).
+With the RTL of this revision all eleven runs pass in the sign-off command's
+bench check, and the workload run measures latency 33 cycles, drain 15,937
+cycles at two lanes and no input stall. In the command's mutant check the runs
+catch all 30 drawn mutants and 18 of 20 in control logic, so both bars are
+met. That draw includes the survivors of the first whole sign-off run, which
+are now caught by ``enable`` (PILOT[45]), ``edges`` (negative tie, slicer
+error), ``gaps`` (skid index, ready under the writer's hold) and
+``apb_reset`` (the acknowledge synchronizer's reset), and the APB side's free
+condition, which the back-to-back reads of ``errors`` catch. The two survivors
+are an arbitration compare of the drain's read grant and one bit of a writer's
+word count for stream 6. The unit benches in ``tests/unit/``
+were run by hand while the units were written and are not part of CI. The
+model's tests run in CI (``make model-test``).

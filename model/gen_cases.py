@@ -15,6 +15,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 WRITE = 1
 READ = 2
+HOLD = 3
 
 SYMBOL_CYCLES = 19584
 
@@ -29,7 +30,18 @@ ERRORS_RANGES = [(256 * r, 127 + 256 * r) for r in range(16)]
 ERRORS_PILOTS = sorted([256 * r + 31 for r in (0, 3, 6, 9, 12, 15)] + [2048])
 
 RESTART_RANGES = [(400, 1211), (1212, 1723), (1800, 2535)]
-RESTART_PILOTS = [720, 850, 1000, 1150, 1211, 1212, 1400, 1600, 1850, 2000, 2150, 2306]
+
+# A full table: bins outside the plan, a repeat, and PILOT[45] at 2060, where bit 9 is clear
+# and bin 2572 is outside the plan.
+RESTART_PILOTS = sorted([100, 399, 400, 1211, 1212, 1400, 1400, 2060, 2535, 2536, 4095]
+                        + list(range(430, 1200, 40)) + list(range(1250, 1700, 50))
+                        + list(range(1810, 2060, 28)) + list(range(2090, 2530, 30)))
+
+PACKET_PILOTS = [b + 16 + 64 * k for b in (0, 3072) for k in range(16)]
+
+GAPS_RANGES = [(40, 2039), (2056, 4045)]
+GAPS_PILOTS = [b + 60 + 125 * k for b in (40, 2056) for k in range(16)]
+GAPS_SKIPPED = range(600, 1400)
 
 
 # signal generator
@@ -153,8 +165,9 @@ def setup(block, config=None, power_up=False):
     if power_up:
         lines += power_up_reads(block)
     if config is not None:
-        lines += [write(block, address, data) for address, data in config.writes()]
-        lines += [read(block, pm.QUALIFY), read(block, pm.PLAN_NR), read(block, pm.PILOT_NP)]
+        writes = config.writes()
+        lines += [write(block, address, data) for address, data in writes]
+        lines += [read(block, address) for address, _ in writes]
     lines.append(read(block, pm.PLAN_INFO))
     lines.append(write(block, pm.CTRL, 1))
     return lines
@@ -162,8 +175,9 @@ def setup(block, config=None, power_up=False):
 
 # files
 
-def pack_tone(stream, bin_index, weight, i, q):
-    return (stream << 44) | (bin_index << 32) | (weight << 28) | ((q & 0x3FFF) << 14) | (i & 0x3FFF)
+def pack_tone(stream, bin_index, weight, i, q, first=False):
+    return ((int(first) << 47) | (stream << 44) | (bin_index << 32) | (weight << 28)
+            | ((q & 0x3FFF) << 14) | (i & 0x3FFF))
 
 
 def pack_line(line):
@@ -187,11 +201,17 @@ class Case:
         self.setup = []
         self.tones = []
         self.post = []
+        self.holds = []
 
     def run(self, tones):
         for tone in tones:
             self.block.push(*tone)
         self.tones += tones
+
+    def hold(self):
+        """Hold the detector here and check the readback of every stream."""
+        self.holds.append((HOLD, 0, len(self.tones)))
+        self.holds += [read(self.block, address) for address in readback_addresses()]
 
     def save(self, root, streams):
         block = self.block
@@ -212,11 +232,12 @@ class Case:
         size += write_hex(os.path.join(folder, "tones.hex"), (pack_tone(*t) for t in self.tones), 12)
         size += write_hex(os.path.join(folder, "expect.hex"), expected, 12)
         size += write_hex(os.path.join(folder, "readback.hex"), block.readback(), 8)
-        post_path = os.path.join(folder, "post.hex")
-        if self.post:
-            size += write_hex(post_path, map(pack_line, self.post), 12)
-        elif os.path.exists(post_path):
-            os.remove(post_path)
+        for name, lines in (("post.hex", self.post), ("hold.hex", self.holds)):
+            path = os.path.join(folder, name)
+            if lines:
+                size += write_hex(path, map(pack_line, lines), 12)
+            elif os.path.exists(path):
+                os.remove(path)
         self.info = info
         self.size = size
         return self
@@ -332,9 +353,9 @@ def errors(root):
     a, b, c, d = clean[2]
     stream2 = a + b[1:] + c + d
 
-    # stream 3: the first bin repeated, which ends a symbol of zero tones
-    a, b, _, _ = clean[3]
-    stream3 = [a[0], a[0]] + b[1:] + clean[3][2]
+    # stream 3: the first bin repeated, and a symbol without its last bin
+    a, b, c, _ = clean[3]
+    stream3 = [a[0], a[0]] + a[1:] + b[:-1] + c
 
     case.run(interleave([stream0, stream1, stream2, stream3]))
     case.post = [read(block, pm.DROPS), read(block, pm.FILLS), read(block, pm.ERRORS),
@@ -385,6 +406,189 @@ def reset(root):
     return before, after.save(root, 8)
 
 
+def packet_stations(rng):
+    """Each stream's packets: the symbol time at which each starts, its station, and where
+    the packet start is marked (None: not marked)."""
+    def station(phase, offset):
+        return Channel(rng, phase=phase, offset=offset, walk=0.05)
+
+    return [
+        [(0, station(30, 0.3), "first"), (4, station(0, 0.1), "every")],
+        [(0, station(-25, -0.3), "first"), (3, station(10, 0.2), "first"), (4, station(-5, 0.1), "first")],
+        [(0, station(5, 0.2), None)],
+        [(0, station(40, 0.2), None), (4, station(-8, -0.1), "first")],
+        [(0, station(12, 0.2), "first")],
+        [(0, station(20, 0.3), "first"), (1, station(-15, 0.1), "first")],
+        [(0, station(-12, -0.2), None)],
+        [(0, station(-35, -0.3), None), (5, station(0, 0.1), "first")],
+    ]
+
+
+def marked(tones, positions):
+    return [tone + (p in positions,) for p, tone in enumerate(tones)]
+
+
+def packet(root):
+    block = pm.Pnt()
+    case = Case("packet", block, "two-range plan, pilots alone, packets of other stations on 8 streams")
+    case.setup = setup(block, pm.Config(SHORT_RANGES, PACKET_PILOTS, dmax=0))
+    rng = random.Random(zlib.crc32(case.name.encode()))
+    packets = packet_stations(rng)
+    n = block.plan.n
+
+    for time in range(6):
+        lists = []
+        for s, stream_packets in enumerate(packets):
+            start, link, mark = max((p for p in stream_packets if p[0] <= time), key=lambda p: p[0])
+            tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+            if time != start or mark is None:
+                marks = set()
+            elif mark == "every":
+                marks = set(range(n))
+            else:
+                marks = {0}
+
+            # marks on other positions are ignored
+            if s == 2 and time == 2:
+                marks = set(range(1, 9)) | {n - 1}
+            if s == 2 and time == 4:
+                marks = {1}
+            tones = marked(tones, marks)
+
+            # a symbol without its last 50 tones, then the next packet's first tone repeated
+            if s == 3 and time == 3:
+                tones = tones[:-50]
+            if s == 3 and time == 4:
+                tones = tones[:1] + tones[:1] + tones[1:]
+            lists.append(tones)
+
+        case.run(interleave(lists))
+        if time in (3, 4):
+            case.hold()
+
+    case.post = [read(block, pm.ERRORS), read(block, pm.DROPS), read(block, pm.FILLS)]
+    return case.save(root, 8)
+
+
+# values around the slicer's level edges, the clamp at +-4032 and the error clamp
+EDGE_VALUES = sorted({v for edge in range(-4096, 4097, 128) for v in (edge - 1, edge, edge + 1)}
+                     | {-8192, -8191, -6000, -4161, -4160, -4159, -4033, -4032, -4031,
+                        4031, 4032, 4033, 4159, 4160, 4161, 6000, 8190, 8191}
+                     | {level + offset for level in (-4032, -64, 64, 4032) for offset in (-65, -64, 63, 64, 65)})
+
+
+def edge_symbol(rng, plan, tones):
+    """Place the edge values on a third of the tones, at weights around WMIN."""
+    tones = list(tones)
+    values = list(EDGE_VALUES)
+    for p in range(0, plan.n, 3):
+        b, weight, _, _ = tones[p]
+        if plan.pilot[p]:
+            i = rng.choice((-1, 0, 1, -8192, 8191, 3328, -3328))
+            q = rng.choice((-128, -127, 0, 127, 128, 4000))
+        else:
+            i = rng.choice(values)
+            q = rng.choice(values)
+            weight = rng.choice((15, 15, 15, 8, 7, 1))
+        tones[p] = (b, weight, i, q)
+    return tones
+
+
+def extended_gcd(x, y):
+    if y == 0:
+        return x, 1, 0
+    g, s, t = extended_gcd(y, x % y)
+    return g, t, s - (x // y) * t
+
+
+def tie_tone(rng, rotation, component):
+    """A tone whose derotated component is the negative tie -(256 m + 1) / 2 for some m, so
+    that it rounds to -128 m - 1 at a slicer edge rather than to -128 m. The other component
+    stays within the levels."""
+    c, s = rotation
+    a, b = (c, -s) if component == 0 else (s, c)
+    g, u1, v1 = extended_gcd(a, b)
+    if g < 0:
+        g, u1, v1 = -g, -u1, -v1
+    step_u, step_v = b // g, -a // g
+    norm = step_u * step_u + step_v * step_v
+    for m in rng.sample(range(32), 32):
+        target = -(256 * m + 1) * 8192
+        if target % g:
+            continue
+        u0, v0 = u1 * (target // g), v1 * (target // g)
+        nearest = (-u0 * step_u - v0 * step_v) // norm
+        for k in range(nearest - 2, nearest + 3):
+            tone = (u0 + k * step_u, v0 + k * step_v)
+            if max(tone) > 8191 or min(tone) < -8192:
+                continue
+            y = pm.derotate(tone, rotation)
+            if max(abs(v) for v in y) <= 4095:
+                return tone
+    return None
+
+
+def tie_symbol(rng, plan, tones, rotation):
+    """Replace 64 data tones by tones whose derotation rounds an exact negative tie."""
+    tones = list(tones)
+    placed = 0
+    for p in range(5, plan.n, 13):
+        if plan.pilot[p] or placed == 64:
+            continue
+        found = tie_tone(rng, rotation, placed % 2)
+        if found is not None:
+            tones[p] = (tones[p][0], 15) + found
+            placed += 1
+    if placed < 64:
+        raise RuntimeError(f"only {placed} tie tones for rotation {rotation}")
+    return tones
+
+
+def edges(root):
+    block = pm.Pnt()
+    case = Case("edges", block, "two-range plan, slicer and qualification edges, derotation ties")
+    case.setup = setup(block, pm.Config(SHORT_RANGES, PACKET_PILOTS))
+    rng = random.Random(zlib.crc32(case.name.encode()))
+    links = [Channel(rng, phase=phase, offset=0.2) for phase in (0.3, -0.2, 20, -15)]
+
+    # Streams 0 and 1 carry the edge values while the rotation is 0. Streams 2 and 3 first
+    # let the pilots alone measure a large phase, so that their later symbols are derotated
+    # by a large angle, and then carry the ties.
+    for time in range(4):
+        lists = []
+        for s, link in enumerate(links):
+            tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+            if s < 2 and time < 2:
+                tones = edge_symbol(rng, block.plan, tones)
+            elif s >= 2 and time < 2:
+                tones = [tone if block.plan.pilot[p] else (tone[0], min(tone[1], 4)) + tone[2:]
+                         for p, tone in enumerate(tones)]
+            elif s >= 2:
+                tones = tie_symbol(rng, block.plan, tones, block.streams[s].upcoming_rotation())
+            lists.append(tones)
+        case.run(interleave(lists))
+        if time < 3:
+            case.hold()
+    return case.save(root, 4)
+
+
+def gaps(root):
+    block = pm.Pnt()
+    case = Case("gaps", block, "two ranges of about 2,000 bins, 8 streams skip the same 800 bins")
+    case.setup = setup(block, pm.Config(GAPS_RANGES, GAPS_PILOTS))
+    links = channels(case.name, 8)
+    for time in range(3):
+        lists = []
+        for link in links:
+            tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+            if time > 0:
+                tones = [tone for p, tone in enumerate(tones) if p not in GAPS_SKIPPED]
+            lists.append(tones)
+        case.run(interleave(lists))
+    case.post = [read(block, pm.ERRORS), read(block, pm.DROPS), read(block, pm.FILLS)]
+    return case.save(root, 8)
+
+
 # index of the cases
 
 README_HEAD = """\
@@ -398,23 +602,28 @@ reference model. Do not edit them by hand: change the generator and run
 The file formats are those of the verification plan (section Case files).
 The streams used (``info.hex`` word 5) are a count: a case uses streams 0 to
 count - 1. Expected tones are listed stream by stream, each stream's symbols in
-order.
+order. Bit 47 of a line of ``tones.hex`` is the tone's ``det_first``, which
+only the ``packet`` case sets.
 
-The cases ``errors`` and ``enable_a`` also have ``post.hex``, APB lines in the
-format of ``setup.hex`` that the testbench runs after the traffic.
+The cases ``errors``, ``enable_a``, ``packet`` and ``gaps`` also have
+``post.hex``, APB lines that the testbench runs after the traffic. The cases
+``packet`` and ``edges`` have ``hold.hex``, where the testbench holds the
+detector and reads the tracker state in mid-case.
 
 """
 
 README_NOTES = """
 Runs that use two cases clear ``CTRL.ENABLE`` between them and wait for
 ``STATUS.IDLE`` before the second case's set-up lines: ``backpressure`` is
-followed by ``backpressure_short``, and ``enable_a`` by ``enable_b``.
+followed by ``backpressure_short``, and ``enable_a`` by ``enable_b``. A case
+that writes its own plan reads every written register back before the enable.
 
 ``enable_a`` sends one complete symbol on every stream and then part of the
 next (0, 1, 500, 1,992, 2,000, 3,000, 3,983 and 100 tones for streams 0 to 7).
 The testbench clears the enable after the last tone, waits for idle and then
 runs ``post.hex``, which expects the PARTIAL flag. Only the complete symbols
-are in ``expect.hex``.
+are in ``expect.hex``. ``enable_b`` writes all 64 pilot entries, with bins
+outside the plan, a repeat and PILOT[45] at bin 2,060, whose bit 9 is clear.
 
 ``reset_a`` programs its own tracker parameters on the EHT plan. Under a core
 reset the testbench checks only the tones that leave before the reset, and
@@ -422,16 +631,55 @@ reset the testbench checks only the tones that leave before the reset, and
 the block. Under an APB reset alone the core keeps running,
 so all of ``reset_a`` is checked, readback included.
 
-``errors`` runs on streams 0 to 3. Stream 0 starts with 124 tones of an
-earlier symbol, then loses positions 60 to 70 (across the first range
-boundary), position 500 and its last position, and later repeats one bin and
-sends another out of order. Stream 1 sends six bins outside the plan. Stream 2
-loses the first bin of its second symbol, so that whole symbol is dropped. Stream 3 repeats the first bin of its first symbol, which
-fills the rest of that symbol with zero tones.
+``errors`` runs on streams 0 to 3. Stream 0 starts with 1,148 tones of an
+earlier symbol. Its second symbol loses positions 60 to 70 (across the first
+range boundary), position 500 and positions 1,023 to 2,047, which the third
+symbol's first tone fills, and its third symbol repeats one bin and sends
+another out of order. Stream 1 sends six bins outside the plan. Stream 2
+loses the first bin of its second symbol, so that whole symbol is dropped.
+Stream 3 repeats the first bin of its first symbol, which is dropped, and its
+second symbol lacks its last bin, which the third symbol's first tone fills.
+
+``packet`` measures the phase with the pilots alone (``DMAX`` 0) over six
+symbol times, and each packet comes from a station with its own phase:
+
+====== ==================================================================
+Stream Packets (symbol times) and marks
+====== ==================================================================
+0      0 to 3 at 30 degrees, 4 and 5 at 0 degrees with ``det_first`` on
+       every tone of symbol 4
+1      0 to 2, a packet of one symbol at 3, then 4 and 5, each marked on
+       its first tone
+2      One packet, marks on positions 1 to 8 and 2,047 of symbol 2 and
+       on position 1 of symbol 4, which are ignored
+3      Symbol 3 lacks its last 50 tones; the marked first tone of symbol 4
+       fills them and starts a packet, and its repeat (also marked) is
+       dropped
+4      One packet, marked on symbol 0
+5      Marked on symbol 0, then a new packet at symbol 1
+6      One packet, never marked
+7      0 to 4 at -35 degrees, then a packet at 0 degrees on symbol 5
+====== ==================================================================
+
+The holds follow symbol times 3 and 4, so the first shows stream 0 at its
+settled phase and the second shows its restart (SYMBOLS 1).
+
+``edges`` runs on four streams. In their first two symbols, which are not
+derotated, streams 0 and 1 carry on every third tone values at and around
+the slicer's level edges (multiples of 128), the clamp at 4,032, the ``DMAX``
+edge and both ends of the I and Q range, with weights 15, 8, 7 and 1, and
+pilots at the sign edge and beyond the error clamp. Streams 2 and 3 measure
+a phase of 20 and -15 degrees with the pilots alone, and in symbols 2 and 3
+carry 64 tones each whose derotated I or Q is an exact negative tie at a
+slicer edge. The holds follow symbol times 0, 1 and 2.
+
+``gaps`` uses a plan of two ranges of about 2,000 bins (N = 3,990), in which
+the ring keeps 13 words free. In symbols 1 and 2 every stream skips positions
+600 to 1,399, so each fill is 800 tones long.
 
 The expected readback includes the gain step that follows the last update,
-which changes the noise estimate. It must therefore be read at least 500
-cycles after the last symbol's hand-off.
+which changes the noise estimate. The gain unit takes 114 cycles for each
+stream, so it must be read at least 1,024 cycles after the last hand-off.
 """
 
 
@@ -457,7 +705,7 @@ def write_readme(root, cases):
 
 def generate(root):
     cases = [workload(root), alone(root), *backpressure(root), stream_major(root), errors(root),
-             *enable(root), *reset(root)]
+             *enable(root), *reset(root), packet(root), edges(root), gaps(root)]
     write_readme(root, cases)
     return cases
 

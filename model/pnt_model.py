@@ -122,6 +122,21 @@ def slice_level(component):
     return clamp(((component >> 7) << 7) + 64, -LEVEL_MAX, LEVEL_MAX)
 
 
+def derotate(tone, rotation):
+    derotated = product(tone, rotation)
+    return (sat(rnd(derotated[0], 14), 14), sat(rnd(derotated[1], 14), 14))
+
+
+def decide(y, pilot, pilot_amp):
+    if pilot:
+        return (-64 * pilot_amp if y[0] < 0 else 64 * pilot_amp, 0)
+    return (slice_level(y[0]), slice_level(y[1]))
+
+
+def decision_error(y, d):
+    return (y[0] - d[0], y[1] - d[1])
+
+
 def sat32(value):
     return clamp(value, 0, (1 << 32) - 1)
 
@@ -264,6 +279,19 @@ class Stream:
         self.history = []
 
         # tracker state
+        self.coefs = [None, None]
+        self.restart_tracker()
+
+        # framing and packet marks
+        self.expected = 0
+        self.number = 0
+        self.packet_start = False
+        self.follows_start = False
+        self.rotation = rot(0)
+        self.start_symbol()
+
+    def restart_tracker(self):
+        """Initial tracker state and the gain step with all statistics zero."""
         self.phi = 0
         self.omega = 0
         self.tm = (0, 0)
@@ -275,14 +303,8 @@ class Stream:
         self.qm = 1 << 20
         self.qp = 1 << 20
         self.angles = [0, 0]
-        self.coefs = [None, None]
         self.updates = 0
         self.gains = self.gain_step(Sums())
-
-        # framing
-        self.expected = 0
-        self.number = 0
-        self.start_symbol()
 
     def start_symbol(self):
         self.sums = Sums()
@@ -293,7 +315,7 @@ class Stream:
 
     # framing table
 
-    def push(self, bin_index, weight, i, q):
+    def push(self, bin_index, weight, i, q, first=False):
         """Frame one arriving tone. Returns (flags, drops, fills)."""
         p = self.plan.position[bin_index]
         if p < 0:
@@ -301,7 +323,7 @@ class Stream:
         if self.expected == 0 and p > 0:
             return UNFRAMED, 1, 0
         if p == self.expected:
-            self.take(p, weight, i, q)
+            self.take(p, weight, i, q, first)
             return 0, 0, 0
         if p > self.expected:
             fills = p - self.expected
@@ -309,11 +331,13 @@ class Stream:
                 self.take(position, 0, 0, 0)
             self.take(p, weight, i, q)
             return MISSING, 0, fills
+        if p == 0 and self.expected == 1:
+            return REPEAT, 1, 0
         if p == 0:
             fills = self.plan.n - self.expected
             for position in range(self.expected, self.plan.n):
                 self.take(position, 0, 0, 0)
-            self.take(0, weight, i, q)
+            self.take(0, weight, i, q, first)
             return MISSING, 0, fills
         return REPEAT, 1, 0
 
@@ -324,20 +348,27 @@ class Stream:
         self.start_symbol()
         return partial
 
+    def upcoming_rotation(self, first=False):
+        """Rotation of the next symbol, when it starts with a tone marked `first` or not."""
+        if first or self.follows_start:
+            return rot(0)
+        return rot(self.angles[self.number & 1])
+
     # front end and accumulators
 
-    def take(self, p, weight, i, q):
+    def take(self, p, weight, i, q, first=False):
         config = self.config
         sums = self.sums
         pilot = self.plan.pilot[p]
-        rotation = rot(self.angles[self.number & 1])
-        derotated = product((i, q), rotation)
-        y = (sat(rnd(derotated[0], 14), 14), sat(rnd(derotated[1], 14), 14))
-        if pilot:
-            d = (-64 * config.pilot_amp if y[0] < 0 else 64 * config.pilot_amp, 0)
-        else:
-            d = (slice_level(y[0]), slice_level(y[1]))
-        e = (y[0] - d[0], y[1] - d[1])
+
+        # The mark is read only where a symbol starts. The first symbol of a packet and
+        # the one after it are derotated by angle 0.
+        if p == 0:
+            self.packet_start = first
+            self.rotation = self.upcoming_rotation(first)
+        y = derotate((i, q), self.rotation)
+        d = decide(y, pilot, config.pilot_amp)
+        e = decision_error(y, d)
         k = (d[0] // 64, d[1] // 64)
         ec = (clamp(e[0], -127, 127), clamp(e[1], -127, 127))
 
@@ -379,7 +410,12 @@ class Stream:
     def hand_off(self):
         sums = self.sums
         check_widths(sums)
+        if self.packet_start:
+            self.restart_tracker()
         coefs = self.update(sums)
+        if self.packet_start:
+            self.angles[(self.number + 1) & 1] = 0
+        self.follows_start = self.packet_start
         self.symbols.append(correct(self.plan, self.stored, *coefs))
         self.history.append({
             "used_data": self.used_data,
@@ -596,10 +632,10 @@ class Pnt:
                 self.errors |= PARTIAL
         self.enabled = False
 
-    def push(self, stream, bin_index, weight, i, q):
+    def push(self, stream, bin_index, weight, i, q, first=False):
         if not self.enabled:
             raise RuntimeError("tone offered while the enable is clear")
-        flags, drops, fills = self.streams[stream].push(bin_index, weight, i, q)
+        flags, drops, fills = self.streams[stream].push(bin_index, weight, i, q, first)
         self.errors |= flags
         self.drops = min(self.drops + drops, COUNTER_MAX)
         self.fills = min(self.fills + fills, COUNTER_MAX)

@@ -199,6 +199,28 @@ def test_repeated_and_out_of_order_bins_are_dropped():
     assert block.read(pm.ERRORS) == pm.REPEAT and block.read(pm.DROPS) == 2
 
 
+def test_repeated_first_tone_is_dropped():
+    rng = random.Random(15)
+    block = make_block()
+    plan = block.plan
+    send(block, 0, plan, [0, 0, 0] + list(range(1, plan.n)), rng)
+    assert len(block.outputs(0)) == 1 and 0 not in output_weights(block, 0, 0)
+    assert block.read(pm.ERRORS) == pm.REPEAT and block.read(pm.DROPS) == 2
+    assert block.read(pm.FILLS) == 0
+
+
+def test_missing_last_tone_is_filled_by_the_next_symbol():
+    rng = random.Random(16)
+    block = make_block()
+    plan = block.plan
+    send(block, 0, plan, range(plan.n - 1), rng)
+    send(block, 0, plan, range(plan.n), rng)
+    assert len(block.outputs(0)) == 2
+    assert output_weights(block, 0, 0)[-1] == 0 and 0 not in output_weights(block, 0, 0)[:-1]
+    assert 0 not in output_weights(block, 0, 1)
+    assert block.read(pm.ERRORS) == pm.MISSING and block.read(pm.FILLS) == 1
+
+
 def test_outside_bins_are_dropped():
     rng = random.Random(6)
     block = make_block()
@@ -256,6 +278,113 @@ def test_streams_are_independent_of_interleaving():
             block.push(*tone)
         results.append(([block.outputs(s) for s in range(3)], block.readback()))
     assert results[0] == results[1] == results[2]
+
+
+# packet start
+
+def station_symbols(block, seed, phase, count):
+    link = gen_cases.Channel(random.Random(seed), phase=phase, offset=0.3, walk=0.05)
+    return [link.symbol(block.plan, block.config.pilot_amp)[0] for _ in range(count)]
+
+
+def pilots_alone(**options):
+    return make_block(gen_cases.SHORT_RANGES, gen_cases.PACKET_PILOTS, dmax=0, **options)
+
+
+def push_symbols(block, stream, symbols, marks=()):
+    for n, tones in enumerate(symbols):
+        for p, tone in enumerate(tones):
+            block.push(stream, *tone, first=(n, p) in marks)
+
+
+def test_packet_start_restarts_the_stream():
+    # After a packet at 30 degrees, a packet from a station at 0 degrees gives what the
+    # same packet gives straight after the enable, for either parity.
+    for earlier in (3, 4):
+        block = pilots_alone()
+        push_symbols(block, 0, station_symbols(block, 20, 30, earlier))
+        settled = block.streams[0].readback()
+        assert 25 < degrees(settled[0] << 8) < 35, settled
+        second = station_symbols(block, 21, 0, 3)
+        push_symbols(block, 0, second, marks={(0, 0)})
+
+        fresh = pilots_alone()
+        push_symbols(fresh, 0, second)
+        assert block.outputs(0)[earlier:] == fresh.outputs(0)
+        assert block.streams[0].readback() == fresh.streams[0].readback()
+        assert block.streams[0].readback()[5] == 3
+
+
+def test_first_symbol_readback_shows_the_restart():
+    block = pilots_alone()
+    push_symbols(block, 0, station_symbols(block, 22, 30, 4))
+    push_symbols(block, 0, station_symbols(block, 23, 0, 1), marks={(0, 0)})
+    phase, _, _, _, noise, symbols = block.streams[0].readback()
+    assert abs(degrees(phase << 8)) < 1 and symbols == 1
+    fresh = pilots_alone()
+    push_symbols(fresh, 0, station_symbols(fresh, 23, 0, 1))
+    assert noise == fresh.streams[0].sigma2
+
+
+def test_one_symbol_packet():
+    block = pilots_alone()
+    push_symbols(block, 0, station_symbols(block, 24, 30, 3))
+    push_symbols(block, 0, station_symbols(block, 25, -10, 1), marks={(0, 0)})
+    after = station_symbols(block, 26, 5, 2)
+    push_symbols(block, 0, after, marks={(0, 0)})
+    fresh = pilots_alone()
+    push_symbols(fresh, 0, after)
+    assert block.outputs(0)[4:] == fresh.outputs(0)
+    assert block.streams[0].readback() == fresh.streams[0].readback()
+
+
+def test_marks_off_position_zero_are_ignored():
+    symbols = station_symbols(pilots_alone(), 27, 20, 4)
+    marks = {(2, p) for p in range(1, 9)} | {(2, 2047), (3, 1)}
+    plain = pilots_alone()
+    push_symbols(plain, 0, symbols)
+    marked = pilots_alone()
+    push_symbols(marked, 0, symbols, marks)
+    assert marked.outputs(0) == plain.outputs(0)
+    assert marked.streams[0].readback() == plain.streams[0].readback()
+
+
+def test_mark_on_a_repeated_first_tone_is_ignored():
+    block = pilots_alone()
+    symbols = station_symbols(block, 28, 20, 3)
+    for n, tones in enumerate(symbols):
+        for p, tone in enumerate(tones):
+            block.push(0, *tone)
+            if n == 2 and p == 0:
+                block.push(0, *tone, first=True)
+    plain = pilots_alone()
+    push_symbols(plain, 0, symbols)
+    assert block.outputs(0) == plain.outputs(0)
+    assert block.read(pm.ERRORS) == pm.REPEAT
+
+
+def test_mark_after_a_fill_starts_the_packet():
+    block = pilots_alone()
+    first = station_symbols(block, 29, 30, 3)
+    first[-1] = first[-1][:-50]
+    push_symbols(block, 0, first)
+    second = station_symbols(block, 30, 0, 2)
+    push_symbols(block, 0, second, marks={(0, 0)})
+    assert [tone[1] for tone in block.outputs(0)[2][-50:]] == [0] * 50
+    fresh = pilots_alone()
+    push_symbols(fresh, 0, second)
+    assert block.outputs(0)[3:] == fresh.outputs(0)
+    assert block.streams[0].readback() == fresh.streams[0].readback()
+
+
+def test_symbol_after_the_first_is_not_derotated():
+    block = pilots_alone()
+    push_symbols(block, 0, station_symbols(block, 31, 30, 3))
+    stream = block.streams[0]
+    assert stream.upcoming_rotation() != pm.rot(0)
+    push_symbols(block, 0, station_symbols(block, 32, 0, 1), marks={(0, 0)})
+    assert stream.number == 4 and stream.angles[0] == 0
+    assert stream.upcoming_rotation() == pm.rot(0)
 
 
 # lanes
@@ -406,34 +535,47 @@ def read_hex(path):
         return [int(line, 16) for line in lines]
 
 
+GENERATED = {}
+
+
+def generated():
+    """Every case, written once into a temporary folder."""
+    if not GENERATED:
+        folder = tempfile.mkdtemp()
+        GENERATED["folder"] = folder
+        GENERATED["cases"] = {case.name: case for case in gen_cases.generate(folder)}
+    return GENERATED["folder"], GENERATED["cases"]
+
+
 def test_committed_cases_match_generator():
     committed = os.path.join(gen_cases.ROOT, "tests", "cases")
     assert os.path.isdir(committed), committed
-    with tempfile.TemporaryDirectory() as folder:
-        cases = gen_cases.generate(folder)
-        names = sorted(os.listdir(folder))
-        assert sorted(os.listdir(committed)) == names
-        for name in names:
-            if name.endswith(".rst"):
-                assert filecmp.cmp(os.path.join(folder, name), os.path.join(committed, name), shallow=False)
-                continue
-            files = sorted(os.listdir(os.path.join(folder, name)))
-            assert sorted(os.listdir(os.path.join(committed, name))) == files, name
-            match, mismatch, failed = filecmp.cmpfiles(os.path.join(folder, name),
-                                                       os.path.join(committed, name), files, shallow=False)
-            assert not mismatch and not failed, (name, mismatch, failed)
-    assert {case.name for case in cases} == {name for name in names if not name.endswith(".rst")}
+    folder, cases = generated()
+    names = sorted(os.listdir(folder))
+    assert sorted(os.listdir(committed)) == names
+    for name in names:
+        if name.endswith(".rst"):
+            assert filecmp.cmp(os.path.join(folder, name), os.path.join(committed, name), shallow=False)
+            continue
+        files = sorted(os.listdir(os.path.join(folder, name)))
+        assert sorted(os.listdir(os.path.join(committed, name))) == files, name
+        match, mismatch, failed = filecmp.cmpfiles(os.path.join(folder, name),
+                                                   os.path.join(committed, name), files, shallow=False)
+        assert not mismatch and not failed, (name, mismatch, failed)
+    assert set(cases) == {name for name in names if not name.endswith(".rst")}
 
 
 def test_case_files_are_consistent():
     committed = os.path.join(gen_cases.ROOT, "tests", "cases")
     names = [name for name in sorted(os.listdir(committed)) if not name.endswith(".rst")]
-    assert len(names) == 10
+    assert len(names) == 13
     for name in names:
         folder = os.path.join(committed, name)
         info = read_hex(os.path.join(folder, "info.hex"))
         tones, outputs, lines, symbols, n, streams, _ = info
-        assert len(read_hex(os.path.join(folder, "tones.hex"))) == tones, name
+        sent = read_hex(os.path.join(folder, "tones.hex"))
+        assert len(sent) == tones, name
+        assert any(word >> 47 for word in sent) == (name == "packet"), name
         assert len(read_hex(os.path.join(folder, "setup.hex"))) == lines, name
         assert len(read_hex(os.path.join(folder, "readback.hex"))) == 48, name
         expect = read_hex(os.path.join(folder, "expect.hex"))
@@ -443,6 +585,193 @@ def test_case_files_are_consistent():
         assert all(word >> 44 in (1, 2) for word in setup), name
         order = [word >> 44 for word in expect]
         assert order == sorted(order), name
+        hold_path = os.path.join(folder, "hold.hex")
+        if os.path.exists(hold_path):
+            holds = read_hex(hold_path)
+            points = [word & 0xFFFFFFFF for word in holds if word >> 44 == 3]
+            assert holds[0] >> 44 == 3 and points == sorted(points) and points[-1] < tones, name
+            assert all(word >> 44 in (2, 3) for word in holds), name
+
+
+# The cases must tell the model from variants that get a corner of the specification wrong.
+
+class Patch:
+    def __init__(self, owner, name, value):
+        self.owner, self.name, self.value = owner, name, value
+
+    def __enter__(self):
+        self.saved = getattr(self.owner, self.name)
+        setattr(self.owner, self.name, self.value)
+
+    def __exit__(self, *args):
+        setattr(self.owner, self.name, self.saved)
+
+
+def replay(case, streams=range(8), stop=None, edit=None):
+    """What the testbench checks of `streams` when the case runs on the model: set-up and
+    post reads, the readback at each hold and at the end, and the outputs."""
+    block = pm.Pnt()
+    checked = []
+    for operation, address, data in case.setup:
+        if operation == gen_cases.WRITE:
+            if edit:
+                address, data = edit(address, data)
+            block.write(address, data)
+        else:
+            checked.append(block.read(address))
+    holds = {data for operation, _, data in case.holds if operation == gen_cases.HOLD}
+    tones = case.tones[:stop]
+    for index, tone in enumerate(tones + [None]):
+        if index in holds:
+            checked.append([block.streams[s].readback() for s in streams])
+        if tone is not None and tone[0] in streams:
+            block.push(*tone)
+    checked.append([block.streams[s].readback() for s in streams])
+    for operation, address, data in ([] if stop else case.post):
+        if operation == gen_cases.WRITE:
+            block.write(address, data)
+        else:
+            checked.append(block.read(address))
+    checked.append([block.outputs(s) for s in streams])
+    return checked
+
+
+def push_variant(feature):
+    original = pm.Stream.push
+
+    def push(self, bin_index, weight, i, q, first=False):
+        p = self.plan.position[bin_index]
+        if feature == "marks":
+            return original(self, bin_index, weight, i, q)
+        if feature == "repeat" and p == 0 and self.expected == 1:
+            for position in range(1, self.plan.n):
+                self.take(position, 0, 0, 0)
+            self.take(0, weight, i, q, first)
+            return pm.MISSING, 0, self.plan.n - 1
+        result = original(self, bin_index, weight, i, q, first)
+        if feature == "position" and first and p > 0:
+            self.packet_start = True
+        return result
+    return push
+
+
+def restart_keeping(kept):
+    original = pm.Stream.restart_tracker
+
+    def restart(self):
+        saved = {name: getattr(self, name) for name in kept if hasattr(self, name)}
+        original(self)
+        for name, value in saved.items():
+            setattr(self, name, value)
+    return restart
+
+
+def hand_off_with_stale_next_angle():
+    # The symbol after a packet's first one is derotated by the angle that the previous
+    # packet predicted for it, as a front end would that reads its table before the restart.
+    original = pm.Stream.hand_off
+
+    def hand_off(self):
+        stale = self.angles[(self.number + 1) & 1]
+        start = self.packet_start
+        original(self)
+        if start:
+            self.follows_start = False
+            self.angles[self.number & 1] = stale
+    return hand_off
+
+
+def test_packet_case_catches_packet_faults():
+    _, cases = generated()
+    case = cases["packet"]
+    reference = replay(case)
+    variants = [
+        ("marks ignored", Patch(pm.Stream, "push", push_variant("marks"))),
+        ("marks read at any position", Patch(pm.Stream, "push", push_variant("position"))),
+        ("a repeated first tone ends the symbol", Patch(pm.Stream, "push", push_variant("repeat"))),
+        ("the next symbol derotated", Patch(pm.Stream, "hand_off", hand_off_with_stale_next_angle())),
+        ("update count kept", Patch(pm.Stream, "restart_tracker", restart_keeping(["updates"]))),
+        ("noise kept", Patch(pm.Stream, "restart_tracker", restart_keeping(["sigma2"]))),
+        ("phase kept", Patch(pm.Stream, "restart_tracker", restart_keeping(["phi", "omega"]))),
+        ("angles kept", Patch(pm.Stream, "restart_tracker", restart_keeping(["angles"]))),
+    ]
+    for name, patch in variants:
+        with patch:
+            assert replay(case) != reference, name
+
+
+def error_bit(mode, bit):
+    def mutated(y, d):
+        e = (y[0] - d[0], y[1] - d[1])
+        word = e[0] & 0x3FFF
+        if mode == "invert":
+            word ^= 1 << bit
+        elif mode == "stuck0":
+            word &= ~(1 << bit)
+        else:
+            word |= 1 << bit
+        return (pm.wrap_signed(word, 14), e[1])
+    return mutated
+
+
+def test_edges_case_catches_slicer_faults():
+    _, cases = generated()
+    case = cases["edges"]
+    stop = 2 * 4 * 2048
+    reference = replay(case, streams=(0, 1), stop=stop)
+    variants = [(f"error_i bit {bit} {mode}", Patch(pm, "decision_error", error_bit(mode, bit)))
+                for bit in range(14) for mode in ("invert", "stuck0", "stuck1")]
+    variants.append(("edge to the lower level", Patch(pm, "slice_level", lambda c: pm.clamp(
+        (((c - 1) >> 7) << 7) + 64, -pm.LEVEL_MAX, pm.LEVEL_MAX))))
+    variants.append(("clamp at 4096", Patch(pm, "slice_level", lambda c: pm.clamp(
+        ((c >> 7) << 7) + 64, -4096, 4096))))
+    for name, patch in variants:
+        with patch:
+            assert replay(case, streams=(0, 1), stop=stop) != reference, name
+
+
+def test_edges_case_catches_a_lost_negative_tie():
+    _, cases = generated()
+    case = cases["edges"]
+    ties = 0
+    block = pm.Pnt()
+    for operation, address, data in case.setup:
+        if operation == gen_cases.WRITE:
+            block.write(address, data)
+    rotations = {}
+    for tone in case.tones:
+        stream = block.streams[tone[0]]
+        if stream.expected == 0:
+            rotations[tone[0]] = stream.upcoming_rotation()
+        if stream.number >= 2 and tone[0] >= 2:
+            full = pm.product(tone[3:5], rotations[tone[0]])
+            ties += sum(v < 0 and v % 16384 == 8192 for v in full)
+        block.push(*tone)
+    assert ties >= 4 * 64, ties
+
+    reference = replay(case, streams=(2, 3))
+    for component in (0, 1):
+        def derotate(tone, rotation, component=component):
+            full = pm.product(tone, rotation)
+            rounded = [pm.rnd(v, 14) for v in full]
+            rounded[component] = (full[component] + 8192) >> 14
+            return (pm.sat(rounded[0], 14), pm.sat(rounded[1], 14))
+        with Patch(pm, "derotate", derotate):
+            assert replay(case, streams=(2, 3)) != reference, component
+
+
+def test_enable_case_uses_the_whole_pilot_table():
+    _, cases = generated()
+    case = cases["enable_b"]
+    writes = [address for operation, address, _ in case.setup if operation == gen_cases.WRITE]
+    assert all(pm.PILOT_BASE + 4 * i in writes for i in range(64))
+    assert gen_cases.RESTART_PILOTS[45] & 512 == 0
+    reference = replay(case)
+
+    def stuck(address, data):
+        return address, data | 512 if address == pm.PILOT_BASE + 4 * 45 else data
+    changed = replay(case, edit=stuck)
+    assert changed[-2:] != reference[-2:]
 
 
 def main():

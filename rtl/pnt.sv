@@ -13,6 +13,7 @@ module pnt #(
   input  logic [2*4-1:0]       det_weight,
   input  logic [2*3-1:0]       det_stream,
   input  logic [2*12-1:0]      det_bin,
+  input  logic [1:0]           det_first,
 
   output logic [LANES-1:0]     dm_valid,
   input  logic                 dm_ready,
@@ -128,6 +129,7 @@ module pnt #(
     .det_weight  (det_weight),
     .det_stream  (det_stream),
     .det_bin     (det_bin),
+    .det_first   (det_first),
     .det_ready_q (det_ready_q),
     .wr_stall    (wr_stall),
     .tone        (tone),
@@ -144,6 +146,7 @@ module pnt #(
   logic [SLOTS-1:0][2:0]      meas_stream;
   logic [SLOTS-1:0]           meas_par;
   logic [SLOTS-1:0]           meas_last;
+  logic [SLOTS-1:0]           meas_restart;
   logic [SLOTS-1:0][31:0]     meas_si;
   logic [SLOTS-1:0][31:0]     meas_sq;
   logic [SLOTS-1:0][29:0]     meas_p;
@@ -170,6 +173,7 @@ module pnt #(
     .meas_stream (meas_stream),
     .meas_par    (meas_par),
     .meas_last   (meas_last),
+    .meas_restart (meas_restart),
     .meas_si     (meas_si),
     .meas_sq     (meas_sq),
     .meas_p      (meas_p),
@@ -200,6 +204,7 @@ module pnt #(
     .meas_stream (meas_stream),
     .meas_par    (meas_par),
     .meas_last   (meas_last),
+    .meas_restart (meas_restart),
     .meas_si     (meas_si),
     .meas_sq     (meas_sq),
     .meas_p      (meas_p),

@@ -14,6 +14,7 @@ module pnt_accum
   input  logic [SLOTS-1:0][2:0]     meas_stream,
   input  logic [SLOTS-1:0]          meas_par,
   input  logic [SLOTS-1:0]          meas_last,
+  input  logic [SLOTS-1:0]          meas_restart,
   input  logic [SLOTS-1:0][31:0]    meas_si,
   input  logic [SLOTS-1:0][31:0]    meas_sq,
   input  logic [SLOTS-1:0][29:0]    meas_p,
@@ -125,6 +126,8 @@ module pnt_accum
   logic [2:0]         stream1;
   logic               par0;
   logic               par1;
+  logic               restart0;
+  logic               restart1;
   logic [STREAMS-1:0] read0;
   logic [STREAMS-1:0] read1;
   logic [STREAMS-1:0] write1;
@@ -139,6 +142,8 @@ module pnt_accum
     stream1 <= meas_stream[1];
     par0 <= meas_par[0];
     par1 <= meas_par[1];
+    restart0 <= meas_restart[0];
+    restart1 <= meas_restart[1];
   end
 
   // Slot 1 of the stream whose last tone is in slot 0 starts the next symbol from zero.
@@ -224,6 +229,7 @@ module pnt_accum
   always_comb begin
     entry0.stream = stream0;
     entry0.par = par0;
+    entry0.restart = restart0;
     entry0.si = total0.si;
     entry0.sq = total0.sq;
     entry0.p = total0.p;
@@ -237,6 +243,7 @@ module pnt_accum
     entry0.lp = total0.lp;
     entry1.stream = stream1;
     entry1.par = par1;
+    entry1.restart = restart1;
     entry1.si = total1.si;
     entry1.sq = total1.sq;
     entry1.p = total1.p;

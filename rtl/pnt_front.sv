@@ -1,8 +1,9 @@
-// Each slot's tone takes its stream's rotation for the symbol's parity (stage 1), is derotated
-// and rounded (stages 2 and 3), sliced and qualified (stage 4), and turned into weighted
-// measurement products (stages 5 and 6). The pair products need the previous position of the
-// same stream, which stage 4 keeps per stream and takes straight from slot 0 when slot 1 carries
-// the next position. Unused tones and pairs contribute nothing because their weights are zero.
+// Each slot's tone takes its stream's rotation for the symbol's parity, or none in the first two
+// symbols of a packet (stage 1), is derotated and rounded (stages 2 and 3), sliced and qualified
+// (stage 4), and turned into weighted measurement products (stages 5 and 6). The pair products
+// need the previous position of the same stream, which stage 4 keeps per stream and takes straight
+// from slot 0 when slot 1 carries the next position. Unused tones and pairs contribute nothing
+// because their weights are zero.
 module pnt_front
   import pnt_pkg::*;
 (
@@ -17,6 +18,7 @@ module pnt_front
   output logic [SLOTS-1:0][2:0]          meas_stream,
   output logic [SLOTS-1:0]               meas_par,
   output logic [SLOTS-1:0]               meas_last,
+  output logic [SLOTS-1:0]               meas_restart,
   output logic [SLOTS-1:0][31:0]         meas_si,
   output logic [SLOTS-1:0][31:0]         meas_sq,
   output logic [SLOTS-1:0][29:0]         meas_p,
@@ -37,6 +39,7 @@ module pnt_front
     logic [2:0] stream;
     logic       par;
     logic       last;
+    logic       restart;
     logic       pilot;
     logic       adj_prev;
     logic [3:0] weight;
@@ -47,7 +50,10 @@ module pnt_front
     logic [2:0] stream;
     logic       par;
     logic       last;
+    logic       restart;
   } tag_t;
+
+  localparam logic [31:0] ROTATION_ZERO = {16'sd0, 16'sd16384};
 
   // what the pair products need of a position: zero weight when it is not used
   typedef struct packed {
@@ -70,12 +76,13 @@ module pnt_front
       control_select[k].stream <= tone[k].stream;
       control_select[k].par <= tone[k].par;
       control_select[k].last <= tone[k].last;
+      control_select[k].restart <= tone[k].restart;
       control_select[k].pilot <= tone[k].pilot;
       control_select[k].adj_prev <= tone[k].adj_prev;
       control_select[k].weight <= tone[k].weight;
       x_i[k] <= tone[k].i;
       x_q[k] <= tone[k].q;
-      rotation[k] <= rot_table[{tone[k].stream, tone[k].par}];
+      rotation[k] <= tone[k].unrotated ? ROTATION_ZERO : rot_table[{tone[k].stream, tone[k].par}];
     end
     if (rst) begin
       control_select[0].valid <= 1'b0;
@@ -192,6 +199,7 @@ module pnt_front
       tag_slice[k].stream <= control_rotate[k].stream;
       tag_slice[k].par <= control_rotate[k].par;
       tag_slice[k].last <= control_rotate[k].last;
+      tag_slice[k].restart <= control_rotate[k].restart;
       y_i_sliced[k] <= y_i[k];
       y_q_sliced[k] <= y_q[k];
       current[k] <= sliced[k];
@@ -283,6 +291,7 @@ module pnt_front
       meas_stream[k] <= tag_product[k].stream;
       meas_par[k] <= tag_product[k].par;
       meas_last[k] <= tag_product[k].last;
+      meas_restart[k] <= tag_product[k].restart;
     end
   end
 

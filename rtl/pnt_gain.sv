@@ -5,13 +5,16 @@
 // a cycle), one adder and a multiplier that takes two gain bits a cycle, so
 // eight steps queued together end within 912 cycles. The predicted and updated
 // covariances are written back into the stream's own registers as they are
-// formed, so the engine holds no copy of them.
+// formed, so the engine holds no copy of them. The results of the first step
+// after the enable are kept, and a packet restart loads them into its stream.
 module pnt_gain
   import pnt_pkg::*;
 (
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         init,
+  input  logic                         restart,
+  input  logic [2:0]                   restart_stream,
   input  logic                         load,
   input  logic [2:0]                   load_stream,
   input  logic [ACC_E-1:0]             stat_e,
@@ -154,6 +157,19 @@ module pnt_gain
   end
 
   assign busy = active || |pending;
+
+  // the initial step's results
+  // Every stream starts from the same state and zero statistics, so the first step after the
+  // enable gives every stream's initial gains, and both tap filters give the same gain and
+  // covariance. The copy follows that step's writes until it ends.
+  logic               capture;
+  logic [15:0]        initial_k0;
+  logic [15:0]        initial_k1;
+  logic [15:0]        initial_tap_gain;
+  logic [31:0]        initial_p00;
+  logic [31:0]        initial_p01;
+  logic [31:0]        initial_p11;
+  logic [31:0]        initial_tap_variance;
 
   // the current stream's registers
   logic [31:0]        phase_variance;
@@ -511,6 +527,8 @@ module pnt_gain
     for (int s = 0; s < STREAMS; s++) begin
       if (rst || init) begin
         sigma2[s] <= 16'd4096;
+      end else if (restart && restart_stream == 3'(s)) begin
+        sigma2[s] <= 16'd4096;
       end else if (selected[s] && cycle == AT_NOISE) begin
         sigma2[s] <= noise_next;
       end
@@ -525,6 +543,12 @@ module pnt_gain
         p11[s] <= 32'd1 << 16;
         qm[s] <= 32'd1 << 20;
         qp[s] <= 32'd1 << 20;
+      end else if (restart && restart_stream == 3'(s)) begin
+        p00[s] <= initial_p00;
+        p01[s] <= initial_p01;
+        p11[s] <= initial_p11;
+        qm[s] <= initial_tap_variance;
+        qp[s] <= initial_tap_variance;
       end else if (write && current == 3'(s)) begin
         case (write_target)
           TO_P00: p00[s] <= covariance_next;
@@ -539,7 +563,12 @@ module pnt_gain
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
-      if (selected[s]) begin
+      if (restart && restart_stream == 3'(s)) begin
+        k0[s] <= initial_k0;
+        k1[s] <= initial_k1;
+        gm[s] <= initial_tap_gain;
+        gp[s] <= initial_tap_gain;
+      end else if (selected[s]) begin
         case (cycle)
           AT_PHASE_GAIN: k1[s] <= gain;
           AT_MINUS_VARIANCE: k0[s] <= gain;
@@ -549,6 +578,39 @@ module pnt_gain
           end
         endcase
       end
+    end
+  end
+
+  // copy of the initial step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture <= 1'b0;
+    end else if (init) begin
+      capture <= 1'b1;
+    end else if (active && cycle == AT_DONE) begin
+      capture <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture && active) begin
+      case (cycle)
+        AT_PHASE_GAIN: initial_k1 <= gain;
+        AT_MINUS_VARIANCE: initial_k0 <= gain;
+        AT_PLUS_VARIANCE: initial_tap_gain <= gain;
+        default: begin
+        end
+      endcase
+    end
+    if (capture && write) begin
+      case (write_target)
+        TO_P00: initial_p00 <= covariance_next;
+        TO_P01: initial_p01 <= covariance_next;
+        TO_P11: initial_p11 <= covariance_next;
+        TO_QM: initial_tap_variance <= covariance_next;
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -593,6 +655,16 @@ module pnt_gain
         assert (waited[s] <= 12'(GAIN_LIMIT))
           else $error("gain step of stream %0d not done %0d cycles after its hand-off", s, GAIN_LIMIT);
       end
+    end
+  end
+
+  // A restart needs the copy complete and its stream's previous step ended.
+  always_ff @(posedge clk) begin
+    if (!rst && restart) begin
+      assert (!capture)
+        else $error("restart of stream %0d before the initial step ended", restart_stream);
+      assert (!(active && current == restart_stream) && !pending[restart_stream])
+        else $error("restart of stream %0d during its gain step", restart_stream);
     end
   end
 

@@ -1,8 +1,11 @@
 // Transfers from the detector land in a three-entry skid behind the registered ready. The
 // framing takes the head transfer, looks both bins up in the tone plan and compares each
-// with its stream's expected bin, which is cheaper and earlier than comparing positions.
-// Missing positions are filled with zero tones, two per cycle, before the tone that revealed
-// them. A second slot that cannot be settled in the same cycle stays alone at the head.
+// with its stream's expected bin, which is cheaper and earlier than comparing positions, and
+// a second slot that cannot be settled in the same cycle stays alone at the head. Missing
+// positions are filled with zero tones, two per cycle, before the tone that revealed them.
+// The packet mark of the tone framed at position 0 is kept per stream, so that the tones of
+// that symbol and of the next one skip the front end's rotation and the symbol's last tone
+// restarts the tracker.
 module pnt_ingress
   import pnt_pkg::*;
 (
@@ -16,6 +19,7 @@ module pnt_ingress
   input  logic [2*4-1:0]     det_weight,
   input  logic [2*3-1:0]     det_stream,
   input  logic [2*12-1:0]    det_bin,
+  input  logic [1:0]         det_first,
   output logic               det_ready_q,
   input  logic               wr_stall,
   output tone_t [SLOTS-1:0]  tone,
@@ -27,6 +31,7 @@ module pnt_ingress
 );
 
   typedef struct packed {
+    logic        packet;
     logic [2:0]  stream;
     logic [11:0] bin;
     logic [3:0]  weight;
@@ -95,6 +100,7 @@ module pnt_ingress
   always_comb begin
     arriving.second = det_valid[1];
     for (int k = 0; k < SLOTS; k++) begin
+      arriving.slot[k].packet = det_first[k];
       arriving.slot[k].stream = det_stream[3*k +: 3];
       arriving.slot[k].bin = det_bin[12*k +: 12];
       arriving.slot[k].weight = det_weight[4*k +: 4];
@@ -159,11 +165,16 @@ module pnt_ingress
     );
   end
 
-  // stream state: expected position q as "q = 0" or the bin of q, and q - 1
+  // stream state: expected position q as "q = 0", "q = 1" or the bin of q, and q - 1
   logic [STREAMS-1:0]       expect_zero;
+  logic [STREAMS-1:0]       expect_one;
   logic [STREAMS-1:0]       parity;
   logic [STREAMS-1:0][11:0] expect_bin;
   logic [STREAMS-1:0][11:0] last_pos;
+
+  // packet marks of the symbol being framed and of the one before
+  logic [STREAMS-1:0]       restart_symbol;
+  logic [STREAMS-1:0]       restart_before;
 
   // fill state
   logic        filling;
@@ -206,7 +217,7 @@ module pnt_ingress
       unframed0 = !first[0];
     end else if (match0) begin
       accept0 = 1'b1;
-    end else if (ahead0 || first[0]) begin
+    end else if (ahead0 || (first[0] && !expect_one[slot0.stream])) begin
       fill0 = 1'b1;
     end else begin
       repeat0 = 1'b1;
@@ -215,8 +226,9 @@ module pnt_ingress
 
   // Slot 1 of the same stream after an accepted slot 0 is settled only in the plain cases
   // (the next bin, or the first bin after a last tone). Anything else is deferred to the next
-  // cycle, where it is judged alone against the stored state. A next bin that is in the plan
-  // is always the next position, because ranges that touch continue the count.
+  // cycle, where it is judged alone against the stored state, the first bin at q = 1 included.
+  // A next bin that is in the plan is always the next position, because ranges that touch
+  // continue the count.
   arrival_t slot1;
   logic     same;
   logic     match1;
@@ -279,11 +291,39 @@ module pnt_ingress
   assign replace = run && !fill0 && defer1;
 
   // framed tones
+  // A tone at position 0 takes its own mark and the mark of the symbol before. Slot 1 of a
+  // symbol that slot 0 opens in the same cycle takes both from slot 0.
   logic  parity1;
+  logic  opened1;
+  logic  restart0;
+  logic  restart1;
+  logic  unrotated0;
+  logic  unrotated1;
   tone_t framed0;
   tone_t framed1;
 
   assign parity1 = parity[slot1.stream] ^ (same && accept0 && last[0]);
+  assign opened1 = same && accept0 && first[0];
+
+  always_comb begin
+    if (first[0]) begin
+      restart0 = slot0.packet;
+      unrotated0 = slot0.packet || restart_symbol[slot0.stream];
+    end else begin
+      restart0 = restart_symbol[slot0.stream];
+      unrotated0 = restart_symbol[slot0.stream] || restart_before[slot0.stream];
+    end
+    if (opened1) begin
+      restart1 = slot0.packet;
+      unrotated1 = slot0.packet || restart_symbol[slot1.stream];
+    end else if (first[1]) begin
+      restart1 = slot1.packet;
+      unrotated1 = slot1.packet || restart_symbol[slot1.stream];
+    end else begin
+      restart1 = restart_symbol[slot1.stream];
+      unrotated1 = restart_symbol[slot1.stream] || restart_before[slot1.stream];
+    end
+  end
 
   always_comb begin
     framed0.valid = 1'b1;
@@ -294,6 +334,8 @@ module pnt_ingress
     framed0.last = last[0];
     framed0.pilot = pilot[0];
     framed0.adj_prev = !range_start[0];
+    framed0.restart = restart0;
+    framed0.unrotated = unrotated0;
     framed0.weight = slot0.weight;
     framed0.q = slot0.q;
     framed0.i = slot0.i;
@@ -306,6 +348,8 @@ module pnt_ingress
     framed1.last = last[1];
     framed1.pilot = pilot[1];
     framed1.adj_prev = !range_start[1];
+    framed1.restart = restart1;
+    framed1.unrotated = unrotated1;
     framed1.weight = slot1.weight;
     framed1.q = slot1.q;
     framed1.i = slot1.i;
@@ -326,14 +370,16 @@ module pnt_ingress
   assign fill_finish = fill_step && fill_gap <= 12'd2;
   assign fill_next = (filling && !fill_finish) || fill_start;
 
-  // A zero tone carries bin 0 and no pilot or adjacency mark. Its weight of 0 keeps it out
-  // of every sum and pair, and no later unit reads the bin of a tone.
+  // A zero tone carries bin 0 and no pilot, adjacency or rotation mark. Its weight of 0 keeps
+  // it out of every sum and pair, and no later unit reads the bin of a tone. It carries the
+  // restart mark, which the tracker reads from a symbol's last tone.
   always_comb begin
     zero0 = '0;
     zero0.valid = 1'b1;
     zero0.stream = fill_stream;
     zero0.pos = fill_pos;
     zero0.par = parity[fill_stream];
+    zero0.restart = restart_symbol[fill_stream];
     zero0.last = fill_wrap && !fill_two;
     zero1 = zero0;
     zero1.pos = fill_pos + 12'd1;
@@ -398,19 +444,39 @@ module pnt_ingress
     end
   end
 
-  // Expected bins and last positions are read only while expect_zero is clear.
+  // Expected bins, last positions and expect_one are read only while expect_zero is clear.
   always_ff @(posedge clk) begin
     if (fill_finish && !fill_wrap) begin
       expect_bin[fill_stream] <= fill_bin;
+      expect_one[fill_stream] <= 1'b0;
       last_pos[fill_stream] <= fill_end - 12'd1;
     end
     if (take0) begin
       expect_bin[slot0.stream] <= next_bin[0];
+      expect_one[slot0.stream] <= first[0];
       last_pos[slot0.stream] <= pos[0];
     end
     if (take1) begin
       expect_bin[slot1.stream] <= next_bin[1];
+      expect_one[slot1.stream] <= first[1];
       last_pos[slot1.stream] <= pos[1];
+    end
+  end
+
+  // packet marks, moved on by each tone taken at position 0
+  always_ff @(posedge clk) begin
+    if (rst || cfg_init) begin
+      restart_symbol <= '0;
+      restart_before <= '0;
+    end else begin
+      if (take0 && first[0]) begin
+        restart_symbol[slot0.stream] <= slot0.packet;
+        restart_before[slot0.stream] <= restart_symbol[slot0.stream];
+      end
+      if (take1 && first[1]) begin
+        restart_symbol[slot1.stream] <= slot1.packet;
+        restart_before[slot1.stream] <= restart_symbol[slot1.stream];
+      end
     end
   end
 

@@ -1,10 +1,11 @@
 // Correction lane: each cycle it takes one tone command from the drain, picks the
 // tone and its two neighbours from the landed words, forms z = C0 x[p] + CM x[p-1]
-// + CP x[p+1] exactly and rounds and saturates it. Words land in a three-entry queue,
-// and the tones just outside a run in carry registers of the run's set. The next
-// run's coefficients wait in a spare register and reach the multipliers with the
-// run's first tone, so a run switch costs no cycle. All stages run on clocks gated
-// by the lane's own copy of the registered demapper ready.
+// + CP x[p+1] exactly from products of half tone components over two stages of sums,
+// and rounds and saturates it. Words land in a three-entry queue, and the tones just
+// outside a run in carry registers of the run's set. The next run's coefficients wait
+// in a spare register and reach the multipliers with the run's first tone, so a run
+// switch costs no cycle. All stages run on clocks gated by the lane's own copy of the
+// registered demapper ready.
 module pnt_lane
   import pnt_pkg::*;
 (
@@ -93,36 +94,45 @@ module pnt_lane
   logic signed [13:0]   xp_q;
   logic [95:0]          c;
 
-  // stage 2: the twelve products
+  // stage 2: the products by tone half
+  // index [tap][coefficient part][tone part][half]: 0 is real, I and the lower half
   logic                 l2_valid;
   logic                 l2_zero;
   logic [3:0]           l2_weight;
   logic [2:0]           l2_stream;
   logic [11:0]          l2_bin;
-  logic signed [29:0]   real_i [3];
-  logic signed [29:0]   imag_q [3];
-  logic signed [29:0]   real_q [3];
-  logic signed [29:0]   imag_i [3];
+  logic [13:0]          tones [3][2];
+  logic signed [22:0]   products [3][2][2][2];
 
-  // stage 3: exact sums
+  // stage 3: sums by tone half, index 0 is the lower half
   logic                 l3_valid;
   logic                 l3_zero;
   logic [3:0]           l3_weight;
   logic [2:0]           l3_stream;
   logic [11:0]          l3_bin;
+  logic signed [25:0]   partial_i [2];
+  logic signed [25:0]   partial_q [2];
+  logic signed [25:0]   partial_i_next [2];
+  logic signed [25:0]   partial_q_next [2];
+
+  // stage 4: exact sums
+  logic                 l4_valid;
+  logic                 l4_zero;
+  logic [3:0]           l4_weight;
+  logic [2:0]           l4_stream;
+  logic [11:0]          l4_bin;
   logic signed [32:0]   z_i;
   logic signed [32:0]   z_q;
-  logic signed [32:0]   z_i_next;
-  logic signed [32:0]   z_q_next;
 
-  // stage 4: rounded and saturated
-  logic                 l4_valid;
+  // stage 5: rounded and saturated
+  logic                 l5_valid;
 
   // gated clocks
   logic                 stage_clk;
   logic                 window_clk;
   logic                 operand_clk;
   logic                 product_clk;
+  logic                 partial_clk;
   logic                 sum_clk;
   logic                 result_clk;
   logic                 last_clk;
@@ -144,6 +154,10 @@ module pnt_lane
     end else begin
       round_saturate = scaled[13:0];
     end
+  endfunction
+
+  function automatic logic signed [7:0] tone_half(input logic [13:0] component, input int upper);
+    return upper != 0 ? 8'($signed(component[13:7])) : {1'b0, component[6:0]};
   endfunction
 
   // The stage gate also opens in reset, so the valid bits behind it clear even
@@ -191,16 +205,23 @@ module pnt_lane
     .gated_clk   (product_clk)
   );
 
-  pnt_clock_gate u_gate_sum (
+  pnt_clock_gate u_gate_partial (
     .clk         (clk),
     .enable      (ready & l2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  pnt_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (ready & l3_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   pnt_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (ready & l3_valid),
+    .enable      (ready & l4_valid),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -367,52 +388,67 @@ module pnt_lane
   end
 
   // stage 2
-  // Taps 0, 1 and 2 are C0, CM and CP, each {imag16, real16} in the set.
+  // Taps 0, 1 and 2 are C0, CM and CP, each {imag16, real16} in the set. A whole
+  // 16 x 14 product does not fit the cycle at the slow corner, so each tone component
+  // is split into its signed upper and unsigned lower seven bits, which halves the rows
+  // of every multiplier, and the halves meet in stage 4.
+  assign tones = '{'{x0_i, x0_q}, '{xm_i, xm_q}, '{xp_i, xp_q}};
+
   always_ff @(posedge product_clk) begin
     l2_zero   <= l1_zero;
     l2_weight <= l1_weight;
     l2_stream <= l1_stream;
     l2_bin    <= l1_bin;
-    real_i[0] <= $signed(c[15:0]) * x0_i;
-    imag_q[0] <= $signed(c[31:16]) * x0_q;
-    real_q[0] <= $signed(c[15:0]) * x0_q;
-    imag_i[0] <= $signed(c[31:16]) * x0_i;
-    real_i[1] <= $signed(c[47:32]) * xm_i;
-    imag_q[1] <= $signed(c[63:48]) * xm_q;
-    real_q[1] <= $signed(c[47:32]) * xm_q;
-    imag_i[1] <= $signed(c[63:48]) * xm_i;
-    real_i[2] <= $signed(c[79:64]) * xp_i;
-    imag_q[2] <= $signed(c[95:80]) * xp_q;
-    real_q[2] <= $signed(c[79:64]) * xp_q;
-    imag_i[2] <= $signed(c[95:80]) * xp_i;
-  end
-
-  // stage 3
-  always_comb begin
-    z_i_next = '0;
-    z_q_next = '0;
     for (int t = 0; t < 3; t++) begin
-      z_i_next = z_i_next + 33'(real_i[t]) - 33'(imag_q[t]);
-      z_q_next = z_q_next + 33'(real_q[t]) + 33'(imag_i[t]);
+      for (int part = 0; part < 2; part++) begin
+        for (int component = 0; component < 2; component++) begin
+          for (int upper = 0; upper < 2; upper++) begin
+            products[t][part][component][upper] <= 23'($signed(c[32*t + 16*part +: 16])
+                                                       * tone_half(tones[t][component], upper));
+          end
+        end
+      end
     end
   end
 
-  always_ff @(posedge sum_clk) begin
+  // stage 3: z_i = sum of real x_i - imag x_q, z_q = sum of real x_q + imag x_i
+  always_comb begin
+    for (int upper = 0; upper < 2; upper++) begin
+      partial_i_next[upper] = '0;
+      partial_q_next[upper] = '0;
+      for (int t = 0; t < 3; t++) begin
+        partial_i_next[upper] = partial_i_next[upper] + 26'(products[t][0][0][upper]) - 26'(products[t][1][1][upper]);
+        partial_q_next[upper] = partial_q_next[upper] + 26'(products[t][0][1][upper]) + 26'(products[t][1][0][upper]);
+      end
+    end
+  end
+
+  always_ff @(posedge partial_clk) begin
     l3_zero   <= l2_zero;
     l3_weight <= l2_weight;
     l3_stream <= l2_stream;
     l3_bin    <= l2_bin;
-    z_i       <= z_i_next;
-    z_q       <= z_q_next;
+    partial_i <= partial_i_next;
+    partial_q <= partial_q_next;
   end
 
   // stage 4
+  always_ff @(posedge sum_clk) begin
+    l4_zero   <= l3_zero;
+    l4_weight <= l3_weight;
+    l4_stream <= l3_stream;
+    l4_bin    <= l3_bin;
+    z_i       <= (33'(partial_i[1]) <<< 7) + 33'(partial_i[0]);
+    z_q       <= (33'(partial_q[1]) <<< 7) + 33'(partial_q[0]);
+  end
+
+  // stage 5
   always_ff @(posedge result_clk) begin
-    out_weight <= l3_weight;
-    out_stream <= l3_stream;
-    out_bin    <= l3_bin;
-    out_i      <= l3_zero ? 14'd0 : round_saturate(z_i);
-    out_q      <= l3_zero ? 14'd0 : round_saturate(z_q);
+    out_weight <= l4_weight;
+    out_stream <= l4_stream;
+    out_bin    <= l4_bin;
+    out_i      <= l4_zero ? 14'd0 : round_saturate(z_i);
+    out_q      <= l4_zero ? 14'd0 : round_saturate(z_q);
   end
 
   // valid bits
@@ -422,15 +458,17 @@ module pnt_lane
       l2_valid <= 1'b0;
       l3_valid <= 1'b0;
       l4_valid <= 1'b0;
+      l5_valid <= 1'b0;
     end else begin
       l1_valid <= cmd_valid;
       l2_valid <= l1_valid;
       l3_valid <= l2_valid;
       l4_valid <= l3_valid;
+      l5_valid <= l4_valid;
     end
   end
 
-  assign out_valid = l4_valid;
-  assign busy      = l1_valid | l2_valid | l3_valid | l4_valid;
+  assign out_valid = l5_valid;
+  assign busy      = l1_valid | l2_valid | l3_valid | l4_valid | l5_valid;
 
 endmodule

@@ -29,6 +29,8 @@ package pnt_pkg;
     logic        last;
     logic        pilot;
     logic        adj_prev;
+    logic        restart;
+    logic        unrotated;
     logic [3:0]  weight;
     logic [13:0] q;
     logic [13:0] i;
@@ -38,6 +40,7 @@ package pnt_pkg;
   typedef struct packed {
     logic [2:0]              stream;
     logic                    par;
+    logic                    restart;
     logic signed [ACC_S-1:0] si;
     logic signed [ACC_S-1:0] sq;
     logic [ACC_P-1:0]        p;

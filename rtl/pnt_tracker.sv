@@ -5,7 +5,8 @@
 // rotation table gives C0, and in the cycles that no entry needs it, the
 // rotations of the predicted angles. A stream's state is read a few stages
 // before it is written, with no bypass, because two entries of one stream are
-// at least a symbol apart.
+// at least a symbol apart, and the entry of a packet's first symbol returns its
+// stream to the initial state in stage 1, before any of it is read.
 module pnt_tracker
   import pnt_pkg::*;
 (
@@ -52,6 +53,8 @@ module pnt_tracker
   logic [DEPTH-1:1][2:0]           stream;
   logic [DEPTH-1:1]                par;
   logic                            accept;
+  logic                            restart_1;
+  logic                            restart;
 
   assign ho_ready = 1'b1;
   assign accept = ho_valid && ho_ready;
@@ -67,7 +70,12 @@ module pnt_tracker
   always_ff @(posedge clk) begin
     stream <= {stream[DEPTH-2:1], ho.stream};
     par <= {par[DEPTH-2:1], ho.par};
+    restart_1 <= ho.restart;
   end
+
+  // The previous entry of the stream has left the pipeline and its gain step has ended, so
+  // the restart meets no other write of the stream.
+  assign restart = valid[1] && restart_1;
 
   // gain steps, loaded at the hand-off and started once stage 10 has read the gains
   // The initial steps start a cycle after cfg_init, which keeps the wide fan-out
@@ -82,6 +90,8 @@ module pnt_tracker
     .clk(clk),
     .rst(rst),
     .init(gain_init),
+    .restart(restart),
+    .restart_stream(stream[1]),
     .load(accept),
     .load_stream(ho.stream),
     .stat_e(ho.e),
@@ -634,6 +644,14 @@ module pnt_tracker
       updates <= '0;
       rot_table <= {2*STREAMS{ROTATION_ZERO}};
     end else begin
+      if (restart) begin
+        phi[stream[1]] <= '0;
+        omega[stream[1]] <= '0;
+        tap_minus[stream[1]] <= '0;
+        tap_plus[stream[1]] <= '0;
+        angle[stream[1]] <= '0;
+        updates[stream[1]] <= '0;
+      end
       if (valid[10]) begin
         phi[stream[10]] <= phi_new;
         omega[stream[10]] <= omega_10;

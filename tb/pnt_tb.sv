@@ -21,6 +21,14 @@ module pnt_tb;
   localparam int PROGRESS_LIMIT   = 60000;
   localparam int APB_WAIT_LIMIT   = 2000;
 
+  // The gain unit serves the streams in turn and must finish within 1,024 cycles of a
+  // hand-off, so a hold reads the readback this long after its last tone.
+  localparam int HOLD_SETTLE      = 1200;
+  localparam int NO_HOLD          = 1 << 30;
+
+  // a fill that takes this much longer than two tones per cycle was held by the writer
+  localparam int FILL_MARGIN      = 200;
+
   // register map
   localparam logic [11:0] REG_CTRL      = 12'h000;
   localparam logic [11:0] REG_STATUS    = 12'h004;
@@ -48,7 +56,7 @@ module pnt_tb;
   localparam int POWER_UP_N = 3984;
 
   // output ready patterns
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES} ready_pattern_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES, READY_LOW} ready_pattern_t;
 
   // clocks and resets
   real  clk_period;
@@ -65,6 +73,7 @@ module pnt_tb;
   logic [7:0]  det_weight;
   logic [5:0]  det_stream;
   logic [23:0] det_bin;
+  logic [1:0]  det_first;
 
   // Demapper wires are sized for the widest block. The pins are connected
   // from bit 0, and only the low `lanes` slots are looked at.
@@ -105,6 +114,7 @@ module pnt_tb;
     .det_weight  (det_weight),
     .det_stream  (det_stream),
     .det_bin     (det_bin),
+    .det_first   (det_first),
     .dm_valid    (dm_valid),
     .dm_ready    (dm_ready),
     .dm_i        (dm_i),
@@ -144,6 +154,7 @@ module pnt_tb;
   logic [32:0] info_mem     [16];
   logic [48:0] setup_mem    [MAX_LINES];
   logic [48:0] post_mem     [MAX_LINES];
+  logic [48:0] hold_mem     [MAX_LINES];
   logic [48:0] tone_mem     [MAX_TONES];
   logic [48:0] expect_mem   [MAX_TONES];
   logic [32:0] readback_mem [64];
@@ -151,6 +162,7 @@ module pnt_tb;
   int          expect_count;
   int          setup_count;
   int          post_count;
+  int          hold_count;
   int          readback_count;
   string       case_name;
   int          plan_n;
@@ -186,6 +198,13 @@ module pnt_tb;
   logic [7:0]  next_det_weight;
   logic [5:0]  next_det_stream;
   logic [23:0] next_det_bin;
+  logic [1:0]  next_det_first;
+  int          hold_at;
+  int          last_position [8];
+  int          fill_free_cycle;
+  logic        fill_watch;
+  int          fill_events;
+  int          fills_held;
 
   // demapper side
   ready_pattern_t ready_pattern;
@@ -196,6 +215,7 @@ module pnt_tb;
   logic           expect_active;
   logic           core_in_reset;
   logic           det_ready_must_be_low;
+  logic           outputs_allowed;
   int             tones_received;
   int             delivered [8][4096];
   int             symbol_outputs [8][MAX_SYMBOLS];
@@ -213,6 +233,7 @@ module pnt_tb;
 
   // APB checks
   logic           apb_in_reset;
+  int             apb_resets;
 
   // ------------------------------------------------------------------
   // helpers
@@ -302,6 +323,7 @@ module pnt_tb;
     det_weight <= next_det_weight;
     det_stream <= next_det_stream;
     det_bin    <= next_det_bin;
+    det_first  <= next_det_first;
     dm_ready   <= next_dm_ready;
   end
 
@@ -315,12 +337,19 @@ module pnt_tb;
     logic accepted;
     accepted = det_valid[0] && det_ready;
 
+    if (fill_watch && det_ready) begin
+      fill_watch = 1'b0;
+      if (cycle > fill_free_cycle + FILL_MARGIN)
+        fills_held++;
+    end
+
     if (accepted) begin
       note_input(tone_mem[drive_next - drive_offered][47:0]);
       if (drive_offered == 2)
         note_input(tone_mem[drive_next - 1][47:0]);
       drive_offered = 0;
       first_transfer_seen = 1'b1;
+      outputs_allowed = 1'b1;
       last_progress = cycle;
     end else if (det_valid[0] && first_transfer_seen) begin
       input_stalls++;
@@ -338,6 +367,7 @@ module pnt_tb;
     int stream;
     int count;
     stream = int'(tone[46:44]);
+    note_fill(stream, bin_position[tone[43:32]]);
     tones_sent++;
     stream_sent[stream]++;
     count = stream_sent[stream];
@@ -347,6 +377,27 @@ module pnt_tb;
       if (count <= expect_length[stream])
         completed_tones += plan_n;
     end
+  endtask
+
+  // Positions that an accepted tone skips are filled by the ingress at two tones per
+  // cycle. A fill that takes much longer than that was held by the writer's interlock.
+  task automatic note_fill(input int stream, input int position);
+    int skipped;
+    if (position < 0)
+      return;
+    skipped = 0;
+    if (position > last_position[stream] + 1)
+      skipped = position - last_position[stream] - 1;
+    else if (position == 0 && last_position[stream] >= 1 && last_position[stream] < plan_n - 1)
+      skipped = plan_n - 1 - last_position[stream];
+    last_position[stream] = position;
+    if (skipped == 0)
+      return;
+    fill_events++;
+    if (fill_free_cycle < cycle)
+      fill_free_cycle = cycle;
+    fill_free_cycle += (skipped + 1) / 2;
+    fill_watch = 1'b1;
   endtask
 
   // A tone may go once its symbol time has started. In the run with one
@@ -373,7 +424,8 @@ module pnt_tb;
     logic        pair;
 
     next_det_valid = 2'b00;
-    if (drive_next >= tone_count)
+    next_det_first = 2'b00;
+    if (drive_next >= tone_count || drive_next >= hold_at)
       return;
     if (!tone_may_go(drive_next, 1'b0, 0))
       return;
@@ -381,7 +433,7 @@ module pnt_tb;
       return;
 
     first = tone_mem[drive_next][47:0];
-    pair = drive_next + 1 < tone_count && random_below(100) >= drive_single_percent;
+    pair = drive_next + 1 < tone_count && drive_next + 1 < hold_at && random_below(100) >= drive_single_percent;
     if (pair)
       pair = tone_may_go(drive_next + 1, 1'b1, int'(first[46:44]));
     second = pair ? tone_mem[drive_next + 1][47:0] : 48'h0;
@@ -392,6 +444,7 @@ module pnt_tb;
     next_det_weight = {second[31:28], first[31:28]};
     next_det_bin    = {second[43:32], first[43:32]};
     next_det_stream = {second[46:44], first[46:44]};
+    next_det_first  = {second[47], first[47]};
     drive_offered = pair ? 2 : 1;
     drive_next += drive_offered;
   endtask
@@ -410,6 +463,8 @@ module pnt_tb;
         end
         ready_stretch--;
       end
+      READY_LOW:
+        next_dm_ready = 1'b0;
       default:
         next_dm_ready = 1'b1;
     endcase
@@ -420,6 +475,14 @@ module pnt_tb;
     logic [46:0] tone;
     for (int l = 0; l < lanes; l++) begin
       tone = {dm_stream[3*l +: 3], dm_bin[12*l +: 12], dm_weight[4*l +: 4], dm_q[14*l +: 14], dm_i[14*l +: 14]};
+
+      // Nothing may leave between a reset and the first tone sent after it.
+      if (!outputs_allowed) begin
+        if (dm_valid[l] !== 1'b0)
+          fail($sformatf("slot %0d valid (%b) after a reset, before any tone was sent", l, dm_valid[l]));
+        continue;
+      end
+
       if (slot_held[l] && (dm_valid[l] !== 1'b1 || slot_tone[l] !== tone))
         fail($sformatf("slot %0d changed its tone while dm_ready was low", l));
       if (dm_valid[l] && dm_ready)
@@ -524,6 +587,7 @@ module pnt_tb;
     foreach (info_mem[i]) info_mem[i] = '1;
     foreach (setup_mem[i]) setup_mem[i] = '1;
     foreach (post_mem[i]) post_mem[i] = '1;
+    foreach (hold_mem[i]) hold_mem[i] = '1;
     foreach (tone_mem[i]) tone_mem[i] = '1;
     foreach (expect_mem[i]) expect_mem[i] = '1;
     foreach (readback_mem[i]) readback_mem[i] = '1;
@@ -544,6 +608,12 @@ module pnt_tb;
       $readmemh({directory, "/post.hex"}, post_mem);
       while (post_count < MAX_LINES && !post_mem[post_count][48])
         post_count++;
+    end
+    hold_count = 0;
+    if (file_exists({directory, "/hold.hex"})) begin
+      $readmemh({directory, "/hold.hex"}, hold_mem);
+      while (hold_count < MAX_LINES && !hold_mem[hold_count][48])
+        hold_count++;
     end
 
     tone_count = 0;
@@ -620,8 +690,10 @@ module pnt_tb;
     end
 
     reset_case_state();
-    $display("case %s: %0d tones, %0d expected, N %0d, %0d symbols per stream, %0d set-up lines, %0d post lines",
-             name, tone_count, expect_count, plan_n, case_symbols, setup_count, post_count);
+    if (hold_count > 0)
+      hold_at = int'(hold_mem[0][31:0]);
+    $display("case %s: %0d tones, %0d expected, N %0d, %0d symbols per stream, %0d set-up lines, %0d post lines, %0d hold lines",
+             name, tone_count, expect_count, plan_n, case_symbols, setup_count, post_count, hold_count);
   endtask
 
   task automatic reset_case_state();
@@ -637,6 +709,12 @@ module pnt_tb;
     latency_first_max = 0;
     latency_all_max = 0;
     foreach (stream_sent[s]) stream_sent[s] = 0;
+    foreach (last_position[s]) last_position[s] = -1;
+    hold_at = NO_HOLD;
+    fill_free_cycle = 0;
+    fill_watch = 1'b0;
+    fill_events = 0;
+    fills_held = 0;
     foreach (delivered[s, b]) delivered[s][b] = 0;
     foreach (last_input_cycle[s, k]) last_input_cycle[s][k] = -1;
     foreach (symbol_outputs[s, k]) symbol_outputs[s][k] = 0;
@@ -657,6 +735,8 @@ module pnt_tb;
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error, output logic abandoned);
     int waits;
+    int resets_at_start;
+    resets_at_start = apb_resets;
     read_data = '0;
     error = 1'b0;
     abandoned = 1'b0;
@@ -673,7 +753,7 @@ module pnt_tb;
     waits = 0;
     forever begin
       @(posedge apb_clk);
-      if (!apb_rst_n) begin
+      if (!apb_rst_n || apb_resets != resets_at_start) begin
         abandoned = 1'b1;
         break;
       end
@@ -732,15 +812,78 @@ module pnt_tb;
       fail($sformatf("%s: read of 0x%03x gave 0x%08x, expected 0x%08x", what, address, data, want));
   endtask
 
+  // Reads with no idle cycle between them: each setup phase follows the access phase
+  // before it at once, so a request is raised while the acknowledge of the one before is
+  // still on its way back.
+  task automatic apb_reads_back_to_back(input logic [11:0] addresses [4], input logic [31:0] wants [4],
+                                        input string what);
+    int waits;
+    @(negedge apb_clk);
+    for (int k = 0; k < 4; k++) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = addresses[k];
+      apb_pwdata = 32'h0;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_pready)
+          break;
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("%s: read of 0x%03x got no pready", what, addresses[k]));
+          finish_bench();
+        end
+      end
+      if (apb_pslverr !== 1'b0 || apb_prdata !== wants[k])
+        fail($sformatf("%s: read of 0x%03x gave 0x%08x (pslverr %0b), expected 0x%08x",
+                       what, addresses[k], apb_prdata, apb_pslverr, wants[k]));
+      if (waits + 1 < (k == 0 ? 4 : 5))
+        fail($sformatf("%s: read of 0x%03x answered in access cycle %0d", what, addresses[k], waits + 1));
+      @(negedge apb_clk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  task automatic run_line(input logic [47:0] line, input string file, input int index);
+    case (line[47:44])
+      4'd1: apb_write(line[43:32], line[31:0], 1'b0);
+      4'd2: apb_expect(line[43:32], line[31:0], 1'b0, $sformatf("%s %s line %0d", case_name, file, index + 1));
+      default: fail($sformatf("%s %s line %0d: operation %0d", case_name, file, index + 1, line[47:44]));
+    endcase
+  endtask
+
   task automatic run_lines(input string file, input int count, input logic from_post);
-    logic [47:0] line;
-    for (int i = 0; i < count; i++) begin
-      line = from_post ? post_mem[i][47:0] : setup_mem[i][47:0];
-      case (line[47:44])
-        4'd1: apb_write(line[43:32], line[31:0], 1'b0);
-        4'd2: apb_expect(line[43:32], line[31:0], 1'b0, $sformatf("%s %s line %0d", case_name, file, i + 1));
-        default: fail($sformatf("%s %s line %0d: operation %0d", case_name, file, i + 1, line[47:44]));
-      endcase
+    for (int i = 0; i < count; i++)
+      run_line(from_post ? post_mem[i][47:0] : setup_mem[i][47:0], file, i);
+  endtask
+
+  // Each hold line stops the detector after a given tone. Once every tone before it is
+  // taken and the tracker has settled, the lines after it run, and the detector goes on.
+  task automatic run_holds();
+    int line;
+    line = 0;
+    while (line < hold_count) begin
+      if (hold_mem[line][47:44] != 4'd3) begin
+        fail($sformatf("%s hold.hex line %0d: operation %0d", case_name, line + 1, hold_mem[line][47:44]));
+        break;
+      end
+      hold_at = int'(hold_mem[line][31:0]);
+      while (tones_sent < hold_at)
+        @(negedge clk);
+      repeat (HOLD_SETTLE) @(negedge clk);
+      $display("case %s: held after %0d tones, %0d out", case_name, tones_sent, tones_received);
+      line++;
+      while (line < hold_count && hold_mem[line][47:44] != 4'd3) begin
+        run_line(hold_mem[line][47:0], "hold.hex", line);
+        line++;
+      end
+      hold_at = NO_HOLD;
     end
   endtask
 
@@ -829,6 +972,7 @@ module pnt_tb;
     run_lines("setup.hex", setup_count, 1'b0);
     check_initial_readback({name, " initial readback"});
     start_traffic(gap_percent, single_percent, paced, alone);
+    run_holds();
     finish_traffic();
     run_lines("post.hex", post_count, 1'b1);
     check_readback("final readback");
@@ -848,7 +992,10 @@ module pnt_tb;
   // ------------------------------------------------------------------
   // resets
 
+  // The demapper is stalled through the power-up reset and for a while after it, and no
+  // slot may become valid before the first tone is sent.
   task automatic power_up();
+    ready_pattern = READY_LOW;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     repeat (4) @(posedge apb_clk);
@@ -857,6 +1004,7 @@ module pnt_tb;
     // the gating has acted by now
     if (det_ready !== 1'b0 || any_slot_valid() || apb_pready !== 1'b0)
       fail("an output is high during the power-up reset");
+    core_in_reset = 1'b1;
 
     @(posedge apb_clk);
     #1.1;
@@ -864,9 +1012,11 @@ module pnt_tb;
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b1;
-    repeat (16) @(posedge clk);
+    core_in_reset = 1'b0;
     checking = 1'b1;
     det_ready_must_be_low = 1'b1;
+    repeat (300) @(posedge clk);
+    ready_pattern = READY_ALWAYS;
   endtask
 
   // rst_n is asserted between core edges, and the gated outputs must drop
@@ -883,6 +1033,7 @@ module pnt_tb;
     core_in_reset = 1'b1;
     drive_abandon = 1'b1;
     expect_active = 1'b0;
+    outputs_allowed = 1'b0;
   endtask
 
   // released just after an APB edge, so the next access starts in the
@@ -999,6 +1150,8 @@ module pnt_tb;
     logic [31:0] drops;
     logic [31:0] fills;
     logic        error;
+    logic [11:0] addresses [4];
+    logic [31:0] wants [4];
     ready_pattern = READY_RANDOM;
     ready_percent = 70;
     run_case(case_override != "" ? case_override : "errors", 20, 15, 1'b0, 1'b0);
@@ -1020,6 +1173,11 @@ module pnt_tb;
     apb_expect(12'h038, 32'h0, 1'b1, "unlisted address");
     apb_expect(12'h418, 32'h0, 1'b1, "unlisted address");
     apb_expect(12'hFFC, 32'h0, 1'b1, "unlisted address");
+
+    // the same registers again, back to back
+    addresses = '{REG_PILOT_AMP, REG_NOISE_SH, REG_DROPS, REG_FILLS};
+    wants = '{32'h0000_003F, 32'h0000_0007, drops, fills};
+    apb_reads_back_to_back(addresses, wants, "back-to-back reads");
   endtask
 
   // Part A stops mid-symbol by clearing the enable, part B restarts with
@@ -1153,8 +1311,15 @@ module pnt_tb;
     end
     if (tries > 20000)
       $display("note: no cycle with both links busy was found before the reset");
+
+    // The demapper stalls first, so the slots and lane stages hold tones when the reset
+    // comes, and stays stalled through the reset and for a while after it.
+    ready_pattern = READY_LOW;
+    repeat (40) @(posedge clk);
+    if (!any_slot_valid())
+      fail("no slot held a tone under the stall before the core reset");
     assert_core_reset();
-    $display("core reset asserted after %0d tones in and %0d out", tones_sent, tones_received);
+    $display("core reset asserted after %0d tones in and %0d out, slots valid before it", tones_sent, tones_received);
 
     // accesses during the reset
     repeat (6) @(posedge apb_clk);
@@ -1166,7 +1331,9 @@ module pnt_tb;
     apb_expect(REG_PILOT_AMP, 32'd52, 1'b0, "read in the first APB cycle after core reset");
     check_power_up_registers("registers after core reset");
 
+    // a stale tone would show once the demapper takes tones again
     ready_pattern = READY_ALWAYS;
+    repeat (200) @(posedge clk);
     run_case("reset_b", 10, 10, 1'b0, 1'b0);
   endtask
 
@@ -1198,6 +1365,7 @@ module pnt_tb;
         @(posedge apb_clk);
         #1.1;
         apb_rst_n = 1'b0;
+        apb_resets++;
         #0.2;
         if (apb_pready !== 1'b0)
           fail("apb_pready did not fall in the cycle apb_rst_n was asserted");
@@ -1217,10 +1385,104 @@ module pnt_tb;
       fail($sformatf("STATUS 0x%08x (pslverr %0b) after APB reset, the enable should hold", data, error));
     $display("APB reset done after %0d tones in and %0d out", tones_sent, tones_received);
 
+    // Short resets, each in a later cycle of a STATUS read or after it, so that some meet
+    // the acknowledge on its way back. A read starts in the first cycle after each.
+    for (int offset = 1; offset <= 10; offset++) begin
+      fork
+        apb_access(1'b0, REG_STATUS, 32'h0, data, error, abandoned);
+        begin
+          @(negedge apb_clk);
+          repeat (offset) @(posedge apb_clk);
+          #1.1;
+          apb_rst_n = 1'b0;
+          apb_resets++;
+          #2.0;
+          apb_rst_n = 1'b1;
+        end
+      join
+      apb_expect(REG_PLAN_INFO, plan_info, 1'b0, $sformatf("read after an APB reset %0d cycles into a read", offset));
+    end
+    apb_read(REG_STATUS, data, error);
+    if (error || !data[1])
+      fail($sformatf("STATUS 0x%08x (pslverr %0b) after the short APB resets", data, error));
+
     finish_traffic();
     run_lines("post.hex", post_count, 1'b1);
     check_readback("final readback");
     $display("case %s: %0d tones in, %0d out, done at cycle %0d", case_name, tones_sent, tones_received, cycle);
+  endtask
+
+  task automatic run_packet();
+    ready_pattern = READY_RANDOM;
+    ready_percent = 70;
+    run_case(case_override != "" ? case_override : "packet", 10, 10, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_edges();
+    ready_pattern = READY_RANDOM;
+    ready_percent = 50;
+    run_case(case_override != "" ? case_override : "edges", 5, 20, 1'b0, 1'b0);
+  endtask
+
+  // The demapper is stalled from the start, so nothing drains. Once stream 0's next write
+  // is within one word of its ring limit, the writer holds the input. The detector goes
+  // quiet just before that, so the writer stalls with the ingress empty, and then offers
+  // again: no transfer may be taken until the demapper takes tones. The fills of the
+  // skipped bins then meet the writer's interlock under long stalls.
+  task automatic run_gaps();
+    int wps;
+    int limit;
+    int count;
+    int taken;
+    int ready_cycles;
+
+    ready_pattern = READY_LOW;
+    load_case(case_override != "" ? case_override : "gaps");
+    run_lines("setup.hex", setup_count, 1'b0);
+    check_initial_readback("gaps initial readback");
+
+    wps = (plan_n + 7) / 8;
+    limit = plan_n + 8 * (511 - wps);
+    count = 0;
+    for (int i = 0; i < tone_count; i++) begin
+      if (tone_mem[i][46:44] == 3'd0)
+        count++;
+      if (count == limit) begin
+        hold_at = i + 1;
+        break;
+      end
+    end
+    if (hold_at == NO_HOLD) begin
+      fail($sformatf("case %s: stream 0 sends fewer than %0d tones", case_name, limit));
+      finish_bench();
+    end
+    start_traffic(0, 0, 1'b0, 1'b0);
+    while (tones_sent < hold_at)
+      @(negedge clk);
+    repeat (100) @(negedge clk);
+
+    taken = tones_sent;
+    ready_cycles = 0;
+    hold_at = NO_HOLD;
+    repeat (400) begin
+      @(negedge clk);
+      if (det_ready)
+        ready_cycles++;
+    end
+    if (tones_sent != taken || ready_cycles != 0)
+      fail($sformatf("%0d tones taken and det_ready high for %0d cycles while the writer held the input",
+                     tones_sent - taken, ready_cycles));
+    $display("stream 0 ring full after %0d tones, nothing taken for 400 cycles", taken);
+
+    ready_pattern = READY_STRETCHES;
+    ready_stretch = 0;
+    finish_traffic();
+    run_lines("post.hex", post_count, 1'b1);
+    check_readback("final readback");
+    $display("case %s: %0d tones in, %0d out, fills held by the writer %0d of %0d, done at cycle %0d",
+             case_name, tones_sent, tones_received, fills_held, fill_events, cycle);
+    if (fills_held == 0)
+      fail("no fill met the writer's interlock");
   endtask
 
   // ------------------------------------------------------------------
@@ -1252,7 +1514,9 @@ module pnt_tb;
     expect_active = 1'b0;
     core_in_reset = 1'b0;
     apb_in_reset = 1'b0;
+    apb_resets = 0;
     det_ready_must_be_low = 1'b0;
+    outputs_allowed = 1'b0;
     latency_every_stream = 1'b0;
     ready_pattern = READY_ALWAYS;
     ready_percent = 100;
@@ -1270,14 +1534,16 @@ module pnt_tb;
     next_det_weight = '0;
     next_det_stream = '0;
     next_det_bin = '0;
-    next_dm_ready = 1'b1;
+    next_dm_ready = 1'b0;
+    next_det_first = 2'b00;
     det_valid = 2'b00;
     det_i = '0;
     det_q = '0;
     det_weight = '0;
     det_stream = '0;
     det_bin = '0;
-    dm_ready = 1'b1;
+    det_first = '0;
+    dm_ready = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -1318,6 +1584,9 @@ module pnt_tb;
       "enable":       run_enable();
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
+      "packet":       run_packet();
+      "edges":        run_edges();
+      "gaps":         run_gaps();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,6 +15,7 @@ module pnt_accum_tb;
   typedef struct {
     int     stream;
     bit     par;
+    bit     restart;
     sums_t  sums;
     longint cycle;
   } expected_t;
@@ -27,6 +28,7 @@ module pnt_accum_tb;
   logic [SLOTS-1:0][2:0]     meas_stream;
   logic [SLOTS-1:0]          meas_par;
   logic [SLOTS-1:0]          meas_last;
+  logic [SLOTS-1:0]          meas_restart;
   logic [SLOTS-1:0][31:0]    meas_si;
   logic [SLOTS-1:0][31:0]    meas_sq;
   logic [SLOTS-1:0][29:0]    meas_p;
@@ -93,6 +95,7 @@ module pnt_accum_tb;
   int        length[STREAMS];
   int        count[STREAMS];
   bit        parity[STREAMS];
+  bit        restart[STREAMS];
   longint    ended[STREAMS];
   bit        maximal[STREAMS];
   expected_t expected[$];
@@ -111,7 +114,7 @@ module pnt_accum_tb;
     sums[s][9] += longint'($signed(meas_mpq[k]));
     sums[s][10] += longint'(meas_lp[k]);
     if (meas_last[k]) begin
-      expected.push_back('{s, meas_par[k], sums[s], when});
+      expected.push_back('{s, meas_par[k], meas_restart[k], sums[s], when});
       sums[s] = '{default: 0};
     end
   endtask
@@ -136,6 +139,7 @@ module pnt_accum_tb;
     bit extreme = maximal[s];
     meas_stream[k] <= 3'(s);
     meas_par[k] <= parity[s];
+    meas_restart[k] <= restart[s];
     meas_si[k] <= 32'(draw(PART_S, 1'b1, extreme));
     meas_sq[k] <= 32'(draw(PART_S, 1'b1, extreme));
     meas_p[k] <= 30'(draw(PART_P, 1'b0, extreme));
@@ -157,6 +161,7 @@ module pnt_accum_tb;
       count[s] = 0;
       ended[s] = cycle + 1;
       parity[s] = !parity[s];
+      restart[s] = $urandom_range(0, 3) == 0;
       maximal[s] = 1'b0;
       length[s] = $urandom_range(4, 400);
     end
@@ -201,6 +206,7 @@ module pnt_accum_tb;
           handed++;
           got = unpack(ho);
           if (ho.par !== want.par) fail($sformatf("stream %0d hand-off parity %b", ho.stream, ho.par));
+          if (ho.restart !== want.restart) fail($sformatf("stream %0d hand-off restart %b", ho.stream, ho.restart));
           if (got != want.sums) fail($sformatf("stream %0d hand-off %p, expected %p", ho.stream, got, want.sums));
           if (!fits(want.sums[0], ACC_S, 1) || !fits(want.sums[1], ACC_S, 1) || !fits(want.sums[2], ACC_P, 0) ||
               !fits(want.sums[3], ACC_E, 0) || !fits(want.sums[4], ACC_W, 0) || !fits(want.sums[5], ACC_M, 1) ||
@@ -256,6 +262,7 @@ module pnt_accum_tb;
       length[s] = $urandom_range(4, 400);
       count[s] = 0;
       parity[s] = 1'b0;
+      restart[s] = 1'b0;
       ended[s] = -SPACING;
       maximal[s] = 1'b0;
     end

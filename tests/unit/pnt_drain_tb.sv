@@ -5,7 +5,7 @@ module pnt_drain_tb;
 
   parameter int LANES = 3;
 
-  localparam int LATENCY_LIMIT    = 8;
+  localparam int LATENCY_LIMIT    = 9;
   localparam int DRAIN_LANE_LIMIT = 32350;
   localparam int MAX_SYMBOLS      = 400;
   localparam int MAX_POSITIONS    = 4000;

@@ -14,6 +14,7 @@ module pnt_front_tb;
     bit [2:0] stream;
     bit       par;
     bit       last;
+    bit       restart;
     longint   si;
     longint   sq;
     longint   p;
@@ -47,6 +48,7 @@ module pnt_front_tb;
   logic [SLOTS-1:0][2:0]          meas_stream;
   logic [SLOTS-1:0]               meas_par;
   logic [SLOTS-1:0]               meas_last;
+  logic [SLOTS-1:0]               meas_restart;
   logic [SLOTS-1:0][31:0]         meas_si;
   logic [SLOTS-1:0][31:0]         meas_sq;
   logic [SLOTS-1:0][29:0]         meas_p;
@@ -154,6 +156,7 @@ module pnt_front_tb;
     r.stream = t.stream;
     r.par = t.par;
     r.last = t.last;
+    r.restart = t.restart;
     if (used) begin
       used_count++;
       if (t.pilot && (ec_i != e_i || ec_q != e_q)) pilot_clamped++;
@@ -183,6 +186,11 @@ module pnt_front_tb;
   int sweep = -1;
   bit sweep_pilot;
 
+  // rotation of a tone: none in the first two symbols of a packet
+  function automatic logic [31:0] applied(input tone_t t);
+    return t.unrotated ? {16'd0, 16'd16384} : rot_table[{t.stream, t.par}];
+  endfunction
+
   function automatic logic [31:0] pick_rotation();
     int dice = $urandom_range(0, 9);
     if (dice < 3) return {16'd0, 16'd16384};
@@ -211,6 +219,8 @@ module pnt_front_tb;
     t.last = $urandom_range(0, 20) == 0;
     t.pilot = $urandom_range(0, 4) == 0;
     t.adj_prev = seen[stream] && $urandom_range(0, 4) != 0;
+    t.restart = $urandom_range(0, 3) == 0;
+    t.unrotated = $urandom_range(0, 3) == 0;
     t.weight = $urandom_range(0, 5) == 0 ? 4'd0 : 4'($urandom);
     t.i = component();
     t.q = component();
@@ -243,6 +253,7 @@ module pnt_front_tb;
           checked++;
           if (meas_stream[k] !== due.stream || meas_par[k] !== due.par || meas_last[k] !== due.last)
             fail($sformatf("slot %0d stream, parity or last differ", k));
+          if (meas_restart[k] !== due.restart) fail($sformatf("slot %0d restart %b", k, meas_restart[k]));
           if (longint'($signed(meas_si[k])) != due.si) fail($sformatf("slot %0d SI %0d, expected %0d", k, $signed(meas_si[k]), due.si));
           if (longint'($signed(meas_sq[k])) != due.sq) fail($sformatf("slot %0d SQ %0d, expected %0d", k, $signed(meas_sq[k]), due.sq));
           if (longint'(meas_p[k]) != due.p) fail($sformatf("slot %0d P %0d, expected %0d", k, meas_p[k], due.p));
@@ -269,11 +280,11 @@ module pnt_front_tb;
       end else if ($urandom_range(0, 99) < 80) begin
         first = make_tone($urandom_range(0, STREAMS - 1));
         tone[0] <= first;
-        pending0[cycle % 8] = reference(first, rot_table[{first.stream, first.par}]);
+        pending0[cycle % 8] = reference(first, applied(first));
         if ($urandom_range(0, 99) < 70) begin
           second = make_tone($urandom_range(0, 2) == 0 ? int'(first.stream) : $urandom_range(0, STREAMS - 1));
           tone[1] <= second;
-          pending1[cycle % 8] = reference(second, rot_table[{second.stream, second.par}]);
+          pending1[cycle % 8] = reference(second, applied(second));
         end
       end else if ($urandom_range(0, 9) == 0) begin
         abort <= 1'b1;

@@ -37,6 +37,8 @@ module pnt_gain_tb;
     .clk(clk),
     .rst(rst),
     .init(init),
+    .restart(1'b0),
+    .restart_stream(3'd0),
     .load(load),
     .load_stream(load_stream),
     .stat_e(stat_e),

@@ -6,6 +6,7 @@ module pnt_ingress_tb;
   typedef enum int {ORDER_BIN, ORDER_STREAM, ORDER_RANDOM} order_t;
 
   typedef struct packed {
+    logic        packet;
     logic [2:0]  stream;
     logic [11:0] bin;
     logic [3:0]  weight;
@@ -28,6 +29,7 @@ module pnt_ingress_tb;
   logic [2*4-1:0]    det_weight = '0;
   logic [2*3-1:0]    det_stream = '0;
   logic [2*12-1:0]   det_bin = '0;
+  logic [1:0]        det_first = '0;
   logic              det_ready_q;
   logic              wr_stall = 1'b0;
   tone_t [SLOTS-1:0] tone;
@@ -161,6 +163,8 @@ module pnt_ingress_tb;
   // reference of the framing table
   int        ref_q[STREAMS];
   bit        ref_par[STREAMS];
+  bit        ref_restart[STREAMS];
+  bit        ref_before[STREAMS];
   expected_t expected[$];
   int        ref_drops;
   int        ref_fills;
@@ -176,6 +180,7 @@ module pnt_ingress_tb;
     zero_tone.pos = 12'(pos);
     zero_tone.par = ref_par[stream];
     zero_tone.last = pos == plan_n - 1;
+    zero_tone.restart = ref_restart[stream];
   endfunction
 
   task automatic fill_to(input int stream, input int stop, input longint when);
@@ -208,7 +213,7 @@ module pnt_ingress_tb;
     if (pos > ref_q[stream]) begin
       ref_flags[EV_MISSING] = 1'b1;
       fill_to(stream, pos, when);
-    end else if (pos < ref_q[stream] && pos == 0) begin
+    end else if (pos == 0 && ref_q[stream] > 1) begin
       ref_flags[EV_MISSING] = 1'b1;
       fill_to(stream, plan_n, when);
     end else if (pos < ref_q[stream]) begin
@@ -224,6 +229,16 @@ module pnt_ingress_tb;
     framed.last = pos == plan_n - 1;
     framed.pilot = is_pilot(arrival.bin);
     framed.adj_prev = !first_of_range(arrival.bin);
+    // the packet mark counts at position 0 only
+    if (pos == 0) begin
+      ref_before[stream] = ref_restart[stream];
+      ref_restart[stream] = arrival.packet;
+      framed.restart = arrival.packet;
+      framed.unrotated = arrival.packet || ref_before[stream];
+    end else begin
+      framed.restart = ref_restart[stream];
+      framed.unrotated = ref_restart[stream] || ref_before[stream];
+    end
     framed.weight = arrival.weight;
     framed.q = arrival.q;
     framed.i = arrival.i;
@@ -240,6 +255,7 @@ module pnt_ingress_tb;
   arrival_t traffic[$];
 
   function automatic arrival_t arrival_of(input int stream, input int bin);
+    arrival_of.packet = $urandom_range(0, 2) == 0;
     arrival_of.stream = 3'(stream);
     arrival_of.bin = 12'(bin);
     arrival_of.weight = 4'($urandom);
@@ -318,6 +334,7 @@ module pnt_ingress_tb;
       slot1 = traffic.pop_front();
       det_valid <= 2'b11;
     end
+    det_first <= {slot1.packet, slot0.packet};
     det_stream <= {slot1.stream, slot0.stream};
     det_bin <= {slot1.bin, slot0.bin};
     det_weight <= {slot1.weight, slot0.weight};
@@ -327,6 +344,7 @@ module pnt_ingress_tb;
   endtask
 
   function automatic arrival_t offered_slot(input int k);
+    offered_slot.packet = det_first[k];
     offered_slot.stream = det_stream[3*k +: 3];
     offered_slot.bin = det_bin[12*k +: 12];
     offered_slot.weight = det_weight[4*k +: 4];
@@ -340,6 +358,8 @@ module pnt_ingress_tb;
   int seen_last_first = 0;
   int seen_wrap = 0;
   int seen_stall = 0;
+  int seen_first_repeat = 0;
+  int seen_packet = 0;
   int pilots_seen = 0;
 
   always @(posedge clk) begin
@@ -349,6 +369,8 @@ module pnt_ingress_tb;
       if (dut.take1 && dut.same && dut.last[0]) seen_last_first++;
       if (dut.fill_finish && dut.fill_wrap) seen_wrap++;
       if (dut.stall && dut.count != 0) seen_stall++;
+      if (dut.drop0 && dut.repeat0 && dut.first[0]) seen_first_repeat++;
+      if (tone[0].valid && tone[0].restart && tone[0].pos == 0) seen_packet++;
     end
   end
 
@@ -453,6 +475,8 @@ module pnt_ingress_tb;
     for (int s = 0; s < STREAMS; s++) begin
       ref_q[s] = 0;
       ref_par[s] = 1'b0;
+      ref_restart[s] = 1'b0;
+      ref_before[s] = 1'b0;
     end
     @(posedge clk);
     cfg_init <= 1'b0;
@@ -520,7 +544,9 @@ module pnt_ingress_tb;
     $display("latency from transfer to framed tone: %0d to %0d cycles", latency_low, latency_high);
     $display("cases: deferred slot 1 %0d, same-stream pairs %0d, last and first in one transfer %0d, fills to the end %0d, stalled cycles %0d, pilots %0d",
              seen_defer, seen_pair_same, seen_last_first, seen_wrap, seen_stall, pilots_seen);
-    if (seen_defer == 0 || seen_pair_same == 0 || seen_last_first == 0 || seen_wrap == 0 || seen_stall == 0 || pilots_seen == 0)
+    $display("cases: first bin repeated %0d, packet starts %0d", seen_first_repeat, seen_packet);
+    if (seen_defer == 0 || seen_pair_same == 0 || seen_last_first == 0 || seen_wrap == 0 || seen_stall == 0 || pilots_seen == 0
+        || seen_first_repeat == 0 || seen_packet == 0)
       fail("a case was not reached");
     if (errors != 0) $fatal(1, "pnt_ingress_tb failed with %0d errors", errors);
     $display("UNIT PASS pnt_ingress");

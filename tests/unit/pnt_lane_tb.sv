@@ -397,6 +397,25 @@ module pnt_lane_tb;
     operands_before = operands;
   end
 
+  // A tone leaves exactly five moving cycles after its command: window, products,
+  // sums by byte, exact sum, and rounding into the output register.
+  localparam int STAGES = 5;
+  int moves = 0;
+  int command_moves [$];
+
+  always @(posedge clk) begin
+    if (!rst && ready) begin
+      if (cmd_valid) begin
+        command_moves.push_back(moves);
+      end
+      if (out_valid) begin
+        automatic int taken = command_moves.pop_front();
+        check(moves - taken == STAGES, $sformatf("tone left %0d moving cycles after its command", moves - taken));
+      end
+      moves++;
+    end
+  end
+
   // demapper ready
   always @(posedge clk) begin
     ready <= ($urandom_range(99) < ready_percent);

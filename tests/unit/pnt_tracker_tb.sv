@@ -58,6 +58,7 @@ module pnt_tracker_tb;
   int            checked;
   int            clamped;
   int            saturated;
+  int            restarts;
   longint        rotation_due [2*STREAMS];
   logic [31:0]   rotation_want [2*STREAMS];
 
@@ -155,12 +156,17 @@ module pnt_tracker_tb;
   endfunction
 
   // hand-off of one entry, with the reference update and gain step
+  // One entry in eight opens a packet: the stream returns to its initial state first,
+  // which leaves both applied angles at 0.
   task automatic hand_off(input int s, input model_stats_t stats);
     int parity;
+    bit restart;
     parity = handed[s] % 2;
+    restart = $urandom_range(7, 0) == 0;
     ho = '0;
     ho.stream = 3'(s);
     ho.par = 1'(parity);
+    ho.restart = restart;
     ho.si = ACC_S'($urandom);
     ho.sq = ACC_S'(stats.sq);
     ho.p = ACC_P'(stats.p);
@@ -175,6 +181,21 @@ module pnt_tracker_tb;
     ho_valid = 1'b1;
     if (stats.p > 0 && (stats.sq > 96 * stats.p || stats.sq < -96 * stats.p)) begin
       clamped++;
+    end
+    // the gain step of the last hand-off has ended, so the stream's gains, noise and
+    // covariances are those of the reference
+    if (dut.gain_k0[s] !== 16'(reference[s].k0) || dut.gain_k1[s] !== 16'(reference[s].k1)
+        || dut.gain_minus[s] !== 16'(reference[s].gm) || dut.gain_plus[s] !== 16'(reference[s].gp)
+        || dut.noise[s] !== 16'(reference[s].sigma2) || dut.u_gain.p00[s] !== 32'(reference[s].p00)
+        || dut.u_gain.p01[s] !== 32'(reference[s].p01) || dut.u_gain.p11[s] !== 32'(reference[s].p11)
+        || dut.u_gain.qm[s] !== 32'(reference[s].qm) || dut.u_gain.qp[s] !== 32'(reference[s].qp)) begin
+      $error("stream %0d hand-off %0d: gains, noise or covariances differ from the reference", s, handed[s]);
+      errors++;
+    end
+    if (restart) begin
+      initial_state(reference[s], longint'(cfg.q_phi), longint'(cfg.q_omega), longint'(cfg.q_tap),
+                    int'(cfg.noise_shift));
+      restarts++;
     end
     update(reference[s], stats, parity, expected[s]);
     for (int part = 0; part < 2; part++) begin
@@ -234,11 +255,13 @@ module pnt_tracker_tb;
       if (dut.phi[s] !== 24'(reference[s].phi) || dut.omega[s] !== 24'(reference[s].omega)
           || dut.tap_minus[s] !== {word(reference[s].tm[1]), word(reference[s].tm[0])}
           || dut.tap_plus[s] !== {word(reference[s].tp[1]), word(reference[s].tp[0])}
-          || dut.angle[s][coef_par] !== 10'(reference[s].angle[coef_par])) begin
-        $error("stream %0d update %0d: state phi %h omega %h taps %h %h angle %h, expected %h %h %h%h %h%h %h", s,
-               handed[s], dut.phi[s], dut.omega[s], dut.tap_minus[s], dut.tap_plus[s], dut.angle[s][coef_par],
+          || dut.angle[s] !== {10'(reference[s].angle[1]), 10'(reference[s].angle[0])}
+          || dut.updates[s] !== 16'(reference[s].updates)) begin
+        $error("stream %0d update %0d: state phi %h omega %h taps %h %h angles %h count %0d, expected %h %h %h%h %h%h %h%h %0d",
+               s, handed[s], dut.phi[s], dut.omega[s], dut.tap_minus[s], dut.tap_plus[s], dut.angle[s], dut.updates[s],
                24'(reference[s].phi), 24'(reference[s].omega), word(reference[s].tm[1]), word(reference[s].tm[0]),
-               word(reference[s].tp[1]), word(reference[s].tp[0]), 10'(reference[s].angle[coef_par]));
+               word(reference[s].tp[1]), word(reference[s].tp[0]), 10'(reference[s].angle[1]),
+               10'(reference[s].angle[0]), reference[s].updates);
         errors++;
       end
       pending[s] = 1'b0;
@@ -426,6 +449,7 @@ module pnt_tracker_tb;
     checked = 0;
     clamped = 0;
     saturated = 0;
+    restarts = 0;
     for (int index = 0; index < 2 * STREAMS; index++) begin
       rotation_due[index] = -1;
     end
@@ -474,9 +498,10 @@ module pnt_tracker_tb;
     run_traffic(UPDATES / 4, 1'b0);
     check_readback("after restart");
 
-    $display("pnt_tracker_tb: %0d coefficient sets checked, %0d with clamped phase, %0d with a saturated tap, %0d errors",
-             checked, clamped, saturated, errors);
-    if (errors == 0 && checked == STREAMS * (UPDATES / 2 + 4 + UPDATES + UPDATES / 4) && clamped > 0 && saturated > 0) begin
+    $display("pnt_tracker_tb: %0d coefficient sets checked, %0d with clamped phase, %0d with a saturated tap, %0d packet restarts, %0d errors",
+             checked, clamped, saturated, restarts, errors);
+    if (errors == 0 && checked == STREAMS * (UPDATES / 2 + 4 + UPDATES + UPDATES / 4) && clamped > 0 && saturated > 0
+        && restarts > 0) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed");
