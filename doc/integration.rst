@@ -64,11 +64,13 @@ either reset ends is served.
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 um at a pitch of 19.2
-um. The block's static IR drop was computed with bumps of each rail 50 um
-apart on those straps; the figure is in the README. The specification's 3% per
-rail is shared between the levels, so the top's own drop must fit in what the
-block leaves of it.
+The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 um at a pitch of 9.6
+um (one pair per pitch), which are the block's supply pins. The block's static
+IR drop was computed with bumps of each rail 50 um apart, VSS offset from VDD by
+half a pitch, each with a 16 um pad that feeds the M9 straps of its net under
+it; the figure is in the README. The specification's 3% per rail is shared
+between the levels, so the top's own drop must fit in what the block leaves of
+it.
 
 Test
 ----

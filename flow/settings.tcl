@@ -55,10 +55,14 @@ proc load_corner {corner database} {
 
 # The layout reads the functional constraints with scan_en left free, so that shift paths get
 # hold repair. scan_en is constant in both modes, so its own paths are not timed here.
+# The link inputs get 15 ps more hold margin than the sign-off SDC gives them: their registers sit
+# at the clock tree's edge, and the routed block's latency there differs from the flow's estimate.
 proc read_flow_constraints {} {
   read_sdc constraints/pnt_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+  set link_inputs [get_ports {det_valid* det_i* det_q* det_weight* det_stream* det_bin* det_first* dm_ready}]
+  set_input_delay {*}[at_mean_arrival clk] -min -$::input_hold_margin $link_inputs
 }
 
 # The clock port behind a clock net, through clock gates and buffers
@@ -140,16 +144,24 @@ set edge_pin_layer M4
 set south_pin_layer M5
 
 # power grid
-# M9 pairs sit in the free part of every other M7 period so that their via stacks never pass a
-# reserved stripe. M8 runs parallel to the rails and would cut off every rail under it, so the
-# M8 straps are narrow and run midway between two rails (0.135 um off the row grid), where the
-# stacks of both nets pass beside them.
-set strap_width 1.6
-set m9_pitch 19.2
-set m8_width 0.1
-set m8_pitch 19.44
-set m8_first 4.995
-set m8_separation 9.72
+# Rails on M1 and M2 rise to M5 straps, which cross M6 straps; M7 straps stand in the free part
+# of every other M7 period, clear of the reserved stripes; M8 and M9 are wide and dense, since
+# no signal uses them. Over each SRAM a macro grid of M5 straps picks up every M4 supply stripe.
+# Widths and pitches are on each layer's track grid; strap pairs are VSS then VDD.
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 19.2
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 9.6
+set sram_m5_pitch 2.4
+# V6 and V8 arrays need wider cut pitches than the default to keep the deck's cut spacing.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
 
 # placement
 set place_density 0.62
@@ -164,4 +176,5 @@ set clock_skew_limit 30
 set signal_layers M2-M7
 set clock_layers M4-M7
 set hold_margin 10
+set input_hold_margin 15
 set setup_margin 0

@@ -74,11 +74,380 @@ from = ["*u_core.response_data*", "*u_core.response_error"]
 reason = "held while the acknowledge is high, and read only after the synchronized acknowledge rises"
 
 
-# Bumps of a flip-chip array, 50 um apart on each rail, on the nearest M9 strap of their net.
+# Bumps of a flip-chip array, 50 um apart on each rail; a bump's 16 um pad feeds each M9 strap of
+# its net under it, at the pad's centre line and 6 um above and below.
 # scripts/power_sources.tcl prints these lines from the final DEF; they follow the outline.
 [power]
-sources.VDD = [["M9", 27.200, 25.000], ["M9", 65.600, 25.000], ["M9", 123.200, 25.000], ["M9", 180.800, 25.000], ["M9", 219.200, 25.000], ["M9", 276.800, 25.000], ["M9", 334.400, 25.000], ["M9", 372.800, 25.000], ["M9", 27.200, 75.000], ["M9", 65.600, 75.000], ["M9", 123.200, 75.000], ["M9", 180.800, 75.000], ["M9", 219.200, 75.000], ["M9", 276.800, 75.000], ["M9", 334.400, 75.000], ["M9", 372.800, 75.000], ["M9", 27.200, 125.000], ["M9", 65.600, 125.000], ["M9", 123.200, 125.000], ["M9", 180.800, 125.000], ["M9", 219.200, 125.000], ["M9", 276.800, 125.000], ["M9", 334.400, 125.000], ["M9", 372.800, 125.000], ["M9", 27.200, 175.000], ["M9", 65.600, 175.000], ["M9", 123.200, 175.000], ["M9", 180.800, 175.000], ["M9", 219.200, 175.000], ["M9", 276.800, 175.000], ["M9", 334.400, 175.000], ["M9", 372.800, 175.000], ["M9", 27.200, 225.000], ["M9", 65.600, 225.000], ["M9", 123.200, 225.000], ["M9", 180.800, 225.000], ["M9", 219.200, 225.000], ["M9", 276.800, 225.000], ["M9", 334.400, 225.000], ["M9", 372.800, 225.000], ["M9", 27.200, 275.000], ["M9", 65.600, 275.000], ["M9", 123.200, 275.000], ["M9", 180.800, 275.000], ["M9", 219.200, 275.000], ["M9", 276.800, 275.000], ["M9", 334.400, 275.000], ["M9", 372.800, 275.000]]
-sources.VSS = [["M9", 43.200, 50.000], ["M9", 100.800, 50.000], ["M9", 158.400, 50.000], ["M9", 196.800, 50.000], ["M9", 254.400, 50.000], ["M9", 292.800, 50.000], ["M9", 350.400, 50.000], ["M9", 408.000, 50.000], ["M9", 43.200, 100.000], ["M9", 100.800, 100.000], ["M9", 158.400, 100.000], ["M9", 196.800, 100.000], ["M9", 254.400, 100.000], ["M9", 292.800, 100.000], ["M9", 350.400, 100.000], ["M9", 408.000, 100.000], ["M9", 43.200, 150.000], ["M9", 100.800, 150.000], ["M9", 158.400, 150.000], ["M9", 196.800, 150.000], ["M9", 254.400, 150.000], ["M9", 292.800, 150.000], ["M9", 350.400, 150.000], ["M9", 408.000, 150.000], ["M9", 43.200, 200.000], ["M9", 100.800, 200.000], ["M9", 158.400, 200.000], ["M9", 196.800, 200.000], ["M9", 254.400, 200.000], ["M9", 292.800, 200.000], ["M9", 350.400, 200.000], ["M9", 408.000, 200.000], ["M9", 43.200, 250.000], ["M9", 100.800, 250.000], ["M9", 158.400, 250.000], ["M9", 196.800, 250.000], ["M9", 254.400, 250.000], ["M9", 292.800, 250.000], ["M9", 350.400, 250.000], ["M9", 408.000, 250.000]]
+sources.VDD = [
+  ["M9", 18.560, 19.000],
+  ["M9", 18.560, 25.000],
+  ["M9", 18.560, 31.000],
+  ["M9", 28.160, 19.000],
+  ["M9", 28.160, 25.000],
+  ["M9", 28.160, 31.000],
+  ["M9", 76.160, 19.000],
+  ["M9", 76.160, 25.000],
+  ["M9", 76.160, 31.000],
+  ["M9", 124.160, 19.000],
+  ["M9", 124.160, 25.000],
+  ["M9", 124.160, 31.000],
+  ["M9", 172.160, 19.000],
+  ["M9", 172.160, 25.000],
+  ["M9", 172.160, 31.000],
+  ["M9", 181.760, 19.000],
+  ["M9", 181.760, 25.000],
+  ["M9", 181.760, 31.000],
+  ["M9", 220.160, 19.000],
+  ["M9", 220.160, 25.000],
+  ["M9", 220.160, 31.000],
+  ["M9", 229.760, 19.000],
+  ["M9", 229.760, 25.000],
+  ["M9", 229.760, 31.000],
+  ["M9", 268.160, 19.000],
+  ["M9", 268.160, 25.000],
+  ["M9", 268.160, 31.000],
+  ["M9", 277.760, 19.000],
+  ["M9", 277.760, 25.000],
+  ["M9", 277.760, 31.000],
+  ["M9", 325.760, 19.000],
+  ["M9", 325.760, 25.000],
+  ["M9", 325.760, 31.000],
+  ["M9", 373.760, 19.000],
+  ["M9", 373.760, 25.000],
+  ["M9", 373.760, 31.000],
+  ["M9", 18.560, 69.000],
+  ["M9", 18.560, 75.000],
+  ["M9", 18.560, 81.000],
+  ["M9", 28.160, 69.000],
+  ["M9", 28.160, 75.000],
+  ["M9", 28.160, 81.000],
+  ["M9", 76.160, 69.000],
+  ["M9", 76.160, 75.000],
+  ["M9", 76.160, 81.000],
+  ["M9", 124.160, 69.000],
+  ["M9", 124.160, 75.000],
+  ["M9", 124.160, 81.000],
+  ["M9", 172.160, 69.000],
+  ["M9", 172.160, 75.000],
+  ["M9", 172.160, 81.000],
+  ["M9", 181.760, 69.000],
+  ["M9", 181.760, 75.000],
+  ["M9", 181.760, 81.000],
+  ["M9", 220.160, 69.000],
+  ["M9", 220.160, 75.000],
+  ["M9", 220.160, 81.000],
+  ["M9", 229.760, 69.000],
+  ["M9", 229.760, 75.000],
+  ["M9", 229.760, 81.000],
+  ["M9", 268.160, 69.000],
+  ["M9", 268.160, 75.000],
+  ["M9", 268.160, 81.000],
+  ["M9", 277.760, 69.000],
+  ["M9", 277.760, 75.000],
+  ["M9", 277.760, 81.000],
+  ["M9", 325.760, 69.000],
+  ["M9", 325.760, 75.000],
+  ["M9", 325.760, 81.000],
+  ["M9", 373.760, 69.000],
+  ["M9", 373.760, 75.000],
+  ["M9", 373.760, 81.000],
+  ["M9", 18.560, 119.000],
+  ["M9", 18.560, 125.000],
+  ["M9", 18.560, 131.000],
+  ["M9", 28.160, 119.000],
+  ["M9", 28.160, 125.000],
+  ["M9", 28.160, 131.000],
+  ["M9", 76.160, 119.000],
+  ["M9", 76.160, 125.000],
+  ["M9", 76.160, 131.000],
+  ["M9", 124.160, 119.000],
+  ["M9", 124.160, 125.000],
+  ["M9", 124.160, 131.000],
+  ["M9", 172.160, 119.000],
+  ["M9", 172.160, 125.000],
+  ["M9", 172.160, 131.000],
+  ["M9", 181.760, 119.000],
+  ["M9", 181.760, 125.000],
+  ["M9", 181.760, 131.000],
+  ["M9", 220.160, 119.000],
+  ["M9", 220.160, 125.000],
+  ["M9", 220.160, 131.000],
+  ["M9", 229.760, 119.000],
+  ["M9", 229.760, 125.000],
+  ["M9", 229.760, 131.000],
+  ["M9", 268.160, 119.000],
+  ["M9", 268.160, 125.000],
+  ["M9", 268.160, 131.000],
+  ["M9", 277.760, 119.000],
+  ["M9", 277.760, 125.000],
+  ["M9", 277.760, 131.000],
+  ["M9", 325.760, 119.000],
+  ["M9", 325.760, 125.000],
+  ["M9", 325.760, 131.000],
+  ["M9", 373.760, 119.000],
+  ["M9", 373.760, 125.000],
+  ["M9", 373.760, 131.000],
+  ["M9", 18.560, 169.000],
+  ["M9", 18.560, 175.000],
+  ["M9", 18.560, 181.000],
+  ["M9", 28.160, 169.000],
+  ["M9", 28.160, 175.000],
+  ["M9", 28.160, 181.000],
+  ["M9", 76.160, 169.000],
+  ["M9", 76.160, 175.000],
+  ["M9", 76.160, 181.000],
+  ["M9", 124.160, 169.000],
+  ["M9", 124.160, 175.000],
+  ["M9", 124.160, 181.000],
+  ["M9", 172.160, 169.000],
+  ["M9", 172.160, 175.000],
+  ["M9", 172.160, 181.000],
+  ["M9", 181.760, 169.000],
+  ["M9", 181.760, 175.000],
+  ["M9", 181.760, 181.000],
+  ["M9", 220.160, 169.000],
+  ["M9", 220.160, 175.000],
+  ["M9", 220.160, 181.000],
+  ["M9", 229.760, 169.000],
+  ["M9", 229.760, 175.000],
+  ["M9", 229.760, 181.000],
+  ["M9", 268.160, 169.000],
+  ["M9", 268.160, 175.000],
+  ["M9", 268.160, 181.000],
+  ["M9", 277.760, 169.000],
+  ["M9", 277.760, 175.000],
+  ["M9", 277.760, 181.000],
+  ["M9", 325.760, 169.000],
+  ["M9", 325.760, 175.000],
+  ["M9", 325.760, 181.000],
+  ["M9", 373.760, 169.000],
+  ["M9", 373.760, 175.000],
+  ["M9", 373.760, 181.000],
+  ["M9", 18.560, 219.000],
+  ["M9", 18.560, 225.000],
+  ["M9", 18.560, 231.000],
+  ["M9", 28.160, 219.000],
+  ["M9", 28.160, 225.000],
+  ["M9", 28.160, 231.000],
+  ["M9", 76.160, 219.000],
+  ["M9", 76.160, 225.000],
+  ["M9", 76.160, 231.000],
+  ["M9", 124.160, 219.000],
+  ["M9", 124.160, 225.000],
+  ["M9", 124.160, 231.000],
+  ["M9", 172.160, 219.000],
+  ["M9", 172.160, 225.000],
+  ["M9", 172.160, 231.000],
+  ["M9", 181.760, 219.000],
+  ["M9", 181.760, 225.000],
+  ["M9", 181.760, 231.000],
+  ["M9", 220.160, 219.000],
+  ["M9", 220.160, 225.000],
+  ["M9", 220.160, 231.000],
+  ["M9", 229.760, 219.000],
+  ["M9", 229.760, 225.000],
+  ["M9", 229.760, 231.000],
+  ["M9", 268.160, 219.000],
+  ["M9", 268.160, 225.000],
+  ["M9", 268.160, 231.000],
+  ["M9", 277.760, 219.000],
+  ["M9", 277.760, 225.000],
+  ["M9", 277.760, 231.000],
+  ["M9", 325.760, 219.000],
+  ["M9", 325.760, 225.000],
+  ["M9", 325.760, 231.000],
+  ["M9", 373.760, 219.000],
+  ["M9", 373.760, 225.000],
+  ["M9", 373.760, 231.000],
+  ["M9", 18.560, 269.000],
+  ["M9", 18.560, 275.000],
+  ["M9", 18.560, 281.000],
+  ["M9", 28.160, 269.000],
+  ["M9", 28.160, 275.000],
+  ["M9", 28.160, 281.000],
+  ["M9", 76.160, 269.000],
+  ["M9", 76.160, 275.000],
+  ["M9", 76.160, 281.000],
+  ["M9", 124.160, 269.000],
+  ["M9", 124.160, 275.000],
+  ["M9", 124.160, 281.000],
+  ["M9", 172.160, 269.000],
+  ["M9", 172.160, 275.000],
+  ["M9", 172.160, 281.000],
+  ["M9", 181.760, 269.000],
+  ["M9", 181.760, 275.000],
+  ["M9", 181.760, 281.000],
+  ["M9", 220.160, 269.000],
+  ["M9", 220.160, 275.000],
+  ["M9", 220.160, 281.000],
+  ["M9", 229.760, 269.000],
+  ["M9", 229.760, 275.000],
+  ["M9", 229.760, 281.000],
+  ["M9", 268.160, 269.000],
+  ["M9", 268.160, 275.000],
+  ["M9", 268.160, 281.000],
+  ["M9", 277.760, 269.000],
+  ["M9", 277.760, 275.000],
+  ["M9", 277.760, 281.000],
+  ["M9", 325.760, 269.000],
+  ["M9", 325.760, 275.000],
+  ["M9", 325.760, 281.000],
+  ["M9", 373.760, 269.000],
+  ["M9", 373.760, 275.000],
+  ["M9", 373.760, 281.000]
+]
+sources.VSS = [
+  ["M9", 52.160, 44.000],
+  ["M9", 52.160, 50.000],
+  ["M9", 52.160, 56.000],
+  ["M9", 100.160, 44.000],
+  ["M9", 100.160, 50.000],
+  ["M9", 100.160, 56.000],
+  ["M9", 148.160, 44.000],
+  ["M9", 148.160, 50.000],
+  ["M9", 148.160, 56.000],
+  ["M9", 196.160, 44.000],
+  ["M9", 196.160, 50.000],
+  ["M9", 196.160, 56.000],
+  ["M9", 205.760, 44.000],
+  ["M9", 205.760, 50.000],
+  ["M9", 205.760, 56.000],
+  ["M9", 244.160, 44.000],
+  ["M9", 244.160, 50.000],
+  ["M9", 244.160, 56.000],
+  ["M9", 253.760, 44.000],
+  ["M9", 253.760, 50.000],
+  ["M9", 253.760, 56.000],
+  ["M9", 301.760, 44.000],
+  ["M9", 301.760, 50.000],
+  ["M9", 301.760, 56.000],
+  ["M9", 349.760, 44.000],
+  ["M9", 349.760, 50.000],
+  ["M9", 349.760, 56.000],
+  ["M9", 397.760, 44.000],
+  ["M9", 397.760, 50.000],
+  ["M9", 397.760, 56.000],
+  ["M9", 52.160, 94.000],
+  ["M9", 52.160, 100.000],
+  ["M9", 52.160, 106.000],
+  ["M9", 100.160, 94.000],
+  ["M9", 100.160, 100.000],
+  ["M9", 100.160, 106.000],
+  ["M9", 148.160, 94.000],
+  ["M9", 148.160, 100.000],
+  ["M9", 148.160, 106.000],
+  ["M9", 196.160, 94.000],
+  ["M9", 196.160, 100.000],
+  ["M9", 196.160, 106.000],
+  ["M9", 205.760, 94.000],
+  ["M9", 205.760, 100.000],
+  ["M9", 205.760, 106.000],
+  ["M9", 244.160, 94.000],
+  ["M9", 244.160, 100.000],
+  ["M9", 244.160, 106.000],
+  ["M9", 253.760, 94.000],
+  ["M9", 253.760, 100.000],
+  ["M9", 253.760, 106.000],
+  ["M9", 301.760, 94.000],
+  ["M9", 301.760, 100.000],
+  ["M9", 301.760, 106.000],
+  ["M9", 349.760, 94.000],
+  ["M9", 349.760, 100.000],
+  ["M9", 349.760, 106.000],
+  ["M9", 397.760, 94.000],
+  ["M9", 397.760, 100.000],
+  ["M9", 397.760, 106.000],
+  ["M9", 52.160, 144.000],
+  ["M9", 52.160, 150.000],
+  ["M9", 52.160, 156.000],
+  ["M9", 100.160, 144.000],
+  ["M9", 100.160, 150.000],
+  ["M9", 100.160, 156.000],
+  ["M9", 148.160, 144.000],
+  ["M9", 148.160, 150.000],
+  ["M9", 148.160, 156.000],
+  ["M9", 196.160, 144.000],
+  ["M9", 196.160, 150.000],
+  ["M9", 196.160, 156.000],
+  ["M9", 205.760, 144.000],
+  ["M9", 205.760, 150.000],
+  ["M9", 205.760, 156.000],
+  ["M9", 244.160, 144.000],
+  ["M9", 244.160, 150.000],
+  ["M9", 244.160, 156.000],
+  ["M9", 253.760, 144.000],
+  ["M9", 253.760, 150.000],
+  ["M9", 253.760, 156.000],
+  ["M9", 301.760, 144.000],
+  ["M9", 301.760, 150.000],
+  ["M9", 301.760, 156.000],
+  ["M9", 349.760, 144.000],
+  ["M9", 349.760, 150.000],
+  ["M9", 349.760, 156.000],
+  ["M9", 397.760, 144.000],
+  ["M9", 397.760, 150.000],
+  ["M9", 397.760, 156.000],
+  ["M9", 52.160, 194.000],
+  ["M9", 52.160, 200.000],
+  ["M9", 52.160, 206.000],
+  ["M9", 100.160, 194.000],
+  ["M9", 100.160, 200.000],
+  ["M9", 100.160, 206.000],
+  ["M9", 148.160, 194.000],
+  ["M9", 148.160, 200.000],
+  ["M9", 148.160, 206.000],
+  ["M9", 196.160, 194.000],
+  ["M9", 196.160, 200.000],
+  ["M9", 196.160, 206.000],
+  ["M9", 205.760, 194.000],
+  ["M9", 205.760, 200.000],
+  ["M9", 205.760, 206.000],
+  ["M9", 244.160, 194.000],
+  ["M9", 244.160, 200.000],
+  ["M9", 244.160, 206.000],
+  ["M9", 253.760, 194.000],
+  ["M9", 253.760, 200.000],
+  ["M9", 253.760, 206.000],
+  ["M9", 301.760, 194.000],
+  ["M9", 301.760, 200.000],
+  ["M9", 301.760, 206.000],
+  ["M9", 349.760, 194.000],
+  ["M9", 349.760, 200.000],
+  ["M9", 349.760, 206.000],
+  ["M9", 397.760, 194.000],
+  ["M9", 397.760, 200.000],
+  ["M9", 397.760, 206.000],
+  ["M9", 52.160, 244.000],
+  ["M9", 52.160, 250.000],
+  ["M9", 52.160, 256.000],
+  ["M9", 100.160, 244.000],
+  ["M9", 100.160, 250.000],
+  ["M9", 100.160, 256.000],
+  ["M9", 148.160, 244.000],
+  ["M9", 148.160, 250.000],
+  ["M9", 148.160, 256.000],
+  ["M9", 196.160, 244.000],
+  ["M9", 196.160, 250.000],
+  ["M9", 196.160, 256.000],
+  ["M9", 205.760, 244.000],
+  ["M9", 205.760, 250.000],
+  ["M9", 205.760, 256.000],
+  ["M9", 244.160, 244.000],
+  ["M9", 244.160, 250.000],
+  ["M9", 244.160, 256.000],
+  ["M9", 253.760, 244.000],
+  ["M9", 253.760, 250.000],
+  ["M9", 253.760, 256.000],
+  ["M9", 301.760, 244.000],
+  ["M9", 301.760, 250.000],
+  ["M9", 301.760, 256.000],
+  ["M9", 349.760, 244.000],
+  ["M9", 349.760, 250.000],
+  ["M9", 349.760, 256.000],
+  ["M9", 397.760, 244.000],
+  ["M9", 397.760, 250.000],
+  ["M9", 397.760, 256.000]
+]
 
 # ports that the register file does not read
 [[allow]]
