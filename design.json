@@ -10,6 +10,7 @@
   "rtl/pnt_egress.sv",
   "rtl/pnt_front.sv",
   "rtl/pnt_front_derotate.sv",
+  "rtl/pnt_front_pilot.sv",
   "rtl/pnt_front_product.sv",
   "rtl/pnt_front_slice.sv",
   "rtl/pnt_gain.sv",

@@ -316,6 +316,13 @@ module pnt_drain
     logic [8:0] left;
     logic       par;
     logic [9:0] floor;
+    logic       own_fits;
+    logic [4:0] own_length;
+
+    // The stream's own run length equals the picked one whenever its gate opens, and keeps the
+    // pick and its multiplexers off the pointer's adder.
+    assign own_fits = left <= 9'(RUN_WORDS);
+    assign own_length = own_fits ? left[4:0] : 5'(RUN_WORDS);
 
     pnt_clock_gate u_gate_assign (
       .clk         (clk),
@@ -337,8 +344,8 @@ module pnt_drain
         left <= cfg.wps;
         par  <= 1'b0;
       end else begin
-        ptr <= ptr + 10'(run_length);
-        if (fits) begin
+        ptr <= ptr + 10'(own_length);
+        if (own_fits) begin
           left <= cfg.wps;
           par  <= ~par;
         end else begin

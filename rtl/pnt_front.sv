@@ -1,5 +1,6 @@
 // Each slot's tone takes its stream's rotation for the symbol's parity, or none in the first two
-// symbols of a packet (stage 1), is derotated and rounded (stages 2 and 3), sliced and qualified
+// symbols of a packet (stage 1), is derotated and rounded (stages 2 and 3) while its bin is
+// looked up in the pilot table (stage 2), sliced and qualified
 // (stage 4), and turned into weighted measurement products (stages 5 and 6). The pair products
 // need the previous position of the same stream, which stage 4 keeps per stream and takes straight
 // from slot 0 when slot 1 carries the next position. Unused tones and pairs contribute nothing
@@ -40,7 +41,6 @@ module pnt_front
     logic       par;
     logic       last;
     logic       restart;
-    logic       pilot;
     logic       adj_prev;
     logic [3:0] weight;
   } control_t;
@@ -64,8 +64,36 @@ module pnt_front
     logic signed [7:0] ec_q;
   } decision_t;
 
+  // pilot table groups
+  // The pilots are searched in groups of four. The group bounds follow NP, which changes only
+  // while the core is idle.
+  localparam int GROUP = 4;
+  localparam int GROUPS = PILOTS / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUP);
+
+  logic [GROUPS-1:0] group_on;
+  logic [GROUPS-1:0] group_full;
+  logic [GROUP-1:0]  tail_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_on <= '0;
+      group_full <= '0;
+      tail_on <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_on[g] <= 7'(GROUP * g) < cfg.np;
+        group_full[g] <= 7'(GROUP * g + GROUP) <= cfg.np;
+      end
+      for (int j = 0; j < GROUP; j++) begin
+        tail_on[j] <= GROUP_BITS'(j) < cfg.np[GROUP_BITS-1:0];
+      end
+    end
+  end
+
   // stage 1: rotation of each tone
   control_t [SLOTS-1:0]          control_select;
+  logic [SLOTS-1:0][11:0]        bin;
   logic signed [SLOTS-1:0][13:0] x_i;
   logic signed [SLOTS-1:0][13:0] x_q;
   logic [SLOTS-1:0][31:0]        rotation;
@@ -77,7 +105,7 @@ module pnt_front
       control_select[k].par <= tone[k].par;
       control_select[k].last <= tone[k].last;
       control_select[k].restart <= tone[k].restart;
-      control_select[k].pilot <= tone[k].pilot;
+      bin[k] <= tone[k].bin;
       control_select[k].adj_prev <= tone[k].adj_prev;
       control_select[k].weight <= tone[k].weight;
       x_i[k] <= tone[k].i;
@@ -93,12 +121,32 @@ module pnt_front
   // stages 2 and 3: derotation
   control_t [SLOTS-1:0]          control_multiply;
   control_t [SLOTS-1:0]          control_rotate;
+  logic [SLOTS-1:0]              pilot_multiply;
+  logic [SLOTS-1:0]              pilot_rotate;
   logic signed [SLOTS-1:0][13:0] y_i;
   logic signed [SLOTS-1:0][13:0] y_q;
 
+  logic [SLOTS-1:0] pilot;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_pilot
+    pnt_front_pilot #(
+      .GROUP(GROUP),
+      .GROUPS(GROUPS)
+    ) u_pilot (
+      .pilot_bin(cfg.pilot),
+      .group_on,
+      .group_full,
+      .tail_on,
+      .bin(bin[k]),
+      .pilot(pilot[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
     control_multiply <= control_select;
+    pilot_multiply <= pilot;
     control_rotate <= control_multiply;
+    pilot_rotate <= pilot_multiply;
     if (rst) begin
       control_multiply[0].valid <= 1'b0;
       control_multiply[1].valid <= 1'b0;
@@ -128,7 +176,7 @@ module pnt_front
     pnt_front_slice u_slice (
       .y_i(y_i[k]),
       .y_q(y_q[k]),
-      .pilot(control_rotate[k].pilot),
+      .pilot(pilot_rotate[k]),
       .weight(control_rotate[k].weight),
       .pilot_amp(cfg.pilot_amp),
       .wmin(cfg.wmin),

@@ -44,16 +44,9 @@ module pnt_ingress
     arrival_t [SLOTS-1:0] slot;
   } transfer_t;
 
-  // plan tables; the pilots are searched in groups of four
-  localparam int GROUP = 4;
-  localparam int GROUPS = PILOTS / GROUP;
-  localparam int GROUP_BITS = $clog2(GROUP);
-
+  // plan tables
   logic [RANGES-1:0][11:0] delta;
   logic [RANGES-1:0]       range_on;
-  logic [GROUPS-1:0]       group_on;
-  logic [GROUPS-1:0]       group_full;
-  logic [GROUP-1:0]        tail_on;
   logic [11:0]             last_bin;
 
   // Positions stay below N <= 4000, so 12 bits hold them and the offsets are taken modulo
@@ -67,20 +60,10 @@ module pnt_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       range_on <= '0;
-      group_on <= '0;
-      group_full <= '0;
-      tail_on <= '0;
       last_bin <= '0;
     end else begin
       for (int r = 0; r < RANGES; r++) begin
         range_on[r] <= 5'(r) < cfg.nr;
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        group_on[g] <= 7'(GROUP * g) < cfg.np;
-        group_full[g] <= 7'(GROUP * g + GROUP) <= cfg.np;
-      end
-      for (int j = 0; j < GROUP; j++) begin
-        tail_on[j] <= GROUP_BITS'(j) < cfg.np[GROUP_BITS-1:0];
       end
       last_bin <= cfg.stop[4'(cfg.nr - 5'd1)];
     end
@@ -138,21 +121,13 @@ module pnt_ingress
   logic [SLOTS-1:0]       last;
   logic [SLOTS-1:0]       range_start;
   logic [SLOTS-1:0][11:0] next_bin;
-  logic [SLOTS-1:0]       pilot;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_lookup
-    pnt_ingress_lookup #(
-      .GROUP(GROUP),
-      .GROUPS(GROUPS)
-    ) u_lookup (
+    pnt_ingress_lookup u_lookup (
       .start(cfg.start),
       .stop(cfg.stop),
       .delta,
       .range_on,
-      .pilot_bin(cfg.pilot),
-      .group_on,
-      .group_full,
-      .tail_on,
       .last_bin,
       .bin(head.slot[k].bin),
       .in_plan(in_plan[k]),
@@ -160,8 +135,7 @@ module pnt_ingress
       .first(first[k]),
       .last(last[k]),
       .range_start(range_start[k]),
-      .next_bin(next_bin[k]),
-      .pilot(pilot[k])
+      .next_bin(next_bin[k])
     );
   end
 
@@ -332,7 +306,6 @@ module pnt_ingress
     framed0.bin = slot0.bin;
     framed0.par = parity[slot0.stream];
     framed0.last = last[0];
-    framed0.pilot = pilot[0];
     framed0.adj_prev = !range_start[0];
     framed0.restart = restart0;
     framed0.unrotated = unrotated0;
@@ -346,7 +319,6 @@ module pnt_ingress
     framed1.bin = slot1.bin;
     framed1.par = parity1;
     framed1.last = last[1];
-    framed1.pilot = pilot[1];
     framed1.adj_prev = !range_start[1];
     framed1.restart = restart1;
     framed1.unrotated = unrotated1;
@@ -370,9 +342,9 @@ module pnt_ingress
   assign fill_finish = fill_step && fill_gap <= 12'd2;
   assign fill_next = (filling && !fill_finish) || fill_start;
 
-  // A zero tone carries bin 0 and no pilot, adjacency or rotation mark. Its weight of 0 keeps
-  // it out of every sum and pair, and no later unit reads the bin of a tone. It carries the
-  // restart mark, which the tracker reads from a symbol's last tone.
+  // A zero tone carries bin 0 and no adjacency or rotation mark. Its weight of 0 keeps it out
+  // of every sum and pair, so the pilot mark that the front end finds for bin 0 does not
+  // matter. It carries the restart mark, which the tracker reads from a symbol's last tone.
   always_comb begin
     zero0 = '0;
     zero0.valid = 1'b1;

@@ -27,7 +27,6 @@ package pnt_pkg;
     logic [11:0] bin;
     logic        par;
     logic        last;
-    logic        pilot;
     logic        adj_prev;
     logic        restart;
     logic        unrotated;

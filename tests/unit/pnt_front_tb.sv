@@ -76,6 +76,13 @@ module pnt_front_tb;
   int     saturated = 0;
   int     pilot_clamped = 0;
   int     edge_used = 0;
+  int     pilot_tones = 0;
+  int     repeat_tones = 0;
+  int     across_tones = 0;
+  int     tail_tones = 0;
+  int     spare_tones = 0;
+  int     empty_tones = 0;
+  int     full_tones = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -110,6 +117,95 @@ module pnt_front_tb;
     return value < 0 ? -value : value;
   endfunction
 
+  // pilot table
+  // The bench keeps the first NP entries in pilot_list and the rest in spare_list. The spare
+  // entries are driven as bins as well, and they must not be marked.
+  int pilot_list[$];
+  int spare_list[$];
+
+  function automatic bit is_pilot(input logic [11:0] bin);
+    foreach (pilot_list[k]) begin
+      if (pilot_list[k] == int'(bin)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit is_spare(input logic [11:0] bin);
+    foreach (spare_list[k]) begin
+      if (spare_list[k] == int'(bin)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int pilot_count(input logic [11:0] bin);
+    pilot_count = 0;
+    foreach (pilot_list[k]) begin
+      if (pilot_list[k] == int'(bin)) pilot_count++;
+    end
+  endfunction
+
+  // a bin repeated from the last entry of one group of four into the next
+  function automatic bit repeated_across(input logic [11:0] bin);
+    for (int k = 3; k + 1 < pilot_list.size(); k += 4) begin
+      if (pilot_list[k] == int'(bin) && pilot_list[k+1] == int'(bin)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // An ascending table of the given size. With repeats set, runs of equal bins are common and
+  // often cross a group of four.
+  task automatic make_pilots(input int count, input bit repeats);
+    int bin;
+    pilot_list.delete();
+    spare_list.delete();
+    for (int k = 0; k < count; k++) begin
+      case ($urandom_range(0, 19))
+        0: bin = 0;
+        1: bin = 4095;
+        default: bin = $urandom_range(0, 4095);
+      endcase
+      if (k > 0 && $urandom_range(0, 9) < (repeats ? 6 : 1)) bin = pilot_list[k-1];
+      pilot_list.push_back(bin);
+    end
+    pilot_list.sort();
+    // Spare entries above the last pilot sit where an unmasked compare would find them.
+    for (int k = count; k < PILOTS; k++) begin
+      if (count > 0 && $urandom_range(0, 1) == 1) spare_list.push_back($urandom_range(pilot_list[count-1], 4095));
+      else spare_list.push_back($urandom_range(0, 4095));
+    end
+  endtask
+
+  // the EHT 320 MHz pilots
+  task automatic default_pilots();
+    int offsets[8] = '{24, 92, 158, 226, 302, 370, 436, 468};
+    pilot_list.delete();
+    spare_list.delete();
+    for (int c = 0; c < 4; c++) begin
+      foreach (offsets[k]) begin
+        pilot_list.push_back(512 + 1024 * c - offsets[k]);
+        pilot_list.push_back(512 + 1024 * c + offsets[k]);
+      end
+    end
+    pilot_list.sort();
+  endtask
+
+  task automatic apply_pilots();
+    cfg.np <= 7'(pilot_list.size());
+    for (int k = 0; k < PILOTS; k++) begin
+      cfg.pilot[k] <= 12'(k < pilot_list.size() ? pilot_list[k] : spare_list[k - pilot_list.size()]);
+    end
+  endtask
+
+  // bin of a random tone
+  function automatic logic [11:0] pick_bin();
+    int dice = $urandom_range(0, 9);
+    if (dice < 2 && pilot_list.size() > 0) return 12'(pilot_list[$urandom_range(0, pilot_list.size() - 1)]);
+    if (dice == 2 && spare_list.size() > 0) return 12'(spare_list[$urandom_range(0, spare_list.size() - 1)]);
+    if (dice == 3 && pilot_list.size() > 0) return 12'(pilot_list[$urandom_range(0, pilot_list.size() - 1)] + ($urandom_range(0, 1) == 1 ? 1 : -1));
+    if (dice == 4) return $urandom_range(0, 1) == 1 ? 12'd0 : 12'd4095;
+    return 12'($urandom);
+  endfunction
+
   // reference
   kept_t   kept[STREAMS];
   result_t pending0[8];
@@ -134,9 +230,23 @@ module pnt_front_tb;
     longint  w = t.weight;
     bit      used;
     bit      pair;
+    bit      pilot = is_pilot(t.bin);
+    int      np = pilot_list.size();
     kept_t   neighbour = kept[t.stream];
     if (y_i == 8191 || y_i == -8192) saturated++;
-    if (t.pilot) begin
+
+    // pilot cases, counted where the mark shows in the sums
+    if (w != 0) begin
+      if (pilot) pilot_tones++;
+      if (pilot_count(t.bin) > 1) repeat_tones++;
+      if (repeated_across(t.bin)) across_tones++;
+      if (np % 4 != 0 && pilot_list[np-1] == int'(t.bin)) tail_tones++;
+      if (!pilot && is_spare(t.bin)) spare_tones++;
+      if (np == 0) empty_tones++;
+      if (np == PILOTS && pilot) full_tones++;
+    end
+
+    if (pilot) begin
       d_i = y_i < 0 ? -64 * longint'(cfg.pilot_amp) : 64 * longint'(cfg.pilot_amp);
       d_q = 0;
     end else begin
@@ -149,7 +259,7 @@ module pnt_front_tb;
     k_q = d_q / 64;
     ec_i = clamp(e_i, 127);
     ec_q = clamp(e_q, 127);
-    used = w != 0 && (t.pilot || (w >= cfg.wmin && magnitude(e_i) <= cfg.dmax && magnitude(e_q) <= cfg.dmax));
+    used = w != 0 && (pilot || (w >= cfg.wmin && magnitude(e_i) <= cfg.dmax && magnitude(e_q) <= cfg.dmax));
     pair = t.adj_prev && used && neighbour.used;
     r = '{default: 0};
     r.valid = 1'b1;
@@ -159,8 +269,8 @@ module pnt_front_tb;
     r.restart = t.restart;
     if (used) begin
       used_count++;
-      if (t.pilot && (ec_i != e_i || ec_q != e_q)) pilot_clamped++;
-      if (!t.pilot && (magnitude(y_i) >= 4096 || magnitude(y_q) >= 4096)) edge_used++;
+      if (pilot && (ec_i != e_i || ec_q != e_q)) pilot_clamped++;
+      if (!pilot && (magnitude(y_i) >= 4096 || magnitude(y_q) >= 4096)) edge_used++;
       r.si = w * (y_i * k_i + y_q * k_q);
       r.sq = w * (y_q * k_i - y_i * k_q);
       r.p = w * (k_i * k_i + k_q * k_q);
@@ -169,7 +279,7 @@ module pnt_front_tb;
     end
     if (pair) begin
       pair_count++;
-      if (t.pilot || neighbour.k_q == 0) pilot_pairs++;
+      if (pilot || neighbour.k_q == 0) pilot_pairs++;
       r.mmi = w * (ec_i * neighbour.k_i + ec_q * neighbour.k_q);
       r.mmq = w * (ec_q * neighbour.k_i - ec_i * neighbour.k_q);
       r.lm = w * (neighbour.k_i * neighbour.k_i + neighbour.k_q * neighbour.k_q);
@@ -184,7 +294,7 @@ module pnt_front_tb;
   // stimulus
   bit seen[STREAMS];
   int sweep = -1;
-  bit sweep_pilot;
+  logic [11:0] sweep_bin;
 
   // rotation of a tone: none in the first two symbols of a packet
   function automatic logic [31:0] applied(input tone_t t);
@@ -214,10 +324,9 @@ module pnt_front_tb;
     t.valid = 1'b1;
     t.stream = 3'(stream);
     t.pos = 12'($urandom);
-    t.bin = 12'($urandom);
+    t.bin = pick_bin();
     t.par = 1'($urandom);
     t.last = $urandom_range(0, 20) == 0;
-    t.pilot = $urandom_range(0, 4) == 0;
     t.adj_prev = seen[stream] && $urandom_range(0, 4) != 0;
     t.restart = $urandom_range(0, 3) == 0;
     t.unrotated = $urandom_range(0, 3) == 0;
@@ -228,7 +337,7 @@ module pnt_front_tb;
     if (sweep >= 0 && sweep < 16384) begin
       t.i = 14'(sweep);
       t.q = 14'(sweep * 5 + 4096);
-      t.pilot = sweep_pilot;
+      t.bin = sweep_bin;
       t.weight = $urandom_range(1, 15);
       sweep++;
     end
@@ -299,6 +408,10 @@ module pnt_front_tb;
   // (Stream.take) for the same tones.
   localparam int PLAN_N = 36;
 
+  function automatic int plan_bin(input int pos);
+    return pos < 16 ? 200 + pos : 204 + pos;
+  endfunction
+
   typedef longint sums_t[11];
 
   sums_t   model_sums[2][2][2];
@@ -345,8 +458,8 @@ module pnt_front_tb;
     t.stream = 3'(stream);
     t.pos = 12'(pos);
     t.par = 1'(symbol);
+    t.bin = 12'(plan_bin(pos));
     t.last = pos == PLAN_N - 1;
-    t.pilot = plan_pilot(pos);
     t.adj_prev = pos != 0 && pos != 16;
     t.weight = a[31:28];
     if (b[31:29] == 3'd7) begin
@@ -357,7 +470,7 @@ module pnt_front_tb;
     span = b[31:29] == 3'd6 ? 127 : 40;
     off_i = longint'(a[15:8] % (2 * span + 1)) - span;
     off_q = longint'(a[7:0] % (2 * span + 1)) - span;
-    if (t.pilot) begin
+    if (plan_pilot(pos)) begin
       t_i = (b[28] ? -64 : 64) * longint'(cfg.pilot_amp) + off_i;
       t_q = off_q;
     end else begin
@@ -416,6 +529,15 @@ module pnt_front_tb;
     cfg.pilot_amp <= 6'(amp);
     cfg.wmin <= 4'(wmin);
     cfg.dmax <= 7'(dmax);
+    // The spare entries of the table hold data bins of the plan.
+    pilot_list = '{plan_bin(3), plan_bin(10), plan_bin(17), plan_bin(26), plan_bin(35)};
+    spare_list.delete();
+    for (int k = pilot_list.size(); k < PILOTS; k++) begin
+      int pos = k % PLAN_N;
+      while (plan_pilot(pos)) pos = (pos + 1) % PLAN_N;
+      spare_list.push_back(plan_bin(pos));
+    end
+    apply_pilots();
     rot_table[0] <= rotation_of(37);
     rot_table[1] <= rotation_of(700);
     rot_table[10] <= rotation_of(300);
@@ -479,16 +601,29 @@ module pnt_front_tb;
       cfg.pilot_amp <= round % 5 == 0 ? 6'd63 : round % 5 == 1 ? 6'd0 : 6'($urandom);
       cfg.wmin <= 4'($urandom);
       cfg.dmax <= round % 4 == 0 ? 7'd127 : 7'($urandom);
+      case (round % 8)
+        0: make_pilots(0, 1'b0);
+        1: make_pilots(PILOTS, 1'b0);
+        2: make_pilots(4 * $urandom_range(1, 15), 1'b0);
+        3: make_pilots(4 * $urandom_range(0, 15) + $urandom_range(1, 3), 1'b0);
+        4: make_pilots(PILOTS, 1'b1);
+        5: make_pilots($urandom_range(1, PILOTS - 1), 1'b1);
+        6: default_pilots();
+        default: make_pilots($urandom_range(0, PILOTS), 1'($urandom));
+      endcase
+      apply_pilots();
       repeat (2) @(posedge clk);
       hold = 1'b0;
       repeat (2000) @(posedge clk);
     end
-    // every yI of a pilot for several amplitudes, and of a data tone for two limits
+    // every yI of a pilot for several amplitudes, and of a data tone (DC bin) for two limits
     for (int run = 0; run < 7; run++) begin
       hold = 1'b1;
       repeat (DELAY + 1) @(posedge clk);
       for (int k = 0; k < 2 * STREAMS; k++) rot_table[k] <= {16'd0, 16'd16384};
-      sweep_pilot = run < 5;
+      default_pilots();
+      apply_pilots();
+      sweep_bin = run < 5 ? 12'(pilot_list[13 * run]) : 12'd2048;
       cfg.pilot_amp <= run == 0 ? 6'd0 : run == 1 ? 6'd1 : run == 2 ? 6'd31 : run == 3 ? 6'd52 : 6'd63;
       cfg.wmin <= 4'd0;
       cfg.dmax <= run == 6 ? 7'd64 : 7'd127;
@@ -502,7 +637,10 @@ module pnt_front_tb;
     random_phase = 1'b0;
     $display("checked %0d slots, %0d used tones, %0d pairs, %0d with a pilot, %0d saturated, %0d clamped pilots, %0d used edge tones",
              checked, used_count, pair_count, pilot_pairs, saturated, pilot_clamped, edge_used);
-    if (used_count == 0 || pair_count == 0 || pilot_pairs == 0 || saturated == 0 || pilot_clamped == 0 || edge_used == 0)
+    $display("pilot table: %0d marked tones, %0d on a repeated entry (%0d across groups), %0d on the last entry of a partly used group, %0d on a spare entry, %0d with NP 0, %0d marked with NP 64",
+             pilot_tones, repeat_tones, across_tones, tail_tones, spare_tones, empty_tones, full_tones);
+    if (used_count == 0 || pair_count == 0 || pilot_pairs == 0 || saturated == 0 || pilot_clamped == 0 || edge_used == 0
+        || pilot_tones == 0 || repeat_tones == 0 || across_tones == 0 || tail_tones == 0 || spare_tones == 0 || empty_tones == 0 || full_tones == 0)
       fail("a case was not reached");
 
     model_phase(0, 52, 5, 70);

@@ -59,8 +59,6 @@ module pnt_ingress_tb;
   int plan_offset[RANGES+1];
   int plan_nr;
   int plan_n;
-  int pilot_list[$];
-  int pilot_offset[8] = '{24, 92, 158, 226, 302, 370, 436, 468};
 
   function automatic int position(input int bin);
     position = -1;
@@ -83,13 +81,6 @@ module pnt_ingress_tb;
     end
   endfunction
 
-  function automatic bit is_pilot(input int bin);
-    is_pilot = 1'b0;
-    foreach (pilot_list[k]) begin
-      if (pilot_list[k] == bin) is_pilot = 1'b1;
-    end
-  endfunction
-
   task automatic plan_default();
     plan_nr = 8;
     for (int c = 0; c < 4; c++) begin
@@ -102,14 +93,6 @@ module pnt_ingress_tb;
       plan_start[r] = 0;
       plan_stop[r] = 0;
     end
-    pilot_list.delete();
-    for (int c = 0; c < 4; c++) begin
-      foreach (pilot_offset[k]) begin
-        pilot_list.push_back(512 + 1024 * c - pilot_offset[k]);
-        pilot_list.push_back(512 + 1024 * c + pilot_offset[k]);
-      end
-    end
-    pilot_list.sort();
   endtask
 
   // Small plans give many symbols, range edges and touching ranges in a short run.
@@ -126,16 +109,6 @@ module pnt_ingress_tb;
         plan_stop[r] = $urandom_range(0, 4095);
       end
     end
-    // The pilot table ascends, with repeated bins and bins outside the plan among them.
-    pilot_list.delete();
-    repeat ($urandom_range(0, 3) == 0 ? PILOTS - $urandom_range(0, 1) : $urandom_range(0, PILOTS)) begin
-      case ($urandom_range(0, 5))
-        0: pilot_list.push_back($urandom_range(0, 4095));
-        1: if (pilot_list.size() > 0) pilot_list.push_back(pilot_list[$urandom_range(0, pilot_list.size() - 1)]);
-        default: pilot_list.push_back(plan_start[$urandom_range(0, plan_nr - 1)] + $urandom_range(0, 6));
-      endcase
-    end
-    pilot_list.sort();
   endtask
 
   task automatic plan_apply();
@@ -153,11 +126,6 @@ module pnt_ingress_tb;
       cfg.offset[r] = 13'(plan_offset[r]);
     end
     cfg.n = 13'(plan_n);
-    cfg.np = 7'(pilot_list.size());
-    // Entries past NP hold bins of the plan, which must not be marked.
-    for (int k = 0; k < PILOTS; k++) begin
-      cfg.pilot[k] = k < pilot_list.size() ? 12'(pilot_list[k]) : 12'(bin_at($urandom_range(0, plan_n - 1)));
-    end
   endtask
 
   // reference of the framing table
@@ -227,7 +195,6 @@ module pnt_ingress_tb;
     framed.bin = arrival.bin;
     framed.par = ref_par[stream];
     framed.last = pos == plan_n - 1;
-    framed.pilot = is_pilot(arrival.bin);
     framed.adj_prev = !first_of_range(arrival.bin);
     // the packet mark counts at position 0 only
     if (pos == 0) begin
@@ -360,7 +327,6 @@ module pnt_ingress_tb;
   int seen_stall = 0;
   int seen_first_repeat = 0;
   int seen_packet = 0;
-  int pilots_seen = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -407,7 +373,6 @@ module pnt_ingress_tb;
             if (tone[k] !== want.tone) begin
               fail($sformatf("tone %p, expected %p", tone[k], want.tone));
             end
-            if (want.tone.pilot) pilots_seen++;
             if (want.tone.weight != 0 || want.tone.bin != 0) begin
               if (latency < latency_low) latency_low = latency;
               if (latency > latency_high) latency_high = latency;
@@ -505,8 +470,8 @@ module pnt_ingress_tb;
     if (dut_fills != ref_fills) fail($sformatf("fills %0d, expected %0d", dut_fills, ref_fills));
     if (dut_flags != ref_flags) fail($sformatf("flags %b, expected %b", dut_flags, ref_flags));
     expected.delete();
-    $display("phase %-14s n %4d ranges %2d pilots %2d  drops %5d fills %5d flags %b  %s", name, plan_n, plan_nr,
-             pilot_list.size(), ref_drops, ref_fills, ref_flags, errors == start_errors ? "ok" : "FAILED");
+    $display("phase %-14s n %4d ranges %2d  drops %5d fills %5d flags %b  %s", name, plan_n, plan_nr,
+             ref_drops, ref_fills, ref_flags, errors == start_errors ? "ok" : "FAILED");
   endtask
 
   order_t order;
@@ -542,10 +507,10 @@ module pnt_ingress_tb;
     end
 
     $display("latency from transfer to framed tone: %0d to %0d cycles", latency_low, latency_high);
-    $display("cases: deferred slot 1 %0d, same-stream pairs %0d, last and first in one transfer %0d, fills to the end %0d, stalled cycles %0d, pilots %0d",
-             seen_defer, seen_pair_same, seen_last_first, seen_wrap, seen_stall, pilots_seen);
+    $display("cases: deferred slot 1 %0d, same-stream pairs %0d, last and first in one transfer %0d, fills to the end %0d, stalled cycles %0d",
+             seen_defer, seen_pair_same, seen_last_first, seen_wrap, seen_stall);
     $display("cases: first bin repeated %0d, packet starts %0d", seen_first_repeat, seen_packet);
-    if (seen_defer == 0 || seen_pair_same == 0 || seen_last_first == 0 || seen_wrap == 0 || seen_stall == 0 || pilots_seen == 0
+    if (seen_defer == 0 || seen_pair_same == 0 || seen_last_first == 0 || seen_wrap == 0 || seen_stall == 0
         || seen_first_repeat == 0 || seen_packet == 0)
       fail("a case was not reached");
     if (errors != 0) $fatal(1, "pnt_ingress_tb failed with %0d errors", errors);
