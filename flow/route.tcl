@@ -23,7 +23,7 @@ report_worst_slack -min
 report_tns
 
 # detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 stage_hook route
 write_db $build_dir/5_route.odb

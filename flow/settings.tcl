@@ -177,4 +177,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set hold_margin 10
 set input_hold_margin 15
-set setup_margin 0
+# Setup repair aims 5 ps above zero: the flow's extraction and sign-off's differ by a few ps
+# either way at single paths.
+set setup_margin 5
