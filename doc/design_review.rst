@@ -195,3 +195,57 @@ failing case that led to each.
        output, and their release is proved harmless by an assertion (the
        registers behind them are still in reset).
      - core_reset, apb_reset; sign-off crossings
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements raised four more cases,
+worked through on paper. Each was then checked on the design with a directed
+test. R1 failed and was fixed; R2, R3 and R4 held for the design as it stood,
+though the plan's wording allowed each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The link carries no packet boundary. A new station's packet on stream
+       0 started from the last packet's phase (0.10 turn, settled gain), so
+       its first symbols were derotated by about 34 degrees, far beyond what
+       a 4096-QAM point tolerates. A test with one continuous packet passes.
+     - high
+     - Input ``det_first`` marks a packet's first symbol. Its tone at
+       position 0 makes the front end use angle 0 for that symbol and the
+       next, and its hand-off returns the stream's tracker to the initial
+       state, gains and covariances included.
+     - ``packet``; model tests
+   * - R2
+     - The last tone of a symbol is lost. Read as "out of order", the next
+       symbol's first bin would be dropped, and with it that whole symbol.
+     - high
+     - None needed: the first bin with ``q > 1`` already fills the symbol and
+       starts the next. Settled in the specification that the first bin at
+       ``q = 1`` is a repeat and is dropped.
+     - ``errors``, ``packet``
+   * - R3
+     - A gap of 800 bins in all eight streams at once turns a few accepted
+       tones into 100 words each, while transfers are still in flight behind
+       the registered ready and the interlock lowers it only one word ahead.
+     - high
+     - None needed: fills are made in the ingress two tones per cycle with
+       ``det_ready`` low, and pass the writer's interlock like arriving tones,
+       so the skid holds the transfers in flight and a fill waits for room.
+     - ``gaps``
+   * - R4
+     - Lane registers reset only on a clock edge behind clock gates whose
+       enables follow the registered ``dm_ready``. With ``dm_ready`` low
+       through a core reset, valid bits would survive it.
+     - high
+     - None needed: every gate in front of a register that the reset clears
+       opens in reset. The rule is now in the specification.
+     - ``core_reset``, power-up of every run
