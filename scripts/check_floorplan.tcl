@@ -1,6 +1,8 @@
 # Holds a placed or routed layout and the flow settings to the floorplan and scan targets.
 # openroad -no_init -exit scripts/check_floorplan.tcl, with PLATFORM_DIR, BUILD_DIR and CHECK_DEF
 # set. Prints one line a rule and ends with "N passed, N failed"; any failure exits 1.
+# The strap rule was seen to fail on a copy of the placed DEF with one M7 strap added inside a
+# reserved stripe.
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -93,10 +95,12 @@ set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set blocked 0.0
 set stripes 0
+set stripe_spans {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne "M7"} continue
   incr stripes
+  lappend stripe_spans [list [$box xMin] [$box xMax]]
   if {[um [$box getDY]] >= [um [$die dy]] - 0.01} { set blocked [expr {$blocked + [um [$box getDX]]}] }
 }
 set share [expr {$blocked / $die_width}]
@@ -105,11 +109,18 @@ rule m7_reservation [expr {$stripes >= 30 && abs($share - 1.0 / 3) < 0.02}] [for
 # routing layers
 set highest [lindex [split $signal_layers -] 1]
 set supply_layers {}
+set straps_in_stripes {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       # Pads of the via stacks are short; straps and rails run the width or height of a region.
-      if {![$box isVia] && max([um [$box getDX]], [um [$box getDY]]) > 5} { dict incr supply_layers [[$box getTechLayer] getName] }
+      if {[$box isVia] || max([um [$box getDX]], [um [$box getDY]]) <= 5} continue
+      set layer [[$box getTechLayer] getName]
+      dict incr supply_layers $layer
+      if {$layer ne "M7"} continue
+      foreach span $stripe_spans {
+        if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} { dict set straps_in_stripes "$net [um [$box xMin]]" 1 }
+      }
     }
   }
 }
@@ -133,7 +144,9 @@ close $file
 set signal_high [dict keys $signal_high]
 rule signal_layers [expr {$highest eq "M7" && ![llength $signal_high]}] "signals $signal_layers, [llength $signal_high] nets above M7"
 rule m7_stripes_free [expr {![dict size $in_stripes]}] "[dict size $in_stripes] nets on M7 in the reserved stripes"
-rule supply_layers [expr {[lsort [dict keys $supply_layers]] eq {M1 M2 M8 M9}}] "rails and straps on [lsort [dict keys $supply_layers]]"
+# The mesh: rails on M1 and M2, straps on M5 to M9, and M7 straps only between the stripes
+rule supply_layers [expr {[lsort [dict keys $supply_layers]] eq {M1 M2 M5 M6 M7 M8 M9}}] "rails and straps on [lsort [dict keys $supply_layers]]"
+rule m7_straps_clear [expr {![dict size $straps_in_stripes]}] "[dict size $straps_in_stripes] M7 supply straps in the reserved stripes [lrange [dict keys $straps_in_stripes] 0 2]"
 
 # pin sides
 set sides {}
