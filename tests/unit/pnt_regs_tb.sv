@@ -30,6 +30,7 @@ module pnt_regs_tb;
   end
   logic rst;
   logic apb_rst;
+  logic apb_rst_async;
 
   pnt_reset_sync u_core_reset (
     .clk       (clk),
@@ -42,7 +43,8 @@ module pnt_regs_tb;
     .clk       (apb_clk),
     .rst_n     (apb_rst_n),
     .test_mode (1'b0),
-    .rst       (apb_rst)
+    .rst       (apb_rst),
+    .rst_async (apb_rst_async)
   );
 
   // APB master side
@@ -56,7 +58,7 @@ module pnt_regs_tb;
   logic        pready;
   logic        pslverr;
 
-  assign pready = pready_q && !apb_rst;
+  assign pready = pready_q && !apb_rst_async;
 
   // core side stand-ins for the units
   cfg_t        cfg;
@@ -148,6 +150,7 @@ module pnt_regs_tb;
   bit              m_valid;
   bit [31:0]       m_readback;
   bit              enable_before;
+  bit              core_reset_seen;
 
   // the access in flight, and the last one that ended without an answer
   bit              access_write;
@@ -162,6 +165,7 @@ module pnt_regs_tb;
   bit [31:0]       lost_data;
   bit              master_resets = 1'b1;
   bit              reset_in_access;
+  bit              raised_in_apb_reset;
   int              serves;
   int              late_writes;
   int              flushes;
@@ -364,7 +368,7 @@ module pnt_regs_tb;
       lost_valid = 1'b0;
       late_writes++;
     end else begin
-      check(dut.u_apb.flush, "a read that is not in flight is a flush");
+      check(dut.u_apb.flush || raised_in_apb_reset, "a read that is not in flight is a flush");
       flushes++;
     end
     return clear;
@@ -402,7 +406,8 @@ module pnt_regs_tb;
     if (rst) begin
       model_reset();
       enable_before = 1'b0;
-    end else begin
+      core_reset_seen = 1'b1;
+    end else if (core_reset_seen) begin
       check(cfg_init == (cfg.enable && !enable_before), "cfg_init is high in the first enabled cycle only");
       enable_before = cfg.enable;
       if (!dut.u_core.walk_active && !dut.u_core.fetch && !dut.u_core.serve) begin
@@ -427,8 +432,19 @@ module pnt_regs_tb;
   // ---------------------------------------------------------------------------------------
   // APB master and protocol checks
 
-  always @(posedge apb_rst or posedge rst) begin
+  // A reset counts from its pin, as the domain reset follows on the next edge and the core can
+  // still serve the access on that edge.
+  always @(negedge apb_rst_n or negedge rst_n or posedge apb_rst or posedge rst) begin
     reset_in_access = 1'b1;
+  end
+
+  // The APB side's registers reset on the edge after apb_rst_n falls, so a request can still be
+  // raised on that edge from whatever the master then drives. The reset abandons it, so if it
+  // is a read it answers nobody, like a flush.
+  always @(posedge apb_clk) begin
+    if (dut.u_apb.raise_access) begin
+      raised_in_apb_reset = !apb_rst_n;
+    end
   end
 
   // No transfer completes while the APB side is in reset.
