@@ -91,6 +91,7 @@ for {set steps 0} {[lindex [sram_clock_leads] 1] < $sram_clock_lead_ff} {incr st
   estimate_parasitics -placement
 }
 detailed_placement
+global_connect
 
 # timing on the built tree
 set ::clock_tree_built 1
