@@ -71,6 +71,7 @@
    "+test=workload",
    "+test=alone",
    "+test=backpressure",
+   "+test=backpressure_short",
    "+test=stream_major",
    "+test=errors",
    "+test=enable",

@@ -58,11 +58,16 @@ Run (plusargs)                  What it shows
 ``+test=workload``              EHT 320 MHz plan, eight streams in bin-major order
                                 at the real symbol rate, no backpressure. Prints
                                 ``FIGURE latency_cycles``, ``FIGURE drain_cycles``
-                                and ``FIGURE lanes``; bit-exact outputs and readback
+                                and ``FIGURE lanes``; bit-exact outputs and readback,
+                                and the latency table's 33 cycles exactly for the
+                                first stream of each symbol
 ``+test=alone``                 One stream's symbol at a time, for each stream:
-                                latency at most 36 cycles for every stream
-``+test=backpressure``          Random ``dm_ready`` at about 40%, full plan, then a
-                                2,048-tone plan that lets the writer interlock act
+                                latency at most 36 cycles for every stream; then
+                                the symbol interlock of each stream in turn
+                                (``interlock``)
+``+test=backpressure``          Random ``dm_ready`` at about 40%, full plan
+``+test=backpressure_short``    The same on a 2,048-tone plan, four symbols, which
+                                lets the writer interlock act
 ``+test=stream_major``          Whole symbols of one stream at a time, two tones of
                                 the stream per transfer, long backpressure
 ``+test=errors``                Missing, repeated, out-of-order and outside bins,
@@ -84,14 +89,18 @@ Run (plusargs)                  What it shows
 =============================== ====================================================
 
 Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
-eleven runs take 20 to 30 s together in the simulator.
+twelve runs take about 38 s together in the simulator. No run is longer than
+about 110,000 cycles, because the gate-level simulation of the final netlist
+runs at about 100 ns of simulated time per second and stops a run after 20
+minutes; the longer backpressure and gaps runs of an earlier revision
+timed out there.
 
 Test plan
 ---------
 
 The checks that follow the packet start, the framing of a repeated first
 tone, the core reset under a stalled demapper and the mutants that survived
-the first whole sign-off run are listed here with the run that holds them.
+a sign-off run are listed here with the run that holds them.
 
 ========================================================== ================
 Check                                                      Run
@@ -109,6 +118,9 @@ A repeated first tone (q = 1) is dropped with REPEAT        ``errors``,
                                                             ``packet``
 A symbol without its last tone is filled by the next        ``errors``
 symbol's first tone, which keeps all its tones
+Each of the 15 boundaries of the 16-range plan loses two    ``errors``
+tones on either side, so a fill ends on the first tone of
+every range but the first
 All eight streams skip the same 800 bins in bin-major       ``gaps``
 order; at least one fill must take 200 cycles longer than
 two tones per cycle, which shows that the writer held it
@@ -116,6 +128,10 @@ With nothing drained, the writer holds the input as soon    ``gaps``
 as stream 0's next write is within one word of its limit,
 and no transfer is taken in the next 400 cycles although
 the ingress is empty
+With the demapper stopped once half of a stream's first     ``alone``
+symbol has left, the input is held before the last
+eight tones of its second symbol and nothing is taken for
+100 cycles, for each stream in turn (N = 2,048)
 Core reset while the slots hold tones and ``dm_ready`` is   ``core_reset``
 low through the reset and while every register is read
 back after it: no ``dm_valid`` until new traffic, STATUS
@@ -152,16 +168,31 @@ PILOT[45]) and require that the case tells each variant from the model.
 Status
 ------
 
-With the RTL of this revision all eleven runs pass in the sign-off command's
+With the RTL of this revision all twelve runs pass in the sign-off command's
 bench check, and the workload run measures latency 33 cycles, drain 15,937
 cycles at two lanes and no input stall. In the command's mutant check the runs
-catch all 30 drawn mutants and 18 of 20 in control logic, so both bars are
-met. That draw includes the survivors of the first whole sign-off run, which
-are now caught by ``enable`` (PILOT[45]), ``edges`` (negative tie, slicer
-error), ``gaps`` (skid index, ready under the writer's hold) and
-``apb_reset`` (the acknowledge synchronizer's reset), and the APB side's free
-condition, which the back-to-back reads of ``errors`` catch. The two survivors
-are an arbitration compare of the drain's read grant and one bit of a writer's
-word count for stream 6. The unit benches in ``tests/unit/``
-were run by hand while the units were written and are not part of CI. The
-model's tests run in CI (``make model-test``).
+catch all 30 drawn mutants (two more are proved equivalent) and 19 of 20 in
+control logic in the run that added these tests, so both bars are met. The draw includes the survivors of earlier
+runs. A lost offset bit of range 10 in the slot 0 lookup is caught by the
+boundary fills of ``errors``, and a wrong word count of stream 6 by the symbol
+interlock check that follows ``alone``, which covers every stream.
+
+The rank compare of the drain's read grant for lane 0, stuck at 1, survived
+that draw. With it, lane 0 yields to lane 1 whenever both ask for one SRAM
+group, and neither reads in a turn where lane 0 should have won. No word is
+lost, and the workload run gave latency 34 and drain 15,943 cycles, inside the
+limits. The workload run now also requires that the first stream of each
+symbol, which finds no other drain in progress, meets the latency table's
+total of 33 cycles exactly, and with this change applied by hand it fails
+there (latency 34).
+
+The unit benches in ``tests/unit/`` were run by hand while the units were
+written and are not part of CI. The register bench passes 595,058 checks after
+its own expectations were corrected to the reset rules of the top. It found
+one weakness that no rule decides: in the APB clock edge after ``apb_rst_n``
+falls, the APB side can still raise a request from what the bus holds, even
+with ``apb_psel`` low. A read raised there changes nothing, but a master that
+leaves ``apb_pwrite`` high through its own reset would reach the core with a
+write it never made. The specification says nothing of the bus during the
+APB reset, so the RTL was left as it is. The model's tests run in CI
+(``make model-test``).

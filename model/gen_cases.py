@@ -28,6 +28,7 @@ SHORT_PILOTS = [0, 137, 300, 1023, 3072, 3791, 3960, 4095]
 
 ERRORS_RANGES = [(256 * r, 127 + 256 * r) for r in range(16)]
 ERRORS_PILOTS = sorted([256 * r + 31 for r in (0, 3, 6, 9, 12, 15)] + [2048])
+ERRORS_BOUNDARY_GAPS = {p for r in range(1, 16) for p in range(128 * r - 2, 128 * r + 2)}
 
 RESTART_RANGES = [(400, 1211), (1212, 1723), (1800, 2535)]
 
@@ -42,6 +43,9 @@ PACKET_PILOTS = [b + 16 + 64 * k for b in (0, 3072) for k in range(16)]
 GAPS_RANGES = [(40, 2039), (2056, 4045)]
 GAPS_PILOTS = [b + 60 + 125 * k for b in (40, 2056) for k in range(16)]
 GAPS_SKIPPED = range(600, 1400)
+
+INTERLOCK_RANGES = [(512, 1535), (2560, 3583)]
+INTERLOCK_PILOTS = [b + 64 + 128 * k for b in (512, 2560) for k in range(8)]
 
 
 # signal generator
@@ -297,7 +301,18 @@ def alone(root):
     for s, link in enumerate(links):
         tones, _ = link.symbol(block.plan, block.config.pilot_amp)
         case.run(sequential(s, tones))
-    return case.save(root, 8)
+    case.save(root, 8)
+
+    # follows in the same run, after the enable is cleared and the block is idle
+    block.write(pm.CTRL, 0)
+    held = Case("interlock", block, "2,048-tone plan, two symbols of one stream, then the next")
+    held.setup = setup(block, pm.Config(INTERLOCK_RANGES, INTERLOCK_PILOTS))
+    links = channels(held.name, 8)
+    for s, link in enumerate(links):
+        for _ in range(2):
+            tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+            held.run(sequential(s, tones))
+    return case, held.save(root, 8)
 
 
 def backpressure(root):
@@ -308,14 +323,13 @@ def backpressure(root):
     full.run(symbol_times(block, links, 2))
     full.save(root, 8)
 
-    # follows in the same run, after the enable is cleared and the block is idle
-    block.write(pm.CTRL, 0)
+    # a run of its own, from power-up
+    block = pm.Pnt()
     short = Case("backpressure_short", block, "2,048-tone plan of two ranges, 8 streams, bin-major")
     short.setup = setup(block, pm.Config(SHORT_RANGES, SHORT_PILOTS))
     links = channels(short.name, 8)
     short.run(symbol_times(block, links, 4))
-    short.save(root, 8)
-    return full, short
+    return full, short.save(root, 8)
 
 
 def stream_major(root):
@@ -349,8 +363,10 @@ def errors(root):
     c = c[:64] + [(2200, 15, 3, 3)] + c[64:] + [(3500, 15, 4, 4)]
     stream1 = a + b + c
 
-    # stream 2: a symbol whose first bin is missing
+    # stream 2: a symbol whose first bin is missing, and one that loses the two tones on each
+    # side of every range boundary
     a, b, c, d = clean[2]
+    c = [tone for p, tone in enumerate(c) if p not in ERRORS_BOUNDARY_GAPS]
     stream2 = a + b[1:] + c + d
 
     # stream 3: the first bin repeated, and a symbol without its last bin
@@ -577,7 +593,7 @@ def gaps(root):
     case = Case("gaps", block, "two ranges of about 2,000 bins, 8 streams skip the same 800 bins")
     case.setup = setup(block, pm.Config(GAPS_RANGES, GAPS_PILOTS))
     links = channels(case.name, 8)
-    for time in range(3):
+    for time in range(2):
         lists = []
         for link in links:
             tones, _ = link.symbol(block.plan, block.config.pilot_amp)
@@ -614,9 +630,9 @@ detector and reads the tracker state in mid-case.
 
 README_NOTES = """
 Runs that use two cases clear ``CTRL.ENABLE`` between them and wait for
-``STATUS.IDLE`` before the second case's set-up lines: ``backpressure`` is
-followed by ``backpressure_short``, and ``enable_a`` by ``enable_b``. A case
-that writes its own plan reads every written register back before the enable.
+``STATUS.IDLE`` before the second case's set-up lines: ``alone`` is followed
+by ``interlock`` and ``enable_a`` by ``enable_b``. A case that writes its own plan reads every written register
+back before the enable.
 
 ``enable_a`` sends one complete symbol on every stream and then part of the
 next (0, 1, 500, 1,992, 2,000, 3,000, 3,983 and 100 tones for streams 0 to 7).
@@ -636,7 +652,10 @@ earlier symbol. Its second symbol loses positions 60 to 70 (across the first
 range boundary), position 500 and positions 1,023 to 2,047, which the third
 symbol's first tone fills, and its third symbol repeats one bin and sends
 another out of order. Stream 1 sends six bins outside the plan. Stream 2
-loses the first bin of its second symbol, so that whole symbol is dropped.
+loses the first bin of its second symbol, so that whole symbol is dropped, and
+in its third symbol the last two positions of every range and the first two of
+the next (126 to 129, 254 to 257 and so on up to 1,918 to 1,921), so that each
+of the 15 fills ends on the first tone that a range keeps.
 Stream 3 repeats the first bin of its first symbol, which is dropped, and its
 second symbol lacks its last bin, which the third symbol's first tone fills.
 
@@ -674,8 +693,17 @@ carry 64 tones each whose derotated I or Q is an exact negative tie at a
 slicer edge. The holds follow symbol times 0, 1 and 2.
 
 ``gaps`` uses a plan of two ranges of about 2,000 bins (N = 3,990), in which
-the ring keeps 13 words free. In symbols 1 and 2 every stream skips positions
-600 to 1,399, so each fill is 800 tones long.
+the ring keeps 13 words free. In symbol 1 every stream skips positions 600 to
+1,399, so each fill is 800 tones long.
+
+``interlock`` uses a plan of 2,048 tones (256 words), so two symbols of a
+stream fill the ring. Each stream in turn sends both of its symbols, two tones
+per transfer. The testbench stops the demapper once half of the first symbol
+has left, so the ring has room for the next symbol and only the rule that
+symbol ``m`` waits for symbol ``m-2`` to drain holds the input. It holds the
+detector before the last eight tones of the second symbol, requires that no
+transfer is taken in the next 100 cycles, and then lets the first symbol
+drain.
 
 The expected readback includes the gain step that follows the last update,
 which changes the noise estimate. The gain unit takes 114 cycles for each
@@ -704,7 +732,7 @@ def write_readme(root, cases):
 
 
 def generate(root):
-    cases = [workload(root), alone(root), *backpressure(root), stream_major(root), errors(root),
+    cases = [workload(root), *alone(root), *backpressure(root), stream_major(root), errors(root),
              *enable(root), *reset(root), packet(root), edges(root), gaps(root)]
     write_readme(root, cases)
     return cases

@@ -568,7 +568,7 @@ def test_committed_cases_match_generator():
 def test_case_files_are_consistent():
     committed = os.path.join(gen_cases.ROOT, "tests", "cases")
     names = [name for name in sorted(os.listdir(committed)) if not name.endswith(".rst")]
-    assert len(names) == 13
+    assert len(names) == 14
     for name in names:
         folder = os.path.join(committed, name)
         info = read_hex(os.path.join(folder, "info.hex"))

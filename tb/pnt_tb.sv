@@ -5,6 +5,7 @@ module pnt_tb;
 
   // limits of the specification
   localparam int LATENCY_LIMIT    = 36;
+  localparam int LATENCY_TABLE    = 33;
   localparam int DRAIN_LANE_LIMIT = 32350;
 
   // bench capacity
@@ -1119,6 +1120,10 @@ module pnt_tb;
     $display("latency of the last stream to get a lane: %0d cycles", latency_all_max);
     if (latency_first_max > LATENCY_LIMIT)
       fail($sformatf("latency %0d cycles, limit %0d", latency_first_max, LATENCY_LIMIT));
+    // The first stream of a symbol finds no other drain in progress, so its latency is the
+    // latency table's total exactly, and a lane that waits on a lost read turn shows here.
+    if (latency_first_max != LATENCY_TABLE)
+      fail($sformatf("latency %0d cycles, latency table %0d", latency_first_max, LATENCY_TABLE));
     if (drain * lanes > DRAIN_LANE_LIMIT)
       fail($sformatf("drain %0d cycles at %0d lanes, limit %0d lane cycles", drain, lanes, DRAIN_LANE_LIMIT));
     if (input_stalls != 0)
@@ -1130,13 +1135,20 @@ module pnt_tb;
     latency_every_stream = 1'b1;
     run_case(case_override != "" ? case_override : "alone", 10, 10, 1'b0, 1'b1);
     $display("FIGURE alone_latency_cycles %0d", latency_all_max);
+    disable_and_wait_idle("alone");
+    latency_every_stream = 1'b0;
+    run_interlock();
   endtask
 
   task automatic run_backpressure();
     ready_pattern = READY_RANDOM;
     ready_percent = 40;
     run_case("backpressure", 5, 5, 1'b0, 1'b0);
-    disable_and_wait_idle("backpressure");
+  endtask
+
+  task automatic run_backpressure_short();
+    ready_pattern = READY_RANDOM;
+    ready_percent = 40;
     run_case("backpressure_short", 0, 0, 1'b0, 1'b0);
   endtask
 
@@ -1424,6 +1436,30 @@ module pnt_tb;
     run_case(case_override != "" ? case_override : "edges", 5, 20, 1'b0, 1'b0);
   endtask
 
+  // Once every tone before hold_at is taken, the detector offers the next ones, and the
+  // writer must take none of them for the given number of cycles.
+  task automatic expect_input_held(input int next_hold, input int cycles, input string what);
+    int taken;
+    int ready_cycles;
+
+    while (tones_sent < hold_at)
+      @(negedge clk);
+    repeat (100) @(negedge clk);
+
+    taken = tones_sent;
+    ready_cycles = 0;
+    hold_at = next_hold;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (det_ready)
+        ready_cycles++;
+    end
+    if (tones_sent != taken || ready_cycles != 0)
+      fail($sformatf("%s: %0d tones taken and det_ready high for %0d cycles while the writer held the input",
+                     what, tones_sent - taken, ready_cycles));
+    $display("%s after %0d tones, nothing taken for %0d cycles", what, taken, cycles);
+  endtask
+
   // The demapper is stalled from the start, so nothing drains. Once stream 0's next write
   // is within one word of its ring limit, the writer holds the input. The detector goes
   // quiet just before that, so the writer stalls with the ingress empty, and then offers
@@ -1433,8 +1469,6 @@ module pnt_tb;
     int wps;
     int limit;
     int count;
-    int taken;
-    int ready_cycles;
 
     ready_pattern = READY_LOW;
     load_case(case_override != "" ? case_override : "gaps");
@@ -1457,22 +1491,7 @@ module pnt_tb;
       finish_bench();
     end
     start_traffic(0, 0, 1'b0, 1'b0);
-    while (tones_sent < hold_at)
-      @(negedge clk);
-    repeat (100) @(negedge clk);
-
-    taken = tones_sent;
-    ready_cycles = 0;
-    hold_at = NO_HOLD;
-    repeat (400) begin
-      @(negedge clk);
-      if (det_ready)
-        ready_cycles++;
-    end
-    if (tones_sent != taken || ready_cycles != 0)
-      fail($sformatf("%0d tones taken and det_ready high for %0d cycles while the writer held the input",
-                     tones_sent - taken, ready_cycles));
-    $display("stream 0 ring full after %0d tones, nothing taken for 400 cycles", taken);
+    expect_input_held(NO_HOLD, 400, "stream 0 ring full");
 
     ready_pattern = READY_STRETCHES;
     ready_stretch = 0;
@@ -1483,6 +1502,34 @@ module pnt_tb;
              case_name, tones_sent, tones_received, fills_held, fill_events, cycle);
     if (fills_held == 0)
       fail("no fill met the writer's interlock");
+  endtask
+
+  // Each stream in turn sends two symbols. The demapper stops while the first one drains,
+  // so that the ring has room and only the symbol interlock holds the input before the
+  // second one's last word.
+  task automatic run_interlock();
+    int stream_tones;
+
+    ready_pattern = READY_ALWAYS;
+    load_case("interlock");
+    run_lines("setup.hex", setup_count, 1'b0);
+    check_initial_readback("interlock initial readback");
+    stream_tones = 2 * plan_n;
+    hold_at = stream_tones - 8;
+    start_traffic(0, 0, 1'b0, 1'b0);
+    for (int s = 0; s < 8; s++) begin
+      while (symbol_outputs[s][0] < plan_n / 2)
+        @(negedge clk);
+      ready_pattern = READY_LOW;
+      if (tones_sent >= hold_at)
+        fail($sformatf("stream %0d: demapper stopped only after %0d tones", s, tones_sent));
+      expect_input_held((s < 7) ? stream_tones * (s + 2) - 8 : NO_HOLD, 100,
+                        $sformatf("stream %0d symbol interlock", s));
+      ready_pattern = READY_ALWAYS;
+    end
+    finish_traffic();
+    check_readback("final readback");
+    $display("case %s: %0d tones in, %0d out, done at cycle %0d", case_name, tones_sent, tones_received, cycle);
   endtask
 
   // ------------------------------------------------------------------
@@ -1579,6 +1626,7 @@ module pnt_tb;
       "workload":     run_workload();
       "alone":        run_alone();
       "backpressure": run_backpressure();
+      "backpressure_short": run_backpressure_short();
       "stream_major": run_stream_major();
       "errors":       run_errors();
       "enable":       run_enable();
