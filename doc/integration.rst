@@ -64,7 +64,7 @@ either reset ends is served.
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 um at a pitch of 9.6
+The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 um at a pitch of 5.6
 um (one pair per pitch), which are the block's supply pins. The block's static
 IR drop was computed with bumps of each rail 50 um apart, VSS offset from VDD by
 half a pitch, each with a 16 um pad that feeds the M9 straps of its net under

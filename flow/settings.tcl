@@ -155,9 +155,9 @@ set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 19.2
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 5.6
 set m9_width 1.6
-set m9_pitch 9.6
+set m9_pitch 5.6
 set sram_m5_pitch 2.4
 # V6 and V8 arrays need wider cut pitches than the default to keep the deck's cut spacing.
 set v6_cut_pitch 0.078
