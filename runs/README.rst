@@ -18,6 +18,9 @@ r05     11f2580   route         -56       -14.8      +3.1     0        0     -- 
 r06     9c470b1   route         -26       -4.1       +0.6     0        0     --       r06_derotation
 r07     ec7276f   sign-off      -18.8     -1.27      -3.3     0        0     169,733  r07_final
 r08     ec7276f   ECO           -19.0     -1.34      +4.2     0        0     169,848  r08_eco
+r09     948555f   sign-off      -2.06     --         --       0        0     --       r09_grid_signoff
+r10     5523c13   route, final  +6.05     0          +1.37    0        0     172,738  r10_pilot
+r11     0369288   sign-off      +17.0     0          +9.3     0        0     172,722  r11_signoff
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
