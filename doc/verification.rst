@@ -89,8 +89,10 @@ Run (plusargs)                  What it shows
 =============================== ====================================================
 
 Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
-twelve runs take about 38 s together in the simulator. No run is longer than
-about 110,000 cycles, because the gate-level simulation of the final netlist
+twelve runs took 38 s one after another in the simulator with the machine
+half loaded, and 47 s in the bench check of run r12, which runs beside the
+sign-off command's other checks, so the target of 40 s is not met there.
+No run is longer than about 110,000 cycles, because the gate-level simulation of the final netlist
 runs at about 100 ns of simulated time per second and stops a run after 20
 minutes; the longer backpressure and gaps runs of an earlier revision
 timed out there.
