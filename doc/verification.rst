@@ -173,8 +173,8 @@ Status
 With the RTL of this revision all twelve runs pass in the sign-off command's
 bench check, and the workload run measures latency 33 cycles, drain 15,937
 cycles at two lanes and no input stall. In the command's mutant check the runs
-catch all 30 drawn mutants (two more are proved equivalent) and 19 of 20 in
-control logic in the run that added these tests, so both bars are met. The draw includes the survivors of earlier
+catch all 30 drawn mutants and all 20 in control logic in the whole sign-off
+run r12 (19 of 20 in the run that added these tests), so both bars are met. The draw includes the survivors of earlier
 runs. A lost offset bit of range 10 in the slot 0 lookup is caught by the
 boundary fills of ``errors``, and a wrong word count of stream 6 by the symbol
 interlock check that follows ``alone``, which covers every stream.

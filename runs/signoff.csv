@@ -5,17 +5,17 @@ pnt,bench_drain_cycles,15937
 pnt,bench_input_stall_cycles,0
 pnt,bench_lanes,2
 pnt,bench_latency_cycles,33
-pnt,cell_area_um2,27361.7
+pnt,cell_area_um2,27177
 pnt,core_area_um2,119043
 pnt,die_area_um2,122085
 pnt,drain_lane_cycles,31874
 pnt,excepted_endpoints,9814
 pnt,exceptions,19
-pnt,hold_slack_ns,0.009268
+pnt,hold_slack_ns,0.00899
 pnt,max_delays_ns,15.694
 pnt,period_ns,0.694
-pnt,power_mw,269.842
-pnt,setup_slack_ns,0.017018
+pnt,power_mw,269.867
+pnt,setup_slack_ns,0.008009
 pnt,synth_cells,142732
 pnt,timed_endpoints,136324
-pnt,wire_length_um,1.47076e+06
+pnt,wire_length_um,1.47297e+06
