@@ -6,8 +6,8 @@ TOP := pnt
 BUILD_DIR ?= build/pnt
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILE := constraints/pnt_func.sdc
-SYNTH_SDC_FILE := constraints/pnt_synthesis.sdc
+SDC_FILE := flow/pnt_func.sdc
+SYNTH_SDC_FILE := flow/pnt_synthesis.sdc
 
 include tools/tools.mk
 
@@ -15,7 +15,7 @@ export THREADS LANES TOP BUILD_DIR PLATFORM_DIR RTL_FILES SDC_FILE SYNTH_SDC_FIL
 export SYNTH_DIR := $(BUILD_DIR)
 
 B := $(BUILD_DIR)
-SETTINGS := flow/settings.tcl constraints/pnt_func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
+SETTINGS := flow/settings.tcl flow/pnt_func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish views picture eco signoff early check-floorplan sram-lead FORCE
@@ -112,7 +112,7 @@ $(B)/6_final.gds: $(B)/gds.stamp
 views: $(B)/views/pnt.lef $(B)/views/pnt_SS.lib $(B)/views/pnt_FF.lib $(B)/6_final.gds
 
 $(B)/views.stamp: $(B)/6_final.odb FORCE
-	$(call stamp,$(B)/6_final.odb $(SETTINGS) constraints/pnt_scan_shift.sdc flow/views.tcl)
+	$(call stamp,$(B)/6_final.odb $(SETTINGS) flow/pnt_scan_shift.sdc flow/views.tcl)
 
 $(B)/views/pnt.lef: $(B)/views.stamp
 	$(run_layout) flow/views.tcl > $(B)/views.log 2>&1 || (tail -20 $(B)/views.log; false)

@@ -82,7 +82,7 @@
    "+test=gaps"
   ]
  },
- "spec": "doc/specification.rst",
+ "spec": "doc/plan.rst",
  "model": "model/pnt_model.py",
  "macros": [
   "fakeram7_256x256"
@@ -91,7 +91,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/pnt_func.sdc"
+   "flow/pnt_func.sdc"
   ]
  },
  "goal": {

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix now in
-:doc:`specification`, and the run that covers it. Runs are those of
+:doc:`plan`, and the run that covers it. Runs are those of
 :doc:`verification`; flow figures are in ``runs/``.
 
 Plan review

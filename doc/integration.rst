@@ -3,7 +3,7 @@ Integration notes
 
 This page is for the engineers who place the PNT block in the baseband top.
 Ports and registers are in :doc:`interface`, the behaviour in
-:doc:`specification`.
+:doc:`plan`.
 
 Hand-off views
 --------------

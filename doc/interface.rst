@@ -2,7 +2,7 @@ PNT ports and registers
 =======================
 
 This page gives what is seen at the block's ports and registers. The behaviour
-behind them is in :doc:`specification`.
+behind them is in :doc:`plan`.
 
 Detector link (west edge)
 -------------------------
@@ -121,7 +121,7 @@ Address     Name             Access Reset    Fields
 =========== ================ ====== ======== =====================================================
 
 CTRL resets to 0, so the block starts disabled and idle. The reset values of
-RANGE and PILOT form the EHT 320 MHz plan of :doc:`specification`: RANGE[0..7]
+RANGE and PILOT form the EHT 320 MHz plan of :doc:`plan`: RANGE[0..7]
 are (12, 509), (515, 1012), (1036, 1533), (1539, 2036), (2060, 2557), (2563,
 3060), (3084, 3581), (3587, 4084), RANGE[8..15] are 0, and PILOT[0..63] are the
 64 pilot bins in ascending order. Readback registers show the tracker's state

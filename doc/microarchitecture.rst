@@ -1,7 +1,7 @@
 PNT microarchitecture
 =====================
 
-This page lists the signals between the units of :doc:`specification`, so
+This page lists the signals between the units of :doc:`plan`, so
 that each unit can be written and tested on its own. Every unit runs on
 ``clk`` and resets synchronously on ``rst`` (active high, from the core's
 reset synchronizer). Types are in ``rtl/pnt_pkg.sv``. All outputs listed

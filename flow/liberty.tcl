@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 # constraints are read here with set_driving_cell passed over; the parent supplies its own.
 rename set_driving_cell constraints_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/pnt_func.sdc
+read_sdc flow/pnt_func.sdc
 rename set_driving_cell ""
 rename constraints_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

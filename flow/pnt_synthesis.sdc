@@ -1,4 +1,4 @@
-# Additions that synthesis alone reads after constraints/pnt_func.sdc (times in ps)
+# Additions that synthesis alone reads after flow/pnt_func.sdc (times in ps)
 
 # resets
 # In functional mode test_mode is 0, so rst_n reaches the synchronous resets only through the

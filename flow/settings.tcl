@@ -58,7 +58,7 @@ proc load_corner {corner database} {
 # The link inputs get 15 ps more hold margin than the sign-off SDC gives them: their registers sit
 # at the clock tree's edge, and the routed block's latency there differs from the flow's estimate.
 proc read_flow_constraints {} {
-  read_sdc constraints/pnt_func.sdc
+  read_sdc flow/pnt_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   set link_inputs [get_ports {det_valid* det_i* det_q* det_weight* det_stream* det_bin* det_first* dm_ready}]

@@ -30,4 +30,4 @@ close $file
 extract_parasitics -ext_model_file $rc_rules
 write_spef $views/pnt.spef
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $views/pnt.v
-file copy -force constraints/pnt_func.sdc constraints/pnt_scan_shift.sdc $views
+file copy -force flow/pnt_func.sdc flow/pnt_scan_shift.sdc $views

@@ -126,7 +126,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 set ::clock_tree_built 1
-set sdc_file constraints/pnt_func.sdc
+set sdc_file flow/pnt_func.sdc
 source $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -149,7 +149,7 @@ item unconstrained [expr {$listed == $count && ![llength $endpoints]}] \
   "[llength $endpoints] unconstrained endpoints in func [lrange $endpoints 0 2], [llength $unread] unread inputs left out" \
   [expr {$listed == $count}]
 
-set sdc_file constraints/pnt_scan_shift.sdc
+set sdc_file flow/pnt_scan_shift.sdc
 source $sdc_file
 item unmatched [expr {![llength $empty_queries]}] "[llength $empty_queries] queries match nothing [lrange $empty_queries 0 1]"
 

@@ -39,7 +39,7 @@ if {[info exists ::env(LEAD_PARASITICS)]} {
   source flow/settings.tcl
   load_design $build_dir/6_final.odb
   set ::clock_tree_built 1
-  read_sdc constraints/pnt_func.sdc
+  read_sdc flow/pnt_func.sdc
   set_propagated_clock [all_clocks]
   read_spef -corner slow $::env(LEAD_PARASITICS)/SS.spef
   read_spef -corner fast $::env(LEAD_PARASITICS)/FF.spef

@@ -9,11 +9,11 @@ gds = "build/pnt/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pnt_func.sdc"]
+sdc = ["flow/pnt_func.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/pnt_scan_shift.sdc"]
+sdc = ["flow/pnt_scan_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
