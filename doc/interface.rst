@@ -128,8 +128,34 @@ are (12, 509), (515, 1012), (1036, 1533), (1539, 2036), (2060, 2557), (2563,
 after its last update, and the initial state from the enable on. SYMBOLS wraps
 at 65,536 and restarts at the update of a packet's first symbol.
 
-Two requests that meet on one register are served in the order in which the
-core receives them; APB allows one access at a time, so no two APB accesses
-meet. A write to ERRORS that clears a flag in the same cycle in which the
-ingress sets it leaves the flag set. A counter saturates at 65,535 and is
-cleared only by reset.
+Requests that meet
+------------------
+
+Wherever two requests can meet on one register, memory or stream, the outcome
+is fixed as follows, or the order is stated to be free.
+
+=========================================== =========================================================
+Requests                                    Outcome
+=========================================== =========================================================
+Two tones of one stream in one transfer     Allowed. Slot 0 is framed and stored before slot 1, as
+                                            if it had come a cycle earlier.
+A write and a read at one SRAM in one cycle Cannot happen. The writer writes only in even cycles and
+                                            the lanes read only in odd ones, so neither waits.
+APB access and a core update of one         Served in the order in which the core receives them. APB
+register                                    allows one access at a time, so no two APB accesses meet.
+                                            A write to ERRORS that clears a flag in the cycle in
+                                            which the ingress sets it leaves the flag set.
+Readback while the tracker updates that     Free. A read returns the field whole, as it stood in the
+stream                                      cycle in which the core sampled it. An update
+                                            writes PHASE and RATE in one cycle, the taps one cycle
+                                            later and SYMBOLS three cycles after that, and the gain
+                                            unit writes NOISE up to 1,024 cycles after the symbol's
+                                            hand-off. Reads of several fields during an update can
+                                            therefore mix two symbols; a consistent set is read
+                                            while the stream has no traffic.
+Configuration write while not idle          Refused: the access completes with ``apb_pslverr`` and
+                                            nothing changes (the *idle* registers and setting
+                                            ENABLE).
+=========================================== =========================================================
+
+A counter saturates at 65,535 and is cleared only by reset.

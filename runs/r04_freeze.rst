@@ -27,3 +27,9 @@ u_drain, lanes, gain unit        14      -8.2
 Of the 15,059 hold buffers after the tree, 12,323 drove scan inputs and 2,480
 drove other hold buffers. The derotation's two 14 x 16 products and their sum
 in one stage were the worst path, which r06 splits; the hold buffers are r05's.
+
+The synthesized cell area at freeze is 65,200 um2 by the Liberty views
+(20,512 um2 of standard cells and 44,688 um2 of SRAMs), or 21,170 um2 of cell
+outlines in the floorplan's count, which gives the frozen outline. These
+figures come from synthesizing commit 71f835d again (137,428 cells, as in
+the run) and running its floorplan stage.
