@@ -59,6 +59,7 @@
  "bench": {
   "top": "pnt_tb",
   "files": [
+   "tb/pnt_model.sv",
    "tb/pnt_tb.sv"
   ],
   "inc": [],
@@ -83,7 +84,7 @@
   ]
  },
  "spec": "doc/specification.rst",
- "model": "model/pnt_model.py",
+ "model": "tb/pnt_model.sv",
  "macros": [
   "fakeram7_256x256"
  ],

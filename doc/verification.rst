@@ -3,10 +3,41 @@ PNT verification plan
 
 The block is checked by a self-checking testbench, ``tb/pnt_tb.sv``, which
 drives the ports as the detector, the demapper and an APB master would, and
-compares every corrected tone with the reference model. The model,
-``model/pnt_model.py``, implements :doc:`specification` in plain Python
-integers and writes the test cases into ``tests/cases/``. The testbench reads
-them with ``$readmemh`` and never calls the model at run time.
+compares every corrected tone, readback register and register read with the
+reference model.
+
+Reference models
+----------------
+
+The reference model, ``tb/pnt_model.sv``, is a SystemVerilog package that runs
+inside the testbench. It models the block at the level of transactions and
+bit for bit, from :doc:`specification` and :doc:`interface`: registers with
+their masks and ``apb_pslverr``, the enable, framing with its flags and
+counters, the front end, accumulators, tracker and lane correction. The
+testbench passes it every tone that the block takes, in the order taken, and
+every write that the testbench makes, once the block has answered it. The
+model is held in reset with the core. Each expected tone, readback value and
+read result is what the model gives at that point of the run.
+
+The model has no timing. It completes a symbol at its last tone, so it reads
+STATUS.IDLE as the inverse of the enable. The testbench therefore waits for
+the block's idle before any write that needs it. The one write that it makes
+while the block drains, which must be refused, is checked by the testbench
+alone.
+
+The cases in ``tests/cases/`` are written by a second model, the case
+generator's ``model/pnt_model.py``, which was written separately in plain
+Python. Their expected data serve as a cross-check of the first model. Every
+symbol that the model completes must equal the case's ``expect.hex``, and its
+readback and read data must equal ``readback.hex`` and the reads of
+``setup.hex``, ``post.hex`` and ``hold.hex``. A difference fails the run and
+names the case, the stream or file, and the position or line. For example,
+with the lane's rounding changed to ties toward plus infinity in the
+SystemVerilog model, the ``errors`` run fails with ``case errors: model and
+expect.hex differ in stream 0 symbol 0 at position 438 (line 439)``. At the
+end of each case the model must also have completed as many symbols of each
+stream as ``expect.hex`` lists. Where a core reset cuts a case short, only the
+symbols completed before the reset are compared.
 
 Case files
 ----------
@@ -92,6 +123,15 @@ Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
 twelve runs took 38 s one after another in the simulator with the machine
 half loaded, and 47 s in the bench check of run r12, which runs beside the
 sign-off command's other checks, so the target of 40 s is not met there.
+With the reference model inside the testbench they take 34.0 to 35.6 s one
+after another on a lightly loaded machine, against 33.9 to 34.9 s before (two
+measurements, each run the best of three). A profile of the ``backpressure`` run finds 1.4% of the time in
+the model and under 1% in the testbench's own processes, and nearly all the
+rest in the evaluation of the block. The idle waits (300 cycles after
+power-up, 600 after each case's last output and 1,200 at each hold) are about
+2% of the cycles.
+The bench time can therefore come down only with fewer cycles or a faster
+simulation of the block.
 No run is longer than about 110,000 cycles, because the gate-level simulation of the final netlist
 runs at about 100 ns of simulated time per second and stops a run after 20
 minutes; the longer backpressure and gaps runs of an earlier revision
@@ -157,7 +197,7 @@ Latency 33 cycles (limit 36)                                ``workload``,
                                                             ``alone``
 ========================================================== ================
 
-The model's own tests (``make model-test``) check the framing and packet rules
+The Python model's own tests (``make model-test``) check the framing and packet rules
 directly, for example that a restarted stream gives exactly what a fresh
 enable gives for the same packet. They also replay the ``packet``, ``edges``
 and ``enable_b`` cases through variants of the model that get one rule wrong
@@ -196,5 +236,5 @@ falls, the APB side can still raise a request from what the bus holds, even
 with ``apb_psel`` low. A read raised there changes nothing, but a master that
 leaves ``apb_pwrite`` high through its own reset would reach the core with a
 write it never made. The specification says nothing of the bus during the
-APB reset, so the RTL was left as it is. The model's tests run in CI
+APB reset, so the RTL was left as it is. The Python model's tests run in CI
 (``make model-test``).

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench's cases into tests/cases/ from the reference model."""
+"""Write the testbench's cases into tests/cases/ from the Python model."""
 
 import cmath
 import math
@@ -612,8 +612,9 @@ Test cases
 ==========
 
 Every file in this folder is written by ``model/gen_cases.py`` from the
-reference model. Do not edit them by hand: change the generator and run
-``python3 model/gen_cases.py``.
+Python model, ``model/pnt_model.py``. Do not edit them by hand: change the
+generator and run ``python3 model/gen_cases.py``. The testbench runs its own
+model, ``tb/pnt_model.sv``, and fails where that model and these files differ.
 
 The file formats are those of the verification plan (section Case files).
 The streams used (``info.hex`` word 5) are a count: a case uses streams 0 to

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Block-level testbench of pnt, driven by the case files of tests/cases
+// Block-level testbench of pnt, driven by the case files of tests/cases and checked
+// against the reference model, which runs beside the block
 module pnt_tb;
 
   // limits of the specification
@@ -236,6 +237,9 @@ module pnt_tb;
   logic           apb_in_reset;
   int             apb_resets;
 
+  // reference model
+  pnt_model_pkg::pnt_model model;
+
   // ------------------------------------------------------------------
   // helpers
 
@@ -368,6 +372,7 @@ module pnt_tb;
     int stream;
     int count;
     stream = int'(tone[46:44]);
+    model_push(tone);
     note_fill(stream, bin_position[tone[43:32]]);
     tones_sent++;
     stream_sent[stream]++;
@@ -516,14 +521,14 @@ module pnt_tb;
       return;
     end
     symbol = delivered[stream][bin];
-    if (symbol >= expect_symbols[stream]) begin
+    if (symbol >= model.symbols(stream)) begin
       fail($sformatf("slot %0d: stream %0d bin %0d has no expected symbol left", l, stream, bin));
       return;
     end
     delivered[stream][bin]++;
     tones_received++;
 
-    want = expect_mem[expect_index[stream][symbol * plan_n + position]][47:0];
+    want = model.corrected(stream, symbol, position);
     if (got !== want)
       fail($sformatf("slot %0d: stream %0d symbol %0d bin %0d: got I %0d Q %0d weight %0d, expected I %0d Q %0d weight %0d",
                      l, stream, symbol, bin,
@@ -564,6 +569,62 @@ module pnt_tb;
       time_first[symbol] = cycle;
     time_last[symbol] = cycle;
   endtask
+
+  // ------------------------------------------------------------------
+  // reference model
+
+  // The model takes every tone that the block takes, in the same order, and each symbol that
+  // it completes is held against the case's expect.hex.
+  function automatic void model_push(input logic [47:0] tone);
+    int stream;
+    int symbol;
+    stream = int'(tone[46:44]);
+    symbol = model.symbols(stream);
+    if (!model.push(tone)) begin
+      fail($sformatf("case %s: stream %0d bin %0d taken while the model's enable is clear",
+                     case_name, stream, tone[43:32]));
+      return;
+    end
+    if (model.symbols(stream) > symbol)
+      compare_symbol(stream, symbol);
+  endfunction
+
+  function automatic void compare_symbol(input int stream, input int symbol);
+    logic [47:0] want;
+    logic [47:0] file;
+    int          line;
+    int          first;
+    int          differ;
+    if (symbol >= expect_symbols[stream]) begin
+      fail($sformatf("case %s: the model completes symbol %0d of stream %0d, expect.hex has %0d",
+                     case_name, symbol, stream, expect_symbols[stream]));
+      return;
+    end
+    first = -1;
+    differ = 0;
+    for (int p = 0; p < plan_n; p++) begin
+      if (model.corrected(stream, symbol, p) !== expect_mem[expect_index[stream][symbol * plan_n + p]][47:0]) begin
+        if (first < 0)
+          first = p;
+        differ++;
+      end
+    end
+    if (differ == 0)
+      return;
+    line = expect_index[stream][symbol * plan_n + first];
+    want = model.corrected(stream, symbol, first);
+    file = expect_mem[line][47:0];
+    fail($sformatf("case %s: model and expect.hex differ in stream %0d symbol %0d at position %0d (line %0d): model 0x%012x, file 0x%012x, %0d positions in all",
+                   case_name, stream, symbol, first, line + 1, want, file, differ));
+  endfunction
+
+  // at the end of a case, the model has completed what expect.hex lists
+  function automatic void compare_symbol_counts();
+    for (int s = 0; s < 8; s++)
+      if (model.symbols(s) != expect_symbols[s])
+        fail($sformatf("case %s: the model completes %0d symbols of stream %0d, expect.hex has %0d",
+                       case_name, model.symbols(s), s, expect_symbols[s]));
+  endfunction
 
   // ------------------------------------------------------------------
   // case files
@@ -787,9 +848,19 @@ module pnt_tb;
     logic [31:0] read_data;
     logic        error;
     logic        abandoned;
+    logic        model_error;
     if (address == REG_CTRL && data[0])
       det_ready_must_be_low = 1'b0;
     apb_access(1'b1, address, data, read_data, error, abandoned);
+
+    // The model takes the write once the block has answered, so that every tone taken
+    // before a cleared enable reaches it first.
+    if (!abandoned) begin
+      model_error = model.write(address, data);
+      if (model_error !== expect_error)
+        fail($sformatf("case %s: the model gives pslverr %0b for write 0x%08x to 0x%03x, expected %0b",
+                       case_name, model_error, data, address, expect_error));
+    end
     if (error !== expect_error)
       fail($sformatf("write 0x%08x to 0x%03x: pslverr %0b, expected %0b", data, address, error, expect_error));
     if (address == REG_CTRL && !error && !abandoned)
@@ -851,10 +922,19 @@ module pnt_tb;
     last_progress = cycle;
   endtask
 
+  // A read expects what the model reads, and the file's data must agree with it.
   task automatic run_line(input logic [47:0] line, input string file, input int index);
+    logic [31:0] want;
+    logic        error;
     case (line[47:44])
       4'd1: apb_write(line[43:32], line[31:0], 1'b0);
-      4'd2: apb_expect(line[43:32], line[31:0], 1'b0, $sformatf("%s %s line %0d", case_name, file, index + 1));
+      4'd2: begin
+        want = model.read(line[43:32], error);
+        if (want !== line[31:0] || error)
+          fail($sformatf("case %s: model and %s differ at line %0d, read of 0x%03x: model 0x%08x (pslverr %0b), file 0x%08x",
+                         case_name, file, index + 1, line[43:32], want, error, line[31:0]));
+        apb_expect(line[43:32], want, error, $sformatf("%s %s line %0d", case_name, file, index + 1));
+      end
       default: fail($sformatf("%s %s line %0d: operation %0d", case_name, file, index + 1, line[47:44]));
     endcase
   endtask
@@ -889,8 +969,15 @@ module pnt_tb;
   endtask
 
   task automatic check_readback(input string when);
-    for (int i = 0; i < 48; i++)
-      apb_expect(readback_address(i), readback_mem[i][31:0], 1'b0, $sformatf("%s %s", case_name, when));
+    logic [31:0] want;
+    logic        error;
+    for (int i = 0; i < 48; i++) begin
+      want = model.read(readback_address(i), error);
+      if (want !== readback_mem[i][31:0] || error)
+        fail($sformatf("case %s: model and readback.hex differ at line %0d (stream %0d field %0d): model 0x%08x (pslverr %0b), file 0x%08x",
+                       case_name, i + 1, i / 6, i % 6, want, error, readback_mem[i][31:0]));
+      apb_expect(readback_address(i), want, error, $sformatf("%s %s", case_name, when));
+    end
   endtask
 
   // initial tracker state: NOISE 4096, the rest 0
@@ -964,6 +1051,7 @@ module pnt_tb;
     drive_on = 1'b0;
     if (tones_received != expect_count)
       fail($sformatf("case %s: %0d of %0d expected tones received", case_name, tones_received, expect_count));
+    compare_symbol_counts();
   endtask
 
   // one whole case: set-up, traffic, post lines and readback
@@ -999,6 +1087,7 @@ module pnt_tb;
     ready_pattern = READY_LOW;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    model.core_reset(1'b1);
     repeat (4) @(posedge apb_clk);
     repeat (8) @(posedge clk);
 
@@ -1013,6 +1102,7 @@ module pnt_tb;
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b1;
+    model.core_reset(1'b0);
     core_in_reset = 1'b0;
     checking = 1'b1;
     det_ready_must_be_low = 1'b1;
@@ -1026,6 +1116,7 @@ module pnt_tb;
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
+    model.core_reset(1'b1);
     #(clk_period * 0.1);
     if (det_ready !== 1'b0)
       fail("det_ready did not fall in the cycle rst_n was asserted");
@@ -1044,6 +1135,7 @@ module pnt_tb;
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b1;
+    model.core_reset(1'b0);
     core_in_reset = 1'b0;
     det_ready_must_be_low = 1'b1;
     reset_slots();
@@ -1265,6 +1357,7 @@ module pnt_tb;
     wait_idle("enable_a");
     if (tones_received != expect_count)
       fail($sformatf("enable_a: %0d of %0d complete-symbol tones received by idle", tones_received, expect_count));
+    compare_symbol_counts();
     drive_on = 1'b0;
     run_lines("post.hex", post_count, 1'b1);
 
@@ -1603,6 +1696,7 @@ module pnt_tb;
     apb_rst_n = 1'b0;
 
     lanes = DESIGN_LANES;
+    model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("cases=%s", case_root))
