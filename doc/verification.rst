@@ -11,7 +11,7 @@ Reference models
 
 The reference model, ``tb/pnt_model.sv``, is a SystemVerilog package that runs
 inside the testbench. It models the block at the level of transactions and
-bit for bit, from :doc:`specification` and :doc:`interface`: registers with
+bit for bit, from :doc:`plan` and :doc:`interface`: registers with
 their masks and ``apb_pslverr``, the enable, framing with its flags and
 counters, the front end, accumulators, tracker and lane correction. The
 testbench passes it every tone that the block takes, in the order taken, and
