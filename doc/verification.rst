@@ -39,6 +39,16 @@ end of each case the model must also have completed as many symbols of each
 stream as ``expect.hex`` lists. Where a core reset cuts a case short, only the
 symbols completed before the reset are compared.
 
+Writing the SystemVerilog model showed four places where the Python model
+departed from :doc:`interface`, none of them reached by a case: it refused
+writes to read-only registers with ``apb_pslverr``, it gave no
+``apb_pslverr`` on a read of an unlisted address, it rejected an empty range
+(STOP = START - 1), and it counted a range with STOP further below START as
+negative, so that such a plan could pass the enable's check of N. The Python
+model now follows the interface in all four, like the RTL and the
+SystemVerilog model, and its own tests check them. The case files did not
+change.
+
 Case files
 ----------
 

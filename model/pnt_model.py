@@ -164,9 +164,11 @@ class Config:
         self.q_omega = q_omega
         self.q_tap = q_tap
 
+    # Each range counts STOP - START + 1 in 13 bits, so an empty range counts 0 and a STOP
+    # further below its START gives more than N_MAX.
     @property
     def n(self):
-        return sum(stop - start + 1 for start, stop in self.ranges)
+        return sum((stop - start + 1) & 0x1FFF for start, stop in self.ranges)
 
     @property
     def wps(self):
@@ -202,6 +204,8 @@ class Plan:
         self.adjacent_prev = []
         previous_stop = -1
         for start, stop in ranges:
+            if stop == start - 1:
+                continue
             if not previous_stop < start <= stop < BINS:
                 raise ValueError(f"range ({start}, {stop}) out of order")
             for b in range(start, stop + 1):
@@ -585,11 +589,28 @@ class Pnt:
         if address == ERRORS:
             self.errors &= ~data & 0x1F
             return True
+        if address in (STATUS, DROPS, FILLS, PLAN_INFO) or self.readback_field(address) is not None:
+            return True
         mask = self.write_mask(address)
         if mask is None or self.enabled:
             return False
         self.registers[address] = data & mask
         return True
+
+    @staticmethod
+    def readback_field(address):
+        offset = address - READBACK_BASE
+        if 0 <= offset < STREAMS * READBACK_STRIDE and offset % 4 == 0:
+            field = (offset % READBACK_STRIDE) // 4
+            if field < READBACK_FIELDS:
+                return offset // READBACK_STRIDE, field
+        return None
+
+    def listed(self, address):
+        """Whether an access to the address completes without pslverr (reads)."""
+        return (address in (CTRL, STATUS, ERRORS, DROPS, FILLS, PLAN_INFO)
+                or self.write_mask(address) is not None
+                or self.readback_field(address) is not None)
 
     def read(self, address):
         if address == CTRL:
@@ -607,11 +628,9 @@ class Pnt:
             return (config.n & 0xFFF) | ((config.wps & 0x1FF) << 16)
         if address in self.registers:
             return self.registers[address]
-        offset = address - READBACK_BASE
-        if 0 <= offset < STREAMS * READBACK_STRIDE:
-            field = (offset % READBACK_STRIDE) // 4
-            if offset % 4 == 0 and field < READBACK_FIELDS:
-                return self.streams[offset // READBACK_STRIDE].readback()[field]
+        place = self.readback_field(address)
+        if place is not None:
+            return self.streams[place[0]].readback()[place[1]]
         return 0
 
     # enable and traffic

@@ -110,7 +110,11 @@ def test_register_access():
     assert not block.write(pm.QUALIFY, 0)
     assert block.read(pm.QUALIFY) == 8 | (64 << 8)
     assert not block.write(0x038, 1)
-    assert block.read(0x038) == 0
+    assert block.read(0x038) == 0 and not block.listed(0x038)
+    assert block.write(pm.STATUS, 0) and block.write(pm.PLAN_INFO, 0)
+    assert block.write(pm.READBACK_BASE + 4, 5) and block.read(pm.READBACK_BASE + 4) == 0
+    assert not block.write(pm.READBACK_BASE + 0x18, 5) and not block.listed(pm.READBACK_BASE + 0x18)
+    assert block.listed(pm.DROPS) and block.listed(pm.READBACK_BASE + 0x14)
     block.write(pm.CTRL, 0)
     assert block.write(pm.QUALIFY, 0xFFFFFFFF)
     assert block.read(pm.QUALIFY) == 0x7F0F
@@ -123,6 +127,19 @@ def test_enable_checks_tone_count():
             block.write(address, data)
         assert block.write(pm.CTRL, 1) == accepted, stop
         assert block.read(pm.STATUS) == (2 if accepted else 1)
+
+
+def test_empty_and_reversed_ranges():
+    ranges = [(0, 1999), (2100, 2099), (2200, 2299)]
+    block = pm.Pnt()
+    for address, data in pm.Config(ranges, []).writes():
+        block.write(address, data)
+    assert block.read(pm.PLAN_INFO) & 0xFFF == 2100
+    assert block.write(pm.CTRL, 1) and block.plan.n == 2100
+    block = pm.Pnt()
+    for address, data in pm.Config([(0, 2999), (3100, 3050)], []).writes():
+        block.write(address, data)
+    assert not block.write(pm.CTRL, 1)
 
 
 def test_errors_clear_on_write_one():
