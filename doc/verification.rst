@@ -129,13 +129,13 @@ Run (plusargs)                  What it shows
                                 fills under long backpressure
 =============================== ====================================================
 
-Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
-twelve runs took 38 s one after another in the simulator with the machine
-half loaded, and 47 s in the bench check of run r12, which runs beside the
-sign-off command's other checks, so the target of 40 s is not met there.
-With the reference model inside the testbench they take 34.0 to 35.6 s one
-after another on a lightly loaded machine, against 33.9 to 34.9 s before (two
-measurements, each run the best of three). A profile of the ``backpressure`` run finds 1.4% of the time in
+Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. With
+the reference model inside the testbench the twelve runs take 34.0 to 35.6 s
+one after another on a lightly loaded machine, against 33.9 to 34.9 s before
+(two measurements, each run the best of three). In the bench check of the
+whole sign-off run r13, which runs beside the command's other checks, they
+took 42 s (47 s in run r12, before the model), so the target of 40 s is not
+met there. A profile of the ``backpressure`` run finds 1.4% of the time in
 the model and under 1% in the testbench's own processes, and nearly all the
 rest in the evaluation of the block. The idle waits (300 cycles after
 power-up, 600 after each case's last output and 1,200 at each hold) are about
@@ -224,7 +224,7 @@ With the RTL of this revision all twelve runs pass in the sign-off command's
 bench check, and the workload run measures latency 33 cycles, drain 15,937
 cycles at two lanes and no input stall. In the command's mutant check the runs
 catch all 30 drawn mutants and all 20 in control logic in the whole sign-off
-run r12 (19 of 20 in the run that added these tests), so both bars are met. The draw includes the survivors of earlier
+runs r12 and r13 (19 of 20 in the run that added these tests), so both bars are met. The draw includes the survivors of earlier
 runs. A lost offset bit of range 10 in the slot 0 lookup is caught by the
 boundary fills of ``errors``, and a wrong word count of stream 6 by the symbol
 interlock check that follows ``alone``, which covers every stream.

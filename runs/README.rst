@@ -22,6 +22,7 @@ r09     948555f   sign-off      -2.06     --         --       0        0     -- 
 r10     5523c13   route, final  +6.05     0          +1.37    0        0     172,738  r10_pilot
 r11     0369288   sign-off      +17.0     0          +9.3     0        0     172,722  r11_signoff
 r12     bae2d9f   sign-off      +8.0      0          +9.0     0        0     172,055  r12_signoff
+r13     e4c939a   sign-off      +8.0      0          +9.0     0        0     172,055  r13_signoff
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
