@@ -93,3 +93,9 @@ max = 36
 figure = "drain_lane_cycles"
 value = "bench_drain_cycles * bench_lanes"
 max = 32350
+
+# outline fixed at RTL freeze: 56% starting utilization, 1.4 to 1, die 412.56 x 295.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 122084
+max = 122085
