@@ -7,6 +7,7 @@ module pnt_regs
   input  logic        scan_en,
   input  logic        apb_clk,
   input  logic        apb_rst,
+  input  logic        apb_rst_early,
   input  logic        core_rst_raw,
 
   input  logic        apb_psel,
@@ -40,6 +41,7 @@ module pnt_regs
   pnt_regs_apb u_apb (
     .apb_clk        (apb_clk),
     .apb_rst        (apb_rst),
+    .apb_rst_early  (apb_rst_early),
     .core_rst       (core_rst_raw),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),

@@ -6,6 +6,7 @@
 module pnt_regs_apb (
   input  logic        apb_clk,
   input  logic        apb_rst,
+  input  logic        apb_rst_early,
   input  logic        core_rst,
 
   input  logic        apb_psel,
@@ -55,11 +56,14 @@ module pnt_regs_apb (
   // access control
   // An access is normally taken in its setup phase. One still in its access phase when this
   // side leaves reset is taken as well, because APB holds address and data until pready.
-  assign start = apb_psel && !pending && !(apb_penable && apb_pready_q);
+  // The early reset asserts as soon as apb_rst_n falls, one edge before the registers are
+  // reset, and closes the side in that edge too: no access is taken and no request is raised
+  // while apb_rst_n is low, so the core never acts on what the bus held when the reset came.
+  assign start = apb_psel && !pending && !(apb_penable && apb_pready_q) && !apb_rst_early;
   assign free = !request && !acknowledge_sync;
   assign answered = request && acknowledge_sync;
 
-  assign raise_access = free && !flush && (pending || start) && !core_rst_sync;
+  assign raise_access = free && !flush && (pending || start) && !core_rst_sync && !apb_rst_early;
 
   // The core's reset is seen two cycles late. An access gives up only after the synchronized
   // reset has stayed high for three cycles of it, so one that starts in the first cycle after
@@ -107,7 +111,7 @@ module pnt_regs_apb (
           apb_pslverr <= response_error;
           apb_prdata <= response_data;
         end
-      end else if (free && flush) begin
+      end else if (free && flush && !apb_rst_early) begin
         request <= 1'b1;
         request_write <= 1'b0;
       end else if (raise_access) begin

@@ -88,6 +88,7 @@ module pnt_regs_tb;
     .scan_en      (1'b0),
     .apb_clk      (apb_clk),
     .apb_rst      (apb_rst),
+    .apb_rst_early(apb_rst_async),
     .core_rst_raw (!rst_n),
     .apb_psel     (psel),
     .apb_penable  (penable),
