@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 # synthesis: tools/synth.tcl reads TOP, LANES, RTL_FILES, SDC_FILE, SYNTH_DIR and THREADS
 run_synthesis = $(SYNTHESIS) tools/synth.tcl
 
+# the same synthesis with the hierarchy kept, for the cells of each unit
+run_unit_synthesis = $(SYNTHESIS) tools/synth_units.tcl
+
 # layout stages: one session per script, with a fixed thread count so that runs repeat
 run_layout = $(LAYOUT) -threads $(THREADS) -exit
 
