@@ -18,7 +18,7 @@ B := $(BUILD_DIR)
 SETTINGS := flow/settings.tcl flow/pnt_func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish views picture eco signoff early check-floorplan sram-lead FORCE
+.PHONY: all synth units placed-count floorplan place cts route finish views release-views picture eco signoff early check-floorplan sram-lead FORCE
 
 all: finish
 
@@ -41,6 +41,18 @@ $(B)/synth.stamp: FORCE
 $(B)/synth.v: $(B)/synth.stamp
 	$(run_synthesis) > $(B)/synth.log 2>&1 || (tail -20 $(B)/synth.log; false)
 	@$(synthesis_summary) $(B)/synth.log
+
+# cells and registers of each unit, and the placed cells by origin (doc/plan.rst, Size)
+units: $(B)/units/unit_counts.txt
+
+$(B)/units/unit_counts.txt: $(B)/synth.v scripts/unit_counts.py
+	@mkdir -p $(B)/units
+	SYNTH_DIR=$(B)/units $(run_unit_synthesis) > $(B)/units/synth.log 2>&1 || (tail -20 $(B)/units/synth.log; false)
+	python3 scripts/unit_counts.py $(B)/units/synth.v pnt > $@
+	@cat $@
+
+placed-count: $(B)/6_final.def
+	python3 scripts/placed_cells.py $(B)/synth.v $<
 
 # floorplan, power grid and scan swap
 floorplan: $(B)/2_scan.odb
@@ -123,6 +135,11 @@ $(B)/liberty.stamp: $(B)/6_final.odb FORCE
 $(B)/views/pnt_%.lib: $(B)/liberty.stamp
 	LIBERTY_CORNER=$* $(run_layout) flow/liberty.tcl > $(B)/liberty_$*.log 2>&1 || (tail -20 $(B)/liberty_$*.log; false)
 
+# The released abstract and timing views are committed in views/; sign-off compares them with
+# the ones just built.
+release-views: views
+	cp $(B)/views/pnt.lef $(B)/views/pnt_SS.lib $(B)/views/pnt_FF.lib views/
+
 # pictures for the README: the layout, and the placed cells by unit
 picture: $(B)/pnt_layout.png $(B)/pnt_units.png
 
@@ -159,9 +176,13 @@ sram-lead: $(B)/6_final.odb
 early: $(B)/3_place.def
 	signoff run signoff/pnt.toml --early $<
 
+# The whole sign-off run, then the project's own checks; a release adds --release, and a run
+# whose figures are to be kept adds --record.
+SIGNOFF_FLAGS ?= -j $(THREADS)
+
 signoff: $(B)/6_final.gds views check-floorplan
-	status=0; signoff run signoff/pnt.toml || status=$$?; \
-	$(MAKE) sram-lead check-targets scan-flush reset-x equiv && exit $$status
+	status=0; signoff run signoff/pnt.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) sram-lead check-route check-targets scan-flush reset-x equiv picture && exit $$status
 
 FORCE:
 
