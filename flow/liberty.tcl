@@ -18,4 +18,13 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/views/pnt_$corner.spef
 read_spef $build_dir/views/pnt_$corner.spef
-write_timing_model -library_name pnt_$corner -cell_name pnt $build_dir/views/pnt_$corner.lib
+set view $build_dir/views/pnt_$corner.lib
+write_timing_model -library_name pnt_$corner -cell_name pnt $view
+set file [open $view]
+set liberty [read $file]
+close $file
+regsub -line {^/\* generated-by:.*\*/\n} $liberty {} liberty
+set file [open $view w]
+puts $file "/* PNT timing view at $corner, written by make views from the routed database; views/ holds the released copy */"
+puts -nonewline $file $liberty
+close $file

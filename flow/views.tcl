@@ -22,8 +22,12 @@ for {set x 0} {$x < $die_width} {set x [expr {$x + $m7_stripe_pitch}]} {
 set file [open $views/pnt.lef]
 set lef [read $file]
 close $file
+# The writer's own banner line names the build's tools and versions, which the released copy
+# leaves out, so that views/ changes only when the views do.
+regsub -line {^# generated-by:.*\n} $lef {} lef
 if {![regsub {LAYER M7 ;\n\s*RECT[^;]*;\n} $lef "LAYER M7 ;\n$m7_obstructions" lef]} { error "views: no M7 obstruction in the abstract" }
 set file [open $views/pnt.lef w]
+puts $file "# PNT abstract, written by make views from the routed database; views/ holds the released copy"
 puts -nonewline $file $lef
 close $file
 

@@ -18,6 +18,15 @@ sdc = ["flow/pnt_scan_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 
+# released abstract and timing views, made by make release-views
+[[rebuilt]]
+committed = "views/pnt.lef"
+built = "build/pnt/views/pnt.lef"
+
+[[rebuilt]]
+committed = "views/pnt_*.lib"
+built = "build/pnt/views/pnt_*.lib"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
