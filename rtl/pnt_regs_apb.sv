@@ -30,6 +30,8 @@ module pnt_regs_apb (
   logic       acknowledge_sync;
   logic       core_rst_sync;
   logic       pending;
+  logic       raised;
+  logic       raised_next;
   logic       flush;
   logic       start;
   logic       free;
@@ -56,14 +58,11 @@ module pnt_regs_apb (
   // access control
   // An access is normally taken in its setup phase. One still in its access phase when this
   // side leaves reset is taken as well, because APB holds address and data until pready.
-  // The early reset asserts as soon as apb_rst_n falls, one edge before the registers are
-  // reset, and closes the side in that edge too: no access is taken and no request is raised
-  // while apb_rst_n is low, so the core never acts on what the bus held when the reset came.
-  assign start = apb_psel && !pending && !(apb_penable && apb_pready_q) && !apb_rst_early;
-  assign free = !request && !acknowledge_sync;
-  assign answered = request && acknowledge_sync;
+  assign start = apb_psel && !pending && !(apb_penable && apb_pready_q);
+  assign free = !raised && !acknowledge_sync;
+  assign answered = raised && acknowledge_sync;
 
-  assign raise_access = free && !flush && (pending || start) && !core_rst_sync && !apb_rst_early;
+  assign raise_access = free && !flush && (pending || start) && !core_rst_sync;
 
   // The core's reset is seen two cycles late. An access gives up only after the synchronized
   // reset has stayed high for three cycles of it, so one that starts in the first cycle after
@@ -84,9 +83,21 @@ module pnt_regs_apb (
   // old. A flush keeps the held word and data and clears only the write bit, so a core that
   // captures it in mid-change sees either the old write or a read, and reads have no side
   // effects.
+  always_comb begin
+    raised_next = raised;
+    if (answered) begin
+      raised_next = 1'b0;
+    end else if (free && (flush || raise_access)) begin
+      raised_next = 1'b1;
+    end
+    if (give_up && !(answered && !flush) && raised && !flush) begin
+      raised_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      request <= 1'b0;
+      raised <= 1'b0;
       request_write <= 1'b0;
       flush <= 1'b1;
       pending <= 1'b0;
@@ -94,6 +105,7 @@ module pnt_regs_apb (
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
+      raised <= raised_next;
       apb_pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
 
@@ -103,7 +115,6 @@ module pnt_regs_apb (
 
       // handshake
       if (answered) begin
-        request <= 1'b0;
         flush <= 1'b0;
         if (!flush) begin
           pending <= 1'b0;
@@ -111,11 +122,9 @@ module pnt_regs_apb (
           apb_pslverr <= response_error;
           apb_prdata <= response_data;
         end
-      end else if (free && flush && !apb_rst_early) begin
-        request <= 1'b1;
+      end else if (free && flush) begin
         request_write <= 1'b0;
       end else if (raise_access) begin
-        request <= 1'b1;
         request_write <= apb_pwrite;
       end
 
@@ -125,11 +134,24 @@ module pnt_regs_apb (
         apb_pready_q <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= '0;
-        if (request && !flush) begin
-          request <= 1'b0;
+        if (raised && !flush) begin
           flush <= 1'b1;
         end
       end
+    end
+  end
+
+  // request to the core
+  // The core sees a copy of the raised request that the early reset clears as soon as
+  // apb_rst_n falls, one edge before this side's registers are reset, so nothing that this
+  // side takes or raises on that edge reaches the core. A request already raised falls at
+  // once, and the core serves it only if its synchronized level is still high when it
+  // serves, so an access reaches the core whole or not at all.
+  always_ff @(posedge apb_clk or posedge apb_rst_early) begin
+    if (apb_rst_early) begin
+      request <= 1'b0;
+    end else begin
+      request <= !apb_rst && raised_next;
     end
   end
 

@@ -254,8 +254,11 @@ foreach chain [array names last] {
   foreach clock [data_clocks $last($chain)] { if {$clock ne $own && $clock ne ""} { lappend crossing_ends "chain $chain: [$last($chain) getName]" } }
 }
 rule chain_ends [expr {![llength $crossing_ends]}] "[array size last] chain ends checked [lrange $crossing_ends 0 2]"
-set async_on_chain [llength [lmap inst [$block getInsts] { if {![string match DFFASRHQN* [[$inst getMaster] getName]]} continue; set inst }]]
-rule reset_synchronizers [expr {$async_on_chain == 4}] "$async_on_chain asynchronous-reset flops, none of them scan flops"
+# The only asynchronous-reset flops are the two reset synchronizers' first stages and the APB
+# side's request to the core, which its early reset clears; none of them is a scan flop.
+set async_flops [lmap inst [$block getInsts] { if {![string match DFFASRHQN* [[$inst getMaster] getName]]} continue; $inst getName }]
+set async_expected [lmap name $async_flops { if {![regexp {^(u_core_reset\.release_stage|u_apb_reset\.release_stage|u_regs\.u_apb\.request\$)} $name]} continue; set name }]
+rule reset_synchronizers [expr {[llength $async_flops] == 5 && [llength $async_expected] == 5}] "[llength $async_flops] asynchronous-reset flops, [llength $async_expected] of them expected, none of them scan flops"
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }

@@ -41,6 +41,16 @@ from = ["rst_n"]
 to = ["*u_core_rst_sync*"]
 reason = "the core reset pin passes the APB side's two-flop synchronizer, so an access meets a core in reset with pslverr"
 
+# The APB side's early reset clears the request to the core as soon as apb_rst_n falls. The
+# request is a level that only the core's two-flop synchronizer reads, and the clear is
+# released on an apb_clk edge by the reset synchronizer, so its recovery is timed.
+[[crossing]]
+scheme = "other"
+from = ["apb_rst_n"]
+to = ["*u_apb.request"]
+modes = ["func"]
+reason = "asynchronous clear of the request level, read only through the core's two-flop synchronizer; released on an apb_clk edge"
+
 # resets
 [[crossing]]
 scheme = "reset"
