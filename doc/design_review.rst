@@ -195,6 +195,23 @@ failing case that led to each.
        output, and their release is proved harmless by an assertion (the
        registers behind them are still in reset).
      - core_reset, apb_reset; sign-off crossings
+   * - S7
+     - An APB reset that falls between edges leaves the APB side's
+       registers running until the next edge, which took an access from the
+       bus and raised its request. A write to ERRORS still in its setup
+       phase, and one waiting behind a read, then reached the core and
+       cleared a flag (0x0F read back as 0x0E), though neither had been
+       raised when the reset came and the master never saw either complete.
+     - medium
+     - The request to the core is a flip-flop that the reset
+       synchronizer's early output clears as soon as ``apb_rst_n`` falls,
+       so nothing taken on that edge reaches the core. A request raised
+       three ``clk`` cycles or more before the fall has been served; a later
+       one is served or dropped whole. Gating the APB side's logic with the
+       early output instead put the raw reset on the data inputs of the
+       APB side's registers, which the sign-off's crossing check failed. The
+       specification gives the outcome for each phase of an access.
+     - apb_reset (six writes cut short)
 
 Second review of the plan
 -------------------------

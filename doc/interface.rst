@@ -68,15 +68,75 @@ scan_in, scan_out                   16    in,   Scan chains (tied low in RTL,
 =================================== ===== ===== =====================================
 
 The APB slave follows AMBA APB (version 2.0 signals with ``pready`` and
-``pslverr``). Every access waits for the core domain, so the access phase
-lasts at least four ``apb_clk`` cycles (five when an access follows another at
-once) at the specified clocks. While the core is in reset an access completes
-with ``apb_pslverr`` and read data 0, after three cycles of the APB side's
-reset synchronizer. An APB reset abandons an access in flight, and the first
-handshake after it is a read of the held address that answers nobody, so the
-core never holds half an access. An access that starts in the first cycle
-after either reset ends is served normally. A write that meets a reset of
-either domain may or may not take effect.
+``pslverr``). It takes an access at the ``apb_clk`` edge that ends the setup
+phase, and at that edge it raises a request to the core domain, holding the
+word address and write data until the core answers. An access whose setup
+phase comes at once after the previous access's ``pready`` waits for that
+handshake to close, so its request is raised one edge later, at the end of the
+first cycle of its access phase. At the specified clocks the access phase
+therefore lasts at least four ``apb_clk`` cycles, or five when an access
+follows another at once. While the core is in reset an access completes with
+``apb_pslverr`` and read data 0, after three cycles of the APB side's reset
+synchronizer. A write that meets a core reset may or may not take effect. An
+access that starts in the first cycle after either reset ends is served
+normally.
+
+APB reset
+^^^^^^^^^
+
+``apb_rst_n`` is asserted asynchronously. From the moment it falls the APB
+port is closed: ``apb_pready`` is low and the request to the core is held low,
+so nothing that the bus presents from then on reaches the core. The APB side's
+own registers are reset one ``apb_clk`` edge later, and the port stays closed
+until the fourth ``apb_clk`` edge after ``apb_rst_n`` rises, which is the first
+edge that can take an access.
+
+A request that was already raised falls with ``apb_rst_n``. The core serves a
+request three ``clk`` cycles after its synchronizer first sees it, and only if
+it still sees it then, so a request raised at least three ``clk`` cycles
+(2.1 ns) before ``apb_rst_n`` falls is served, and one that falls sooner may
+be dropped. Either way an access reaches the core whole or not at all. At the
+specified clocks a request raised at the edge that ends the setup phase is
+served if ``apb_rst_n`` falls after the middle of the first access cycle. The
+master never sees the answer.
+
+================================ =============================== ==========================
+Access when ``apb_rst_n`` falls  Core                            Master
+================================ =============================== ==========================
+Setup phase                      Never sees it. A write has no   No ``apb_pready``
+                                 effect.
+Access phase, request not yet    Never sees it. A write has no   No ``apb_pready``
+raised (the first cycle of an    effect.
+access that follows another at
+once)
+Access phase, request raised     Serves it. A write takes        No ``apb_pready``
+at least three ``clk`` cycles    effect.
+before
+Access phase, request raised     Serves it or drops it whole.    No ``apb_pready``
+less than three ``clk`` cycles
+before
+Answer on its way back, or       Has served it. A write has      ``apb_pready`` falls with
+``apb_pready`` high              taken effect.                   ``apb_rst_n``, and the
+                                                                 access does not complete
+================================ =============================== ==========================
+
+For example, a write of 1 to ERRORS[0] whose setup phase is under way when
+``apb_rst_n`` falls leaves OUTSIDE set, while the same write cut short in the
+middle of the next cycle clears it.
+
+After the reset the APB side cannot tell whether the core still holds a
+request, so its first handshake is a flush. This is a read of the held word
+with the write bit cleared, which the core serves as usual and answers to
+nobody. An access whose setup phase starts in the first cycle after
+``apb_rst_n`` rises is taken at the fourth edge, served after the flush, and
+completes normally. The same happens to an access that the master holds
+through the reset, so a write held in this way is done twice if the core had
+served its request before the reset.
+
+After a plan write the plan walk holds the next capture off for 19 core
+cycles, but at the specified clocks no request other than a flush comes less
+than 25 ns after a served write, so the walk delays no request that an APB
+reset can cut short. A dropped flush has no effect.
 
 Registers
 ---------

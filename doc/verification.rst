@@ -16,8 +16,13 @@ their masks and ``apb_pslverr``, the enable, framing with its flags and
 counters, the front end, accumulators, tracker and lane correction. The
 testbench passes it every tone that the block takes, in the order taken, and
 every write that the testbench makes, once the block has answered it. The
-model is held in reset with the core. Each expected tone, readback value and
-read result is what the model gives at that point of the run.
+model is held in reset with the core. A write that an APB reset cuts short is
+passed with the cycle of the access in which ``apb_rst_n`` fell, and the model
+does it only if its request to the core was already raised (see APB reset in
+:doc:`interface`). The run's resets fall 2.8 ns after an ``apb_clk`` edge, so a
+raised request has had the three ``clk`` cycles that the core needs to serve
+it, and the run does not probe the window in which a request may be dropped. Each expected tone, readback value and read result is what
+the model gives at that point of the run.
 
 The model has no timing. It completes a symbol at its last tone, so it reads
 STATUS.IDLE as the inverse of the enable. The testbench therefore waits for
@@ -120,7 +125,8 @@ Run (plusargs)                  What it shows
                                 the demapper stalled; an access in the first cycle
                                 after
 ``+test=apb_reset``             ``apb_rst_n`` alone in mid-traffic and mid-access,
-                                then short resets in each cycle around a read
+                                then short resets in each cycle around a read, then
+                                resets that cut short writes to ERRORS
 ``+test=packet``                Packets of other stations, marked by ``det_first``,
                                 with the tracker read in mid-case
 ``+test=edges``                 Slicer and qualification edges, exact negative ties
@@ -129,19 +135,54 @@ Run (plusargs)                  What it shows
                                 fills under long backpressure
 =============================== ====================================================
 
-Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. With
-the reference model inside the testbench the twelve runs take 34.0 to 35.6 s
-one after another on a lightly loaded machine, against 33.9 to 34.9 s before
-(two measurements, each run the best of three). In the bench check of the
-whole sign-off run r13, which runs beside the command's other checks, they
-took 42 s (47 s in run r12, before the model), so the target of 40 s is not
-met there. A profile of the ``backpressure`` run finds 1.4% of the time in
-the model and under 1% in the testbench's own processes, and nearly all the
-rest in the evaluation of the block. The idle waits (300 cycles after
-power-up, 600 after each case's last output and 1,200 at each hold) are about
-2% of the cycles.
-The bench time can therefore come down only with fewer cycles or a faster
-simulation of the block.
+Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
+twelve runs take 909,748 core cycles in all. Run one after another with the
+sign-off command's own build, each the best of three on a shared machine,
+they take 13.4 s, and the command's bench check, run alone with four jobs,
+reports 15.3 s against the budget of 40 s. The previous revision took 990,505
+cycles, 14.2 s and 15.2 s in the same measurements. In the bench check of the
+whole sign-off run r13, beside the command's other checks, its runs took
+42 s. No whole run has been made since, so the margin there is not known.
+
+The cycles came down by removing repeated reads and a long case, without
+dropping a check:
+
+* The ``apb_reset`` run has a case of its own, with one symbol of each stream
+  (31,871 tones, against the 63,744 of ``reset_a`` that it used before).
+* ``reset_a`` and ``apb_reset`` write only their tracker parameters, not the
+  power-up plan again with its read-back (148 accesses fewer each).
+* After the core reset every register is read once, with the demapper
+  stalled, and no longer again in the set-up of ``reset_b`` (142 reads).
+* The tracker's initial state is read in the workload run and at the start of
+  every later case of a run, after a restart or a core reset, rather than at
+  the start of every run (48 reads in each of ten runs).
+
+================== ============== ==========
+Run                Cycles before  Cycles now
+================== ============== ==========
+workload           95,874         95,874
+alone              71,299         69,224
+backpressure       102,639        100,607
+backpressure_short 96,817         94,836
+stream_major       92,286         88,727
+errors             33,410         31,234
+enable             94,072         91,680
+core_reset         82,401         70,045
+apb_reset          76,291         29,065
+packet             91,414         89,253
+edges              46,623         44,706
+gaps               107,379        104,497
+================== ============== ==========
+
+Coverage did not change (2,251 of 2,273 lines and 711 of 728 branches, the
+same points uncovered). A profile of the ``backpressure`` run finds 1.4% of
+the time in the model and under 1% in the testbench's own processes, and
+nearly all the rest in the evaluation of the block. The idle waits that
+remain (300 cycles after power-up, 600 after each case's last output and
+1,200 at each hold) are about 2% of the cycles and were left as they are.
+The bench time can therefore come down further only with fewer cycles of
+traffic or a faster simulation of the block.
+
 No run is longer than about 110,000 cycles, because the gate-level simulation of the final netlist
 runs at about 100 ns of simulated time per second and stops a run after 20
 minutes; the longer backpressure and gaps runs of an earlier revision
@@ -201,6 +242,12 @@ for fills and writer holds, so the skid is refilled while   ``errors``,
 full                                                        ``packet``
 An access in the first cycle after APB resets that start    ``apb_reset``
 in each of ten cycles around a read
+``apb_rst_n`` falls in the setup phase of a write to        ``apb_reset``
+ERRORS, in the first access cycle of one that waits behind
+a read (neither clears its flag), and once the request is
+raised, before and while the core answers (each clears
+its flag); ERRORS is read in the first cycle after each
+reset
 Reads that follow one another with no idle cycle return     ``errors``
 their own registers and last at least five cycles
 Latency 33 cycles (limit 36)                                ``workload``,
@@ -239,12 +286,15 @@ total of 33 cycles exactly, and with this change applied by hand it fails
 there (latency 34).
 
 The unit benches in ``tests/unit/`` were run by hand while the units were
-written and are not part of CI. The register bench passes 595,058 checks after
-its own expectations were corrected to the reset rules of the top. It found
-one weakness that no rule decides: in the APB clock edge after ``apb_rst_n``
-falls, the APB side can still raise a request from what the bus holds, even
-with ``apb_psel`` low. A read raised there changes nothing, but a master that
-leaves ``apb_pwrite`` high through its own reset would reach the core with a
-write it never made. The specification says nothing of the bus during the
-APB reset, so the RTL was left as it is. The Python model's tests run in CI
-(``make model-test``).
+written and are not part of CI. The register bench passes 595,001 checks with
+the APB side of this revision (595,058 before it), after its own expectations
+were corrected to the reset rules of the top. It found
+one weakness: in the APB clock edge after ``apb_rst_n`` falls, the APB side
+could still take an access and raise a request from what the bus held, so a
+write still in its setup phase reached the core. The specification now gives
+the outcome for each phase of an access (APB reset in :doc:`interface`), the
+request to the core falls as soon as ``apb_rst_n`` falls, and the
+``apb_reset`` run checks every phase. On the RTL before that change the run fails with
+``APB reset in cycle 0 of a write (not done by the model): read of 0x008
+gave 0x0000000e, expected 0x0000000f``, and likewise for the write that
+waits behind a read. The Python model's tests run in CI (``make model-test``).

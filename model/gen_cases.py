@@ -139,6 +139,8 @@ def sequential(stream, tones):
 
 # APB lines
 
+PARAMETERS = (pm.PILOT_AMP, pm.QUALIFY, pm.NOISE_SHIFT, pm.Q_PHI, pm.Q_OMEGA, pm.Q_TAP)
+
 def write(block, address, data):
     if not block.write(address, data):
         raise RuntimeError(f"write of {address:#05x} refused")
@@ -149,27 +151,15 @@ def read(block, address):
     return (READ, address, block.read(address))
 
 
-def power_up_reads(block):
-    addresses = [pm.CTRL, pm.STATUS, pm.ERRORS, pm.DROPS, pm.FILLS, pm.PLAN_INFO,
-                 pm.PILOT_AMP, pm.QUALIFY, pm.NOISE_SHIFT, pm.Q_PHI, pm.Q_OMEGA, pm.Q_TAP,
-                 pm.PLAN_NR, pm.PILOT_NP]
-    addresses += [pm.RANGE_BASE + 4 * r for r in range(pm.RANGES)]
-    addresses += [pm.PILOT_BASE + 4 * i for i in range(pm.PILOTS)]
-    addresses += readback_addresses()
-    return [read(block, address) for address in addresses]
-
-
 def readback_addresses():
     return [pm.READBACK_BASE + pm.READBACK_STRIDE * s + 4 * field
             for s in range(pm.STREAMS) for field in range(pm.READBACK_FIELDS)]
 
 
-def setup(block, config=None, power_up=False):
+def setup(block, config=None, plan=True):
     lines = [read(block, pm.STATUS)]
-    if power_up:
-        lines += power_up_reads(block)
     if config is not None:
-        writes = config.writes()
+        writes = [(address, data) for address, data in config.writes() if plan or address in PARAMETERS]
         lines += [write(block, address, data) for address, data in writes]
         lines += [read(block, address) for address, _ in writes]
     lines.append(read(block, pm.PLAN_INFO))
@@ -409,17 +399,47 @@ def reset(root):
     block = pm.Pnt()
     before = Case("reset_a", block, "EHT plan, own tracker parameters, traffic before the reset")
     config = pm.Config(wmin=6, dmax=24, noise_shift=4, q_phi=512, q_omega=8, q_tap=128)
-    before.setup = setup(block, config)
+    before.setup = setup(block, config, plan=False)
     links = channels(before.name, 8)
     before.run(symbol_times(block, links, 2))
     before.save(root, 8)
 
     block.reset()
-    after = Case("reset_b", block, "power-up configuration checked, then traffic")
-    after.setup = setup(block, power_up=True)
+    after = Case("reset_b", block, "traffic on the power-up configuration")
+    after.setup = setup(block)
     links = channels(after.name, 8)
     after.run(symbol_times(block, links, 1))
     return before, after.save(root, 8)
+
+
+# The apb_reset run makes these writes to ERRORS, in this order, with apb_rst_n falling in the
+# given cycle of each (0 is the setup phase); with follows set, the write comes at once after a
+# read.
+APB_RESET_WRITES = [(0, False, pm.OUTSIDE), (1, False, pm.OUTSIDE), (0, True, pm.UNFRAMED),
+                    (1, True, pm.UNFRAMED), (2, True, pm.UNFRAMED), (3, False, pm.MISSING)]
+
+
+def apb_reset(root):
+    block = pm.Pnt()
+    case = Case("apb_reset", block, "EHT plan, one symbol of each stream in turn, four framing faults")
+    config = pm.Config(wmin=6, dmax=24, noise_shift=4, q_phi=512, q_omega=8, q_tap=128)
+    case.setup = setup(block, config, plan=False)
+    links = channels(case.name, 8)
+    symbols = [link.symbol(block.plan, block.config.pilot_amp)[0] for link in links]
+
+    # an unframed tone, a bin outside the plan, a repeat and a gap, all within position 34
+    faulty = list(symbols)
+    faulty[0] = [symbols[0][5]] + symbols[0]
+    faulty[1] = symbols[1][:10] + [(2, 15, 7, -7)] + symbols[1][10:]
+    faulty[2] = symbols[2][:21] + [symbols[2][20]] + symbols[2][21:]
+    faulty[3] = symbols[3][:30] + symbols[3][34:]
+    for s, tones in enumerate(faulty):
+        case.run(sequential(s, tones))
+
+    for cycle, follows, flag in APB_RESET_WRITES:
+        block.apb_reset(cycle, follows, (pm.ERRORS, flag))
+    case.post = [read(block, pm.ERRORS), read(block, pm.DROPS), read(block, pm.FILLS)]
+    return case.save(root, 8)
 
 
 def packet_stations(rng):
@@ -622,18 +642,20 @@ count - 1. Expected tones are listed stream by stream, each stream's symbols in
 order. Bit 47 of a line of ``tones.hex`` is the tone's ``det_first``, which
 only the ``packet`` case sets.
 
-The cases ``errors``, ``enable_a``, ``packet`` and ``gaps`` also have
-``post.hex``, APB lines that the testbench runs after the traffic. The cases
-``packet`` and ``edges`` have ``hold.hex``, where the testbench holds the
-detector and reads the tracker state in mid-case.
+The cases ``errors``, ``enable_a``, ``apb_reset``, ``packet`` and ``gaps``
+also have ``post.hex``, APB lines that the testbench runs after the traffic.
+The cases ``packet`` and ``edges`` have ``hold.hex``, where the testbench
+holds the detector and reads the tracker state in mid-case.
 
 """
 
 README_NOTES = """
 Runs that use two cases clear ``CTRL.ENABLE`` between them and wait for
 ``STATUS.IDLE`` before the second case's set-up lines: ``alone`` is followed
-by ``interlock`` and ``enable_a`` by ``enable_b``. A case that writes its own plan reads every written register
-back before the enable.
+by ``interlock`` and ``enable_a`` by ``enable_b``. A case that writes its own
+plan or parameters reads every written register back before the enable. The
+cases ``reset_a`` and ``apb_reset`` keep the power-up plan and write only the
+parameters.
 
 ``enable_a`` sends one complete symbol on every stream and then part of the
 next (0, 1, 500, 1,992, 2,000, 3,000, 3,983 and 100 tones for streams 0 to 7).
@@ -643,10 +665,18 @@ are in ``expect.hex``. ``enable_b`` writes all 64 pilot entries, with bins
 outside the plan, a repeat and PILOT[45] at bin 2,060, whose bit 9 is clear.
 
 ``reset_a`` programs its own tracker parameters on the EHT plan. Under a core
-reset the testbench checks only the tones that leave before the reset, and
-``reset_b`` then reads every register at its power-up value before it enables
-the block. Under an APB reset alone the core keeps running,
-so all of ``reset_a`` is checked, readback included.
+reset the testbench checks only the tones that leave before the reset, and it
+reads every register at its power-up value before ``reset_b`` enables the
+block.
+
+``apb_reset`` has the same parameters and sends one symbol of each stream in
+turn, so that symbols drain while the next stream arrives. Streams 0 to 3 set
+four ERRORS flags near their start: stream 0 sends position 5 before position
+0 (UNFRAMED), stream 1 bin 2, outside the plan (OUTSIDE), stream 2 repeats
+position 20 (REPEAT) and stream 3 skips positions 30 to 33 (MISSING). The
+core keeps running under APB resets, so the whole case is checked, readback
+included. The testbench clears flags with writes that APB resets cut short,
+and ``post.hex`` reads the flags that the model leaves set.
 
 ``errors`` runs on streams 0 to 3. Stream 0 starts with 1,148 tones of an
 earlier symbol. Its second symbol loses positions 60 to 70 (across the first
@@ -734,7 +764,7 @@ def write_readme(root, cases):
 
 def generate(root):
     cases = [workload(root), *alone(root), *backpressure(root), stream_major(root), errors(root),
-             *enable(root), *reset(root), packet(root), edges(root), gaps(root)]
+             *enable(root), *reset(root), apb_reset(root), packet(root), edges(root), gaps(root)]
     write_readme(root, cases)
     return cases
 

@@ -598,6 +598,22 @@ class Pnt:
         return True
 
     @staticmethod
+    def request_raised(cycle, follows=False):
+        """Whether an access's request to the core is up when apb_rst_n falls in the given
+        cycle of the access (0 is its setup phase). The request is raised at the end of the
+        setup phase, or one cycle later for an access that follows another at once."""
+        return cycle >= (2 if follows else 1)
+
+    def apb_reset(self, cycle, follows=False, write=None):
+        """APB reset in the given cycle of an access, which is never answered. The core still
+        does a write, given as (address, data), whose request was raised before the reset.
+        Returns whether it did."""
+        if write is None or not self.request_raised(cycle, follows):
+            return False
+        self.write(*write)
+        return True
+
+    @staticmethod
     def readback_field(address):
         offset = address - READBACK_BASE
         if 0 <= offset < STREAMS * READBACK_STRIDE and offset % 4 == 0:

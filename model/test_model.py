@@ -152,6 +152,30 @@ def test_errors_clear_on_write_one():
     assert block.read(pm.DROPS) == 2
 
 
+def test_apb_reset_keeps_only_raised_writes():
+    block = make_block()
+    block.push(0, 5, 15, 0, 0)
+    block.push(0, 101, 15, 0, 0)
+    flags = pm.OUTSIDE | pm.UNFRAMED
+
+    # setup phase, and the cycle that waits behind the access before
+    assert not block.apb_reset(0, write=(pm.ERRORS, pm.OUTSIDE))
+    assert not block.apb_reset(0, follows=True, write=(pm.ERRORS, pm.OUTSIDE))
+    assert not block.apb_reset(1, follows=True, write=(pm.ERRORS, pm.OUTSIDE))
+    assert block.read(pm.ERRORS) == flags
+
+    # raised, and raised a cycle later behind another access
+    assert block.apb_reset(1, write=(pm.ERRORS, pm.OUTSIDE))
+    assert block.read(pm.ERRORS) == pm.UNFRAMED
+    assert block.apb_reset(2, follows=True, write=(pm.ERRORS, pm.UNFRAMED))
+    assert block.read(pm.ERRORS) == 0
+
+    # a raised write that the core refuses changes nothing, and a read nothing
+    assert block.apb_reset(3, write=(pm.PILOT_AMP, 7))
+    assert block.read(pm.PILOT_AMP) == 52
+    assert not block.apb_reset(3)
+
+
 # framing
 
 def send(block, stream, plan, positions, rng):
@@ -585,7 +609,7 @@ def test_committed_cases_match_generator():
 def test_case_files_are_consistent():
     committed = os.path.join(gen_cases.ROOT, "tests", "cases")
     names = [name for name in sorted(os.listdir(committed)) if not name.endswith(".rst")]
-    assert len(names) == 14
+    assert len(names) == 15
     for name in names:
         folder = os.path.join(committed, name)
         info = read_hex(os.path.join(folder, "info.hex"))

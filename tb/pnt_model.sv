@@ -768,6 +768,19 @@ package pnt_model_pkg;
       return 1'b0;
     endfunction
 
+    // APB reset in the given cycle of an access (0 is its setup phase), which is never answered.
+    // The request to the core is raised as the setup phase ends, or a cycle later when the
+    // access follows another at once, and the core still does a write whose request is up.
+    // Returns whether it did.
+    function bit apb_reset(input int cycle, input bit follows, input bit write_access,
+                           input logic [11:0] address, input logic [31:0] data);
+      bit error;
+      if (!write_access || cycle < (follows ? 2 : 1))
+        return 1'b0;
+      error = write(address, data);
+      return 1'b1;
+    endfunction
+
     function bit config_mapped(input logic [11:0] word);
       if (word >= ADDR_RANGE && word < ADDR_RANGE + 12'(4 * RANGES))
         return 1'b1;

@@ -167,6 +167,7 @@ module pnt_tb;
   int          hold_count;
   int          readback_count;
   string       case_name;
+  int          cases_loaded;
   int          plan_n;
   int          case_symbols;
   int          symbol_time_cycles;
@@ -645,6 +646,7 @@ module pnt_tb;
     int    total;
 
     case_name = name;
+    cases_loaded++;
     directory = {case_root, "/", name};
     foreach (info_mem[i]) info_mem[i] = '1;
     foreach (setup_mem[i]) setup_mem[i] = '1;
@@ -986,6 +988,13 @@ module pnt_tb;
       apb_expect(readback_address(i), (i % 6 == 4) ? 32'd4096 : 32'd0, 1'b0, what);
   endtask
 
+  // The state after power-up is read in the workload run alone. Every later case of a run
+  // follows a restart or a core reset, and its read shows that the tracker was cleared.
+  task automatic check_case_start_readback(input string what);
+    if (test_name == "workload" || cases_loaded > 1)
+      check_initial_readback(what);
+  endtask
+
   task automatic wait_idle(input string what);
     logic [31:0] data;
     logic        error;
@@ -1059,7 +1068,7 @@ module pnt_tb;
                           input logic alone);
     load_case(name);
     run_lines("setup.hex", setup_count, 1'b0);
-    check_initial_readback({name, " initial readback"});
+    check_case_start_readback({name, " initial readback"});
     start_traffic(gap_percent, single_percent, paced, alone);
     run_holds();
     finish_traffic();
@@ -1189,7 +1198,7 @@ module pnt_tb;
     ready_pattern = READY_ALWAYS;
     load_case(case_override != "" ? case_override : "workload");
     run_lines("setup.hex", setup_count, 1'b0);
-    check_initial_readback("workload initial readback");
+    check_case_start_readback("workload initial readback");
 
     // the pacing clock starts once the block accepts
     while (det_ready !== 1'b1) begin
@@ -1306,7 +1315,7 @@ module pnt_tb;
     ready_percent = 60;
     load_case("enable_a");
     run_lines("setup.hex", setup_count, 1'b0);
-    check_initial_readback("enable_a initial readback");
+    check_case_start_readback("enable_a initial readback");
 
     // first tone that no complete symbol holds
     foreach (count[s]) count[s] = 0;
@@ -1442,6 +1451,75 @@ module pnt_tb;
     run_case("reset_b", 10, 10, 1'b0, 1'b0);
   endtask
 
+  // apb_rst_n falls in the given cycle of a write to ERRORS (0 is its setup phase), just after
+  // the bus has changed, and rises just after an edge two cycles later. With follows set, the
+  // write's setup phase comes at once after a read, so the write waits for that handshake. A
+  // read of ERRORS starts in the first cycle after the reset, and the model says whether the
+  // write was done.
+  task automatic apb_reset_in_write(input int reset_cycle, input logic follows, input logic [4:0] flags);
+    string       what;
+    logic [31:0] want;
+    logic        error;
+    logic        done;
+    int          waits;
+    what = $sformatf("APB reset in cycle %0d of a write", reset_cycle);
+    if (follows)
+      what = {what, " behind a read"};
+
+    @(negedge apb_clk);
+    if (follows) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = REG_PLAN_INFO;
+      apb_pwdata = 32'h0;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waits = 0;
+      do begin
+        @(posedge apb_clk);
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("%s: the read got no pready", what));
+          finish_bench();
+        end
+      end while (!apb_pready);
+      want = model.read(REG_PLAN_INFO, error);
+      if (apb_prdata !== want || apb_pslverr !== error)
+        fail($sformatf("%s: the read gave 0x%08x, expected 0x%08x", what, apb_prdata, want));
+      @(negedge apb_clk);
+    end
+
+    // write, cut short
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_ERRORS;
+    apb_pwdata = {27'd0, flags};
+    for (int k = 0; k < reset_cycle; k++) begin
+      @(posedge apb_clk);
+      if (apb_pready)
+        fail($sformatf("%s: the write was answered before the reset", what));
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+    end
+    #0.3;
+    apb_rst_n = 1'b0;
+    apb_resets++;
+    done = model.apb_reset(reset_cycle, follows, 1'b1, REG_ERRORS, {27'd0, flags});
+    apb_in_reset = 1'b1;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    #1.1;
+    apb_rst_n = 1'b1;
+    apb_in_reset = 1'b0;
+
+    want = model.read(REG_ERRORS, error);
+    apb_expect(REG_ERRORS, want, error, $sformatf("%s (%s by the model)", what, done ? "done" : "not done"));
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] data;
     logic [31:0] plan_info;
@@ -1450,14 +1528,15 @@ module pnt_tb;
 
     ready_pattern = READY_RANDOM;
     ready_percent = 70;
-    load_case(case_override != "" ? case_override : "reset_a");
+    load_case(case_override != "" ? case_override : "apb_reset");
     run_lines("setup.hex", setup_count, 1'b0);
-    check_initial_readback("initial readback");
+    check_case_start_readback("initial readback");
     apb_read(REG_PLAN_INFO, plan_info, error);
     start_traffic(10, 10, 1'b0, 1'b0);
 
-    // reset during the access phase of a STATUS read, with both links moving
-    wait_sent(tone_count * 3 / 5);
+    // reset during the access phase of a STATUS read, with both links moving, once the
+    // case's flags are set
+    wait_sent(tone_count / 2);
     fork
       begin
         apb_access(1'b0, REG_STATUS, 32'h0, data, error, abandoned);
@@ -1510,6 +1589,17 @@ module pnt_tb;
     apb_read(REG_STATUS, data, error);
     if (error || !data[1])
       fail($sformatf("STATUS 0x%08x (pslverr %0b) after the short APB resets", data, error));
+
+    // writes that clear the case's flags, cut short in each cycle up to the core's answer
+    apb_reset_in_write(0, 1'b0, 5'h01);
+    apb_reset_in_write(1, 1'b0, 5'h01);
+    apb_reset_in_write(0, 1'b1, 5'h02);
+    apb_reset_in_write(1, 1'b1, 5'h02);
+    apb_reset_in_write(2, 1'b1, 5'h02);
+    apb_reset_in_write(3, 1'b0, 5'h04);
+    if (drive_next >= tone_count)
+      fail("the traffic ended before the last APB reset");
+    $display("APB resets in writes done after %0d tones in and %0d out", tones_sent, tones_received);
 
     finish_traffic();
     run_lines("post.hex", post_count, 1'b1);
@@ -1566,7 +1656,7 @@ module pnt_tb;
     ready_pattern = READY_LOW;
     load_case(case_override != "" ? case_override : "gaps");
     run_lines("setup.hex", setup_count, 1'b0);
-    check_initial_readback("gaps initial readback");
+    check_case_start_readback("gaps initial readback");
 
     wps = (plan_n + 7) / 8;
     limit = plan_n + 8 * (511 - wps);
@@ -1606,7 +1696,7 @@ module pnt_tb;
     ready_pattern = READY_ALWAYS;
     load_case("interlock");
     run_lines("setup.hex", setup_count, 1'b0);
-    check_initial_readback("interlock initial readback");
+    check_case_start_readback("interlock initial readback");
     stream_tones = 2 * plan_n;
     hold_at = stream_tones - 8;
     start_traffic(0, 0, 1'b0, 1'b0);
@@ -1647,6 +1737,7 @@ module pnt_tb;
 
   initial begin
     cycle = 0;
+    cases_loaded = 0;
     failures = 0;
     last_progress = 0;
     finished = 1'b0;
