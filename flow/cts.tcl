@@ -83,7 +83,7 @@ set register_root [lindex [lmap pin [get_pins -of_objects [get_nets clk] -filter
   if {[string match sram_clock_* [get_full_name [$pin instance]]]} continue
   get_full_name $pin
 }] 0]
-for {set steps 0} {[lindex [sram_clock_leads] 1] < $sram_clock_lead_ff} {incr steps} {
+for {set steps 0} {[lindex [sram_clock_leads] 1] < $sram_clock_lead_ff + $sram_clock_lead_routing} {incr steps} {
   if {$steps == 12} { error "cts: the SRAM branch is no earlier than the registers after 12 delay buffers" }
   set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $register_root] \
     -buffer_name register_clock_delay -net_name register_clock_delay]
@@ -108,4 +108,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_db $build_dir/4_cts.odb
-sram_clock_lead $sram_clock_lead_ff
+sram_clock_lead [expr {$sram_clock_lead_ff + $sram_clock_lead_routing}]

@@ -60,7 +60,7 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 source scripts/sram_clock_lead.tcl
-sram_clock_leads
+sram_clock_lead $sram_clock_lead_ff
 
 # results
 stage_hook finish

@@ -15,6 +15,14 @@ rename set_driving_cell ""
 rename constraints_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# The functional SDC takes the reset synchronizers' release to det_ready, dm_valid and
+# apb_pready out of setup, because the registers behind the port gates are still in reset in
+# that cycle. A timing model keeps no exception, so its clock-to-output arcs would carry the
+# release, and the top would time it. The release flops' clock arcs are left out of the model
+# instead; their paths reach the ports later than the gated registers' at both corners, so the
+# earliest arcs stay as they are. Assertion of the resets keeps its arcs.
+set_disable_timing -from CLK -to QN [get_cells {u_core_reset.release_stage* u_apb_reset.release_stage*} -filter "ref_name =~ DFFASRHQN*"]
+
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/views/pnt_$corner.spef
 read_spef $build_dir/views/pnt_$corner.spef

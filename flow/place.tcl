@@ -18,13 +18,16 @@ estimate_parasitics -placement
 # port buffers
 # test_mode is held by case analysis, which buffer_ports passes over. It also passed over rst_n,
 # whose pin drives the synchronizer's clear directly, so every port left without a buffer gets
-# one here.
+# one here. Timing repair on the reset's recovery path later moved loads back onto the rst_n
+# pin, so these three port nets are kept as they are from here on.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 foreach port {test_mode rst_n apb_rst_n} {
   set net [[ord::get_db_block] findNet $port]
   set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
-  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
+  if {!([llength $loads] == 1 && [string match BUF* [lindex $loads 0]])} {
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+  set_dont_touch [get_nets $port]
 }
 
 # repair and legalization

@@ -168,11 +168,20 @@ set place_density 0.62
 
 # clock tree
 # The SRAM clock pins get their own branch that must lead the registers by at least 75 ps at FF.
+# The tree stage sets the lead on placement wires, and the routed register tree has come out up
+# to 13 ps earlier than that, so the tree stage aims 15 ps higher.
 # The register tree's skew is held to 30 ps, which the port budgets allow at the port registers.
 set sram_clock_lead_ff 75
+set sram_clock_lead_routing 15
 set clock_skew_limit 30
 
 # routing
+# Useful skew after repair on global-route wires: a BUFx2 adds 20 to 50 ps at SS to the clock of
+# the capture registers that it drives. Their outputs must keep 40 ps of setup slack, and the
+# repair that follows takes back what a heavier buffer costs them.
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_output_slack 40
+set skew_ends_max 400
 set signal_layers M2-M7
 set clock_layers M4-M7
 set hold_margin 10
