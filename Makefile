@@ -18,7 +18,7 @@ B := $(BUILD_DIR)
 SETTINGS := flow/settings.tcl flow/pnt_func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth units placed-count floorplan place cts route finish views release-views picture eco signoff early check-floorplan sram-lead FORCE
+.PHONY: all synth units placed-count floorplan place cts route finish views release-views integration-tables picture eco signoff early check-floorplan sram-lead FORCE
 
 all: finish
 
@@ -140,6 +140,10 @@ $(B)/views/pnt_%.lib: $(B)/liberty.stamp
 release-views: views
 	cp $(B)/views/pnt.lef $(B)/views/pnt_SS.lib $(B)/views/pnt_FF.lib views/
 
+# pin and scan chain tables of the integration notes
+integration-tables: $(B)/6_final.def
+	TABLES_DEF=$< openroad -no_init -exit scripts/integration_tables.tcl
+
 # pictures for the README: the layout, and the placed cells by unit
 picture: $(B)/pnt_layout.png $(B)/pnt_units.png
 
@@ -182,7 +186,7 @@ SIGNOFF_FLAGS ?= -j $(THREADS)
 
 signoff: $(B)/6_final.gds views check-floorplan
 	status=0; signoff run signoff/pnt.toml $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) sram-lead check-route check-targets scan-flush reset-x equiv picture && exit $$status
+	$(MAKE) -k sram-lead check-route check-targets scan-flush reset-x equiv picture && exit $$status
 
 FORCE:
 

@@ -14,11 +14,14 @@ and ``make finish`` the GDS as ``build/pnt/6_final.gds``.
 ============================== ================================================
 View                           Content
 ============================== ================================================
-``pnt.lef``                    Abstract: outline, pins, supply pins, and
-                               obstructions over the die on M1 to M7, except the
-                               reserved M7 stripes, which stay open for the top
-``pnt_SS.lib``, ``pnt_FF.lib`` Timing views at the slow and fast corners, each
-                               written in a session of its own corner
+``pnt.lef``                    Abstract: outline, signal pins, the M9 supply
+                               straps as ``VDD`` and ``VSS`` pins, and
+                               obstructions over the whole die on M1 to M9,
+                               except the reserved M7 stripes, which stay open
+                               for the top
+``pnt_SS.lib``, ``pnt_FF.lib`` Timing views of functional mode at the slow and
+                               fast corners, each written in a session of its
+                               own corner
 ``pnt.v``                      Final netlist with scan chains
 ``pnt.spef``                   Extracted parasitics (the kit has one RC set)
 ``pnt_func.sdc``,              The block's constraints by mode
@@ -27,6 +30,54 @@ View                           Content
 
 Timing figures that rest on the SRAM arcs are estimates, because the SRAM's
 Liberty view is typical only; its arcs carry a 10% derate at both corners.
+
+Unless a line names another source, the figures on this page were measured on
+the layout of commit 6ca3551 (the database, DEF and views of one ``make
+views``).
+
+Timing with the views
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views hold functional mode only. They are written with ``scan_en``
+and ``test_mode`` at 0, so those two pins have no arcs and scan shift must be
+timed on the netlist with ``pnt_scan_shift.sdc``. The six inputs that the block
+never reads (``apb_paddr[1:0]`` and ``apb_pwdata[31:28]``) have no arcs either,
+and the resets have setup arcs only. The ``area`` of the cell (71,311 um2) is
+the cell area, so take the outline from the abstract. Each view also carries
+minimum and maximum clock tree arcs on both clocks, which span from the SRAM
+branch, the earliest sink, to the latest register (249 and 440 ps for a
+rising ``clk`` at SS). The minimum period of ``clk`` in a view is the block's
+worst internal path. On this layout it is 710.7 ps at SS, 16.7 ps over the
+period, and the top's timer reports it at the block's clock pin.
+
+Time the views with propagated clocks, and clock the top's port registers at
+the block's insertion delay (see Clocks and resets). With ideal clocks,
+OpenSTA takes the minimum clock tree arc off every ``clk`` arc, which is about
+180 ps less than the registers' own insertion at SS. The input slack of
+``clk`` ports then comes out about 210 ps too high (+218 ps at the detector
+inputs at SS, where the flat netlist gives +7 ps).
+
+Even with propagated clocks, the views differ from the flat netlist at a few
+ports, so we time those ports flat (netlist, SPEF and ``pnt_func.sdc``):
+
+* At the ``clk`` inputs the views give 19 to 35 ps more slack than the flat
+  netlist (detector inputs +42 against +7 ps setup at SS, and +52 against
+  +31 ps hold at FF). The SDC counts an input budget from a reference
+  register, whose arrival is taken late for setup and early for hold with the
+  5% derate, about 35 ps from the mean at SS. A top that clocks its port
+  registers at the mean insertion counts from the mean, so it should keep
+  about 35 ps in hand at these ports.
+* The late arcs to ``det_ready``, ``dm_valid`` and ``apb_pready`` are the
+  reset release paths that ``pnt_func.sdc`` sets false for setup, because a
+  view cannot keep an exception on an inner cell. Under a top they give
+  ``det_ready`` -10 ps and ``dm_valid[0]`` -7 ps at SS, where the flat
+  netlist with the SDC gives +176 and +197 ps. Timed flat without the
+  exception, the release paths give the same -11 and -8 ps, and the SDC
+  gives the reason why they need no setup check.
+
+The other ports agree within 12 ps, and the output hold checks within 7 ps.
+OpenSTA 3.1.0 reads and times the views, but its ``report_lib_cell`` ends in a
+segmentation fault on their clock tree arcs.
 
 Placement in the top
 --------------------
@@ -40,18 +91,72 @@ input registers close to those edges: the block's budgets leave 280 ps
 (detector) and 310 ps (demapper) outside the block, counted from the mean
 clock arrival at the block's registers.
 
-The block routes signals on M1 to M7 and keeps one M7 track in three free in
-stripes of 3.2 um every 9.6 um, starting at the west edge of the die, for the
-top's converter sample buses. The top may route over the block on those
-stripes and on M8 and M9 between the block's straps.
+The pins by interface, from the final DEF (``scripts/integration_tables.tcl``
+writes this table and the scan table below):
+
+============= =================== ==== ===== ===== ======================
+Interface     Ports               Pins Edge  Layer Position (um)
+============= =================== ==== ===== ===== ======================
+Detector link det_*               99   west  M4    y = 97.020 to 122.748
+Demapper link dm_*                97   east  M4    y = 101.148 to 119.484
+Core clock    clk                 1    south M5    x = 206.268
+Core reset    rst_n               1    south M5    x = 203.100
+APB clock     apb_clk             1    south M5    x = 201.948
+APB reset     apb_rst_n           1    south M5    x = 202.524
+APB           apb_p*              81   south M5    x = 5.052 to 210.588
+Scan chains   scan_in*, scan_out* 32   south M5    x = 5.628 to 195.612
+Test control  scan_en, test_mode  2    south M5    x = 202.908 to 209.532
+============= =================== ==== ===== ===== ======================
+
+Positions are pin centres from the die origin. South pins are 0.024 um wide
+and 0.084 um deep, edge pins are the same turned by 90 degrees.
+
+The block routes signals on M1 to M7 and keeps one M7 track in three free for
+the top's converter sample buses. The M7 power straps stand in the part of
+every other period that the block keeps. In x from the die origin:
+
+=================== ============= ======== ======== =====
+M7 shapes           First (um)    Width    Pitch    Count
+=================== ============= ======== ======== =====
+Reserved stripes    0.000         3.200    9.600    43
+``VSS`` straps      5.584         0.544    19.200   22
+``VDD`` straps      6.672         0.544    19.200   22
+=================== ============= ======== ======== =====
+
+The last stripe spans 403.2 to 406.4 um, and every stripe runs over the full
+height of the die. The abstract's M7 obstructions cover the other 6.4 um of
+each period (66.6% of the width), and none of them overlaps a stripe. The top
+may route over the block on those stripes only, since the abstract obstructs
+M1 to M6, M8 and M9 over the whole die.
 
 Clocks and resets
 -----------------
 
 ``clk`` is the 1.44 GHz core clock and ``apb_clk`` the 200 MHz APB clock; the
 two are asynchronous and the block crosses between them only through its own
-synchronizers. The timing views model the block's clock tree, so the top
-balances its own registers against the insertion delay that the views give.
+synchronizers. The top balances its own registers against the block's
+insertion delay, measured from the clock port to the register clock pins:
+
+======== ====== ============== ================== ==================
+Clock    Corner Register mean  Registers, range   SRAM clock pins
+======== ====== ============== ================== ==================
+clk      SS     431.7 ps       386.6 to 480.4 ps  268.4 to 293.4 ps
+clk      FF     272.3 ps       243.8 to 303.7 ps  181.4 to 203.7 ps
+apb_clk  SS     129.9 ps       116.8 to 142.2 ps  none
+apb_clk  FF     75.7 ps        68.6 to 83.1 ps    none
+======== ====== ============== ================== ==================
+
+They were measured on the routed database with the SPEF of each corner, in
+one session a corner, with ``pnt_func.sdc`` and propagated clocks, so they
+include the SDC's BUFx4 driver at the clock port (9 to 11 ps at SS). The
+mean is taken over the midpoints of early and late arrival at the 31,100
+registers of ``clk`` and the 86 of ``apb_clk``, as the block's port budgets
+count it, and the range runs from the earliest early to the latest late
+arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
+by 138.3 ps at SS and 68.6 ps at FF (``scripts/sram_clock_lead.tcl`` on the
+hand-off SPEFs), so on this layout it misses its target of 75 ps at FF. The
+SRAM columns and the lead are estimates, because the SRAM's clock pin is
+typical only.
 
 ``rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time
 without a clock. Each resets its own domain: a core reset clears the whole
@@ -64,13 +169,45 @@ either reset ends is served.
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 um at a pitch of 5.6
-um (one pair per pitch), which are the block's supply pins. The block's static
-IR drop was computed with bumps of each rail 50 um apart, VSS offset from VDD by
-half a pitch, each with a 16 um pad that feeds the M9 straps of its net under
-it; the figure is in the README. The specification's 3% per rail is shared
-between the levels, so the top's own drop must fit in what the block leaves of
-it.
+The supplies are ``VDD`` and ``VSS`` on M9 straps, which are the block's
+supply pins, over M8 straps of the same pattern. Both layers carry one pair
+per pitch, ``VSS`` first, and reach the die edge:
+
+===== ========== ============ ================ ===== ===== =====
+Layer Direction  Net          First centre     Width Pitch Count
+===== ========== ============ ================ ===== ===== =====
+M9    vertical   ``VSS``      x = 4.16 um      1.6   5.6   73
+M9    vertical   ``VDD``      x = 6.96 um      1.6   5.6   73
+M8    horizontal ``VSS``      y = 4.16 um      1.6   5.6   52
+M8    horizontal ``VDD``      y = 6.96 um      1.6   5.6   52
+===== ========== ============ ================ ===== ===== =====
+
+The block's static IR drop was computed with the flip-chip bumps that
+``scripts/power_sources.tcl`` places and ``signoff/pnt.toml`` lists as feed
+points. The bumps of each rail are 50 um apart, and ``VSS`` is offset from
+``VDD`` by half a pitch in both directions:
+
+====== ====================================================== =====
+Rail   Bump centres (um)                                      Bumps
+====== ====================================================== =====
+VDD    x = 25 + 50 i (i = 0 to 7), y = 25 + 50 j (j = 0 to 5) 48
+VSS    x = 50 + 50 i (i = 0 to 7), y = 50 + 50 j (j = 0 to 4) 40
+====== ====================================================== =====
+
+Each bump has a 16 um pad that lands on the M9 straps of its net under it
+(three, or two for the ``VSS`` bumps at x = 400 um), and each strap is fed at
+the pad's centre line and 6 um above and below. With 8 mW per SRAM and the
+workload's power at TT (0.70 V), the sign-off command's IR check found a drop
+of 1.31% on ``VDD`` (9.2 mV) and 1.76% on ``VSS`` (12.3 mV). The
+specification's 3% per rail is shared between the levels, so the top's drop
+from its supply to these bumps must stay within 1.69% (11.8 mV) on ``VDD``
+and 1.24% (8.7 mV) on ``VSS``. A top that feeds the block through fewer or
+other bumps must compute the block's drop again. These IR figures are
+estimates, because the SRAM's power view is typical only.
+
+On the workload of the testbench the sign-off command's power check gives
+269.1 mW at TT, of which 192.3 mW are the SRAMs, 23.1 mW the clock network and
+2.8 mW leakage. That figure is an estimate for the same reason.
 
 Test
 ----
@@ -83,6 +220,53 @@ south edge. Every scan flip-flop stores the complement of its scan input
 ``test_mode`` at 1 and both clocks at up to 100 MHz; ``test_mode`` also hands
 both resets straight to their pins. Clock gates are transparent while
 ``scan_en`` is 1.
+
+The chains were walked in the final DEF from ``scan_out`` back to ``scan_in``.
+A bit leaves ``scan_out`` inverted when the flip-flops and the inverters of the
+shift path add up to an odd count. The inverters come from buffering of the
+flip-flops' outputs, and are always in pairs:
+
+===== ======= ========== ========= ========================
+Chain Clock   Flip-flops Inverters scan_out against scan_in
+===== ======= ========== ========= ========================
+0     clk     2073       166       inverted
+1     clk     2073       218       inverted
+2     clk     2073       586       inverted
+3     clk     2073       266       inverted
+4     clk     2074       164       same
+5     clk     2073       120       inverted
+6     clk     2073       272       inverted
+7     clk     2073       164       inverted
+8     clk     2073       104       inverted
+9     clk     2074       64        same
+10    clk     2073       114       inverted
+11    clk     2073       208       inverted
+12    clk     2073       294       inverted
+13    clk     2074       234       same
+14    clk     2073       108       inverted
+15    apb_clk 83         2         inverted
+===== ======= ========== ========= ========================
+
+Measured figures
+----------------
+
+============================ ============= =====================================
+Figure                       Value         Source
+============================ ============= =====================================
+Latency, last tone in to     33 cycles     Testbench workload run
+first tone out                             (``+test=workload``, the line
+                                           ``FIGURE latency_cycles``), RTL of
+                                           commit 6ca3551
+Drain of a buffered symbol   15,937 cycles Same run (``FIGURE drain_cycles``):
+of all eight streams                       31,872 tones at two lanes, 2.0 tones
+                                           a cycle, no input stall
+SLVT share of cells          33.0%         ``make check-targets`` on the layout
+                                           of commit 6ca3551 (57,297 of 173,613
+                                           cells)
+============================ ============= =====================================
+
+The specification allows 36 cycles of latency and 35% SLVT. The drain bound of
+the sign-off goal is 32,350 lane cycles, and two lanes use 31,874.
 
 Programming
 -----------
