@@ -18,7 +18,7 @@ B := $(BUILD_DIR)
 SETTINGS := flow/settings.tcl flow/pnt_func.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth units placed-count floorplan place cts route finish views release-views integration-tables picture eco signoff early check-floorplan sram-lead FORCE
+.PHONY: all synth units placed-count floorplan place cts route finish views release-views integration-tables clock-insertion picture eco signoff early check-floorplan sram-lead FORCE
 
 all: finish
 
@@ -143,6 +143,12 @@ release-views: views
 # pin and scan chain tables of the integration notes
 integration-tables: $(B)/6_final.def
 	TABLES_DEF=$< openroad -no_init -exit scripts/integration_tables.tcl
+
+# clock insertion delay at SS and FF for the integration notes, one session a corner
+clock-insertion: $(B)/views/pnt_SS.lib $(B)/views/pnt_FF.lib
+	for corner in SS FF; do \
+	  CORNER=$$corner SPEF=$(B)/views/pnt_$$corner.spef $(run_layout) scripts/clock_insertion.tcl | grep "^insertion" || exit 1; \
+	done
 
 # pictures for the README: the layout, and the placed cells by unit
 picture: $(B)/pnt_layout.png $(B)/pnt_units.png

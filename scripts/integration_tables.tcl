@@ -11,6 +11,22 @@ read_def $::env(TABLES_DEF)
 set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }
 
+# The clock port of a routed register, back through the tree, the SRAM lead buffers, skew
+# buffers and clock gates, which can be more stages than the flow's own trace allows.
+proc chain_clock {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "no clock port behind [$net getName]" }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A} && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net eq ""} { error "no clock port behind [[$driver getInst] getName]" }
+  }
+  error "no clock port within 64 stages"
+}
+
 proc rst_table {header rows} {
   set widths [lmap cell $header { string length $cell }]
   foreach row $rows {
@@ -98,7 +114,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr flops
       set first [$inst getName]
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match INV* $master] || [string match CKINVDC* $master]} {
       incr inverters
       set net [[$inst findITerm A] getNet]
     } elseif {[string match BUF* $master] || [string match HB* $master]} {
@@ -109,7 +125,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$net eq "NULL"} { error "chain $chain: open scan path at [$inst getName]" }
   }
   if {$stages == 100000} { error "chain $chain: no way back to scan_in" }
-  set domain [clock_port [[[$block findInst $first] findITerm CLK] getNet]]
+  set domain [chain_clock [[[$block findInst $first] findITerm CLK] getNet]]
   set inversions [expr {$flops + $inverters}]
   lappend rows [list $chain $domain $flops $inverters [expr {$inversions % 2 ? "inverted" : "same"}]]
 }
