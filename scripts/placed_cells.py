@@ -38,8 +38,8 @@ added_kinds = [
     ('hold buffers',           r'hold\d+',                                         r'BUF'),
     ('repair buffers',         r'(rebuffer|load_slew)\d+',                         r'(BUF|INV)'),
     ('repair logic',           r'remap\d+',                                       r'(?!DFF|SDF|ICG|TIE)'),
-    ('clock tree',             r'clkbuf_(leaf_)?\d+_\w+|sram_clock_\w+|register_clock_delay\d+', r'BUF'),
-    ('port buffers',           r'(input|output)\d+',                               r'BUF'),
+    ('clock tree',             r'clkbuf_(leaf_)?\d+_\w+|sram_clock_\w+|register_clock_delay\d+|useful_skew\d+', r'BUF'),
+    ('port buffers',           r'(input|output)\d+|(test_mode|rst_n|apb_rst_n)_buffer\d*', r'BUF'),
     ('tie cells',              r'.+_\d+',                                          r'TIE(HI|LO)'),
 ]
 
