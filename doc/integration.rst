@@ -9,7 +9,10 @@ Hand-off views
 --------------
 
 ``make views`` writes them from the routed database into ``build/pnt/views/``,
-and ``make finish`` the GDS as ``build/pnt/6_final.gds``.
+and ``make finish`` the GDS, with fill, as ``build/pnt/6_final.gds``. The
+released abstract and the two Liberty views are also committed in ``views/``
+(``make release-views`` copies them there), and the sign-off compares them
+with the ones just built. The GDS, netlist and SPEF are built, not committed.
 
 ============================== ================================================
 View                           Content
@@ -32,8 +35,8 @@ Timing figures that rest on the SRAM arcs are estimates, because the SRAM's
 Liberty view is typical only; its arcs carry a 10% derate at both corners.
 
 Unless a line names another source, the figures on this page were measured on
-the layout of commit 6ca3551 (the database, DEF and views of one ``make
-views``).
+the released layout, which commit 5853e7f builds and the release run r17
+signed off (the database, DEF and views of one ``make views``).
 
 Timing with the views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -42,40 +45,47 @@ The Liberty views hold functional mode only. They are written with ``scan_en``
 and ``test_mode`` at 0, so those two pins have no arcs and scan shift must be
 timed on the netlist with ``pnt_scan_shift.sdc``. The six inputs that the block
 never reads (``apb_paddr[1:0]`` and ``apb_pwdata[31:28]``) have no arcs either,
-and the resets have setup arcs only. The ``area`` of the cell (71,311 um2) is
+and the resets have setup arcs only. The ``area`` of the cell (71,568 um2) is
 the cell area, so take the outline from the abstract. Each view also carries
 minimum and maximum clock tree arcs on both clocks, which span from the SRAM
-branch, the earliest sink, to the latest register (249 and 440 ps for a
+branch, the earliest sink, to the latest register (242 and 485 ps for a
 rising ``clk`` at SS). The minimum period of ``clk`` in a view is the block's
-worst internal path. On this layout it is 710.7 ps at SS, 16.7 ps over the
-period, and the top's timer reports it at the block's clock pin.
+worst internal path, 687.5 ps at SS, which the top's timer checks at the
+block's clock pin.
 
 Time the views with propagated clocks, and clock the top's port registers at
 the block's insertion delay (see Clocks and resets). With ideal clocks,
 OpenSTA takes the minimum clock tree arc off every ``clk`` arc, which is about
-180 ps less than the registers' own insertion at SS. The input slack of
+200 ps less than the registers' own insertion at SS. The input slack of
 ``clk`` ports then comes out about 210 ps too high (+218 ps at the detector
-inputs at SS, where the flat netlist gives +7 ps).
+inputs at SS on the layout of commit 6ca3551, where the flat netlist gave
++7 ps).
 
 Even with propagated clocks, the views differ from the flat netlist at a few
 ports, so we time those ports flat (netlist, SPEF and ``pnt_func.sdc``):
 
-* At the ``clk`` inputs the views give 19 to 35 ps more slack than the flat
-  netlist (detector inputs +42 against +7 ps setup at SS, and +52 against
-  +31 ps hold at FF). The SDC counts an input budget from a reference
+* At the ``clk`` inputs the views give 21 to 35 ps more slack than the flat
+  netlist (detector inputs +42 against +8 ps setup at SS and +57 against
+  +32 ps hold at FF, ``dm_ready`` +35 against +1 ps setup at SS). The SDC counts an input budget from a reference
   register, whose arrival is taken late for setup and early for hold with the
   5% derate, about 35 ps from the mean at SS. A top that clocks its port
   registers at the mean insertion counts from the mean, so it should keep
   about 35 ps in hand at these ports.
-* The late arcs to ``det_ready``, ``dm_valid`` and ``apb_pready`` are the
-  reset release paths that ``pnt_func.sdc`` sets false for setup, because a
-  view cannot keep an exception on an inner cell. Under a top they give
-  ``det_ready`` -10 ps and ``dm_valid[0]`` -7 ps at SS, where the flat
-  netlist with the SDC gives +176 and +197 ps. Timed flat without the
-  exception, the release paths give the same -11 and -8 ps, and the SDC
-  gives the reason why they need no setup check.
+* ``pnt_func.sdc`` takes the reset synchronizers' release to ``det_ready``,
+  ``dm_valid`` and ``apb_pready`` out of setup, and a view keeps no exception,
+  so the views are written without the release flops' clock arcs. Their
+  paths reach those ports later than the gated registers' at both corners
+  (the earliest arrival at ``det_ready`` at FF is 444 ps through the release
+  flop against 384 ps through its register), so the hold arcs are those of
+  the registers. Under a top ``det_ready`` keeps +167 ps of setup at SS. Views
+  written with those arcs gave -10 ps there on the layout of commit 6ca3551.
+* The resets are bounded by a maximum delay in the SDC, which a view cannot
+  carry either, so time ``rst_n`` and ``apb_rst_n`` flat.
 
-The other ports agree within 12 ps, and the output hold checks within 7 ps.
+The other ports agree within 11 ps, and the output hold checks within 6 ps.
+The flat netlist with the hand-off SPEF gives +1.0 ps of setup at SS (at
+``dm_ready``) and +9.3 ps of hold at FF in plain OpenSTA, against +4.8 ps and
++8.9 ps in the sign-off's slack check, which extracts its own parasitics.
 OpenSTA 3.1.0 reads and times the views, but its ``report_lib_cell`` ends in a
 segmentation fault on their clock tree arcs.
 
@@ -140,23 +150,22 @@ insertion delay, measured from the clock port to the register clock pins:
 ======== ====== ============== ================== ==================
 Clock    Corner Register mean  Registers, range   SRAM clock pins
 ======== ====== ============== ================== ==================
-clk      SS     431.7 ps       386.6 to 480.4 ps  268.4 to 293.4 ps
-clk      FF     272.3 ps       243.8 to 303.7 ps  181.4 to 203.7 ps
-apb_clk  SS     129.9 ps       116.8 to 142.2 ps  none
-apb_clk  FF     75.7 ps        68.6 to 83.1 ps    none
+clk      SS     455.9 ps       409.1 to 520.2 ps  255.1 to 282.0 ps
+clk      FF     287.1 ps       257.7 to 327.5 ps  173.9 to 197.5 ps
+apb_clk  SS     130.0 ps       117.0 to 141.9 ps  none
+apb_clk  FF     75.8 ps        68.8 to 82.8 ps    none
 ======== ====== ============== ================== ==================
 
 They were measured on the routed database with the SPEF of each corner, in
-one session a corner, with ``pnt_func.sdc`` and propagated clocks, so they
+one session a corner (``make clock-insertion``), with ``pnt_func.sdc`` and propagated clocks, so they
 include the SDC's BUFx4 driver at the clock port (9 to 11 ps at SS). The
 mean is taken over the midpoints of early and late arrival at the 31,100
 registers of ``clk`` and the 86 of ``apb_clk``, as the block's port budgets
 count it, and the range runs from the earliest early to the latest late
 arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
-by 138.3 ps at SS and 68.6 ps at FF (``scripts/sram_clock_lead.tcl`` on the
-hand-off SPEFs), so on this layout it misses its target of 75 ps at FF. The
-SRAM columns and the lead are estimates, because the SRAM's clock pin is
-typical only.
+by 173.3 ps at SS and 89.0 ps at FF (``make sram-lead``, on the sign-off's
+parasitics), against its target of 75 ps at FF. The SRAM columns and the lead
+are estimates, because the SRAM's clock pin is typical only.
 
 ``rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time
 without a clock. Each resets its own domain: a core reset clears the whole
@@ -229,21 +238,21 @@ flip-flops' outputs, and are always in pairs:
 ===== ======= ========== ========= ========================
 Chain Clock   Flip-flops Inverters scan_out against scan_in
 ===== ======= ========== ========= ========================
-0     clk     2073       166       inverted
-1     clk     2073       218       inverted
-2     clk     2073       586       inverted
-3     clk     2073       266       inverted
-4     clk     2074       164       same
-5     clk     2073       120       inverted
-6     clk     2073       272       inverted
-7     clk     2073       164       inverted
-8     clk     2073       104       inverted
-9     clk     2074       64        same
-10    clk     2073       114       inverted
-11    clk     2073       208       inverted
-12    clk     2073       294       inverted
-13    clk     2074       234       same
-14    clk     2073       108       inverted
+0     clk     2073       180       inverted
+1     clk     2073       198       inverted
+2     clk     2073       582       inverted
+3     clk     2073       264       inverted
+4     clk     2074       168       same
+5     clk     2073       122       inverted
+6     clk     2073       244       inverted
+7     clk     2073       188       inverted
+8     clk     2073       114       inverted
+9     clk     2074       66        same
+10    clk     2073       110       inverted
+11    clk     2073       216       inverted
+12    clk     2073       260       inverted
+13    clk     2074       244       same
+14    clk     2073       118       inverted
 15    apb_clk 83         2         inverted
 ===== ======= ========== ========= ========================
 
@@ -255,13 +264,13 @@ Figure                       Value         Source
 ============================ ============= =====================================
 Latency, last tone in to     33 cycles     Testbench workload run
 first tone out                             (``+test=workload``, the line
-                                           ``FIGURE latency_cycles``), RTL of
-                                           commit 6ca3551
+                                           ``FIGURE latency_cycles``), in the
+                                           release run r17
 Drain of a buffered symbol   15,937 cycles Same run (``FIGURE drain_cycles``):
 of all eight streams                       31,872 tones at two lanes, 2.0 tones
                                            a cycle, no input stall
-SLVT share of cells          33.0%         ``make check-targets`` on the layout
-                                           of commit 6ca3551 (57,297 of 173,613
+SLVT share of cells          33.0%         ``make check-targets`` on the
+                                           released layout (58,196 of 176,336
                                            cells)
 ============================ ============= =====================================
 

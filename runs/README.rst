@@ -23,6 +23,8 @@ r10     5523c13   route, final  +6.05     0          +1.37    0        0     172
 r11     0369288   sign-off      +17.0     0          +9.3     0        0     172,722  r11_signoff
 r12     bae2d9f   sign-off      +8.0      0          +9.0     0        0     172,055  r12_signoff
 r13     e4c939a   sign-off      +8.0      0          +9.0     0        0     172,055  r13_signoff
+r14     5853e7f   sign-off      +4.8      0          +8.9     0        0     176,352  r14_closure
+r15     f414567   placement     +1.9      0          --       --       --    --       r15_ingress
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by

@@ -28,7 +28,8 @@ the launch register 50 to 75 ps after the capture register (456 against
 the routed database with the sign-off parasitics (``make eco``) gained 0.1 ps,
 as in r08: the paths are already SLVT and short of logic to resize. A looser
 skew bound let the tree builder balance differently, but it found nothing to
-gain by skew on purpose (CTS-0911), and the sign-off still missed.
+gain by skew on purpose (its report is in tools/log_excerpts.rst), and the
+sign-off still missed.
 
 The route stage now gives the tree skew on purpose where it is missing: after
 repair on global-route wires, each register at a failing end whose own
