@@ -206,16 +206,16 @@ VSS    x = 50 + 50 i (i = 0 to 7), y = 50 + 50 j (j = 0 to 4) 40
 Each bump has a 16 um pad that lands on the M9 straps of its net under it
 (three, or two for the ``VSS`` bumps at x = 400 um), and each strap is fed at
 the pad's centre line and 6 um above and below. With 8 mW per SRAM and the
-workload's power at TT (0.70 V), the sign-off command's IR check found a drop
-of 1.31% on ``VDD`` (9.2 mV) and 1.76% on ``VSS`` (12.3 mV). The
-specification's 3% per rail is shared between the levels, so the top's drop
-from its supply to these bumps must stay within 1.69% (11.8 mV) on ``VDD``
-and 1.24% (8.7 mV) on ``VSS``. A top that feeds the block through fewer or
+workload's power at TT (0.70 V), the sign-off command's IR check in the
+release run r17 found a drop of 1.24% on ``VDD`` (8.7 mV) and 1.83% on
+``VSS`` (12.8 mV). The specification's 3% per rail is shared between the
+levels, so the top's drop from its supply to these bumps must stay within
+1.76% (12.3 mV) on ``VDD`` and 1.17% (8.2 mV) on ``VSS``. A top that feeds the block through fewer or
 other bumps must compute the block's drop again. These IR figures are
 estimates, because the SRAM's power view is typical only.
 
 On the workload of the testbench the sign-off command's power check gives
-269.1 mW at TT, of which 192.3 mW are the SRAMs, 23.1 mW the clock network and
+269.7 mW at TT, of which 192.3 mW are the SRAMs, 23.2 mW the clock network and
 2.8 mW leakage. That figure is an estimate for the same reason.
 
 Test

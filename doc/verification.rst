@@ -141,8 +141,10 @@ sign-off command's own build, each the best of three on a shared machine,
 they take 13.4 s, and the command's bench check, run alone with four jobs,
 reports 15.3 s against the budget of 40 s. The previous revision took 990,505
 cycles, 14.2 s and 15.2 s in the same measurements. In the bench check of the
-whole sign-off run r13, beside the command's other checks, its runs took
-42 s. No whole run has been made since, so the margin there is not known.
+whole release run r17, beside the command's other checks, the runs took
+16.0 s. In that of run r13 the previous revision's runs took 42 s; the cause
+of that spread was not found, since the same runs now take 15 to 16 s in
+every measurement.
 
 The cycles came down by removing repeated reads and a long case, without
 dropping a check:
