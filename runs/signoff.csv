@@ -9,13 +9,13 @@ pnt,cell_area_um2,27537.4
 pnt,core_area_um2,119043
 pnt,die_area_um2,122085
 pnt,drain_lane_cycles,31874
-pnt,excepted_endpoints,9814
+pnt,excepted_endpoints,9822
 pnt,exceptions,19
-pnt,hold_slack_ns,0.00899
+pnt,hold_slack_ns,0.008939
 pnt,max_delays_ns,15.694
 pnt,period_ns,0.694
 pnt,power_mw,269.734
-pnt,setup_slack_ns,0.008009
+pnt,setup_slack_ns,0.004766
 pnt,synth_cells,145365
-pnt,timed_endpoints,136324
+pnt,timed_endpoints,136329
 pnt,wire_length_um,1.49274e+06
