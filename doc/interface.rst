@@ -150,35 +150,35 @@ enable is refused. PLAN_NR reads back as written, and values above 16 count as
 ``apb_pslverr``. A write marked *idle* is done only while STATUS.IDLE is set;
 otherwise nothing changes and the access completes with ``apb_pslverr``.
 
-=========== ================ ====== ======== =====================================================
-Address     Name             Access Reset    Fields
-=========== ================ ====== ======== =====================================================
-0x000       CTRL             rw              [0] ENABLE. Setting it is refused (pslverr) while
-                                             the plan's N is outside 2,048 to 4,000, or while
-                                             the core is not idle.
-0x004       STATUS           ro              [0] IDLE, [1] ENABLE as set
-0x008       ERRORS           rw1c            Sticky flags: [0] OUTSIDE, [1] UNFRAMED, [2] MISSING,
-                                             [3] REPEAT, [4] PARTIAL. Writing 1 clears a flag.
-0x00C       DROPS            ro     0        [15:0] dropped tones, saturating
-0x010       FILLS            ro     0        [15:0] zero tones inserted, saturating
-0x014       PLAN_INFO        ro              [11:0] N, [24:16] WPS
-0x020       PILOT_AMP        idle   52       [5:0] pilot amplitude in units of 64 (3,328)
-0x024       QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 64)
-0x028       NOISE_SHIFT      idle   3        [2:0]
-0x02C       Q_PHI            idle   1024     [15:0]
-0x030       Q_OMEGA          idle   16       [15:0]
-0x034       Q_TAP            idle   256      [15:0]
-0x03C       PLAN_NR          idle   8        [4:0] number of ranges, 1 to 16
-0x080+4r    RANGE[r]         idle   plan     [11:0] START, [27:16] STOP, r = 0 to 15
-0x100       PILOT_NP         idle   64       [6:0] number of pilots, 0 to 64
-0x200+4i    PILOT[i]         idle   plan     [11:0] pilot bin, i = 0 to 63, ascending
-0x400+32s+0 PHASE[s]         ro     0        [15:0] phase of stream s (top 16 bits of phi)
-0x400+32s+4 RATE[s]          ro     0        [23:0] omega, sign-extended to 32 bits
-0x400+32s+8 TAP_MINUS[s]     ro     0        [15:0] TM real, [31:16] TM imaginary
-0x400+32s+C TAP_PLUS[s]      ro     0        [15:0] TP real, [31:16] TP imaginary
-0x400+32s+10 NOISE[s]        ro     4096     [15:0] SIGMA2
-0x400+32s+14 SYMBOLS[s]      ro     0        [15:0] updates since the enable or packet start
-=========== ================ ====== ======== =====================================================
+============ ================ ====== ======== =====================================================
+Address      Name             Access Reset    Fields
+============ ================ ====== ======== =====================================================
+0x000        CTRL             rw              [0] ENABLE. Setting it is refused (pslverr) while
+                                              the plan's N is outside 2,048 to 4,000, or while
+                                              the core is not idle.
+0x004        STATUS           ro              [0] IDLE, [1] ENABLE as set
+0x008        ERRORS           rw1c            Sticky flags: [0] OUTSIDE, [1] UNFRAMED, [2] MISSING,
+                                              [3] REPEAT, [4] PARTIAL. Writing 1 clears a flag.
+0x00C        DROPS            ro     0        [15:0] dropped tones, saturating
+0x010        FILLS            ro     0        [15:0] zero tones inserted, saturating
+0x014        PLAN_INFO        ro              [11:0] N, [24:16] WPS
+0x020        PILOT_AMP        idle   52       [5:0] pilot amplitude in units of 64 (3,328)
+0x024        QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 64)
+0x028        NOISE_SHIFT      idle   3        [2:0]
+0x02C        Q_PHI            idle   1024     [15:0]
+0x030        Q_OMEGA          idle   16       [15:0]
+0x034        Q_TAP            idle   256      [15:0]
+0x03C        PLAN_NR          idle   8        [4:0] number of ranges, 1 to 16
+0x080+4r     RANGE[r]         idle   plan     [11:0] START, [27:16] STOP, r = 0 to 15
+0x100        PILOT_NP         idle   64       [6:0] number of pilots, 0 to 64
+0x200+4i     PILOT[i]         idle   plan     [11:0] pilot bin, i = 0 to 63, ascending
+0x400+32s+0  PHASE[s]         ro     0        [15:0] phase of stream s (top 16 bits of phi)
+0x400+32s+4  RATE[s]          ro     0        [23:0] omega, sign-extended to 32 bits
+0x400+32s+8  TAP_MINUS[s]     ro     0        [15:0] TM real, [31:16] TM imaginary
+0x400+32s+C  TAP_PLUS[s]      ro     0        [15:0] TP real, [31:16] TP imaginary
+0x400+32s+10 NOISE[s]         ro     4096     [15:0] SIGMA2
+0x400+32s+14 SYMBOLS[s]       ro     0        [15:0] updates since the enable or packet start
+============ ================ ====== ======== =====================================================
 
 CTRL resets to 0, so the block starts disabled and idle. The reset values of
 RANGE and PILOT form the EHT 320 MHz plan of :doc:`plan`: RANGE[0..7]

@@ -1,5 +1,5 @@
 r14: the APB reset fix through the flow, useful skew and the SRAM clock lead
-==========================================================================
+============================================================================
 
 The APB reset fix (commits f414567, then c257540) changed a few gates of the
 APB side, and synthesis of the whole block moved more than the change:
