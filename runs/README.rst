@@ -25,7 +25,10 @@ r12     bae2d9f   sign-off      +8.0      0          +9.0     0        0     172
 r13     e4c939a   sign-off      +8.0      0          +9.0     0        0     172,055  r13_signoff
 r14     5853e7f   sign-off      +4.8      0          +8.9     0        0     176,352  r14_closure
 r15     f414567   placement     +1.9      0          --       --       --    --       r15_ingress
+r16     5853e7f   DRC seeds     --        --         --       --       0     --       r16_drc_seeds
+r17     2f6182e   sign-off      +4.8      0          +8.9     0        0     176,336  r17_release
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``.
+``signoff.csv`` holds the figures that a release compares with, written by
+``signoff run --record``. A release run cannot record, so for r17 they were
+written by ``--only`` runs with ``--record`` on the same layout (r14 and r17).
