@@ -41,7 +41,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Enables of eight bits or more become clock gates; the layout puts their test enable on scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
-synthesize -effort medium
+# High effort, as FLOW-044 advises while the estimate misses the clock: less area and a nearer
+# estimate than medium, in about a minute.
+synthesize -effort high
 report_results
 report_cell_usage -flat > $out_dir/synth_cells.rpt
 report_checks -path_count 5 > $out_dir/synth_paths.rpt
