@@ -19,37 +19,10 @@ repair_timing -setup -setup_margin $setup_margin
 # useful skew
 # The ends that repair leaves are long tracker and front-end paths whose capture registers the
 # tree reaches 50 to 70 ps before their launch registers. Each such register whose own outputs
-# have the slack to give gets a buffer on its clock pin, one for the registers of a leaf net.
-# Registers on port paths keep their clock, because port budgets count from the mean arrival.
-set port_registers {}
-foreach inst [concat [get_fanout -from [get_ports {det_* dm_ready apb_p*}] -endpoints_only -only_cells] \
-                    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $inst] 1
-}
-set skew_groups {}
-foreach path [find_timing_paths -path_delay max -group_path_count $skew_ends_max -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  set inst [get_cells -quiet -of_objects $pin]
-  if {$inst eq ""} continue
-  set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-  if {$clock_pin eq "" || ![regexp {^(SDFH|DFFHQN)} [get_property $inst ref_name]]} continue
-  if {[dict exists $port_registers [get_full_name $inst]]} continue
-  set given 1e9
-  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-    set slack [get_property $output slack_max]
-    if {[string is double -strict $slack] && $slack < $given} { set given $slack }
-  }
-  if {$given < $skew_output_slack} continue
-  dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
-}
-set skew_buffers 0
-dict for {leaf pins} $skew_groups {
-  set buffer [insert_buffer -buffer_cell $skew_buffer -load_pins [lsort -unique $pins] \
-    -buffer_name useful_skew -net_name useful_skew]
-  set_dont_touch $buffer
-  incr skew_buffers
-}
-puts "route: $skew_buffers useful-skew buffers for [llength [concat {*}[dict values $skew_groups]]] registers"
+# have the slack to give gets a buffer on its clock pin (useful_skew in settings.tcl).
+set skew_groups [useful_skew_groups 0]
+useful_skew $skew_groups
+puts "route: [dict size $skew_groups] useful-skew buffers for [llength [concat {*}[dict values $skew_groups]]] registers"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -63,4 +36,48 @@ report_tns
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 stage_hook route
+
+# useful skew on routed wires
+# Detailed routing takes some front-end paths 10 to 15 ps below their slack on global-route
+# wires, more than the routed repair wins back (r18). Their capture registers keep 80 ps and
+# more at their outputs, so they get the same clock buffers, chosen on extracted wires for the
+# ends under the setup margin, in up to skew_rounds_routed rounds. A buffer can take hold from
+# a scan neighbour of its registers, so hold is repaired in each round. Cells already placed
+# stay where they are, and only the nets of new or resized cells and the leaf nets that lost
+# registers are routed again.
+set block [ord::get_db_block]
+for {set round 1} {$round <= $skew_rounds_routed} {incr round} {
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+  set skew_groups [useful_skew_groups $setup_margin]
+  puts "route: round $round on routed wires, [dict size $skew_groups] useful-skew buffers for [llength [concat {*}[dict values $skew_groups]]] registers"
+  if {![dict size $skew_groups]} break
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  set changed [useful_skew $skew_groups]
+  repair_timing -hold -hold_margin $hold_margin_routed
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend held $inst }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { lappend changed [[$iterm getNet] getName] }
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach name [lsort -unique $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_skew_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+}
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 write_db $build_dir/5_route.odb

@@ -176,12 +176,17 @@ set sram_clock_lead_routing 15
 set clock_skew_limit 30
 
 # routing
-# Useful skew after repair on global-route wires: a BUFx2 adds 20 to 50 ps at SS to the clock of
-# the capture registers that it drives. Their outputs must keep 40 ps of setup slack, and the
-# repair that follows takes back what a heavier buffer costs them.
+# Useful skew after repair on global-route wires, and again in up to three rounds on routed
+# wires: a BUFx2 adds 20 to 50 ps at SS to the clock of the capture registers that it drives.
+# Their outputs must keep 40 ps of setup slack, and the repair that follows takes back what a
+# heavier buffer costs them.
 set skew_buffer BUFx2_ASAP7_75t_L
 set skew_output_slack 40
 set skew_ends_max 400
+set skew_rounds_routed 3
+# On routed wires the flow's hold figure is within a few tenths of a ps of sign-off's (r17: 9.27
+# against 8.9 ps), so the rounds there repair hold to a smaller margin than on global-route wires.
+set hold_margin_routed 5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set hold_margin 10
@@ -189,3 +194,42 @@ set input_hold_margin 15
 # Setup repair aims 5 ps above zero: the flow's extraction and sign-off's differ by a few ps
 # either way at single paths.
 set setup_margin 5
+
+# The capture registers of the ends under slack_max, by the clock leaf net that drives them:
+# scan flops and plain flops only, not those on port paths (port budgets count from the mean
+# arrival), and only where every output of the register keeps skew_output_slack.
+proc useful_skew_groups {slack_max} {
+  set port_registers {}
+  foreach inst [concat [get_fanout -from [get_ports {det_* dm_ready apb_p*}] -endpoints_only -only_cells] \
+                      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $inst] 1
+  }
+  set groups {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $::skew_ends_max -endpoint_path_count 1 -slack_max $slack_max] {
+    set inst [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$inst eq ""} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq "" || ![regexp {^(SDFH|DFFHQN)} [get_property $inst ref_name]]} continue
+    if {[dict exists $port_registers [get_full_name $inst]]} continue
+    set given 1e9
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $given} { set given $slack }
+    }
+    if {$given < $::skew_output_slack} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  }
+  return $groups
+}
+
+# One skew buffer for the chosen registers of each leaf net; returns the nets that changed.
+proc useful_skew {groups} {
+  set changed {}
+  dict for {leaf pins} $groups {
+    set buffer [insert_buffer -buffer_cell $::skew_buffer -load_pins [lsort -unique $pins] \
+      -buffer_name useful_skew -net_name useful_skew]
+    set_dont_touch $buffer
+    lappend changed $leaf {*}[lmap pin [get_pins -of_objects $buffer] { get_full_name [get_nets -of_objects $pin] }]
+  }
+  return [lsort -unique $changed]
+}
