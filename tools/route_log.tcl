@@ -1,9 +1,10 @@
 # Figures of a route stage log, for scripts/check_route.tcl: the router's violation count and the
 # setup and hold slack (ps) as last reported. After detailed routing the route hook repairs
 # timing on extracted wires; its figures for the routed design and for every change it keeps
-# (RCX-0910, RCX-0911, RCX-0972) come after the flow's own report_worst_slack lines and
-# supersede them. Changes that are undone (RCX-0912, RCX-0973) are rerouted back, so their
-# figures are passed over and the last DRT-0199 count is the final one.
+# (RCX-0910, RCX-0911, RCX-0972) supersede the flow's report_worst_slack lines before them, and
+# the flow's lines after the useful-skew rounds on routed wires supersede those in turn. Changes
+# that are undone (RCX-0912, RCX-0973) are rerouted back, so their figures are passed over, and
+# the last DRT-0199 count, of the last detailed route, is the final one.
 proc route_log_results {path} {
   set results {}
   set file [open $path]
