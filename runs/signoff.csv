@@ -5,17 +5,17 @@ pnt,bench_drain_cycles,15937
 pnt,bench_input_stall_cycles,0
 pnt,bench_lanes,2
 pnt,bench_latency_cycles,33
-pnt,cell_area_um2,27537.4
+pnt,cell_area_um2,27662.9
 pnt,core_area_um2,119043
 pnt,die_area_um2,122085
 pnt,drain_lane_cycles,31874
-pnt,excepted_endpoints,9822
+pnt,excepted_endpoints,9820
 pnt,exceptions,19
-pnt,hold_slack_ns,0.008939
+pnt,hold_slack_ns,0.010026
 pnt,max_delays_ns,15.694
 pnt,period_ns,0.694
-pnt,power_mw,269.734
-pnt,setup_slack_ns,0.004766
-pnt,synth_cells,145365
-pnt,timed_endpoints,136329
-pnt,wire_length_um,1.49274e+06
+pnt,power_mw,270.203
+pnt,setup_slack_ns,0.003924
+pnt,synth_cells,138370
+pnt,timed_endpoints,136328
+pnt,wire_length_um,1.50877e+06
