@@ -18,7 +18,8 @@ with the ones just built. The GDS, netlist and SPEF are built, not committed.
 View                           Content
 ============================== ================================================
 ``pnt.lef``                    Abstract: outline, signal pins, the M9 supply
-                               straps as ``VDD`` and ``VSS`` pins, and
+                               straps as ``VDD`` and ``VSS`` pins (with the
+                               M8 and M9 straps' ends at the die edge), and
                                obstructions over the whole die on M1 to M9,
                                except the reserved M7 stripes, which stay open
                                for the top
@@ -35,7 +36,7 @@ Timing figures that rest on the SRAM arcs are estimates, because the SRAM's
 Liberty view is typical only; its arcs carry a 10% derate at both corners.
 
 Unless a line names another source, the figures on this page were measured on
-the released layout, which commit 5853e7f builds and the release run r17
+the released layout, which commit 1152350 builds and the release run r19
 signed off (the database, DEF and views of one ``make views``).
 
 Timing with the views
@@ -45,49 +46,64 @@ The Liberty views hold functional mode only. They are written with ``scan_en``
 and ``test_mode`` at 0, so those two pins have no arcs and scan shift must be
 timed on the netlist with ``pnt_scan_shift.sdc``. The six inputs that the block
 never reads (``apb_paddr[1:0]`` and ``apb_pwdata[31:28]``) have no arcs either,
-and the resets have setup arcs only. The ``area`` of the cell (71,568 um2) is
+and the resets have setup arcs only. The ``area`` of the cell (71,693 um2) is
 the cell area, so take the outline from the abstract. Each view also carries
 minimum and maximum clock tree arcs on both clocks, which span from the SRAM
-branch, the earliest sink, to the latest register (242 and 485 ps for a
-rising ``clk`` at SS). The minimum period of ``clk`` in a view is the block's
-worst internal path, 687.5 ps at SS, which the top's timer checks at the
-block's clock pin.
+branch, the earliest sink, to the latest register (245 and 523 ps for a
+rising ``clk`` at SS, at zero slew on the clock pin). The minimum period of
+``clk`` in a view is the block's worst internal path, 689.5 ps at SS and
+417.2 ps at FF, which the top's timer checks at the block's clock pin.
 
 Time the views with propagated clocks, and clock the top's port registers at
 the block's insertion delay (see Clocks and resets). With ideal clocks,
 OpenSTA takes the minimum clock tree arc off every ``clk`` arc, which is about
-200 ps less than the registers' own insertion at SS. The input slack of
-``clk`` ports then comes out about 210 ps too high (+218 ps at the detector
-inputs at SS on the layout of commit 6ca3551, where the flat netlist gave
-+7 ps).
+200 ps less than the registers' own insertion at SS. On the layout of commit
+6ca3551, with the top's registers at no latency, the input slack of ``clk``
+ports then came out about 210 ps too high (+218 ps at the detector inputs at
+SS, where the flat netlist gave +7 ps); with them at the mean insertion it
+comes out about 240 ps too low on the released layout.
 
 Even with propagated clocks, the views differ from the flat netlist at a few
-ports, so we time those ports flat (netlist, SPEF and ``pnt_func.sdc``):
+ports, so we time those ports flat (netlist, SPEF and ``pnt_func.sdc``). The
+figures below come from a small top with a register at every pin of the
+block, clocked at the mean insertion, and the specification's port budgets:
 
-* At the ``clk`` inputs the views give 21 to 35 ps more slack than the flat
-  netlist (detector inputs +42 against +8 ps setup at SS and +57 against
-  +32 ps hold at FF, ``dm_ready`` +35 against +1 ps setup at SS). The SDC counts an input budget from a reference
-  register, whose arrival is taken late for setup and early for hold with the
-  5% derate, about 35 ps from the mean at SS. A top that clocks its port
-  registers at the mean insertion counts from the mean, so it should keep
-  about 35 ps in hand at these ports.
+* At the ``clk`` inputs the views give 36 to 62 ps more setup slack at SS and
+  4 to 19 ps more hold slack at FF than the flat netlist (detector inputs
+  +56.6 against +13.4 ps setup at SS, +43.6 against +31.1 ps hold at FF,
+  ``dm_ready`` +51.8 against +15.1 ps setup at SS); the ``clk`` scan inputs
+  differ in the same way, by up to 59 ps. The SDC counts an input budget from
+  a reference register, whose arrival is taken late for setup and early for
+  hold with the 5% derate, 35.6 ps after the mean at SS. A top that clocks its
+  port registers at the mean insertion counts from the mean, so it should keep
+  about 60 ps in hand at these ports, or time them flat.
 * ``pnt_func.sdc`` takes the reset synchronizers' release to ``det_ready``,
   ``dm_valid`` and ``apb_pready`` out of setup, and a view keeps no exception,
   so the views are written without the release flops' clock arcs. Their
-  paths reach those ports later than the gated registers' at both corners
-  (the earliest arrival at ``det_ready`` at FF is 444 ps through the release
-  flop against 384 ps through its register), so the hold arcs are those of
-  the registers. Under a top ``det_ready`` keeps +167 ps of setup at SS. Views
+  paths reach those ports later than the gated registers' at both corners, so
+  the hold arcs are those of the registers (measured on the layout of commit
+  5853e7f: the earliest arrival at ``det_ready`` at FF was 444 ps through the
+  release flop against 384 ps through its register). Under a top
+  ``det_ready`` keeps +129.0 ps of setup at SS against +133.0 ps flat. Views
   written with those arcs gave -10 ps there on the layout of commit 6ca3551.
 * The resets are bounded by a maximum delay in the SDC, which a view cannot
-  carry either, so time ``rst_n`` and ``apb_rst_n`` flat.
+  carry either, so time ``rst_n`` and ``apb_rst_n`` flat. Under the top,
+  ``rst_n`` to ``dm_valid[1]`` reads -35.6 ps against the output budget,
+  where the flat maximum delay check gives +51.3 ps.
 
-The other ports agree within 11 ps, and the output hold checks within 6 ps.
-The flat netlist with the hand-off SPEF gives +1.0 ps of setup at SS (at
-``dm_ready``) and +9.3 ps of hold at FF in plain OpenSTA, against +4.8 ps and
-+8.9 ps in the sign-off's slack check, which extracts its own parasitics.
-OpenSTA 3.1.0 reads and times the views, but its ``report_lib_cell`` ends in a
-segmentation fault on their clock tree arcs.
+The APB inputs agree within 15 ps, the outputs within 10 ps at SS, and the
+output hold checks within 6 ps. The flat netlist with the hand-off SPEF gives
++4.8 ps of setup at SS and +10.2 ps of hold at FF in plain OpenSTA, against
++3.9 ps and +10.0 ps in the sign-off's slack check, which extracts its own
+parasitics. In plain OpenSTA, set ``::clock_tree_built`` to 1 before reading
+``pnt_func.sdc``: the port budgets count from the mean clock arrival only if
+the clocks are propagated when the SDC is read, and without it the worst
+setup reads -423 ps. The timer finds 379 drivers that the SPEF leaves
+unannotated; none of them has a load (249 unused adder outputs, 129 unloaded
+nets and the output of one clock gate, ``u_regs.u_core.g_offset[16].u_gate``,
+whose registers synthesis removed). OpenSTA 3.1.0 reads and times the views,
+but its ``report_lib_cell`` ends in a segmentation fault on their clock tree
+arcs.
 
 Placement in the top
 --------------------
@@ -107,15 +123,15 @@ writes this table and the scan table below):
 ============= =================== ==== ===== ===== ======================
 Interface     Ports               Pins Edge  Layer Position (um)
 ============= =================== ==== ===== ===== ======================
-Detector link det_*               99   west  M4    y = 97.020 to 122.748
-Demapper link dm_*                97   east  M4    y = 101.148 to 119.484
+Detector link det_*               99   west  M4    y = 94.524 to 122.748
+Demapper link dm_*                97   east  M4    y = 102.396 to 122.460
 Core clock    clk                 1    south M5    x = 206.268
-Core reset    rst_n               1    south M5    x = 203.100
-APB clock     apb_clk             1    south M5    x = 201.948
-APB reset     apb_rst_n           1    south M5    x = 202.524
-APB           apb_p*              81   south M5    x = 5.052 to 210.588
-Scan chains   scan_in*, scan_out* 32   south M5    x = 5.628 to 195.612
-Test control  scan_en, test_mode  2    south M5    x = 202.908 to 209.532
+Core reset    rst_n               1    south M5    x = 191.196
+APB clock     apb_clk             1    south M5    x = 183.996
+APB reset     apb_rst_n           1    south M5    x = 190.428
+APB           apb_p*              81   south M5    x = 5.052 to 196.956
+Scan chains   scan_in*, scan_out* 32   south M5    x = 5.628 to 221.724
+Test control  scan_en, test_mode  2    south M5    x = 182.076 to 190.908
 ============= =================== ==== ===== ===== ======================
 
 Positions are pin centres from the die origin. South pins are 0.024 um wide
@@ -150,10 +166,10 @@ insertion delay, measured from the clock port to the register clock pins:
 ======== ====== ============== ================== ==================
 Clock    Corner Register mean  Registers, range   SRAM clock pins
 ======== ====== ============== ================== ==================
-clk      SS     455.9 ps       409.1 to 520.2 ps  255.1 to 282.0 ps
-clk      FF     287.1 ps       257.7 to 327.5 ps  173.9 to 197.5 ps
-apb_clk  SS     130.0 ps       117.0 to 141.9 ps  none
-apb_clk  FF     75.8 ps        68.8 to 82.8 ps    none
+clk      SS     495.8 ps       449.1 to 581.4 ps  279.5 to 304.1 ps
+clk      FF     300.4 ps       270.7 to 352.4 ps  184.4 to 206.3 ps
+apb_clk  SS     131.8 ps       118.6 to 148.3 ps  none
+apb_clk  FF     77.9 ps        70.3 to 87.5 ps    none
 ======== ====== ============== ================== ==================
 
 They were measured on the routed database with the SPEF of each corner, in
@@ -163,7 +179,7 @@ mean is taken over the midpoints of early and late arrival at the 31,100
 registers of ``clk`` and the 86 of ``apb_clk``, as the block's port budgets
 count it, and the range runs from the earliest early to the latest late
 arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
-by 173.3 ps at SS and 89.0 ps at FF (``make sram-lead``, on the sign-off's
+by 190.8 ps at SS and 94.1 ps at FF (``make sram-lead``, on the sign-off's
 parasitics), against its target of 75 ps at FF. The SRAM columns and the lead
 are estimates, because the SRAM's clock pin is typical only.
 
@@ -207,16 +223,16 @@ Each bump has a 16 um pad that lands on the M9 straps of its net under it
 (three, or two for the ``VSS`` bumps at x = 400 um), and each strap is fed at
 the pad's centre line and 6 um above and below. With 8 mW per SRAM and the
 workload's power at TT (0.70 V), the sign-off command's IR check in the
-release run r17 found a drop of 1.24% on ``VDD`` (8.7 mV) and 1.83% on
-``VSS`` (12.8 mV). The specification's 3% per rail is shared between the
+release run r19 found a drop of 1.18% on ``VDD`` (8.2 mV) and 1.76% on
+``VSS`` (12.3 mV). The specification's 3% per rail is shared between the
 levels, so the top's drop from its supply to these bumps must stay within
-1.76% (12.3 mV) on ``VDD`` and 1.17% (8.2 mV) on ``VSS``. A top that feeds the block through fewer or
+1.82% (12.8 mV) on ``VDD`` and 1.24% (8.7 mV) on ``VSS``. A top that feeds the block through fewer or
 other bumps must compute the block's drop again. These IR figures are
 estimates, because the SRAM's power view is typical only.
 
 On the workload of the testbench the sign-off command's power check gives
-269.7 mW at TT, of which 192.3 mW are the SRAMs, 23.2 mW the clock network and
-2.8 mW leakage. That figure is an estimate for the same reason.
+270.2 mW at TT, of which 192.3 mW are the SRAMs, 22.7 mW the clock network and
+2.9 mW leakage. That figure is an estimate for the same reason.
 
 Test
 ----
@@ -238,22 +254,22 @@ flip-flops' outputs, and are always in pairs:
 ===== ======= ========== ========= ========================
 Chain Clock   Flip-flops Inverters scan_out against scan_in
 ===== ======= ========== ========= ========================
-0     clk     2073       180       inverted
-1     clk     2073       198       inverted
-2     clk     2073       582       inverted
-3     clk     2073       264       inverted
-4     clk     2074       168       same
-5     clk     2073       122       inverted
-6     clk     2073       244       inverted
-7     clk     2073       188       inverted
-8     clk     2073       114       inverted
-9     clk     2074       66        same
-10    clk     2073       110       inverted
-11    clk     2073       216       inverted
-12    clk     2073       260       inverted
-13    clk     2074       244       same
-14    clk     2073       118       inverted
-15    apb_clk 83         2         inverted
+0     clk     2073       222       inverted
+1     clk     2073       180       inverted
+2     clk     2073       398       inverted
+3     clk     2073       204       inverted
+4     clk     2074       230       same
+5     clk     2073       274       inverted
+6     clk     2073       76        inverted
+7     clk     2073       180       inverted
+8     clk     2073       96        inverted
+9     clk     2074       46        same
+10    clk     2073       210       inverted
+11    clk     2073       368       inverted
+12    clk     2073       154       inverted
+13    clk     2074       148       same
+14    clk     2073       152       inverted
+15    apb_clk 83         4         inverted
 ===== ======= ========== ========= ========================
 
 Measured figures
@@ -265,12 +281,12 @@ Figure                       Value         Source
 Latency, last tone in to     33 cycles     Testbench workload run
 first tone out                             (``+test=workload``, the line
                                            ``FIGURE latency_cycles``), in the
-                                           release run r17
+                                           release run r19
 Drain of a buffered symbol   15,937 cycles Same run (``FIGURE drain_cycles``):
 of all eight streams                       31,872 tones at two lanes, 2.0 tones
                                            a cycle, no input stall
 SLVT share of cells          33.0%         ``make check-targets`` on the
-                                           released layout (58,196 of 176,336
+                                           released layout (57,706 of 174,853
                                            cells)
 ============================ ============= =====================================
 

@@ -142,7 +142,7 @@ they take 13.4 s, and the command's bench check, run alone with four jobs,
 reports 15.3 s against the budget of 40 s. The previous revision took 990,505
 cycles, 14.2 s and 15.2 s in the same measurements. In the bench check of the
 whole release run r17, beside the command's other checks, the runs took
-14.3 s (16.0 s in its first attempt). In that of run r13 the previous
+14.3 s (16.0 s in its first attempt), and 14.4 s in that of r19. In that of run r13 the previous
 revision's runs took 42 s; the cause of that spread was not found, since the
 same runs now take 14 to 16 s in every measurement.
 

@@ -7,9 +7,9 @@ corner, both from the flow's own extraction after the stage reached unless the
 row says sign-off. Overflow is global-route overflow, DRC the router's
 violations, and cells the placed instances without fill and taps.
 
-======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
+======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 Run     Commit    Stage reached WNS (ps)  TNS (ns)   Hold     Overflow DRC   Cells    Record
-======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
+======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 r01     591d206   synthesis     --        --         --       --       --    146,007  r01_lanes
 r02     fbf9d31   route, final  -208      -720       +1.1     0        0     183,003  r02_trial
 r03     fbf9d31   sign-off      -197      -653.5     -0.0001  --       --    183,003  r03_trial_signoff
@@ -27,8 +27,13 @@ r14     5853e7f   sign-off      +4.8      0          +8.9     0        0     176
 r15     f414567   placement     +1.9      0          --       --       --    --       r15_ingress
 r16     5853e7f   DRC seeds     --        --         --       --       0     --       r16_drc_seeds
 r17     2f6182e   sign-off      +4.8      0          +8.9     0        0     176,336  r17_release
-======= ========= ============= ========= ========== ======== ======== ===== ======== ===========
+r18     d9ec9c0   sign-off      +3.9      0          +10.0    0        0     174,853  r18_synthesis_effort
+r19     1152350   sign-off      +3.9      0          +10.0    0        0     174,853  r19_release
+r20     d9ec9c0   DRC seeds     --        --         --       --       0     --       r20_drc_seeds
+======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 
 ``signoff.csv`` holds the figures that a release compares with, written by
 ``signoff run --record``. A release run cannot record, so for r17 they were
-written by ``--only`` runs with ``--record`` on the same layout (r14 and r17).
+written by ``--only`` runs with ``--record`` on the same layout (r14 and r17;
+r18 for the release run r19). Commit 1152350 builds the same layout as
+d9ec9c0, since only the record and documents lie between them.
