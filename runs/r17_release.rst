@@ -1,5 +1,9 @@
-r17: release 1.0, whole sign-off under the release bars
-=======================================================
+r17: release candidate, whole sign-off under the release bars
+=============================================================
+
+This candidate was not released. The sign-off passed, but the project's
+target check failed on the starting utilization (56.1%), and CI with it. r18
+gives the fix and r19 the release run of Release 1.0.
 
 The layout is the one that commit 5853e7f builds (r14). A fresh clone of the
 repository, with ``build/`` linked to an empty folder, built it with ``make
