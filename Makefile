@@ -186,6 +186,125 @@ sram-lead: $(B)/6_final.odb
 early: $(B)/3_place.def
 	signoff run signoff/pnt.toml --early $<
 
+# Release 1.1: saturation counts, made as an ECO on the released layout
+# The patch goes onto a copy of the sources; the copy is synthesized with the released
+# settings, and the cones of the new and changed registers are carried into a copy of the
+# released routed database. E is the ECO's folder, ES the patched sources, EB its layout.
+E := build/eco/saturation
+ES := $(E)/src
+EB := $(E)/pnt
+EC := $(E)/checks
+ECO_PATCH := eco/saturation/saturation.patch
+ECO_SOURCES := rtl tb model tests doc design.json
+ECO_RTL_FILES := $(addprefix $(ES)/,$(RTL_FILES))
+ECO_SCRIPTS := flow/eco_route.tcl flow/eco_apply.tcl flow/eco_spares.tcl flow/eco_scan.tcl
+ECO_ENV := BUILD_DIR=$(EB) SYNTH_DIR=$(EB) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-saturation eco-source eco-test eco-views eco-release-views eco-picture eco-checks eco-signoff
+
+eco-saturation: $(EB)/6_final.gds eco-views $(EB)/eco_synth.v
+
+eco-source: $(E)/design.json
+
+$(E)/source.stamp: FORCE
+	@mkdir -p $(E)
+	@{ echo "patch"; sha256sum $(ECO_PATCH) $$(find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' | sort); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E)/design.json: $(E)/source.stamp scripts/eco_design.py
+	rm -rf $(ES)
+	mkdir -p $(ES)
+	cp -r $(ECO_SOURCES) $(ES)/
+	patch -s -p1 -d $(ES) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ES) $@
+
+# model tests and the testbench on the patched sources
+eco-test: $(E)/design.json
+	cd $(ES) && python3 model/test_model.py
+	signoff run signoff/pnt_saturation.toml --only lock,design,bench --out $(E)/bench $(SIGNOFF_FLAGS)
+
+# synthesis of the patched RTL with the released settings
+$(EB)/synth.stamp: $(E)/design.json FORCE
+	@mkdir -p $(EB)
+	@{ echo "lanes=$(LANES) threads=$(THREADS)"; sha256sum $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SYNTH_SDC_FILE); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EB)/synth.v: $(EB)/synth.stamp
+	$(ECO_ENV) $(run_synthesis) > $(EB)/synth.log 2>&1 || (tail -20 $(EB)/synth.log; false)
+	@$(synthesis_summary) $(EB)/synth.log
+
+# the registers that the patch adds or changes, and their cones
+$(EB)/targets.txt: $(B)/synth.v $(EB)/synth.v eco/saturation/registers.txt scripts/eco_targets.py
+	python3 scripts/eco_targets.py $(B)/synth.v $(EB)/synth.v eco/saturation/registers.txt $@
+
+$(EB)/cones.txt: $(EB)/targets.txt flow/eco_cones.tcl
+	ECO_NETLIST=$(EB)/synth.v ECO_TARGETS=$< ECO_CONES=$@ BUILD_DIR=$(EB) $(run_layout) flow/eco_cones.tcl > $(EB)/cones.log 2>&1 || (tail -20 $(EB)/cones.log; false)
+	@tail -1 $(EB)/cones.log
+
+# The ECO netlist: the released synthesized netlist with the same cone swap. Starting
+# utilization is measured on it.
+$(EB)/eco_synth.v: $(B)/synth.v $(EB)/cones.txt flow/eco_netlist.tcl flow/eco_apply.tcl
+	ECO_BASE_NETLIST=$(B)/synth.v BUILD_DIR=$(EB) $(run_layout) flow/eco_netlist.tcl > $(EB)/eco_netlist.log 2>&1 || (tail -20 $(EB)/eco_netlist.log; false)
+
+# cone swap, spares, clock tree, scan chains and routing on a copy of the released database
+$(EB)/eco_route.stamp: $(B)/6_final.odb $(EB)/cones.txt FORCE
+	$(call stamp,$(B)/6_final.odb $(B)/scan_chains.txt $(EB)/cones.txt $(SETTINGS) $(ECO_SCRIPTS))
+
+$(EB)/7_eco_route.odb: $(EB)/eco_route.stamp
+	ECO_BASE=$(B)/6_final.odb BUILD_DIR=$(EB) $(run_layout) flow/eco_route.tcl > $(EB)/eco_route.log 2>&1 || (tail -20 $(EB)/eco_route.log; false)
+
+# repair on the ECO's own extraction, in rounds until clean
+$(EB)/eco_repair.stamp: $(EB)/7_eco_route.odb FORCE
+	$(call stamp,$(EB)/7_eco_route.odb $(SETTINGS) flow/eco_repair.tcl $(FLOW_HOOKS)/eco/repair.tcl)
+
+$(EB)/5_route.odb: $(EB)/eco_repair.stamp
+	BUILD_DIR=$(EB) $(run_layout) flow/eco_repair.tcl > $(EB)/eco_repair.log 2>&1 || (tail -20 $(EB)/eco_repair.log; false)
+	cat $(EB)/eco_route.log $(EB)/eco_repair.log > $(EB)/route.log
+
+# fill, final database and GDS, as in the released flow
+$(EB)/finish.stamp: $(EB)/5_route.odb FORCE
+	$(call stamp,$(EB)/5_route.odb $(SETTINGS) flow/finish.tcl scripts/sram_clock_lead.tcl)
+
+$(EB)/6_final.odb: $(EB)/finish.stamp
+	BUILD_DIR=$(EB) $(run_layout) flow/finish.tcl > $(EB)/finish.log 2>&1 || (tail -20 $(EB)/finish.log; false)
+
+$(EB)/6_final.def $(EB)/6_final.v: $(EB)/6_final.odb
+
+$(EB)/gds.stamp: $(EB)/6_final.def FORCE
+	$(call stamp,$(EB)/6_final.def scripts/def_to_gds.py)
+
+$(EB)/6_final.gds: $(EB)/gds.stamp
+	klayout -zz -r scripts/def_to_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(EB)/6_final.def -rd gds_file=$@ > $(EB)/gds.log 2>&1 || (tail -20 $(EB)/gds.log; false)
+
+# hand-off views of release 1.1, committed in views/ as pnt_saturation*
+eco-views: $(EB)/views/pnt.lef $(EB)/views/pnt_SS.lib $(EB)/views/pnt_FF.lib
+
+$(EB)/views.stamp: $(EB)/6_final.odb FORCE
+	$(call stamp,$(EB)/6_final.odb $(SETTINGS) flow/pnt_scan_shift.sdc flow/views.tcl)
+
+$(EB)/views/pnt.lef: $(EB)/views.stamp
+	BUILD_DIR=$(EB) $(run_layout) flow/views.tcl > $(EB)/views.log 2>&1 || (tail -20 $(EB)/views.log; false)
+
+$(EB)/liberty.stamp: $(EB)/6_final.odb FORCE
+	$(call stamp,$(EB)/6_final.odb $(SETTINGS) flow/liberty.tcl)
+
+$(EB)/views/pnt_%.lib: $(EB)/liberty.stamp
+	LIBERTY_CORNER=$* BUILD_DIR=$(EB) $(run_layout) flow/liberty.tcl > $(EB)/liberty_$*.log 2>&1 || (tail -20 $(EB)/liberty_$*.log; false)
+
+eco-release-views: eco-views
+	cp $(EB)/views/pnt.lef views/pnt_saturation.lef
+	cp $(EB)/views/pnt_SS.lib views/pnt_saturation_SS.lib
+	cp $(EB)/views/pnt_FF.lib views/pnt_saturation_FF.lib
+	cp $(EB)/views/pnt.v views/pnt_saturation.v
+	cp $(EB)/views/pnt.spef views/pnt_saturation.spef
+	cp flow/pnt_func.sdc views/pnt_saturation_func.sdc
+	cp flow/pnt_scan_shift.sdc views/pnt_saturation_scan_shift.sdc
+
+eco-picture: $(EB)/pnt_layout.png
+
+$(EB)/pnt_layout.png: $(EB)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(EB)/picture.log 2>&1
+
 # The whole sign-off run, then the project's own checks; a release adds --release, and a run
 # whose figures are to be kept adds --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)

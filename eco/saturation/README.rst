@@ -1,0 +1,16 @@
+Saturation counts (release 1.1)
+===============================
+
+The lanes clip a corrected tone to 14 bits without telling the firmware, although
+a stream that clips is the first sign that the detector's output scaling is too
+high for it. This change adds SATURATIONS[s], a clear-on-read count of the
+clipped tones of each stream, specified in ``doc/interface.rst`` of the patched
+sources.
+
+Release 1.0's layout is frozen, so the change is made as an ECO on its routed
+database. ``saturation.patch`` holds the RTL, specification, model and testbench
+change against release 1.0 (``patch -p1`` at the project's root), and
+``registers.txt`` names the existing registers whose next state it changes. The
+registers that it adds are found by name. ``make eco-saturation`` applies the
+patch to a copy under ``build/eco/saturation/src`` and builds the ECO layout from
+there, and ``doc/eco.rst`` describes the round.
