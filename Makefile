@@ -200,7 +200,8 @@ ECO_RTL_FILES := $(addprefix $(ES)/,$(RTL_FILES))
 ECO_SCRIPTS := flow/eco_route.tcl flow/eco_apply.tcl flow/eco_spares.tcl flow/eco_scan.tcl
 ECO_ENV := BUILD_DIR=$(EB) SYNTH_DIR=$(EB) RTL_FILES="$(ECO_RTL_FILES)"
 
-.PHONY: eco-saturation eco-source eco-test eco-views eco-release-views eco-picture eco-checks eco-signoff
+.PHONY: eco-saturation eco-source eco-test eco-views eco-release-views eco-picture eco-checks signoff-pnt signoff-saturation \
+  eco-check-floorplan eco-check-route eco-check-targets eco-scan-flush eco-reset-x eco-equiv eco-sram-lead
 
 eco-saturation: $(EB)/6_final.gds eco-views $(EB)/eco_synth.v
 
@@ -276,7 +277,8 @@ $(EB)/gds.stamp: $(EB)/6_final.def FORCE
 $(EB)/6_final.gds: $(EB)/gds.stamp
 	klayout -zz -r scripts/def_to_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(EB)/6_final.def -rd gds_file=$@ > $(EB)/gds.log 2>&1 || (tail -20 $(EB)/gds.log; false)
 
-# hand-off views of release 1.1, committed in views/ as pnt_saturation*
+# hand-off views of release 1.1, committed in views/ as pnt_saturation*, the netlist and SPEF
+# compressed
 eco-views: $(EB)/views/pnt.lef $(EB)/views/pnt_SS.lib $(EB)/views/pnt_FF.lib
 
 $(EB)/views.stamp: $(EB)/6_final.odb FORCE
@@ -295,8 +297,8 @@ eco-release-views: eco-views
 	cp $(EB)/views/pnt.lef views/pnt_saturation.lef
 	cp $(EB)/views/pnt_SS.lib views/pnt_saturation_SS.lib
 	cp $(EB)/views/pnt_FF.lib views/pnt_saturation_FF.lib
-	cp $(EB)/views/pnt.v views/pnt_saturation.v
-	cp $(EB)/views/pnt.spef views/pnt_saturation.spef
+	gzip -9n -c $(EB)/views/pnt.v > views/pnt_saturation.v.gz
+	gzip -9n -c $(EB)/views/pnt.spef > views/pnt_saturation.spef.gz
 	cp flow/pnt_func.sdc views/pnt_saturation_func.sdc
 	cp flow/pnt_scan_shift.sdc views/pnt_saturation_scan_shift.sdc
 
@@ -305,13 +307,64 @@ eco-picture: $(EB)/pnt_layout.png
 $(EB)/pnt_layout.png: $(EB)/6_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(EB)/picture.log 2>&1
 
+# The project's own checks on release 1.1, with their results in $(EC). The recipes of the
+# released checks run with the ECO's folders and sources in place of 1.0's.
+eco-checks: eco-sram-lead eco-check-route eco-check-targets eco-scan-flush eco-reset-x eco-equiv
+
+eco-check-floorplan: $(EB)/6_final.def
+	@mkdir -p $(EC)
+	CHECK_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl > $(EC)/check_floorplan.log 2>&1 || (cat $(EC)/check_floorplan.log; false)
+	@tail -1 $(EC)/check_floorplan.log
+
+eco-check-route: $(EB)/5_route.odb
+	@mkdir -p $(EC)
+	BUILD_DIR=$(EB) ROUTE_LOG_READER=$(ROUTE_LOG_READER) $(run_layout) scripts/check_route.tcl > $(EC)/check_route.log 2>&1 \
+	  || (grep -E "^(PASS|OPEN|FAIL) |^[0-9]+ passed|ERROR|Error" $(EC)/check_route.log; false)
+	@grep -E "^(PASS|OPEN|FAIL) |^[0-9]+ passed" $(EC)/check_route.log
+
+eco-check-targets: $(EB)/6_final.def $(EB)/eco_synth.v
+	@mkdir -p $(EC)
+	CHECK_DEF=$< SYNTH_NETLIST=$(EB)/eco_synth.v openroad -no_init -exit scripts/check_targets.tcl > $(EC)/check_targets.log 2>&1 \
+	  || (grep -E "^(PASS|FAIL) |^[0-9]+ passed|ERROR|Error" $(EC)/check_targets.log; false)
+	@grep -E "^(PASS|FAIL) |^[0-9]+ passed" $(EC)/check_targets.log
+
+eco-scan-flush: $(EB)/6_final.v
+	python3 scripts/scan_flush.py $< $(EB)/scan_chains.txt $(EC)/scan_flush
+	$(call simulate_netlist,scan_flush_tb,$(EC)/scan_flush/files.f,$(EC)/scan_flush/simulation.log) \
+	  || (tail -25 $(EC)/scan_flush/simulation.log; false)
+	@grep -q "^SCAN FLUSH PASS" $(EC)/scan_flush/simulation.log || (tail -25 $(EC)/scan_flush/simulation.log; false)
+	@grep -E "^chain|^SCAN FLUSH" $(EC)/scan_flush/simulation.log
+
+eco-reset-x: $(EB)/6_final.v
+	python3 scripts/reset_x.py $< $(EC)/reset_x
+	$(call simulate_netlist,reset_x_tb,$(EC)/reset_x/files.f,$(EC)/reset_x/simulation.log) \
+	  || (tail -25 $(EC)/reset_x/simulation.log; false)
+	@grep -q "^RESET X PASS" $(EC)/reset_x/simulation.log || (tail -25 $(EC)/reset_x/simulation.log; false)
+	@grep -E "cycles|answered|^RESET X" $(EC)/reset_x/simulation.log
+
+# The routed ECO netlist against the patched RTL, guided by the whole resynthesis.
+eco-equiv: private B := $(EB)
+eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv: $(EB)/6_final.v $(EB)/synth.v
+	$(call prove_equivalence,$<,$(EC)/equiv)
+
+eco-sram-lead: $(EB)/6_final.odb
+	LEAD_PARASITICS=build/signoff/pnt_saturation/parasitics BUILD_DIR=$(EB) $(run_layout) scripts/sram_clock_lead.tcl > $(EC)/sram_lead.log 2>&1 || (tail -5 $(EC)/sram_lead.log; false)
+	@grep "SRAM clock lead" $(EC)/sram_lead.log
+
 # The whole sign-off run, then the project's own checks; a release adds --release, and a run
 # whose figures are to be kept adds --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)
 
-signoff: $(B)/6_final.gds views check-floorplan
+signoff: signoff-pnt signoff-saturation
+
+signoff-pnt: $(B)/6_final.gds views check-floorplan
 	status=0; signoff run signoff/pnt.toml $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k sram-lead check-route check-targets scan-flush reset-x equiv picture && exit $$status
+
+signoff-saturation: eco-saturation eco-check-floorplan
+	status=0; signoff run signoff/pnt_saturation.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) -k eco-checks eco-picture && exit $$status
 
 FORCE:
 

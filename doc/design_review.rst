@@ -266,3 +266,77 @@ though the plan's wording allowed each.
      - None needed: every gate in front of a register that the reset clears
        opens in reset. The rule is now in the specification.
      - ``core_reset``, power-up of every run
+
+Release 1.1 review
+------------------
+
+The plan of the saturation counts, made as an ECO on the released layout,
+was reviewed in the same way before the change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The count was taken on the registered ready. With ``dm_ready`` high,
+       low, high, a clipped tone delivered into an empty slot transfers in
+       the third cycle while the registered ready is low, and is never
+       counted. Counting on the port instead puts an adder behind
+       ``dm_ready``, which has about 12 ps to spare.
+     - high
+     - A transfer is ``dm_valid[k]`` with ``dm_ready`` at the port. The
+       egress registers one event per slot with its stream, and the counters
+       add the events a cycle later. The clip flag rides the skid entries.
+     - ``saturation`` run (random saturation under random backpressure on
+       every stream, against the model); ``dm_ready`` timing in the ECO's
+       sign-off run
+   * - E2
+     - About 140 new flip-flops appended to the nearest chain make it about
+       2,210 long against 2,073, and spare scan flip-flops with tied inputs
+       sit on no chain. The floorplan check fails both.
+     - high
+     - The chains are stitched again so that the core chains differ by at
+       most one flip-flop. Spare flip-flops are stitched in with D tied.
+     - ``make eco-check-floorplan`` and ``make eco-scan-flush``; chain table
+       in :doc:`integration`
+   * - E3
+     - Repair on 1.0's extracted parasitics holds nothing for new nets and the
+       old wire for rerouted ones, and with no hold margin, against +3.9 ps
+       of setup and +10.0 ps of hold in 1.0.
+     - high
+     - Repair with the flow's margins on parasitics extracted from the ECO
+       layout, with extraction, repair and incremental routing repeated
+       until clean.
+     - setup at SS and hold at FF in the ECO's sign-off run
+   * - E4
+     - Starting utilization measured on a whole resynthesis moves by about
+       410 um2 after a small change, against 421 um2 of headroom.
+     - medium
+     - Starting utilization of 1.1 is measured on the ECO netlist (1.0's
+       netlist with the changed cones swapped). The whole resynthesis is
+       only the reference for equivalence.
+     - ``make eco-check-targets``
+   * - E5
+     - A configuration named ``pnt_saturation`` must include a locked limits
+       file of that name, and one named ``pnt`` would share 1.0's sign-off
+       folder, which every run empties.
+     - high
+     - ``signoff/pnt_saturation.limits.toml`` is locked and holds the block's
+       limits unchanged. The configuration names a design description of
+       the patched sources.
+     - lock check in CI (``eco-function``) and in the ECO's sign-off run
+   * - E6
+     - With write-to-clear, a read and its clearing write come about 25 ns
+       apart, and up to about 70 saturations of a stream fall between them
+       unreported.
+     - medium
+     - Clear-on-read in the core cycle that answers the read, restarting from
+       that cycle's clipped tones. A read that an APB reset abandons after
+       the core answered loses its count, as the interface says.
+     - ``saturation`` run (read in the cycle of a saturated transfer, APB
+       reset during a read)

@@ -193,7 +193,22 @@ proc loads_through_buffers {net} {
   foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm } }
   return $found
 }
-proc clock_root {inst} { clock_port [[$inst findITerm CLK] getNet] }
+# The clock port behind a register, through clock gates and buffers. A routed tree is deeper
+# than the 16 nets that the flow's clock_port follows, so the walk here has a limit of 64.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set next "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A} && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
 
 set on_chain {}
 set lengths {}

@@ -38,6 +38,8 @@ after_route() {
 
 step model make model-test
 step function signoff run signoff/pnt.toml -j "$cores" --only lock,design,bench,mutants,coverage --out "$logs/function"
+step eco-source make eco-source
+step eco-function signoff run signoff/pnt_saturation.toml -j "$cores" --only lock,design,bench --out "$logs/eco_function"
 step route make route THREADS="$cores" || routed=0
 after_route check-route make check-route THREADS="$cores"
 after_route equiv make equiv THREADS="$cores"
