@@ -201,7 +201,7 @@ ECO_SCRIPTS := flow/eco_route.tcl flow/eco_apply.tcl flow/eco_spares.tcl flow/ec
 ECO_ENV := BUILD_DIR=$(EB) SYNTH_DIR=$(EB) RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: eco-saturation eco-source eco-test eco-views eco-release-views eco-picture eco-checks signoff-pnt signoff-saturation \
-  eco-check-floorplan eco-check-route eco-check-targets eco-scan-flush eco-reset-x eco-equiv eco-sram-lead
+  eco-integration-tables eco-clock-insertion eco-check-floorplan eco-check-route eco-check-targets eco-scan-flush eco-reset-x eco-equiv eco-sram-lead
 
 eco-saturation: $(EB)/6_final.gds eco-views $(EB)/eco_synth.v
 
@@ -279,7 +279,7 @@ $(EB)/6_final.gds: $(EB)/gds.stamp
 
 # hand-off views of release 1.1, committed in views/ as pnt_saturation*, the netlist and SPEF
 # compressed
-eco-views: $(EB)/views/pnt.lef $(EB)/views/pnt_SS.lib $(EB)/views/pnt_FF.lib
+eco-views: $(EB)/release/pnt_saturation.lef $(EB)/release/pnt_saturation_SS.lib $(EB)/release/pnt_saturation_FF.lib
 
 $(EB)/views.stamp: $(EB)/6_final.odb FORCE
 	$(call stamp,$(EB)/6_final.odb $(SETTINGS) flow/pnt_scan_shift.sdc flow/views.tcl)
@@ -293,16 +293,34 @@ $(EB)/liberty.stamp: $(EB)/6_final.odb FORCE
 $(EB)/views/pnt_%.lib: $(EB)/liberty.stamp
 	LIBERTY_CORNER=$* BUILD_DIR=$(EB) $(run_layout) flow/liberty.tcl > $(EB)/liberty_$*.log 2>&1 || (tail -20 $(EB)/liberty_$*.log; false)
 
+# Copies under the released names, which sign-off compares with the committed views.
+$(EB)/release/pnt_saturation.lef: $(EB)/views/pnt.lef
+	@mkdir -p $(EB)/release
+	cp $< $@
+
+$(EB)/release/pnt_saturation_%.lib: $(EB)/views/pnt_%.lib
+	@mkdir -p $(EB)/release
+	cp $< $@
+
 eco-release-views: eco-views
-	cp $(EB)/views/pnt.lef views/pnt_saturation.lef
-	cp $(EB)/views/pnt_SS.lib views/pnt_saturation_SS.lib
-	cp $(EB)/views/pnt_FF.lib views/pnt_saturation_FF.lib
+	cp $(EB)/release/pnt_saturation.lef $(EB)/release/pnt_saturation_SS.lib $(EB)/release/pnt_saturation_FF.lib views/
 	gzip -9n -c $(EB)/views/pnt.v > views/pnt_saturation.v.gz
 	gzip -9n -c $(EB)/views/pnt.spef > views/pnt_saturation.spef.gz
 	cp flow/pnt_func.sdc views/pnt_saturation_func.sdc
 	cp flow/pnt_scan_shift.sdc views/pnt_saturation_scan_shift.sdc
 
-eco-picture: $(EB)/pnt_layout.png
+eco-picture: $(EB)/pnt_layout.png $(EB)/eco_map.png
+
+$(EB)/eco_map.png: $(EB)/6_final.def $(EB)/targets.txt scripts/eco_map.py
+	klayout -zz -r scripts/eco_map.py -rd def_file=$< -rd targets_file=$(EB)/targets.txt -rd png_file=$@ > $(EB)/eco_map.log 2>&1
+
+eco-clock-insertion: $(EB)/views/pnt_SS.lib $(EB)/views/pnt_FF.lib
+	for corner in SS FF; do \
+	  CORNER=$$corner SPEF=$(EB)/views/pnt_$$corner.spef BUILD_DIR=$(EB) $(run_layout) scripts/clock_insertion.tcl | grep "^insertion" || exit 1; \
+	done
+
+eco-integration-tables: $(EB)/6_final.def
+	TABLES_DEF=$< openroad -no_init -exit scripts/integration_tables.tcl
 
 $(EB)/pnt_layout.png: $(EB)/6_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(EB)/picture.log 2>&1

@@ -37,22 +37,68 @@ and its database was not kept.
 Functional ECO
 --------------
 
-A functional ECO changes what the block does, for example a register field or
-a fix in one unit, after the layout is frozen. It never edits the frozen RTL,
-tests or scripts. Instead:
+A functional ECO changes what the block does after the layout is frozen. It
+never edits the frozen RTL, tests or scripts. The change is a patch in
+``eco/NAME/`` (``patch -p1`` on the repository) with its reason in a short
+README, and its own sign-off configuration, ``signoff/pnt_NAME.toml``, which
+includes locked limits of that name and holds a ``[frozen]`` table on 1.0's
+``6_final.def``. Release 1.1 (``eco/saturation``, ``make eco-saturation``)
+is the first such change, and its make target runs these steps:
 
-* The RTL and test change is a patch in ``eco/NAME/`` (``patch -p1`` on the
-  repository), with its reason in a short README beside it.
-* A make target applies the patch to a copy of the repository under
-  ``build/eco/NAME``, runs the testbench there, synthesizes the changed RTL,
-  and runs an ECO script on a copy of the final database that swaps in the
-  changed logic, preferably on spare cells and upper metal only.
-* The ECO has its own sign-off configuration, ``signoff/pnt_NAME.toml``. It
-  includes the same locked limits, names the ECO's own files, and holds a
-  ``[frozen]`` table on ``6_final.def`` that lists what may change (for a
-  metal-only change, ``base_layers`` kept and the changed layers named) and
-  the targets the ECO must reach. Equivalence then compares the ECO netlist
-  with the patched RTL.
+1. ``make eco-source`` copies ``rtl``, ``tb``, ``model``, ``tests``, ``doc``
+   and ``design.json`` to ``build/eco/saturation/src``, applies the patch, and
+   writes ``build/eco/saturation/design.json``, the design description that
+   sign-off reads, with every path led by that folder. ``make eco-test`` runs
+   the model tests and the testbench there.
+2. The patched RTL is synthesized with the released settings
+   (``build/eco/saturation/pnt/synth.v``). ``scripts/eco_targets.py`` compares
+   its registers with 1.0's netlist. Registers found only in the new netlist
+   are new, and ``eco/saturation/registers.txt`` names the existing registers
+   whose next state the patch changes. ``flow/eco_cones.tcl`` writes the fan-in
+   cone of each such register, back to registers, clock gates, SRAMs and
+   ports, which the old database already has.
+3. ``flow/eco_route.tcl`` loads a copy of 1.0's final database and swaps the
+   cones in (``flow/eco_apply.tcl``). Every cone cell is built new, even
+   where the old database has the same gate, and every old net that gains new
+   loads gets a buffer beside its driver that carries them. Sharing gates hung
+   the new loads on nets that 1.0's repair had sized for their old ones, and
+   cost 600 ps on the read decode. The cones that the changed registers leave
+   behind are swept.
+4. New cells start at the mean place of their neighbours (a register follows
+   its data input alone, so that a long wire falls on its output) and are
+   spread by an incremental global placement and legalized, with every old
+   cell and the isolating buffers locked. Each new register joins the nearest
+   leaf net of its clock tree, at most four to a leaf. The new logic is then
+   sized and buffered on placement wires with every old cell under
+   dont_touch, and hold is repaired.
+5. Spare cells are placed (``flow/eco_spares.tcl``) and the new and spare
+   scan flip-flops are stitched into the core chains where they add the
+   least wire, so that the chains still differ by at most one flip-flop
+   (``flow/eco_scan.tcl``, which writes ``scan_chains.txt`` of 1.1).
+6. Nets whose pins changed, or whose cells moved or were resized, lose their
+   wires. Global routing is incremental and the detailed router routes only
+   those nets.
+7. ``flow/eco_repair.tcl`` extracts the ECO layout, and while setup or hold
+   misses it runs the routed repair with the flow's margins (5 ps setup, 5 ps
+   hold on routed wires). A round that gains nothing is followed by a round of
+   useful-skew buffers on the capture registers, as in the flow's routing
+   stage. Each round routes its changes and extracts again.
+8. The finish stage of the flow (``flow/finish.tcl``) fills and writes the
+   final database, DEF and netlist, the GDS is streamed, and the hand-off views
+   are written and committed as ``views/pnt_saturation*``.
 
-No functional ECO has been built for PNT so far, so this flow is described
-here but not yet scripted.
+Starting utilization is measured on the ECO netlist, 1.0's synthesized
+netlist with the same cone swap (``flow/eco_netlist.tcl``), because a whole
+resynthesis moves by more than the block's headroom. The whole resynthesis is
+the reference of the equivalence checks. Run r21 records the round of
+release 1.1.
+
+Metal-only changes
+------------------
+
+Release 1.1 also placed 400 spare cells in 40 clusters, listed in
+:doc:`integration`. A later fix that fits in them can be made without moving
+a cell: the spare gates are connected in place of their tie nets, the touched
+nets lose their wires, and global and detailed routing run incrementally as in
+step 6. The ``[frozen]`` table of such a change keeps ``base_layers`` and names
+the metal and via layers that may change.

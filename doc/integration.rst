@@ -301,3 +301,96 @@ loaded. To use another plan, write the ranges, pilots and thresholds while
 STATUS.IDLE is set, then set CTRL.ENABLE; a plan outside 2,048 to 4,000 tones
 is refused. To stop, clear CTRL.ENABLE and wait for STATUS.IDLE, which comes
 once every complete symbol has drained.
+
+Release 1.1
+-----------
+
+Release 1.1 adds SATURATIONS[s] to the register map (see ``doc/interface.rst``
+of the patched sources) and is made as an ECO on the routed database of 1.0
+(:doc:`eco`). Pins, their order and the outline are those of 1.0, so the
+abstract differs only in its obstructions. Its views are committed in
+``views/`` as ``pnt_saturation.lef``, ``pnt_saturation_SS.lib``,
+``pnt_saturation_FF.lib``, ``pnt_saturation.v.gz``,
+``pnt_saturation.spef.gz`` and the two SDC files, and ``make eco-saturation``
+builds them under ``build/eco/saturation/pnt/``. The figures below were
+measured on that layout (ECO round r21).
+
+The clock insertion delay moves by about 1 ps, well inside the ranges of
+1.0's table:
+
+======== ====== ============== ================== ==================
+Clock    Corner Register mean  Registers, range   SRAM clock pins
+======== ====== ============== ================== ==================
+clk      SS     496.9 ps       450.8 to 582.5 ps  280.9 to 304.8 ps
+clk      FF     301.1 ps       271.1 to 353.1 ps  185.4 to 206.8 ps
+apb_clk  SS     131.9 ps       118.8 to 148.5 ps  none
+apb_clk  FF     78.0 ps        70.4 to 87.6 ps    none
+======== ====== ============== ================== ==================
+
+The 143 new flip-flops and the 40 spare flip-flops are stitched into the core
+chains, which now hold 2,085 or 2,086 flip-flops each
+(``build/eco/saturation/pnt/scan_chains.txt`` lists the order):
+
+===== ======= ========== ========= ========================
+Chain Clock   Flip-flops Inverters scan_out against scan_in
+===== ======= ========== ========= ========================
+0     clk     2085       222       inverted
+1     clk     2086       184       same
+2     clk     2086       400       same
+3     clk     2086       204       same
+4     clk     2086       230       same
+5     clk     2086       274       same
+6     clk     2085       78        inverted
+7     clk     2085       184       inverted
+8     clk     2085       100       inverted
+9     clk     2086       48        same
+10    clk     2085       210       inverted
+11    clk     2085       368       inverted
+12    clk     2085       154       inverted
+13    clk     2085       148       inverted
+14    clk     2085       152       inverted
+15    apb_clk 83         4         inverted
+===== ======= ========== ========= ========================
+
+Spare cells
+^^^^^^^^^^^
+
+Forty clusters of spare cells stand for later metal-only changes: 24 in the
+logic band below the SRAM field (three rows of eight) and 16 up the four
+channels between the SRAM columns (four in each). Each cluster holds ten
+cells, 400 in all:
+
+============ ====================== ===== ===============================
+Kind         Cell                   Count Connection
+============ ====================== ===== ===============================
+Inverter     INVx1, INVx2           80    input tied low, output open
+Buffer       BUFx2                  40    input tied low, output open
+NAND2        NAND2x1                40    inputs tied low, output open
+NOR2         NOR2x1                 40    inputs tied low, output open
+AOI21        AOI21x1                40    inputs tied low, output open
+XOR2         XOR2x1                 40    inputs tied low, output open
+AO22         AO22x1                 40    inputs tied low, output open
+Tie          TIELOx1                40    drives the cluster's tie net
+Flip-flop    SDFHx1                 40    D tied low, on a scan chain
+============ ====================== ===== ===============================
+
+The kit has no two-input multiplexer, so an AO22 with the cluster's second
+inverter on the select stands in for one. The gates and tie cells are
+dont_touch, so that no repair uses them. The flip-flops are not, because a
+dont_touch flip-flop stops the clock tree tools. Each spare flip-flop is
+clocked from the nearest leaf of the ``clk`` tree and takes its shift enable
+from the nearest ``scan_en`` net, so it shifts and counts in the chain
+balance. The clusters add 47.2 um2 of cells. The picture shows them (blue)
+with the cells of the ECO (red: new logic and its buffers, orange: new and
+changed registers), from the layout of r21:
+
+.. image:: figures/pnt_saturation_eco.png
+   :width: 600
+
+A metal-only change uses them in four steps. Disconnect the spare's inputs
+from the tie net and connect them, and its output, to the nets of the fix.
+Remove the wires of every touched net. Route those nets incrementally, global
+then detailed. Fill, stream the GDS, and sign off with a ``[frozen]`` table
+that keeps ``base_layers``, so that the check proves no cell moved. A spare
+flip-flop that joins the logic keeps its scan connections, and its D input
+takes the new net in place of the tie.

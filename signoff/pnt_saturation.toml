@@ -29,11 +29,11 @@ name = "fakeram7_256x256"
 # abstract and timing views of release 1.1, made by make eco-release-views
 [[rebuilt]]
 committed = "views/pnt_saturation.lef"
-built = "build/eco/saturation/pnt/views/pnt.lef"
+built = "build/eco/saturation/pnt/release/pnt_saturation.lef"
 
 [[rebuilt]]
 committed = "views/pnt_saturation_*.lib"
-built = "build/eco/saturation/pnt/views/pnt_*.lib"
+built = "build/eco/saturation/pnt/release/pnt_saturation_*.lib"
 
 # ECO targets: latency and drain as in release 1.0 (r19), and cells added within the plan
 [[goal]]
