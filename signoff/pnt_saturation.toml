@@ -1,11 +1,13 @@
 # PNT block, release 1.1: saturation counts, made as an ECO on the released layout
-# The design is the patched copy of the sources that make eco-source writes; files.synth is
-# the whole resynthesis of the patched RTL, the reference for equivalence.
+# The design is the patched copy of the sources that make eco-source writes. files.synth is
+# the ECO netlist, 1.0's synthesized netlist with the changed cones swapped in, which the ECO
+# layout implements; the final netlist is proved against the patched RTL by the rtl check and
+# by make eco-equiv, which a whole resynthesis of the patched RTL guides.
 include = "signoff/pnt_saturation.limits.toml"
 design = "build/eco/saturation/design.json"
 
 [files]
-synth = "build/eco/saturation/pnt/synth.v"
+synth = "build/eco/saturation/pnt/eco_synth.v"
 def = "build/eco/saturation/pnt/6_final.def"
 gds = "build/eco/saturation/pnt/6_final.gds"
 
