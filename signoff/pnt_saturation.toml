@@ -914,3 +914,56 @@ registers = ["g_lane*.u_lane.products", "g_lane*.u_lane.partial_i", "g_lane*.u_l
              "u_tracker.minus_2", "u_tracker.minus_3", "u_tracker.minus_4", "u_tracker.minus_5", "u_tracker.minus_6",
              "u_tracker.u_recip_*.mantissa_5", "u_tracker.u_recip_*.triple_5"]
 reason = "synthesis names the bits of these unpacked register arrays by word and bit, where the RTL reader numbers them as one vector, so they have no partner by name; the equivalence check of the synthesized netlist and the project's own proof of the routed netlist against the RTL cover them"
+
+# Deliberate faults of the new logic. The patches name the patched copy of the sources,
+# which lies behind the build link, so scripts/eco_fault.sh applies each from inside it.
+
+[[fault]]
+name = "saturation_ceiling"
+build = "scripts/eco_fault.sh ceiling"
+fails = "bench"
+
+[[fault]]
+name = "saturation_clear_drops_late"
+build = "scripts/eco_fault.sh clear_drops_late"
+fails = "bench"
+
+[[fault]]
+name = "saturation_enable_clear"
+build = "scripts/eco_fault.sh enable_clear"
+fails = "bench"
+
+[[fault]]
+name = "saturation_event_same_cycle"
+build = "scripts/eco_fault.sh event_same_cycle"
+fails = "bench"
+
+[[fault]]
+name = "saturation_lane_q_clip"
+build = "scripts/eco_fault.sh lane_q_clip"
+fails = "bench"
+
+[[fault]]
+name = "saturation_read_decode"
+build = "scripts/eco_fault.sh read_decode"
+fails = "bench"
+
+[[fault]]
+name = "saturation_skid_flag"
+build = "scripts/eco_fault.sh skid_flag"
+fails = "bench"
+
+[[fault]]
+name = "saturation_stream_event"
+build = "scripts/eco_fault.sh stream_event"
+fails = "bench"
+
+[[fault]]
+name = "saturation_write_clears"
+build = "scripts/eco_fault.sh write_clears"
+fails = "bench"
+
+[[fault]]
+name = "saturation_zero_tone"
+build = "scripts/eco_fault.sh zero_tone"
+fails = "bench"
