@@ -3,12 +3,12 @@ It is a fault for the testbench to catch, never a change to build.
 
 --- a/build/eco/saturation/src/rtl/pnt_regs_core.sv
 +++ b/build/eco/saturation/src/rtl/pnt_regs_core.sv
-@@ -568,7 +568,7 @@
+@@ -574,7 +574,7 @@
      end else begin
        for (int s = 0; s < STREAMS; s++) begin
          if (saturations_clear[s]) begin
 -          saturations[s] <= 16'(clips[s]);
 +          saturations[s] <= 16'd0;
-         end else if (saturations_sum[s][16]) begin
+         end else if (saturations_full[s]) begin
            saturations[s] <= 16'hFFFF;
-         end else begin
+         end else if (saturations_low[s][4]) begin
