@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Design description of an ECO's patched sources: the patched copy's design.json with its
 source, bench, data, specification and model paths led by the copy's folder, so that sign-off
-reads them from the project's root. Usage: eco_design.py SOURCE_FOLDER OUTPUT"""
+reads them from the project's root. Every bench run also gets +cases, since the testbench
+opens its case files by a path from the root. Usage: eco_design.py SOURCE_FOLDER OUTPUT"""
 import json
 import sys
 
@@ -20,6 +21,7 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench.get("inc", [])]
 bench["data"] = [moved(path) for path in bench.get("data", [])]
+bench["plusargs"] = [f"{arguments} +cases={source}/tests/cases" for arguments in bench["plusargs"]]
 design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])
 with open(output, "w") as file:
