@@ -353,7 +353,7 @@ Chain Clock   Flip-flops Inverters scan_out against scan_in
 ===== ======= ========== ========= ========================
 
 Spare cells
-^^^^^^^^^^^
+~~~~~~~~~~~
 
 Forty clusters of spare cells stand for later metal-only changes: 24 in the
 logic band below the SRAM field (three rows of eight) and 16 up the four
