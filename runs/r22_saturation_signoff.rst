@@ -62,7 +62,7 @@ What it showed, and what followed:
   final netlist and the whole resynthesis, which restructured logic that the
   ECO never touched. ``files.synth`` is now the ECO netlist, which the layout
   implements. The routed netlist is proved against the patched RTL by
-  eqcheck (``make eco-equiv``, EQUIVALENT) and by the rtl check of this run.
+  the equivalence tool (``make eco-equiv``, equivalent) and by the rtl check of this run.
   The equivalence check against the ECO netlist has not been rerun.
 * bench, coverage and mutants failed on 1.0's ``errors`` run, which expects
   0x418 (now SATURATIONS[0]) to be unlisted. The patch now carries the
