@@ -127,10 +127,41 @@ proc best_gap {x y gaps} {
   list [expr {2 * $best_cost}] $best
 }
 
-# Every scan flop on no chain (SI open or tied) goes between two neighbours of a core chain, so
-# that the core chains still differ by at most one flop. Chain ends never change, so no chain
-# comes to end on a register that captures a crossing. Writes the new chain list and returns
-# the nets whose pins changed.
+# Puts flop name into chain just ahead of next_name: the SI of the next flop moves to the new
+# flop's QN, and the new flop's SI takes its old net. Updates the chain list and the chain's
+# links, leaves the changed nets in ::inserted_nets and returns the two new links.
+proc insert_flop {chains_name gaps_name chain name next_name} {
+  upvar $chains_name chains $gaps_name gaps
+  set block [ord::get_db_block]
+  set flop [$block findInst $name]
+  set next [$block findInst $next_name]
+  set members [dict get $chains $chain]
+  set position [lsearch -exact $members $next_name]
+  set previous [lindex $members [expr {$position - 1}]]
+  if {[chain_source $next] ne $previous} { error "chain $chain: in the database $next_name does not follow $previous" }
+  set next_input [$next findITerm SI]
+  set link [$next_input getNet]
+  set driver [[$link getFirstOutput] getInst]
+  free_scan_input $flop
+  $next_input disconnect
+  [$flop findITerm SI] connect $link
+  set output [scan_output_net $flop]
+  $next_input connect $output
+  set ::inserted_nets [list [$link getName] [$output getName]]
+
+  dict set chains $chain [linsert $members $position $name]
+  set index [lsearch -exact $gaps $next_name]
+  set before_box [gap_box $driver $flop]
+  set after_box [gap_box $flop $next]
+  set gaps [lreplace $gaps [expr {$index - 4}] $index {*}$before_box {*}$after_box]
+  list $before_box $after_box
+}
+
+# Every scan flop on no chain (SI open or tied) goes between two neighbours of a chain of its
+# own clock. Flops of clk go onto the core chains so that these still differ by at most one
+# flop, and flops of another clock into the cheapest link of that clock's chains. Chain ends
+# never change, so no chain comes to end on a register that captures a crossing. Writes the new
+# chain list and returns the nets whose pins changed.
 proc restitch_chains {chain_file_in chain_file_out} {
   set block [ord::get_db_block]
   set chains [read_chain_list $chain_file_in]
@@ -141,6 +172,7 @@ proc restitch_chains {chain_file_in chain_file_out} {
     foreach name $names { dict set listed $name $chain }
   }
   set unchained {}
+  set others {}
   set spares 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -153,23 +185,30 @@ proc restitch_chains {chain_file_in chain_file_out} {
     if {$state eq "driven"} { error "$name is on no chain, but its SI is driven" }
     if {![$inst isPlaced]} { error "$name is not placed" }
     set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || [clock_source $clock_net] ne "clk"} { error "$name is not clocked by clk" }
-    lappend unchained $inst
+    set source [expr {$clock_net eq "NULL" ? "" : [clock_source $clock_net]}]
+    if {$source eq ""} { error "$name has no clock port behind its clock pin" }
     if {[string match spare_* $name]} { incr spares }
+    if {$source ne "clk"} {
+      lappend others $inst $source
+      continue
+    }
+    lappend unchained $inst
   }
   dict for {name chain} $listed {
     if {[$block findInst $name] eq "NULL"} { error "chain $chain lists $name, which the database does not hold" }
   }
 
-  # core chains and the links into each of their flops but the first
+  # chains by clock, and the links into each of their flops but the first
   set core {}
+  set by_clock {}
   foreach chain [lsort -integer [dict keys $chains]] {
     set members [dict get $chains $chain]
     set first [$block findInst [lindex $members 0]]
-    if {[clock_source [[$first findITerm CLK] getNet]] ne "clk"} continue
-    lappend core $chain
+    set source [clock_source [[$first findITerm CLK] getNet]]
+    dict lappend by_clock $source $chain
     dict set length $chain [llength $members]
     dict set inserted $chain 0
+    if {$source eq "clk"} { lappend core $chain }
     set gaps($chain) {}
     foreach name [lrange $members 1 end] {
       set flop [$block findInst $name]
@@ -180,11 +219,12 @@ proc restitch_chains {chain_file_in chain_file_out} {
   }
 
   # lengths after: base or base + 1, with extra chains at base + 1
-  set total [expr {[tcl::mathop::+ {*}[dict values $length]] + [llength $unchained]}]
+  set total [expr {[tcl::mathop::+ {*}[lmap chain $core { dict get $length $chain }]] + [llength $unchained]}]
   set base [expr {$total / [llength $core]}]
   set extra [expr {$total % [llength $core]}]
   set long 0
-  dict for {chain count} $length {
+  foreach chain $core {
+    set count [dict get $length $chain]
     if {$count > $base + 1} { error "chain $chain has $count flops, more than the $base or [expr {$base + 1}] that balance allows" }
     if {$count == $base + 1} { incr long }
   }
@@ -222,30 +262,10 @@ proc restitch_chains {chain_file_in chain_file_out} {
       }
     }
 
-    # SI of the next flop moves to the new flop's QN; the new flop's SI takes its old net.
     set chain $pick_chain
-    set flop [$block findInst $pick]
     set next_name [lindex $best($pick,$chain) 1]
-    set next [$block findInst $next_name]
-    set members [dict get $chains $chain]
-    set position [lsearch -exact $members $next_name]
-    set previous [lindex $members [expr {$position - 1}]]
-    if {[chain_source $next] ne $previous} { error "chain $chain: in the database $next_name does not follow $previous" }
-    set next_input [$next findITerm SI]
-    set link [$next_input getNet]
-    set driver [[$link getFirstOutput] getInst]
-    free_scan_input $flop
-    $next_input disconnect
-    [$flop findITerm SI] connect $link
-    set output [scan_output_net $flop]
-    $next_input connect $output
-    lappend changed [$link getName] [$output getName]
-
-    dict set chains $chain [linsert $members $position $pick]
-    set index [lsearch -exact $gaps($chain) $next_name]
-    set before_box [gap_box $driver $flop]
-    set after_box [gap_box $flop $next]
-    set gaps($chain) [lreplace $gaps($chain) [expr {$index - 4}] $index {*}$before_box {*}$after_box]
+    lassign [insert_flop chains gaps($chain) $chain $pick $next_name] before_box after_box
+    lappend changed {*}$::inserted_nets
     dict incr length $chain
     dict incr inserted $chain
     if {[dict get $length $chain] == $base + 1} { incr long }
@@ -269,12 +289,29 @@ proc restitch_chains {chain_file_in chain_file_out} {
     }
   }
 
+  # flops of other clocks
+  foreach {inst source} $others {
+    if {![dict exists $by_clock $source]} { error "[$inst getName]: no chain of clock $source" }
+    set name [$inst getName]
+    set place($name) [flop_center $inst]
+    set costs [lsort -real -index 0 [lmap chain [dict get $by_clock $source] {
+      list {*}[best_gap {*}$place($name) $gaps($chain)] $chain
+    }]]
+    lassign [lindex $costs 0] cost next_name chain
+    insert_flop chains gaps($chain) $chain $name $next_name
+    lappend changed {*}$::inserted_nets
+    dict incr length $chain
+    dict incr inserted $chain
+    set added_wire [expr {$added_wire + $cost}]
+    set longest_link [expr {max($longest_link, $cost)}]
+  }
+
   write_chain_list $chain_file_out $chains
 
   # chain table
-  puts "scan re-stitch: [llength $unchained] flops on no chain, $spares of them spares"
+  puts "scan re-stitch: [expr {[llength $unchained] + [llength $others] / 2}] flops on no chain, $spares of them spares"
   puts [format "%5s %7s %8s %7s" chain before inserted after]
-  foreach chain $core {
+  foreach chain [lsort -integer [dict keys $chains]] {
     set after [dict get $length $chain]
     set count [dict get $inserted $chain]
     puts [format "%5d %7d %8d %7d" $chain [expr {$after - $count}] $count $after]

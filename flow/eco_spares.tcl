@@ -137,13 +137,34 @@ proc nearest_net {inst nets limit} {
   lindex $best 2
 }
 
+# The leaf net whose driver is nearest to inst, preferring leaves of fewer than limit loads. A
+# join near the driver adds a short branch, where one near the far end of the pins' box can
+# hang the flop at the end of a long leaf wire (spare_15_flop reached 63.3 ps of slew so).
+proc nearest_leaf_driver {inst nets limit} {
+  lassign [instance_center $inst] x y
+  set best {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [instance_center [$driver getInst]] driver_x driver_y
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set key [list [expr {$loads >= $limit}] [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0] || \
+        ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+      set best [concat $key [list $net]]
+    }
+  }
+  if {$best eq ""} { error "no driven leaf to connect [$inst getName] to" }
+  lindex $best 2
+}
+
 # The leaf clock net under root (the port clk or a clock gate's instance) nearest to inst,
 # preferring leaves of fewer than limit sinks; returns the dbNet.
 proc nearest_clock_leaf {inst root {limit 24}} {
   if {[string match *dbInst* $inst] == 0} { set inst [[ord::get_db_block] findInst $inst] }
   set leaves [clock_leaves $root]
   if {![llength $leaves]} { error "no leaf clock net under $root" }
-  nearest_net $inst $leaves $limit
+  nearest_leaf_driver $inst $leaves $limit
 }
 
 # Placed utilization as the floorplan check counts it: cells other than taps, fill and decaps,
@@ -270,7 +291,7 @@ proc place_spares {{band_columns 8} {band_rows 3} {channel_rows 4}} {
   foreach cluster $clusters {
     set flop [lindex $cluster 2 end]
     set enable [nearest_net $flop $enables 24]
-    set leaf [nearest_net $flop $leaves 24]
+    set leaf [nearest_leaf_driver $flop $leaves 24]
     [$flop findITerm SE] connect $enable
     [$flop findITerm CLK] connect $leaf
     lappend nets $enable $leaf
