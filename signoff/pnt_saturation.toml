@@ -99,7 +99,7 @@ reason = "the request level passes the core's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_apb.request_word*", "*u_apb.request_write", "*u_apb.request_data*"]
+from = ["*u_apb.request_word*", "*u_apb.request_write", "*u_apb.request_flush", "*u_apb.request_data*"]
 reason = "held while the request is high, and read only after the synchronized request rises"
 
 # core to APB: acknowledge, with the response held until the request falls
@@ -936,6 +936,16 @@ fails = "bench"
 [[fault]]
 name = "saturation_event_same_cycle"
 build = "scripts/eco_fault.sh event_same_cycle"
+fails = "bench"
+
+[[fault]]
+name = "saturation_flush_bit_stuck"
+build = "scripts/eco_fault.sh flush_bit_stuck"
+fails = "bench"
+
+[[fault]]
+name = "saturation_flush_clears"
+build = "scripts/eco_fault.sh flush_clears"
 fails = "bench"
 
 [[fault]]

@@ -3,12 +3,12 @@ It is a fault for the testbench to catch, never a change to build.
 
 --- a/build/eco/saturation/src/rtl/pnt_regs_core.sv
 +++ b/build/eco/saturation/src/rtl/pnt_regs_core.sv
-@@ -546,7 +546,7 @@
+@@ -553,7 +553,7 @@
      if (rst) begin
        saturations_pending <= 1'b0;
      end else begin
--      saturations_pending <= fetch && request_sync && !command_write && (command_word[9:6] == PAGE_READBACK)
-+      saturations_pending <= fetch && request_sync && (command_word[9:6] == PAGE_READBACK)
-                           && (command_word[2:0] == RB_SATURATIONS);
+-      saturations_pending <= fetch && request_sync && !command_write && !command_flush
++      saturations_pending <= fetch && request_sync && !command_flush
+                           && (command_word[9:6] == PAGE_READBACK) && (command_word[2:0] == RB_SATURATIONS);
      end
    end
