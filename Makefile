@@ -277,8 +277,8 @@ $(EB)/gds.stamp: $(EB)/6_final.def FORCE
 $(EB)/6_final.gds: $(EB)/gds.stamp
 	klayout -zz -r scripts/def_to_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(EB)/6_final.def -rd gds_file=$@ > $(EB)/gds.log 2>&1 || (tail -20 $(EB)/gds.log; false)
 
-# hand-off views of release 1.1, committed in views/ as pnt_saturation*, the netlist and SPEF
-# compressed
+# hand-off views of release 1.1: the abstract and the Liberty views are committed in views/ as
+# pnt_saturation*, and the netlist and SPEF stay in the build folder
 eco-views: $(EB)/release/pnt_saturation.lef $(EB)/release/pnt_saturation_SS.lib $(EB)/release/pnt_saturation_FF.lib
 
 $(EB)/views.stamp: $(EB)/6_final.odb FORCE
@@ -304,8 +304,6 @@ $(EB)/release/pnt_saturation_%.lib: $(EB)/views/pnt_%.lib
 
 eco-release-views: eco-views
 	cp $(EB)/release/pnt_saturation.lef $(EB)/release/pnt_saturation_SS.lib $(EB)/release/pnt_saturation_FF.lib views/
-	gzip -9n -c $(EB)/views/pnt.v > views/pnt_saturation.v.gz
-	gzip -9n -c $(EB)/views/pnt.spef > views/pnt_saturation.spef.gz
 	cp flow/pnt_func.sdc views/pnt_saturation_func.sdc
 	cp flow/pnt_scan_shift.sdc views/pnt_saturation_scan_shift.sdc
 

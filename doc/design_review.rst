@@ -271,7 +271,11 @@ Release 1.1 review
 ------------------
 
 The plan of the saturation counts, made as an ECO on the released layout,
-was reviewed in the same way before the change was written.
+was reviewed in the same way before the change was written (E1 to E6). E7 and
+E8 came from the first ECO round's testbench, and E9 from its sign-off run.
+The flush bit that fixes E7 and E8 was reviewed again in the same way before
+the second round, which found E10 and the missing crossing entry of the new
+bit, both fixed before that round was built.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +344,39 @@ was reviewed in the same way before the change was written.
        the core answered loses its count, as the interface says.
      - ``saturation`` run (read in the cycle of a saturated transfer, APB
        reset during a read)
+   * - E7
+     - An APB reset falls in the setup phase of a SATURATIONS read. At the
+       next ``apb_clk`` edge the early reset already holds the request low,
+       but the APB side still stores the read's word, and the flush after the
+       reset reads that word and clears the count. The APB reset table says
+       that the core never sees such an access.
+     - high
+     - The flush carries a flush bit with the held word, and the core gives a
+       flush no side effect, so it clears no count.
+     - ``apb_reset`` run followed by the ``saturation`` run (exact count after
+       resets in the setup phase, the access phase and with no access);
+       faults ``flush_clears`` and ``flush_bit_stuck``
+   * - E8
+     - A read of SATURATIONS[1] completes, then an APB reset comes with no
+       access under way. The flush reads the held word again and clears the
+       tones counted since the completed read, which no read ever returns.
+     - medium
+     - Same flush bit as E7. A reset of the APB side now never changes a count.
+     - the same run and faults as E7
+   * - E9
+     - A spare flip-flop joins the ``clk`` leaf net nearest to the box of
+       that net's pins. ``spare_15_flop`` hung at the end of a long leaf wire
+       and reached 63.3 ps of clock slew at TT against 60 ps.
+     - medium
+     - A spare flip-flop joins the leaf whose driver is nearest, so its branch
+       is short.
+     - clocks check of the ECO's sign-off run (r24)
+   * - E10
+     - The flush bit is the first new register of the APB domain, and the
+       re-stitch took only ``clk`` flip-flops, so the ECO stopped before
+       routing.
+     - high
+     - A new flip-flop of another clock goes into the cheapest link of that
+       clock's chain (the APB chain 15), which the core chains' balance
+       leaves alone.
+     - ``make eco-check-floorplan`` and ``make eco-scan-flush`` (r23)

@@ -71,10 +71,12 @@ is the first such change, and its make target runs these steps:
    leaf net of its clock tree, at most four to a leaf. The new logic is then
    sized and buffered on placement wires with every old cell under
    dont_touch, and hold is repaired.
-5. Spare cells are placed (``flow/eco_spares.tcl``) and the new and spare
-   scan flip-flops are stitched into the core chains where they add the
-   least wire, so that the chains still differ by at most one flip-flop
-   (``flow/eco_scan.tcl``, which writes ``scan_chains.txt`` of 1.1).
+5. Spare cells are placed (``flow/eco_spares.tcl``), and each spare
+   flip-flop joins the ``clk`` leaf net whose driver is nearest. The new and
+   spare scan flip-flops are stitched into the chains of their own clock
+   where they add the least wire, so that the core chains still differ by at
+   most one flip-flop, and a new ``apb_clk`` flip-flop goes into the APB
+   chain (``flow/eco_scan.tcl``, which writes ``scan_chains.txt`` of 1.1).
 6. Nets whose pins changed, or whose cells moved or were resized, lose their
    wires. Global routing is incremental and the detailed router routes only
    those nets.
@@ -85,13 +87,16 @@ is the first such change, and its make target runs these steps:
    stage. Each round routes its changes and extracts again.
 8. The finish stage of the flow (``flow/finish.tcl``) fills and writes the
    final database, DEF and netlist, the GDS is streamed, and the hand-off views
-   are written and committed as ``views/pnt_saturation*``.
+   are written. The abstract LEF and the Liberty views are committed as
+   ``views/pnt_saturation*``, and the netlist and SPEF are built by
+   ``make eco-views`` and handed over from the build folder.
 
 Starting utilization is measured on the ECO netlist, 1.0's synthesized
 netlist with the same cone swap (``flow/eco_netlist.tcl``), because a whole
 resynthesis moves by more than the block's headroom. The whole resynthesis is
-the reference of the equivalence checks. Run r21 records the round of
-release 1.1.
+the reference of the equivalence checks. Run r21 records the first round of
+release 1.1, and r23 the second, which added the flush bit of the register
+file and picked the spare flip-flops' clock leaves by their drivers.
 
 Metal-only changes
 ------------------

@@ -308,12 +308,14 @@ Release 1.1
 Release 1.1 adds SATURATIONS[s] to the register map (see ``doc/interface.rst``
 of the patched sources) and is made as an ECO on the routed database of 1.0
 (:doc:`eco`). Pins, their order and the outline are those of 1.0, so the
-abstract differs only in its obstructions. Its views are committed in
-``views/`` as ``pnt_saturation.lef``, ``pnt_saturation_SS.lib``,
-``pnt_saturation_FF.lib``, ``pnt_saturation.v.gz``,
-``pnt_saturation.spef.gz`` and the two SDC files, and ``make eco-saturation``
-builds them under ``build/eco/saturation/pnt/``. The figures below were
-measured on that layout (ECO round r21).
+abstract differs only in its obstructions. Its abstract and Liberty views and
+the two SDC files are committed in ``views/`` as ``pnt_saturation.lef``,
+``pnt_saturation_SS.lib``, ``pnt_saturation_FF.lib`` and
+``pnt_saturation_*.sdc``. ``make eco-saturation`` builds them with the final
+netlist (``views/pnt.v``) and SPEF (``views/pnt.spef``) under
+``build/eco/saturation/pnt/``, from which the netlist and SPEF are handed
+over, since the project commits no netlist or parasitics. The figures below were
+measured on that layout (ECO round r23).
 
 The clock insertion delay moves by about 1 ps, well inside the ranges of
 1.0's table:
@@ -321,14 +323,15 @@ The clock insertion delay moves by about 1 ps, well inside the ranges of
 ======== ====== ============== ================== ==================
 Clock    Corner Register mean  Registers, range   SRAM clock pins
 ======== ====== ============== ================== ==================
-clk      SS     496.9 ps       450.8 to 582.5 ps  280.9 to 304.8 ps
-clk      FF     301.1 ps       271.1 to 353.1 ps  185.4 to 206.8 ps
-apb_clk  SS     131.9 ps       118.8 to 148.5 ps  none
+clk      SS     497.5 ps       451.1 to 583.0 ps  281.0 to 305.6 ps
+clk      FF     301.5 ps       271.4 to 353.3 ps  185.3 to 207.2 ps
+apb_clk  SS     132.0 ps       118.8 to 148.5 ps  none
 apb_clk  FF     78.0 ps        70.4 to 87.6 ps    none
 ======== ====== ============== ================== ==================
 
-The 143 new flip-flops and the 40 spare flip-flops are stitched into the core
-chains, which now hold 2,085 or 2,086 flip-flops each
+The 145 new flip-flops and the 40 spare flip-flops are stitched into the
+chains of their own clock. The core chains now hold 2,085 or 2,086 flip-flops
+each, and the APB chain takes the flush bit
 (``build/eco/saturation/pnt/scan_chains.txt`` lists the order):
 
 ===== ======= ========== ========= ========================
@@ -337,19 +340,19 @@ Chain Clock   Flip-flops Inverters scan_out against scan_in
 0     clk     2085       222       inverted
 1     clk     2086       184       same
 2     clk     2086       400       same
-3     clk     2086       204       same
+3     clk     2086       206       same
 4     clk     2086       230       same
 5     clk     2086       274       same
 6     clk     2085       78        inverted
-7     clk     2085       184       inverted
+7     clk     2085       186       inverted
 8     clk     2085       100       inverted
-9     clk     2086       48        same
+9     clk     2086       52        same
 10    clk     2085       210       inverted
-11    clk     2085       368       inverted
+11    clk     2085       370       inverted
 12    clk     2085       154       inverted
 13    clk     2085       148       inverted
-14    clk     2085       152       inverted
-15    apb_clk 83         4         inverted
+14    clk     2086       152       same
+15    apb_clk 84         4         same
 ===== ======= ========== ========= ========================
 
 Spare cells
@@ -378,11 +381,12 @@ The kit has no two-input multiplexer, so an AO22 with the cluster's second
 inverter on the select stands in for one. The gates and tie cells are
 dont_touch, so that no repair uses them. The flip-flops are not, because a
 dont_touch flip-flop stops the clock tree tools. Each spare flip-flop is
-clocked from the nearest leaf of the ``clk`` tree and takes its shift enable
-from the nearest ``scan_en`` net, so it shifts and counts in the chain
+clocked from the leaf of the ``clk`` tree whose driver is nearest, and takes
+its shift enable from the nearest ``scan_en`` net, so it shifts and counts in
+the chain
 balance. The clusters add 47.2 um2 of cells. The picture shows them (blue)
 with the cells of the ECO (red: new logic and its buffers, orange: new and
-changed registers), from the layout of r21:
+changed registers), from the layout of r23:
 
 .. image:: figures/pnt_saturation_eco.png
    :width: 600

@@ -5,7 +5,9 @@ The lanes clip a corrected tone to 14 bits without telling the firmware, althoug
 a stream that clips is the first sign that the detector's output scaling is too
 high for it. This change adds SATURATIONS[s], a clear-on-read count of the
 clipped tones of each stream, specified in ``doc/interface.rst`` of the patched
-sources.
+sources. Because a read now has a side effect, the patch also gives the APB
+side's flush after a reset a flush bit, which the core serves without any side
+effect, so that an APB reset never clears a count.
 
 Release 1.0's layout is frozen, so the change is made as an ECO on its routed
 database. ``saturation.patch`` holds the RTL, specification, model and testbench
