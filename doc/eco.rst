@@ -93,7 +93,9 @@ is the first such change, and its make target runs these steps:
 
 Starting utilization is measured on the ECO netlist, 1.0's synthesized
 netlist with the same cone swap (``flow/eco_netlist.tcl``), because a whole
-resynthesis moves by more than the block's headroom. The whole resynthesis is
+resynthesis moves by more than the block's headroom. Without a clock tree, the
+ECO netlist clocks each new register from the net of an old register on the
+same clock, so that sign-off's equivalence and gate-level checks can use it. The whole resynthesis is
 the reference of the equivalence checks. Run r21 records the first round of
 release 1.1, and r23 the second, which added the flush bit of the register
 file and picked the spare flip-flops' clock leaves by their drivers.
