@@ -33,6 +33,7 @@ r20     d9ec9c0   DRC seeds     --        --         --       --       0     -- 
 r21     9121152   ECO route     +4.7      0          +9.8     0        0     178,852  r21_eco_saturation
 r22     35fdb3b   ECO sign-off  +11.9     0          +9.5     0        0     178,852  r22_saturation_signoff
 r23     9de2774   ECO route     +5.6      0          +7.2     0        0     179,397  r23_eco_flush
+r24     9de2774   ECO sign-off  +8.5      0          +5.4     0        0     179,397  r24_saturation_signoff
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 
 ``signoff.csv`` holds the figures that a release compares with, written by
