@@ -1,5 +1,5 @@
 r23: release 1.1, second ECO round (flush bit, spare clock leaves)
-=================================================================
+==================================================================
 
 ``make eco-saturation THREADS=8`` on commit 9de2774 took 1.0's routed database,
 rebuilt byte for byte from an empty build folder (final DEF sha256
