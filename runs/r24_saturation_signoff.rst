@@ -49,6 +49,18 @@ DRC and the twelve faults passed. The four misses:
   The same check passed in r22 on the first ECO layout, whose lanes are the
   same.
 
+The rtl check was run again alone on this layout (``--only rtl``, 1,890 s) and
+ended in the same error, and alone on 1.0's layout (991 s), where it passed
+with 3,070 of 97,961 compare points resting on random cycles. On 1.0 the
+check kept its first read of the RTL (a miter of 35,423 inputs). On the ECO
+layout it went on to an optimized read (``read_slang-optimised``, a miter of
+1,350 inputs and 3,541 outputs), whose open points lie in the lanes alone.
+Its random cycles start from reset, and the lanes move only once an APB write
+has set the enable and a whole symbol has arrived, so none of those points
+moves and the check stops. We list it as a fault of the command
+(``signoff/pending``), with ``make eco-equiv``, which proves the routed ECO
+netlist equivalent to the patched RTL, standing in.
+
 =============================== =============== ===============
 Figure                          r22             r24
 =============================== =============== ===============
