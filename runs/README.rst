@@ -34,6 +34,7 @@ r21     9121152   ECO route     +4.7      0          +9.8     0        0     178
 r22     35fdb3b   ECO sign-off  +11.9     0          +9.5     0        0     178,852  r22_saturation_signoff
 r23     9de2774   ECO route     +5.6      0          +7.2     0        0     179,397  r23_eco_flush
 r24     9de2774   ECO sign-off  +8.5      0          +5.4     0        0     179,397  r24_saturation_signoff
+r25     84257e0   ECO sign-off  +8.5      0          +5.4     0        0     179,397  r25_saturation_clone
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 
 ``signoff.csv`` holds the figures that a release compares with, written by
@@ -42,6 +43,6 @@ written by ``--only`` runs with ``--record`` on the same layout (r14 and r17;
 r18 for the release run r19). Commit 1152350 builds the same layout as
 d9ec9c0, since only the record and documents lie between them.
 
-Runs r21 to r23 are of release 1.1, the ECO of the saturation counts, on
+Runs r21 to r25 are of release 1.1, the ECO of the saturation counts, on
 1.0's routed database; their rows give the ECO layout's figures. The layout of
 r21 and r22 was replaced by that of r23, whose patch adds the flush bit.
