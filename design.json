@@ -77,7 +77,7 @@
    "+test=errors",
    "+test=enable",
    "+test=core_reset",
-   "+test=apb_reset",
+   "+test=apb_reset +then=saturation",
    "+test=packet",
    "+test=edges",
    "+test=gaps"

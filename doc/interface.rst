@@ -125,9 +125,9 @@ For example, a write of 1 to ERRORS[0] whose setup phase is under way when
 middle of the next cycle clears it.
 
 After the reset the APB side cannot tell whether the core still holds a
-request, so its first handshake is a flush. This is a read of the held word
-with the write bit cleared, which the core serves as usual and answers to
-nobody. An access whose setup phase starts in the first cycle after
+request, so its first handshake is a flush. It presents the held word with the
+write bit cleared and the flush bit set, and the core answers it to nobody
+without any side effect: it writes nothing and clears no count. An access whose setup phase starts in the first cycle after
 ``apb_rst_n`` rises is taken at the fourth edge, served after the flush, and
 completes normally. The same happens to an access that the master holds
 through the reset, so a write held in this way is done twice if the core had
@@ -178,6 +178,8 @@ Address      Name             Access Reset    Fields
 0x400+32s+C  TAP_PLUS[s]      ro     0        [15:0] TP real, [31:16] TP imaginary
 0x400+32s+10 NOISE[s]         ro     4096     [15:0] SIGMA2
 0x400+32s+14 SYMBOLS[s]       ro     0        [15:0] updates since the enable or packet start
+0x400+32s+18 SATURATIONS[s]   ro     0        [15:0] clipped tones of stream s since the last
+                                              read of this register; clear-on-read
 ============ ================ ====== ======== =====================================================
 
 CTRL resets to 0, so the block starts disabled and idle. The reset values of
@@ -187,6 +189,40 @@ are (12, 509), (515, 1012), (1036, 1533), (1539, 2036), (2060, 2557), (2563,
 64 pilot bins in ascending order. Readback registers show the tracker's state
 after its last update, and the initial state from the enable on. SYMBOLS wraps
 at 65,536 and restarts at the update of a packet's first symbol.
+
+Saturation counts
+^^^^^^^^^^^^^^^^^
+
+The lanes round each corrected tone to 14 bits and clip it to the range
+-8,192 to 8,191. SATURATIONS[s] counts the tones of stream ``s`` whose I or Q
+(or both) was clipped, each tone once. A zero tone that the ingress inserted
+for a missing bin is never clipped. A tone is counted when it is transferred on
+the demapper link, that is in a cycle with ``dm_valid[k]`` and ``dm_ready``
+high, so a tone that waits in its slot under backpressure counts once, when it
+leaves. All tones of one stream that leave in one cycle count, up to one for
+each lane.
+
+A count is clear-on-read. The core answers a read in one ``clk`` cycle, the
+cycle before its acknowledge rises. A tone transferred two or more cycles before
+that cycle is returned by this read (or an earlier one), and a tone transferred
+in the cycle before it or later is left for the next read. So every clipped tone
+is returned by exactly one read, and none is lost between two reads. The count
+stops at 65,535 and stays there until it is read. Setting ENABLE clears every
+count, as does a core reset. A write to SATURATIONS is ignored like a write to
+any read-only register and does not clear it.
+
+A read that an APB reset cuts short after the core has answered it has still
+cleared its count, so the tones that it held are lost. A read that the core
+drops whole, as in the APB reset table above, clears nothing, and neither does
+the flush after an APB reset, whatever word it holds. For example, a read of
+SATURATIONS[1] that completes, followed by an APB reset with no access under
+way, leaves the count of stream 1 running from that read, and the next read
+returns every tone clipped since it.
+
+For example, with stream 2 clipping one tone in every cycle on both lanes and
+``dm_ready`` high, a read of SATURATIONS[2] every 100 cycles returns about 200
+each time, and the returned values add up to the number of clipped tones that
+left the block, up to the two cycles before the last answer.
 
 Requests that meet
 ------------------
@@ -213,9 +249,11 @@ stream                                      cycle in which the core sampled it. 
                                             hand-off. Reads of several fields during an update can
                                             therefore mix two symbols; a consistent set is read
                                             while the stream has no traffic.
+Read of SATURATIONS[s] and a clipped tone   Both take effect. Tones of stream ``s`` transferred in
+of stream s in the cycles around it         the cycle before the core answers go to the next read.
 Configuration write while not idle          Refused: the access completes with ``apb_pslverr`` and
                                             nothing changes (the *idle* registers and setting
                                             ENABLE).
 =========================================== =========================================================
 
-A counter saturates at 65,535 and is cleared only by reset.
+DROPS and FILLS saturate at 65,535 and are cleared only by reset.

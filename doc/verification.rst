@@ -30,6 +30,29 @@ the block's idle before any write that needs it. The one write that it makes
 while the block drains, which must be refused, is checked by the testbench
 alone.
 
+The saturation counts are the one place where the testbench supplies timing.
+The model flags each corrected tone that the lane clipped, and the monitor
+passes it every clipped tone in the cycle in which it is transferred. A read
+of SATURATIONS[s] is timed from the interface: the request rises at the APB
+edge that ends the setup phase, the core's synchronizer first sees it at the
+next ``clk`` edge, and the core answers in the cycle that starts three edges
+later. The testbench reads the model at the start of that answer cycle,
+before it counts the tones of the cycle that ends there, so a tone
+transferred two cycles before the answer is in the read and one transferred
+in the cycle before it is left for the next. The read is compared with
+``apb_prdata`` when the access completes. To know the answer cycle exactly,
+a SATURATIONS read starts only where the raising APB edge is at least 20 ps
+from a ``clk`` edge, and otherwise one APB cycle later.
+
+The first access after either reset cannot be timed this way, because the
+core serves it after the flush, at a time that the interface leaves open. The
+testbench makes it only on a stream that has no clipped tone on its way, and
+fails if one leaves before the access completes. The flush itself clears no
+count, whatever word it holds, so the model does nothing for it. A read that
+must be timed exactly after an APB reset waits 30 APB cycles first. The flush
+was seen to end about 44 ns (9 cycles) after ``apb_rst_n`` rises, so it is
+long over when the read's request rises.
+
 The cases in ``tests/cases/`` are written by a second model, the case
 generator's ``model/pnt_model.py``, which was written separately in plain
 Python. Their expected data serve as a cross-check of the first model. Every
@@ -76,6 +99,9 @@ File             Width   Content
                          symbol order and ascending bin within a symbol
 ``readback.hex`` 32      The 48 readback registers (PHASE to SYMBOLS of streams
                          0 to 7, in address order) after the last update
+``clipped.hex``  1       Optional. For each line of ``expect.hex``, 1 where the
+                         lane clipped the tone's I or Q. The model's flags must
+                         equal it for every symbol that it completes
 ``post.hex``     48      Optional. APB operations after the traffic
 ``hold.hex``     48      Optional. Operation 3 holds the detector before the
                          tone whose index is in [31:0]; the operations after it
@@ -98,45 +124,56 @@ before the reset cannot pass unseen.
 Runs
 ----
 
-=============================== ====================================================
-Run (plusargs)                  What it shows
-=============================== ====================================================
-``+test=workload``              EHT 320 MHz plan, eight streams in bin-major order
-                                at the real symbol rate, no backpressure. Prints
-                                ``FIGURE latency_cycles``, ``FIGURE drain_cycles``
-                                and ``FIGURE lanes``; bit-exact outputs and readback,
-                                and the latency table's 33 cycles exactly for the
-                                first stream of each symbol
-``+test=alone``                 One stream's symbol at a time, for each stream:
-                                latency at most 36 cycles for every stream; then
-                                the symbol interlock of each stream in turn
-                                (``interlock``)
-``+test=backpressure``          Random ``dm_ready`` at about 40%, full plan
-``+test=backpressure_short``    The same on a 2,048-tone plan, four symbols, which
-                                lets the writer interlock act
-``+test=stream_major``          Whole symbols of one stream at a time, two tones of
-                                the stream per transfer, long backpressure
-``+test=errors``                Missing, repeated, out-of-order and outside bins,
-                                tones before the first bin; flags, counters and
-                                back-to-back reads
-``+test=enable``                Enable cleared mid-symbol, wait for idle, reprogram
-                                with a full pilot table, restart; refused writes
-``+test=core_reset``            ``rst_n`` asserted between edges in mid-traffic with
-                                the demapper stalled; an access in the first cycle
-                                after
-``+test=apb_reset``             ``apb_rst_n`` alone in mid-traffic and mid-access,
-                                then short resets in each cycle around a read, then
-                                resets that cut short writes to ERRORS
-``+test=packet``                Packets of other stations, marked by ``det_first``,
-                                with the tracker read in mid-case
-``+test=edges``                 Slicer and qualification edges, exact negative ties
-                                at the derotation
-``+test=gaps``                  Ring full with the ingress empty, then 800-tone
-                                fills under long backpressure
-=============================== ====================================================
+====================================== ====================================================
+Run (plusargs)                         What it shows
+====================================== ====================================================
+``+test=workload``                     EHT 320 MHz plan, eight streams in bin-major order
+                                       at the real symbol rate, no backpressure. Prints
+                                       ``FIGURE latency_cycles``, ``FIGURE drain_cycles``
+                                       and ``FIGURE lanes``; bit-exact outputs and readback,
+                                       and the latency table's 33 cycles exactly for the
+                                       first stream of each symbol
+``+test=alone``                        One stream's symbol at a time, for each stream:
+                                       latency at most 36 cycles for every stream; then
+                                       the symbol interlock of each stream in turn
+                                       (``interlock``)
+``+test=backpressure``                 Random ``dm_ready`` at about 40%, full plan
+``+test=backpressure_short``           The same on a 2,048-tone plan, four symbols, which
+                                       lets the writer interlock act
+``+test=stream_major``                 Whole symbols of one stream at a time, two tones of
+                                       the stream per transfer, long backpressure
+``+test=errors``                       Missing, repeated, out-of-order and outside bins,
+                                       tones before the first bin; flags, counters and
+                                       back-to-back reads
+``+test=enable``                       Enable cleared mid-symbol, wait for idle, reprogram
+                                       with a full pilot table, restart; refused writes
+``+test=core_reset``                   ``rst_n`` asserted between edges in mid-traffic with
+                                       the demapper stalled; an access in the first cycle
+                                       after
+``+test=apb_reset +then=saturation``   ``apb_rst_n`` alone in mid-traffic and mid-access,
+                                       then short resets in each cycle around a read, then
+                                       resets that cut short writes to ERRORS. Then, from a
+                                       power-up of its own, the saturation counts (see
+                                       Saturation counts)
+``+test=packet``                       Packets of other stations, marked by ``det_first``,
+                                       with the tracker read in mid-case
+``+test=edges``                        Slicer and qualification edges, exact negative ties
+                                       at the derotation
+``+test=gaps``                         Ring full with the ingress empty, then 800-tone
+                                       fills under long backpressure
+====================================== ====================================================
+
+The sign-off command allows at most twelve runs, so the saturation run shares
+the simulation of ``apb_reset``, the shortest run. It starts with both resets
+and its own random sequence, and runs exactly as ``+test=saturation`` does
+alone. Every run reads the eight SATURATIONS registers with its final
+readback, and ``core_reset`` after the reset. In the ``edges`` run they hold
+33 and 32 for streams 0 and 1, as the Python model counts for that case, and
+0 elsewhere. The initial readback at the start of a case does not read them,
+so the workload's traffic starts in the same cycle as in release 1.0.
 
 Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
-twelve runs take 909,748 core cycles in all. Run one after another with the
+twelve runs of release 1.0 took 909,748 core cycles in all. Run one after another with the
 sign-off command's own build, each the best of three on a shared machine,
 they take 13.4 s, and the command's bench check, run alone with four jobs,
 reports 15.3 s against the budget of 40 s. The previous revision took 990,505
@@ -254,6 +291,15 @@ Reads that follow one another with no idle cycle return     ``errors``
 their own registers and last at least five cycles
 Latency 33 cycles (limit 36)                                ``workload``,
                                                             ``alone``
+Every read of SATURATIONS equals the model, read at the     all
+start of the core's answer cycle
+No flush clears a count: after APB resets in the setup      ``saturation``
+and access phases of a SATURATIONS read, and with no
+access under traffic and after it, the next read returns
+every tone since the last read or the cut read's answer
+The lane's clip flag equals the Python model's for every    ``saturation``,
+tone of both saturation cases, zero tones and the Q-only    ``edges``
+clip included; 33 and 32 clipped tones in ``edges``
 ========================================================== ================
 
 The Python model's own tests (``make model-test``) check the framing and packet rules
@@ -266,10 +312,202 @@ the symbol after the first one derotated, each bit of the I decision error
 inverted or stuck, the level edge moved, a lost negative tie, a stuck bit of
 PILOT[45]) and require that the case tells each variant from the model.
 
+Saturation counts
+-----------------
+
+Release 1.1 adds SATURATIONS[s] (Saturation counts in :doc:`interface`). Its
+run, ``+test=saturation``, follows ``apb_reset`` in the same simulation and
+takes 62,400 of that simulation's 91,839 cycles. It runs the two saturation
+cases of ``tests/cases/`` in two parts.
+
+The first part runs ``saturation``, one symbol on each of the eight streams
+under random ``dm_ready`` at 70%. About half of the tones are clipped, some
+only in Q, and the punctured tones and the ten fills of stream 3 carry zero
+tones among them. While streams 0 to 5 send, the testbench reads their counts
+at random with up to three idle APB cycles between reads. Streams 6 and 7
+send first, and once they are quiet and a third of the others' tones have
+left, five APB resets follow, four of them with the traffic still moving.
+
+The flush after each reset must clear nothing, so the read that follows must
+return every tone clipped since the stream's last completed read, or since
+the answer to the read that the reset cut short. The busy stream is the one of
+streams 0 to 5 that is still sending and has the largest count.
+
+========================= =====================================================
+APB reset                 Check
+========================= =====================================================
+Setup phase, busy stream  A read of the same stream has completed, and the
+                          stream has clipped a tone since. The core never sees
+                          the cut read. The first access reads stream 6, and a
+                          timed read of the busy stream then returns every tone
+                          since the completed read.
+Access phase, stream 7    The reset falls 2.8 ns into the access phase, and the
+                          core serves the read, so its count is lost. The
+                          first access reads stream 7 and gives 0.
+Access phase, busy stream The core serves the read in the same way. A timed
+                          read 30 APB cycles later returns every tone since its
+                          answer.
+No access, under traffic  A read of SATURATIONS[1] has completed, and stream 1
+                          has clipped a tone since. A timed read 30 APB cycles
+                          later returns every tone since the completed read.
+No access, after traffic  The last access was a read of SATURATIONS[1] under
+                          traffic. The first access reads SATURATIONS[1] and
+                          returns every tone since that read.
+========================= =====================================================
+
+In the first, fourth and fifth resets the word that the flush holds is a
+SATURATIONS word whose count is not 0 when the flush comes, so a flush that
+cleared it would be seen. For the first reset this holds whichever of its two
+reads the APB side keeps. In the third it depends on whether the busy stream
+clips a tone in the few cycles between the answer and the flush.
+
+Writing 1 to CTRL while the enable is set, writing 0xFFFF to SATURATIONS[4]
+and clearing the enable must each leave the counts of streams 3 to 5 as they
+were, and setting the enable for the next part must clear the count that
+stream 0 kept.
+
+The second part runs ``saturation_hot``, 34 symbols of stream 0 without
+backpressure, in which all 2,016 data tones of each symbol are clipped and
+leave on both lanes. The ceiling is reached by traffic, not by a force,
+because the sign-off command does not let the testbench reach inside the
+block: the first read of stream 0 comes once 65,836 of its tones are clipped
+and must give 65,535. About 17 reads of stream 0 and the other streams follow
+while its last symbols leave. Then ``rst_n`` is asserted two cycles before
+the core would answer a read of stream 0. That access must end with
+``apb_pslverr`` and data 0, the first access after the reset and every later
+read must give 0, and CTRL and STATUS must be at their reset values.
+
+The run also requires that its reads met clipped tones of their own stream in
+the cycle two before the answer (26 reads) and in the cycle before it (33),
+and two in one cycle (16), and that some cycle carried two clipped tones of
+one stream (33,868 cycles). A check that needs a nonzero count fails the run
+if the model holds none, so that a change of seed cannot leave it empty.
+
+Address 0x418, which the ``errors`` run read as an unlisted address, is now
+SATURATIONS[0], so that run reads 0x41C instead, the one readback address
+that stays unlisted. The Python model's register test changed in the same
+way, and its check of the case files counts 17 cases. No other check of
+release 1.0 changed.
+
+The Python model keeps the counts too, with its own tests (``make
+model-test``): clip flags at both rounding edges of each end, for Q alone and
+for punctured tones, counting at the transfer, the ceiling, each clear, the
+ignored writes, reads cut short by an APB reset, and a count that an APB reset
+with no access leaves running. Each of these tests fails on a variant of the
+model that drops the rule it checks. Its ``clipped.hex`` files cross-check the
+SystemVerilog model's flags.
+
+Faults
+^^^^^^
+
+Each patch in ``eco/saturation/faults/`` puts one fault into the saturation
+logic. Each was applied to a scratch copy of the sources, and the sign-off
+command's bench check was run there. The bench passes without a fault, and
+every fault fails it.
+
+==================== ========================================== ==========================================
+Fault                Change                                     Caught by (first failure)
+==================== ========================================== ==========================================
+``enable_clear``     Setting ENABLE does not clear the counts   ``saturation``: SATURATIONS[0] after the
+                                                                enable gave 168, expected 0
+``ceiling``          A count past 65,535 wraps                  ``saturation``: past its ceiling gave 322,
+                                                                expected 65,535
+``stream_event``     Every lane's event counted on lane 0's     ``saturation``, ``edges``
+                     stream
+``read_decode``      SATURATIONS[s] returns stream 6 for every  ``saturation``, ``edges``
+                     s
+``write_clears``     A write to SATURATIONS clears it           ``saturation``: SATURATIONS[4] after a
+                                                                write gave 0, expected 437
+``clear_drops_late`` The read clears to 0, losing the tones of  ``saturation``: a random read gave 17,
+                     the cycle before the answer                expected 18
+``event_same_cycle`` The clip event is not registered, so that  ``saturation``: a random read gave 73,
+                     cycle's tones go to this read              expected 72
+``skid_flag``        A tone from the skid entry takes the       ``saturation``, ``edges``
+                     lane's present flag
+``lane_q_clip``      Only a clipped I is flagged                ``saturation``, ``edges``
+``zero_tone``        A zero tone is flagged when the unused     ``saturation``: a random read gave 74,
+                     sum would clip                             expected 72
+``flush_clears``     The flush clears the count of a held       ``saturation``: the read after the APB
+                     SATURATIONS word like a read               reset in the setup phase of a read gave
+                                                                33, expected 53, and the reads after the
+                                                                other three resets that hold a busy
+                                                                stream's word fail too
+``flush_bit_stuck``  An access leaves the flush bit standing,   ``saturation``: a random read gave 0,
+                     so every read after the first flush is     expected 72, and ``edges``
+                     served as a flush and returns no count
+==================== ========================================== ==========================================
+
+The testbench's own checks of this run were each seen to fail on a scratch
+variant: a model that flags only a clipped I fails against ``clipped.hex``, a
+model read one cycle early gives counts one off, the first access after an
+APB reset on a busy stream fails its quiet check, a core reset placed after the
+answer fails both checks of that read, and a monitor that counts no clipped
+tone per cycle fails the check of what the reads met. The reads after the APB
+resets were checked with ``flush_clears`` above.
+
+Mutants, coverage and time
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the sign-off command's mutant and coverage checks the runs catch 30 of 30
+drawn mutants and 20 of 20 in control logic (two more were proved
+equivalent), and cover 2,316 of 2,335 lines (99.2%) and 731 of 747 branches
+(97.9%). No point of the saturation logic or of the flush bit is uncovered.
+Two drawn control mutants fell in the counts (the ceiling's full flag
+inverted, and a constant bit of the upper adder), and ``saturation`` and
+``edges`` catch them.
+
+The twelve runs take 977,435 cycles (909,748 in release 1.0), of which 62,400
+are the saturation part and about 5,300 the reads of the counts in the other
+runs. The command's bench check reported 48 s with the machine's load average
+at 14 of its 15 cores, over the budget of 40 s, and the runs took 37.9 s in a
+later check at a load of 9. Under the same load, release 1.0's runs on its own
+testbench took 33 to 40 s, so the 15.3 s measured for release 1.0 could not be
+repeated for comparison. With the flush bit, two bench checks took 60 s and
+75 s at a load average of about 7, again over the budget.
+
+Not checked
+^^^^^^^^^^^
+
+* A SATURATIONS read whose request falls less than three ``clk`` cycles
+  after it was raised, which the core may serve or drop, is not probed, as
+  for the other registers.
+* Reads of SATURATIONS that follow another access at once, whose request
+  rises an edge later, are not made. The core answers them as it answers any
+  other read.
+* The exact cycle of the first access after either reset is left open by the
+  interface, so that access reads only streams without traffic.
+* The flush after a core reset that gives up an access is made in the
+  ``saturation_hot`` part, but what it does to a count cannot be seen. The
+  core reset clears every count, and no tone can leave before a write sets
+  the enable, which the APB side makes only after the flush.
+* The counts are not in the readback of the 1.0 cases' files, so there the
+  SystemVerilog model alone gives the expected value. The Python model's
+  count agrees in ``edges``, the only 1.0 case with clipped tones.
+
 Status
 ------
 
-With the RTL of this revision all twelve runs pass in the sign-off command's
+With the saturation counts of release 1.1 all twelve runs pass in the
+sign-off command's bench check, and the workload run still measures latency
+33 cycles, drain 15,937 cycles and no input stall.
+
+Before the flush bit, the run ``apb_reset`` with ``saturation`` failed on the
+first APB reset of its saturation part::
+
+    BENCH FAIL: the count after an APB reset in the setup phase of its read:
+    read of SATURATIONS[4] gave 0 (pslverr 0), expected 122
+
+The APB side registers the word of an access at the ``apb_clk`` edge that
+ends its setup phase even when ``apb_rst_n`` has already fallen. The core
+never sees that access, but the flush after the reset was then an ordinary
+read of the held word, so it cleared the count of a read that the APB reset
+table of :doc:`interface` says the core never sees. The same rule made any
+APB reset after a read of SATURATIONS lose the count built up since. The flush
+now carries a flush bit and has no side effect, so the held word no longer
+matters. The APB side still keeps the word from that edge, and the run passes
+with it.
+
+With the RTL of release 1.0 all twelve runs pass in the sign-off command's
 bench check, and the workload run measures latency 33 cycles, drain 15,937
 cycles at two lanes and no input stall. In the command's mutant check the runs
 catch all 30 drawn mutants and all 20 in control logic in the whole sign-off

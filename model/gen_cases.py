@@ -196,6 +196,7 @@ class Case:
         self.tones = []
         self.post = []
         self.holds = []
+        self.clip_flags = False
 
     def run(self, tones):
         for tone in tones:
@@ -226,6 +227,9 @@ class Case:
         size += write_hex(os.path.join(folder, "tones.hex"), (pack_tone(*t) for t in self.tones), 12)
         size += write_hex(os.path.join(folder, "expect.hex"), expected, 12)
         size += write_hex(os.path.join(folder, "readback.hex"), block.readback(), 8)
+        if self.clip_flags:
+            self.flags = [int(flag) for s in range(streams) for symbol in block.streams[s].clipped for flag in symbol]
+            size += write_hex(os.path.join(folder, "clipped.hex"), self.flags, 1)
         for name, lines in (("post.hex", self.post), ("hold.hex", self.holds)):
             path = os.path.join(folder, name)
             if lines:
@@ -625,6 +629,78 @@ def gaps(root):
     return case.save(root, 8)
 
 
+# Saturation counts. Each stream measures its phase with the pilots alone, and the lanes turn
+# data tones back by that phase, so large tones leave the 14-bit range.
+SATURATION_PHASES = (25, -30, 12, 40, -18, 33, 22, -27)
+HOT_PHASE = 20
+HOT_SYMBOLS = 34
+
+
+def rotated_pilot(rng, pilot_amp, rotation, noise):
+    value = rng.choice((-1, 1)) * 64 * pilot_amp * rotation
+    return (pm.sat(math.floor(value.real + rng.gauss(0, noise) + 0.5), 14),
+            pm.sat(math.floor(value.imag + rng.gauss(0, noise) + 0.5), 14))
+
+
+def saturating_symbol(rng, plan, pilot_amp, phase):
+    """Data tones anywhere in the 14-bit range, half of them near its corners, and some of
+    them punctured."""
+    rotation = cmath.exp(1j * math.radians(phase))
+    tones = []
+    for p, b in enumerate(plan.bins):
+        if plan.pilot[p]:
+            tones.append((b, 15) + rotated_pilot(rng, pilot_amp, rotation, 20))
+            continue
+        draw = rng.random()
+        weight = 0 if draw < 0.03 else (rng.randint(1, 14) if draw < 0.13 else 15)
+        if rng.random() < 0.5:
+            i, q = (rng.choice((-1, 1)) * rng.randint(6000, 8191) for _ in range(2))
+        else:
+            i, q = (rng.randint(-8192, 8191) for _ in range(2))
+        tones.append((b, weight, i, q))
+    return tones
+
+
+def hot_symbol(rng, plan, pilot_amp, phase):
+    """Data tones at the corners of the range, so that every one of them is clipped."""
+    rotation = cmath.exp(1j * math.radians(phase))
+    tones = []
+    for p, b in enumerate(plan.bins):
+        if plan.pilot[p]:
+            tones.append((b, 15) + rotated_pilot(rng, pilot_amp, rotation, 0))
+        else:
+            corner = [rng.choice((-1, 1)) * rng.randint(8000, 8191) for _ in range(2)]
+            tones.append((b, 15, *corner))
+    return tones
+
+
+def saturation(root):
+    block = pm.Pnt()
+    spread = Case("saturation", block, "two-range plan, pilots alone, tones across the whole range on 8 streams")
+    spread.setup = setup(block, pm.Config(SHORT_RANGES, PACKET_PILOTS, dmax=0))
+    spread.clip_flags = True
+    rng = random.Random(zlib.crc32(spread.name.encode()))
+    symbols = [saturating_symbol(rng, block.plan, block.config.pilot_amp, phase) for phase in SATURATION_PHASES]
+
+    # stream 3 loses ten bins, which the ingress fills with zero tones
+    symbols[3] = symbols[3][:300] + symbols[3][310:]
+
+    # streams 6 and 7 come first, so that they are quiet while the others still send
+    early = [(tone[0] + 6,) + tone[1:] for tone in interleave(symbols[6:])]
+    spread.run(early + interleave(symbols[:6]))
+    spread.save(root, 8)
+
+    # follows in the same run on the same plan, after the enable is cleared
+    block.write(pm.CTRL, 0)
+    hot = Case("saturation_hot", block, f"the same plan, {HOT_SYMBOLS} symbols of stream 0 with every data tone clipped")
+    hot.setup = setup(block)
+    hot.clip_flags = True
+    rng = random.Random(zlib.crc32(hot.name.encode()))
+    for _ in range(HOT_SYMBOLS):
+        hot.run(sequential(0, hot_symbol(rng, block.plan, block.config.pilot_amp, HOT_PHASE)))
+    return spread, hot.save(root, 1)
+
+
 # index of the cases
 
 README_HEAD = """\
@@ -645,14 +721,17 @@ only the ``packet`` case sets.
 The cases ``errors``, ``enable_a``, ``apb_reset``, ``packet`` and ``gaps``
 also have ``post.hex``, APB lines that the testbench runs after the traffic.
 The cases ``packet`` and ``edges`` have ``hold.hex``, where the testbench
-holds the detector and reads the tracker state in mid-case.
+holds the detector and reads the tracker state in mid-case. The two
+``saturation`` cases have ``clipped.hex``, which gives for each line of
+``expect.hex`` whether the lane clipped that tone's I or Q (1) or not (0).
 
 """
 
 README_NOTES = """
 Runs that use two cases clear ``CTRL.ENABLE`` between them and wait for
 ``STATUS.IDLE`` before the second case's set-up lines: ``alone`` is followed
-by ``interlock`` and ``enable_a`` by ``enable_b``. A case that writes its own
+by ``interlock``, ``enable_a`` by ``enable_b`` and ``saturation`` by
+``saturation_hot``. A case that writes its own
 plan or parameters reads every written register back before the enable. The
 cases ``reset_a`` and ``apb_reset`` keep the power-up plan and write only the
 parameters.
@@ -736,6 +815,19 @@ detector before the last eight tones of the second symbol, requires that no
 transfer is taken in the next 100 cycles, and then lets the first symbol
 drain.
 
+``saturation`` runs one symbol on each stream. Each stream measures its own
+phase (from -30 to 40 degrees) with the pilots alone, and half of its data
+tones lie near the corners of the 14-bit range and the rest anywhere in it, so
+that about half of them are clipped once the lanes turn them back. Three
+percent of the data tones are punctured, and stream 3 skips positions 300 to
+309, so that zero tones of both kinds meet the clip test. Streams 6 and 7 send
+first and are quiet while the others still send.
+
+``saturation_hot`` follows ``saturation`` on the same plan, after the enable
+is cleared, and sends 34 symbols of stream 0. Its pilots measure 20 degrees
+and every data tone sits near a corner, so all 2,016 data tones of each symbol
+are clipped, 68,544 in all, which takes the count past its ceiling of 65,535.
+
 The expected readback includes the gain step that follows the last update,
 which changes the noise estimate. The gain unit takes 114 cycles for each
 stream, so it must be read at least 1,024 cycles after the last hand-off.
@@ -764,7 +856,8 @@ def write_readme(root, cases):
 
 def generate(root):
     cases = [workload(root), *alone(root), *backpressure(root), stream_major(root), errors(root),
-             *enable(root), *reset(root), apb_reset(root), packet(root), edges(root), gaps(root)]
+             *enable(root), *reset(root), apb_reset(root), packet(root), edges(root), gaps(root),
+             *saturation(root)]
     write_readme(root, cases)
     return cases
 

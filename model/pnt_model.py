@@ -37,6 +37,7 @@ PILOT_BASE = 0x200
 READBACK_BASE = 0x400
 READBACK_STRIDE = 32
 READBACK_FIELDS = 6
+SATURATIONS_FIELD = 6
 
 # EHT 320 MHz full-band plan
 CENTRES = (512, 1536, 2560, 3584)
@@ -254,11 +255,22 @@ def check_widths(sums):
 
 # lane correction
 
-def correct(plan, stored, c0, cm, cp):
+def round_clip(value):
+    """One corrected component in 14 bits, and whether the saturation changed it."""
+    rounded = rnd(value, 14)
+    result = sat(rounded, 14)
+    return result, result != rounded
+
+
+def correct(plan, stored, c0, cm, cp, clipped=None):
+    """Corrected tones of one symbol. A list given as clipped gets, for each tone, whether
+    its I or Q was clipped."""
     tones = []
     for p, (weight, i, q) in enumerate(stored):
         if weight == 0:
             tones.append((plan.bins[p], 0, 0, 0))
+            if clipped is not None:
+                clipped.append(False)
             continue
         zi, zq = product(c0, (i, q))
         if plan.adjacent_prev[p] and stored[p - 1][0] != 0:
@@ -269,7 +281,11 @@ def correct(plan, stored, c0, cm, cp):
             right = product(cp, stored[p + 1][1:])
             zi += right[0]
             zq += right[1]
-        tones.append((plan.bins[p], weight, sat(rnd(zi, 14), 14), sat(rnd(zq, 14), 14)))
+        zi, clip_i = round_clip(zi)
+        zq, clip_q = round_clip(zq)
+        tones.append((plan.bins[p], weight, zi, zq))
+        if clipped is not None:
+            clipped.append(clip_i or clip_q)
     return tones
 
 
@@ -280,6 +296,7 @@ class Stream:
         self.config = config
         self.plan = plan
         self.symbols = []
+        self.clipped = []
         self.history = []
 
         # tracker state
@@ -420,7 +437,9 @@ class Stream:
         if self.packet_start:
             self.angles[(self.number + 1) & 1] = 0
         self.follows_start = self.packet_start
-        self.symbols.append(correct(self.plan, self.stored, *coefs))
+        clipped = []
+        self.symbols.append(correct(self.plan, self.stored, *coefs, clipped))
+        self.clipped.append(clipped)
         self.history.append({
             "used_data": self.used_data,
             "data_tones": self.data_tones,
@@ -545,6 +564,7 @@ class Pnt:
         self.errors = 0
         self.drops = 0
         self.fills = 0
+        self.saturations = [0] * STREAMS
         self.config = self.config_from_registers()
         self.plan = None
         self.streams = [Stream(self.config, None) for _ in range(STREAMS)]
@@ -589,7 +609,8 @@ class Pnt:
         if address == ERRORS:
             self.errors &= ~data & 0x1F
             return True
-        if address in (STATUS, DROPS, FILLS, PLAN_INFO) or self.readback_field(address) is not None:
+        if (address in (STATUS, DROPS, FILLS, PLAN_INFO) or self.readback_field(address) is not None
+                or self.saturations_stream(address) is not None):
             return True
         mask = self.write_mask(address)
         if mask is None or self.enabled:
@@ -604,13 +625,18 @@ class Pnt:
         setup phase, or one cycle later for an access that follows another at once."""
         return cycle >= (2 if follows else 1)
 
-    def apb_reset(self, cycle, follows=False, write=None):
+    def apb_reset(self, cycle, follows=False, write=None, read=None):
         """APB reset in the given cycle of an access, which is never answered. The core still
-        does a write, given as (address, data), whose request was raised before the reset.
-        Returns whether it did."""
-        if write is None or not self.request_raised(cycle, follows):
+        serves an access whose request was raised before the reset: a write, given as
+        (address, data), takes effect, and a read, given as its address, clears a saturation
+        count all the same. The flush that follows the reset changes nothing, whatever word
+        the APB side holds. Returns whether the core served the access."""
+        if (write is None and read is None) or not self.request_raised(cycle, follows):
             return False
-        self.write(*write)
+        if write is not None:
+            self.write(*write)
+        else:
+            self.read(read)
         return True
 
     @staticmethod
@@ -622,11 +648,19 @@ class Pnt:
                 return offset // READBACK_STRIDE, field
         return None
 
+    @staticmethod
+    def saturations_stream(address):
+        offset = address - READBACK_BASE
+        if 0 <= offset < STREAMS * READBACK_STRIDE and offset % READBACK_STRIDE == 4 * SATURATIONS_FIELD:
+            return offset // READBACK_STRIDE
+        return None
+
     def listed(self, address):
         """Whether an access to the address completes without pslverr (reads)."""
         return (address in (CTRL, STATUS, ERRORS, DROPS, FILLS, PLAN_INFO)
                 or self.write_mask(address) is not None
-                or self.readback_field(address) is not None)
+                or self.readback_field(address) is not None
+                or self.saturations_stream(address) is not None)
 
     def read(self, address):
         if address == CTRL:
@@ -647,6 +681,11 @@ class Pnt:
         place = self.readback_field(address)
         if place is not None:
             return self.streams[place[0]].readback()[place[1]]
+        stream = self.saturations_stream(address)
+        if stream is not None:
+            count = self.saturations[stream]
+            self.saturations[stream] = 0
+            return count
         return 0
 
     # enable and traffic
@@ -658,6 +697,7 @@ class Pnt:
         self.config = config
         self.plan = Plan(config)
         self.streams = [Stream(config, self.plan) for _ in range(STREAMS)]
+        self.saturations = [0] * STREAMS
         self.enabled = True
         return True
 
@@ -681,3 +721,11 @@ class Pnt:
 
     def outputs(self, stream):
         return self.streams[stream].symbols
+
+    # The model has no demapper link. Its user passes each corrected tone that leaves the
+    # block, in the order of the transfers and the reads, and a clipped one is counted.
+    def transfer(self, stream, symbol, position):
+        clipped = self.streams[stream].clipped[symbol][position]
+        if clipped:
+            self.saturations[stream] = min(self.saturations[stream] + 1, COUNTER_MAX)
+        return clipped

@@ -113,7 +113,7 @@ def test_register_access():
     assert block.read(0x038) == 0 and not block.listed(0x038)
     assert block.write(pm.STATUS, 0) and block.write(pm.PLAN_INFO, 0)
     assert block.write(pm.READBACK_BASE + 4, 5) and block.read(pm.READBACK_BASE + 4) == 0
-    assert not block.write(pm.READBACK_BASE + 0x18, 5) and not block.listed(pm.READBACK_BASE + 0x18)
+    assert not block.write(pm.READBACK_BASE + 0x1C, 5) and not block.listed(pm.READBACK_BASE + 0x1C)
     assert block.listed(pm.DROPS) and block.listed(pm.READBACK_BASE + 0x14)
     block.write(pm.CTRL, 0)
     assert block.write(pm.QUALIFY, 0xFFFFFFFF)
@@ -452,6 +452,120 @@ def test_lane_rounding_and_saturation():
     assert [tone[2:] for tone in half] == [(1, -1)] * 3
 
 
+def test_lane_clip_flags():
+    plan = pm.Plan(pm.Config([(10, 12)], []))
+    unit = (16384, 0)
+
+    def flags(stored, cm):
+        clipped = []
+        pm.correct(plan, stored, unit, cm, (0, 0), clipped)
+        return clipped
+
+    # the left neighbour's share moves the middle tone across the rounding edge of each end
+    assert flags([(15, 8191, 0), (15, 8191, 0), (15, 0, 0)], (1, 0)) == [False, False, False]
+    assert flags([(15, 4096, 0), (15, 8191, 0), (15, 0, 0)], (2, 0)) == [False, True, False]
+    assert flags([(15, -8191, 0), (15, -8192, 0), (15, 0, 0)], (1, 0)) == [False, False, False]
+    assert flags([(15, -8192, 0), (15, -8192, 0), (15, 0, 0)], (1, 0)) == [False, True, False]
+
+    # Q alone, and a punctured tone whose stored value would clip
+    assert flags([(15, 0, 8191), (15, 0, 8191), (0, 8191, 8191)], (4, 0)) == [False, True, False]
+    turned = pm.rot(64)
+    clipped = []
+    out = pm.correct(plan, [(15, 8191, 8191), (0, 8191, 8191), (15, 100, -100)], turned, (0, 0), (0, 0), clipped)
+    assert clipped == [True, False, False]
+    assert out[0][2] == 8191 and out[1] == (11, 0, 0, 0)
+
+
+# saturation counts
+
+def saturations(stream):
+    return pm.READBACK_BASE + pm.READBACK_STRIDE * stream + 4 * pm.SATURATIONS_FIELD
+
+
+def hot_block(stream=3):
+    """A block whose stream has one corrected symbol, about half of it clipped."""
+    block = make_block(dmax=0)
+    rng = random.Random(12)
+    tones = gen_cases.saturating_symbol(rng, block.plan, block.config.pilot_amp, 30)
+    tones = tones[:50] + tones[60:]
+    for tone in tones:
+        block.push(stream, *tone)
+    return block
+
+
+def transfer_all(block, stream, symbol=0):
+    return sum(block.transfer(stream, symbol, p) for p in range(block.plan.n))
+
+
+def test_saturation_counts_clipped_transfers():
+    block = hot_block()
+    flags = block.streams[3].clipped[0]
+    tones = block.outputs(3)[0]
+    assert 0.3 * len(flags) < sum(flags) < 0.7 * len(flags)
+    assert not any(flag for flag, tone in zip(flags, tones) if tone[1] == 0)
+    assert not any(flags[50:60])
+    assert all(tone[2] in (-8192, 8191) or tone[3] in (-8192, 8191)
+               for flag, tone in zip(flags, tones) if flag)
+
+    # counted when transferred, returned once, and kept per stream
+    assert block.read(saturations(3)) == 0
+    count = transfer_all(block, 3)
+    assert count == sum(flags)
+    assert [block.read(saturations(s)) for s in range(pm.STREAMS)] == [0, 0, 0, count, 0, 0, 0, 0]
+    assert block.read(saturations(3)) == 0
+    assert block.listed(saturations(7)) and not block.listed(saturations(7) + 4)
+
+
+def test_saturation_count_ceiling():
+    block = hot_block()
+    clipped = block.streams[3].clipped[0].index(True)
+    for _ in range(pm.COUNTER_MAX + 5):
+        block.transfer(3, 0, clipped)
+    assert block.read(saturations(3)) == pm.COUNTER_MAX
+    block.transfer(3, 0, clipped)
+    assert block.read(saturations(3)) == 1
+
+
+def test_saturation_count_clears():
+    block = hot_block()
+    count = transfer_all(block, 3)
+
+    # a write is ignored, and so is setting an enable that is already set
+    assert block.write(saturations(3), 0xFFFF) and block.write(saturations(3), 0)
+    assert block.write(pm.CTRL, 1)
+    assert block.read(saturations(3)) == count
+
+    # clearing the enable keeps the count, setting it clears it
+    transfer_all(block, 3)
+    block.write(pm.CTRL, 0)
+    assert block.saturations[3] == count
+    assert block.write(pm.CTRL, 1)
+    assert block.read(saturations(3)) == 0
+
+    # core reset
+    block = hot_block()
+    transfer_all(block, 3)
+    block.reset()
+    assert block.read(saturations(3)) == 0
+
+
+def test_saturation_read_cut_short_by_apb_reset():
+    block = hot_block()
+    count = transfer_all(block, 3)
+
+    # dropped whole in the setup phase or behind another access, served once raised
+    assert not block.apb_reset(0, read=saturations(3))
+    assert not block.apb_reset(1, follows=True, read=saturations(3))
+    assert block.saturations[3] == count
+    assert block.apb_reset(1, read=saturations(3))
+    assert block.read(saturations(3)) == 0
+
+    # the flush after a reset clears nothing, even with SATURATIONS[3] as the held word
+    transfer_all(block, 3)
+    assert not block.apb_reset(0)
+    assert block.read(saturations(3)) == count
+
+
 def test_clean_signal_passes_unchanged():
     block = make_block()
     rng = random.Random(10)
@@ -609,7 +723,7 @@ def test_committed_cases_match_generator():
 def test_case_files_are_consistent():
     committed = os.path.join(gen_cases.ROOT, "tests", "cases")
     names = [name for name in sorted(os.listdir(committed)) if not name.endswith(".rst")]
-    assert len(names) == 15
+    assert len(names) == 17
     for name in names:
         folder = os.path.join(committed, name)
         info = read_hex(os.path.join(folder, "info.hex"))
@@ -632,6 +746,27 @@ def test_case_files_are_consistent():
             points = [word & 0xFFFFFFFF for word in holds if word >> 44 == 3]
             assert holds[0] >> 44 == 3 and points == sorted(points) and points[-1] < tones, name
             assert all(word >> 44 in (2, 3) for word in holds), name
+
+
+def test_clip_flags_of_the_saturation_cases():
+    committed = os.path.join(gen_cases.ROOT, "tests", "cases")
+    _, cases = generated()
+    flags = {}
+    for name in ("saturation", "saturation_hot"):
+        folder = os.path.join(committed, name)
+        flags[name] = read_hex(os.path.join(folder, "clipped.hex"))
+        expect = read_hex(os.path.join(folder, "expect.hex"))
+        assert len(flags[name]) == len(expect) and set(flags[name]) <= {0, 1}, name
+        assert not any(flag for flag, word in zip(flags[name], expect) if (word >> 28) & 0xF == 0), name
+        assert flags[name] == cases[name].flags, name
+
+    # about half of each stream's tones are clipped, and every data tone of the hot stream,
+    # so that its count passes 65,535
+    n = cases["saturation"].info[4]
+    assert all(0.25 * n < sum(flags["saturation"][s * n:(s + 1) * n]) < 0.75 * n for s in range(pm.STREAMS))
+    hot = cases["saturation_hot"].block
+    assert sum(flags["saturation_hot"]) > pm.COUNTER_MAX + 2000
+    assert all(sum(symbol) == hot.plan.n - sum(hot.plan.pilot) for symbol in hot.streams[0].clipped)
 
 
 # The cases must tell the model from variants that get a corner of the specification wrong.

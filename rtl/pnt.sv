@@ -84,8 +84,12 @@ module pnt #(
   logic [2:0]  rb_field;
   logic [31:0] rb_data;
   logic        apb_pready_q;
+  logic [LANES-1:0]      clip_event;
+  logic [LANES-1:0][2:0] clip_stream;
 
-  pnt_regs u_regs (
+  pnt_regs #(
+    .LANES (LANES)
+  ) u_regs (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
@@ -107,6 +111,8 @@ module pnt #(
     .ev_flag       (ev_flag),
     .ev_drop       (ev_drop),
     .ev_fill       (ev_fill),
+    .clip_event    (clip_event),
+    .clip_stream   (clip_stream),
     .rb_stream     (rb_stream),
     .rb_field      (rb_field),
     .rb_data       (rb_data)
@@ -376,6 +382,7 @@ module pnt #(
   logic [LANES-1:0][3:0]  lane_weight;
   logic [LANES-1:0][2:0]  lane_stream;
   logic [LANES-1:0][11:0] lane_bin;
+  logic [LANES-1:0]       lane_clip;
   logic [LANES-1:0]       lane_busy;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -409,6 +416,7 @@ module pnt #(
       .out_weight   (lane_weight[l]),
       .out_stream   (lane_stream[l]),
       .out_bin      (lane_bin[l]),
+      .out_clip     (lane_clip[l]),
       .busy         (lane_busy[l])
     );
   end
@@ -436,12 +444,15 @@ module pnt #(
     .lane_weight (lane_weight),
     .lane_stream (lane_stream),
     .lane_bin    (lane_bin),
+    .lane_clip   (lane_clip),
     .dm_valid    (dm_valid_q),
     .dm_i        (egress_i),
     .dm_q        (egress_q),
     .dm_weight   (egress_weight),
     .dm_stream   (egress_stream),
     .dm_bin      (egress_bin),
+    .clip_event  (clip_event),
+    .clip_stream (clip_stream),
     .busy        (egress_busy)
   );
 

@@ -1,7 +1,8 @@
 // Output slots to the demapper, one per lane, and the registered copies of its ready.
 // A lane moves only in cycles whose registered ready is high, which lags dm_ready by
 // one cycle, so each slot has a skid entry for the one tone that a lane can still
-// deliver after the demapper has stopped taking.
+// deliver after the demapper has stopped taking. A clipped tone that leaves a slot is
+// registered as an event with its stream, for the saturation counts of the register file.
 module pnt_egress #(
   parameter int LANES = 3
 ) (
@@ -17,6 +18,7 @@ module pnt_egress #(
   input  logic [LANES-1:0][3:0]  lane_weight,
   input  logic [LANES-1:0][2:0]  lane_stream,
   input  logic [LANES-1:0][11:0] lane_bin,
+  input  logic [LANES-1:0]       lane_clip,
 
   output logic [LANES-1:0]       dm_valid,
   output logic [LANES-1:0][13:0] dm_i,
@@ -24,6 +26,8 @@ module pnt_egress #(
   output logic [LANES-1:0][3:0]  dm_weight,
   output logic [LANES-1:0][2:0]  dm_stream,
   output logic [LANES-1:0][11:0] dm_bin,
+  output logic [LANES-1:0]       clip_event,
+  output logic [LANES-1:0][2:0]  clip_stream,
   output logic                   busy
 );
 
@@ -35,6 +39,8 @@ module pnt_egress #(
   logic [LANES-1:0][3:0]  skid_weight;
   logic [LANES-1:0][2:0]  skid_stream;
   logic [LANES-1:0][11:0] skid_bin;
+  logic [LANES-1:0]       skid_clip;
+  logic [LANES-1:0]       dm_clip;
 
   // ready copies
   // Each lane and the drain get a register of their own, because each one drives
@@ -82,12 +88,14 @@ module pnt_egress #(
         dm_weight[l] <= skid_weight[l];
         dm_stream[l] <= skid_stream[l];
         dm_bin[l]    <= skid_bin[l];
+        dm_clip[l]   <= skid_clip[l];
       end else if (open[l] && arrive[l]) begin
         dm_i[l]      <= lane_i[l];
         dm_q[l]      <= lane_q[l];
         dm_weight[l] <= lane_weight[l];
         dm_stream[l] <= lane_stream[l];
         dm_bin[l]    <= lane_bin[l];
+        dm_clip[l]   <= lane_clip[l];
       end
 
       if (!open[l] && arrive[l]) begin
@@ -96,8 +104,24 @@ module pnt_egress #(
         skid_weight[l] <= lane_weight[l];
         skid_stream[l] <= lane_stream[l];
         skid_bin[l]    <= lane_bin[l];
+        skid_clip[l]   <= lane_clip[l];
       end
     end
+  end
+
+  // clip events
+  // A tone counts when it is transferred, with dm_ready at the port in the same cycle. The
+  // event is registered here and added a cycle later, so no adder hangs on dm_ready.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_event <= '0;
+    end else begin
+      clip_event <= dm_valid & dm_clip & {LANES{dm_ready}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clip_stream <= dm_stream;
   end
 
   assign busy = (|dm_valid) | (|skid_valid);

@@ -1,7 +1,7 @@
 // Correction lane: each cycle it takes one tone command from the drain, picks the
 // tone and its two neighbours from the landed words, forms z = C0 x[p] + CM x[p-1]
 // + CP x[p+1] exactly from products of half tone components over two stages of sums,
-// and rounds and saturates it. Words land in a three-entry queue, and the tones just
+// and rounds and saturates it, with a flag for a tone whose I or Q was clipped. Words land in a three-entry queue, and the tones just
 // outside a run in carry registers of the run's set. The next run's coefficients wait
 // in a spare register and reach the multipliers with the run's first tone, so a run
 // switch costs no cycle. All stages run on clocks gated by the lane's own copy of the
@@ -39,6 +39,7 @@ module pnt_lane
   output logic                  out_valid,
   output logic [13:0]           out_i,
   output logic [13:0]           out_q,
+  output logic                  out_clip,
   output logic [3:0]            out_weight,
   output logic [2:0]            out_stream,
   output logic [11:0]           out_bin,
@@ -154,6 +155,14 @@ module pnt_lane
     end else begin
       round_saturate = scaled[13:0];
     end
+  endfunction
+
+  function automatic logic clips(input logic signed [32:0] value);
+    logic signed [32:0] biased;
+    logic signed [32:0] scaled;
+    biased = value + 33'sd8192 - ((value < 0) ? 33'sd1 : 33'sd0);
+    scaled = biased >>> 14;
+    clips = (scaled > 33'sd8191) || (scaled < -33'sd8192);
   endfunction
 
   function automatic logic signed [7:0] tone_half(input logic [13:0] component, input int upper);
@@ -449,6 +458,7 @@ module pnt_lane
     out_bin    <= l4_bin;
     out_i      <= l4_zero ? 14'd0 : round_saturate(z_i);
     out_q      <= l4_zero ? 14'd0 : round_saturate(z_q);
+    out_clip   <= !l4_zero && (clips(z_i) || clips(z_q));
   end
 
   // valid bits

@@ -1,7 +1,9 @@
 // Register file: APB slave in the apb_clk domain, registers in the core domain
 module pnt_regs
   import pnt_pkg::*;
-(
+#(
+  parameter int LANES = 3
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -25,6 +27,8 @@ module pnt_regs
   input  logic [4:0]  ev_flag,
   input  logic [1:0]  ev_drop,
   input  logic [1:0]  ev_fill,
+  input  logic [LANES-1:0]      clip_event,
+  input  logic [LANES-1:0][2:0] clip_stream,
   output logic [2:0]  rb_stream,
   output logic [2:0]  rb_field,
   input  logic [31:0] rb_data
@@ -33,6 +37,7 @@ module pnt_regs
   logic        request;
   logic [9:0]  request_word;
   logic        request_write;
+  logic        request_flush;
   logic [27:0] request_data;
   logic        acknowledge;
   logic [31:0] response_data;
@@ -54,19 +59,23 @@ module pnt_regs
     .request        (request),
     .request_word   (request_word),
     .request_write  (request_write),
+    .request_flush  (request_flush),
     .request_data   (request_data),
     .acknowledge    (acknowledge),
     .response_data  (response_data),
     .response_error (response_error)
   );
 
-  pnt_regs_core u_core (
+  pnt_regs_core #(
+    .LANES (LANES)
+  ) u_core (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .request        (request),
     .request_word   (request_word),
     .request_write  (request_write),
+    .request_flush  (request_flush),
     .request_data   (request_data),
     .acknowledge    (acknowledge),
     .response_data  (response_data),
@@ -77,6 +86,8 @@ module pnt_regs
     .ev_flag        (ev_flag),
     .ev_drop        (ev_drop),
     .ev_fill        (ev_fill),
+    .clip_event     (clip_event),
+    .clip_stream    (clip_stream),
     .rb_stream      (rb_stream),
     .rb_field       (rb_field),
     .rb_data        (rb_data)

@@ -21,6 +21,7 @@ module pnt_regs_apb (
   output logic        request,
   output logic [9:0]  request_word,
   output logic        request_write,
+  output logic        request_flush,
   output logic [27:0] request_data,
   input  logic        acknowledge,
   input  logic [31:0] response_data,
@@ -80,9 +81,9 @@ module pnt_regs_apb (
   // After a reset of this side, or when an access is given up because the core went into
   // reset, the core may not have seen the request fall and can still answer the old one. The
   // next handshake is then a flush, answered to nobody, after which the core holds nothing
-  // old. A flush keeps the held word and data and clears only the write bit, so a core that
-  // captures it in mid-change sees either the old write or a read, and reads have no side
-  // effects.
+  // old. A flush keeps the held word and data, clears the write bit and sets the flush bit,
+  // and the core gives a flush no side effect. A read of a clear-on-read count would
+  // otherwise clear it again.
   always_comb begin
     raised_next = raised;
     if (answered) begin
@@ -99,6 +100,7 @@ module pnt_regs_apb (
     if (apb_rst) begin
       raised <= 1'b0;
       request_write <= 1'b0;
+      request_flush <= 1'b1;
       flush <= 1'b1;
       pending <= 1'b0;
       apb_pready_q <= 1'b0;
@@ -124,8 +126,10 @@ module pnt_regs_apb (
         end
       end else if (free && flush) begin
         request_write <= 1'b0;
+        request_flush <= 1'b1;
       end else if (raise_access) begin
         request_write <= apb_pwrite;
+        request_flush <= 1'b0;
       end
 
       // core in reset: the access ends now, and its raised request falls

@@ -4,9 +4,12 @@
 // every write to the tone plan, a walk over the ranges derives the offsets, N and WPS, and no
 // access starts until it is done, so the enable check always sees the final N. The plan
 // tables, offsets and access words sit behind clock gates, as they change only on a write.
+// Each stream's saturation count is cleared by the read that returns it.
 module pnt_regs_core
   import pnt_pkg::*;
-(
+#(
+  parameter int LANES = 3
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -14,6 +17,7 @@ module pnt_regs_core
   input  logic        request,
   input  logic [9:0]  request_word,
   input  logic        request_write,
+  input  logic        request_flush,
   input  logic [27:0] request_data,
   output logic        acknowledge,
   output logic [31:0] response_data,
@@ -25,6 +29,8 @@ module pnt_regs_core
   input  logic [4:0]  ev_flag,
   input  logic [1:0]  ev_drop,
   input  logic [1:0]  ev_fill,
+  input  logic [LANES-1:0]      clip_event,
+  input  logic [LANES-1:0][2:0] clip_stream,
   output logic [2:0]  rb_stream,
   output logic [2:0]  rb_field,
   input  logic [31:0] rb_data
@@ -48,6 +54,7 @@ module pnt_regs_core
   localparam logic [5:0] PAGE_RANGE       = 6'b000010;
   localparam logic [3:0] PAGE_PILOT       = 4'b0010;
   localparam logic [3:0] PAGE_READBACK    = 4'b0100;
+  localparam logic [2:0] RB_SATURATIONS   = 3'd6;
 
   // EHT 320 MHz plan: two ranges around each of four centres
   function automatic logic [11:0] plan_start(int r);
@@ -106,6 +113,7 @@ module pnt_regs_core
   logic        serving;
   logic [9:0]  command_word;
   logic        command_write;
+  logic        command_flush;
   logic [27:0] command_data;
   logic [31:0] readback;
 
@@ -147,6 +155,13 @@ module pnt_regs_core
   logic [15:0]             fills;
   logic [16:0]             drops_sum;
   logic [16:0]             fills_sum;
+  logic [STREAMS-1:0][15:0] saturations;
+  logic [STREAMS-1:0][2:0]  clips;
+  logic [STREAMS-1:0]       saturations_clear;
+  logic [STREAMS-1:0][4:0]  saturations_low;
+  logic [STREAMS-1:0][11:0] saturations_high;
+  logic [STREAMS-1:0]       saturations_full;
+  logic                    saturations_pending;
 
   // gated clocks
   logic                    command_clk;
@@ -208,6 +223,7 @@ module pnt_regs_core
   always_ff @(posedge command_clk) begin
     command_word <= rst ? '0 : request_word;
     command_write <= !rst && request_write;
+    command_flush <= !rst && request_flush;
     command_data <= request_data;
   end
 
@@ -238,8 +254,12 @@ module pnt_regs_core
       idle_only = 1'b1;
       read_value = {20'd0, pilot[command_word[5:0]]};
     end else if (command_word[9:6] == PAGE_READBACK) begin
-      mapped = (command_word[2:0] <= RB_SYMBOLS);
-      read_value = readback;
+      mapped = (command_word[2:0] <= RB_SATURATIONS);
+      if (saturations_pending) begin
+        read_value = {16'd0, saturations[command_word[5:3]]};
+      end else begin
+        read_value = readback;
+      end
     end else begin
       case (command_word)
         WORD_CTRL: begin
@@ -518,6 +538,54 @@ module pnt_regs_core
       errors <= (errors & ~errors_clear) | ev_flag;
       drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
       fills <= fills_sum[16] ? 16'hFFFF : fills_sum[15:0];
+    end
+  end
+
+  // saturation counts
+  // The read returns the count and restarts it from this cycle's clipped tones, so that no
+  // tone is lost or reported twice between reads. The read is decoded in the cycle before it
+  // is answered, and the clear comes after the adder, to keep both off the counters' path.
+  // Only the low four bits wait for this cycle's tones. The upper bits are incremented from
+  // the register alone and picked by the low carry.
+  // Setting ENABLE clears every count a cycle after the write, when no tone can be on its way,
+  // since the core was idle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturations_pending <= 1'b0;
+    end else begin
+      saturations_pending <= fetch && request_sync && !command_write && !command_flush
+                          && (command_word[9:6] == PAGE_READBACK) && (command_word[2:0] == RB_SATURATIONS);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      clips[s] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        clips[s] = clips[s] + 3'(clip_event[l] && (clip_stream[l] == 3'(s)));
+      end
+      saturations_clear[s] = cfg_init || (saturations_pending && request_sync && (command_word[5:3] == 3'(s)));
+      saturations_low[s] = {1'b0, saturations[s][3:0]} + 5'(clips[s]);
+      saturations_high[s] = saturations[s][15:4] + 12'd1;
+      saturations_full[s] = saturations_low[s][4] && (&saturations[s][15:4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturations <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (saturations_clear[s]) begin
+          saturations[s] <= 16'(clips[s]);
+        end else if (saturations_full[s]) begin
+          saturations[s] <= 16'hFFFF;
+        end else if (saturations_low[s][4]) begin
+          saturations[s] <= {saturations_high[s], saturations_low[s][3:0]};
+        end else begin
+          saturations[s] <= {saturations[s][15:4], saturations_low[s][3:0]};
+        end
+      end
     end
   end
 

@@ -37,13 +37,11 @@ after_route() {
 }
 
 step model make model-test
-step function signoff run signoff/pnt.toml -j "$cores" --only lock,design,bench,mutants,coverage --out "$logs/function"
-step eco-source make eco-source
-step eco-function signoff run signoff/pnt_saturation.toml -j "$cores" --only lock,design,bench --out "$logs/eco_function"
+step function signoff run signoff/pnt_saturation.toml -j "$cores" --only lock,design,bench,mutants,coverage --out "$logs/function"
 step route make route THREADS="$cores" || routed=0
 after_route check-route make check-route THREADS="$cores"
 after_route equiv make equiv THREADS="$cores"
-after_route early signoff run signoff/pnt.toml -j "$cores" --early build/pnt/3_place.def --out "$logs/early"
+after_route early signoff run signoff/pnt_saturation.toml -j "$cores" --early build/pnt/3_place.def --out "$logs/early"
 after_route check-floorplan make check-floorplan THREADS="$cores"
 after_route check-targets make check-targets THREADS="$cores"
 after_route scan-flush make scan-flush THREADS="$cores"

@@ -1,4 +1,4 @@
-# Bump positions for signoff/pnt.toml's [power] sources, from a DEF with the power grid.
+# Bump positions for signoff/pnt_saturation.toml's [power] sources, from a DEF with the power grid.
 # The block sits under a flip-chip array with each rail's bumps 50 um apart, VSS offset from
 # VDD by half a pitch in both directions. A bump's 16 um pad lands on every M9 strap of its net
 # that it covers, and each such strap is fed at the pad's centre line and 6 um above and below.

@@ -292,8 +292,10 @@ package pnt_model_pkg;
     longint      stored_weight [BINS];
     complex_t    stored_tone [BINS];
 
-    // corrected tones of every completed symbol, in position order
+    // corrected tones of every completed symbol, in position order, and whether the lane
+    // clipped each one
     logic [47:0] corrected [$];
+    bit          clipped [$];
 
     function new(input int stream_index, input pnt_plan stream_plan);
       index = stream_index;
@@ -301,6 +303,7 @@ package pnt_model_pkg;
       foreach (stored_weight[p]) stored_weight[p] = 0;
       foreach (stored_tone[p]) stored_tone[p] = '0;
       corrected.delete();
+      clipped.delete();
       restart_tracker();
       expected = 0;
       number = 0;
@@ -596,9 +599,12 @@ package pnt_model_pkg;
     function void correct(input complex_t c0, input complex_t cm, input complex_t cp);
       complex_t z;
       complex_t side;
+      longint   zi;
+      longint   zq;
       for (int p = 0; p < plan.n; p++) begin
         if (stored_weight[p] == 0) begin
           corrected.push_back(pack_tone(index, plan.bin_of[p], 0, 0, 0));
+          clipped.push_back(1'b0);
           continue;
         end
         z = product(c0, stored_tone[p]);
@@ -610,8 +616,10 @@ package pnt_model_pkg;
           side = product(cp, stored_tone[p + 1]);
           z = make(z.re + side.re, z.im + side.im);
         end
-        corrected.push_back(pack_tone(index, plan.bin_of[p], stored_weight[p],
-                                      sat(rnd(z.re, 14), 14), sat(rnd(z.im, 14), 14)));
+        zi = rnd(z.re, 14);
+        zq = rnd(z.im, 14);
+        corrected.push_back(pack_tone(index, plan.bin_of[p], stored_weight[p], sat(zi, 14), sat(zq, 14)));
+        clipped.push_back(sat(zi, 14) != zi || sat(zq, 14) != zq);
       end
     endfunction
 
@@ -634,6 +642,7 @@ package pnt_model_pkg;
     logic [4:0]  errors;
     int          drops;
     int          fills;
+    int          saturations [STREAMS];
 
     // configuration registers
     logic [5:0]  pilot_amp;
@@ -664,6 +673,7 @@ package pnt_model_pkg;
       errors = '0;
       drops = 0;
       fills = 0;
+      foreach (saturations[s]) saturations[s] = 0;
       pilot_amp = 6'd52;
       wmin = 4'd8;
       dmax = 7'd64;
@@ -770,15 +780,18 @@ package pnt_model_pkg;
 
     // APB reset in the given cycle of an access (0 is its setup phase), which is never answered.
     // The request to the core is raised as the setup phase ends, or a cycle later when the
-    // access follows another at once, and the core still does a write whose request is up.
-    // Returns whether it did.
+    // access follows another at once, and the core still serves an access whose request is up.
+    // A write takes effect then. A read is served at its own time, so the caller reads the
+    // model at the core's answer when this returns 1 for a read of SATURATIONS. The flush after
+    // the reset has no effect, whatever word it holds. Returns whether the core serves the access.
     function bit apb_reset(input int cycle, input bit follows, input bit write_access,
                            input logic [11:0] address, input logic [31:0] data);
       bit error;
-      if (!write_access || cycle < (follows ? 2 : 1))
+      if (cycle < (follows ? 2 : 1))
         return 1'b0;
-      error = write(address, data);
-      return 1'b1;
+      if (write_access)
+        error = write(address, data);
+      return write_access || saturations_stream(address) >= 0;
     endfunction
 
     function bit config_mapped(input logic [11:0] word);
@@ -791,7 +804,16 @@ package pnt_model_pkg;
     endfunction
 
     function bit readback_mapped(input logic [11:0] word);
-      return word[4:2] <= 3'd5;
+      return word[4:2] <= 3'd6;
+    endfunction
+
+    // stream of a SATURATIONS address, or -1
+    function int saturations_stream(input logic [11:0] address);
+      logic [11:0] word;
+      word = {address[11:2], 2'b00};
+      if (word >= ADDR_READBACK && word < ADDR_READBACK + 12'(32 * STREAMS) && word[4:2] == 3'd6)
+        return int'((word - ADDR_READBACK) >> 5);
+      return -1;
     endfunction
 
     // APB read, with pslverr for an address that is not listed
@@ -809,6 +831,8 @@ package pnt_model_pkg;
           error = 1'b1;
           return '0;
         end
+        if (saturations_stream(word) >= 0)
+          return saturation_read(saturations_stream(word));
         return streams[(word - ADDR_READBACK) >> 5].readback(int'(word[4:2]));
       end
       if (word >= ADDR_RANGE && word < ADDR_RANGE + 12'(4 * RANGES))
@@ -860,6 +884,7 @@ package pnt_model_pkg;
       plan.q_omega = longint'(q_omega);
       plan.q_tap = longint'(q_tap);
       foreach (streams[s]) streams[s] = new(s, plan);
+      foreach (saturations[s]) saturations[s] = 0;
       enabled = 1'b1;
       return 1'b1;
     endfunction
@@ -895,6 +920,30 @@ package pnt_model_pkg;
 
     function logic [47:0] corrected(input int stream, input int symbol, input int position);
       return streams[stream].corrected[symbol * plan.n + position];
+    endfunction
+
+    function bit clipped(input int stream, input int symbol, input int position);
+      return streams[stream].clipped[symbol * plan.n + position];
+    endfunction
+
+    // saturation counts
+    // The model has no timing. The testbench passes each clipped tone as it is transferred,
+    // and reads a count at the start of the cycle in which the core answers the read.
+
+    function void saturation_transfer(input int stream);
+      if (saturations[stream] < COUNTER_MAX)
+        saturations[stream]++;
+    endfunction
+
+    function logic [31:0] saturation_read(input int stream);
+      logic [31:0] count;
+      count = 32'(saturations[stream]);
+      saturations[stream] = 0;
+      return count;
+    endfunction
+
+    function int saturation_count(input int stream);
+      return saturations[stream];
     endfunction
   endclass
 

@@ -15,13 +15,24 @@ module pnt_tb;
   localparam int DESIGN_LANES     = 2;
   localparam int MAX_TONES        = 1 << 18;
   localparam int MAX_LINES        = 4096;
-  localparam int MAX_STREAM_TONES = 1 << 16;
+  localparam int MAX_STREAM_TONES = 1 << 17;
   localparam int MAX_SYMBOLS      = 256;
   localparam int MAX_FAILURES     = 20;
+
+  // APB clock, whose edges the saturation reads are timed from
+  localparam real APB_HALF_PERIOD = 2.5;
+
+  // A SATURATIONS read starts only where the APB edge that raises its request is this far
+  // from any clk edge, in ns, so that the core's answer cycle is known.
+  localparam real EDGE_CLEARANCE  = 0.02;
 
   // watchdogs, in core and APB cycles
   localparam int PROGRESS_LIMIT   = 60000;
   localparam int APB_WAIT_LIMIT   = 2000;
+
+  // A read that must be timed exactly after an APB reset waits this many APB cycles, three
+  // times what the flush takes, so that the flush is over before its request is raised.
+  localparam int FLUSH_WAIT       = 30;
 
   // The gain unit serves the streams in turn and must finish within 1,024 cycles of a
   // hand-off, so a hold reads the readback this long after its last tone.
@@ -49,6 +60,7 @@ module pnt_tb;
   localparam logic [11:0] REG_PILOT_NP  = 12'h100;
   localparam logic [11:0] REG_PILOT     = 12'h200;
   localparam logic [11:0] REG_READBACK  = 12'h400;
+  localparam int          SATURATIONS_FIELD = 6;
 
   localparam logic [31:0] STATUS_IDLE   = 32'h1;
 
@@ -140,6 +152,7 @@ module pnt_tb;
 
   // run options
   string test_name;
+  string next_test;
   string case_root;
   string case_override;
   int    seed;
@@ -160,6 +173,8 @@ module pnt_tb;
   logic [48:0] tone_mem     [MAX_TONES];
   logic [48:0] expect_mem   [MAX_TONES];
   logic [32:0] readback_mem [64];
+  logic [4:0]  clip_mem     [MAX_TONES];
+  int          clip_count;
   int          tone_count;
   int          expect_count;
   int          setup_count;
@@ -238,6 +253,24 @@ module pnt_tb;
   logic           apb_in_reset;
   int             apb_resets;
 
+  // saturation counts: the read that waits for the core's answer, the clipped tones of each
+  // stream at this edge and the one before, and what the reads met
+  real            clk_edge_time;
+  logic           read_pending;
+  logic           read_done;
+  int             read_stream;
+  int             read_answer_edge;
+  logic [31:0]    read_value;
+  int             clip_edge_count [8];
+  int             clip_last_count [8];
+  int             last_clip_cycle [8];
+  int             saturation_reads;
+  int             boundary_early;
+  int             boundary_late;
+  int             boundary_lanes;
+  int             double_clips;
+  int             clipped_sent [8];
+
   // reference model
   pnt_model_pkg::pnt_model model;
 
@@ -285,7 +318,7 @@ module pnt_tb;
       begin
         // odd offset, so the two clocks never share an edge pattern
         #1.237;
-        forever #2.5 apb_clk = ~apb_clk;
+        forever #(APB_HALF_PERIOD) apb_clk = ~apb_clk;
       end
     join_none
   end
@@ -295,6 +328,8 @@ module pnt_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_edge_time = $realtime;
+    saturation_answer();
 
     if (cycle > cycle_limit && !finished) begin
       fail($sformatf("watchdog: %0d cycles", cycle_limit));
@@ -318,6 +353,7 @@ module pnt_tb;
       if (checking)
         monitor_edge();
     end
+    saturation_edge();
 
     ready_edge();
   end
@@ -530,6 +566,12 @@ module pnt_tb;
     tones_received++;
 
     want = model.corrected(stream, symbol, position);
+    if (model.clipped(stream, symbol, position)) begin
+      model.saturation_transfer(stream);
+      clip_edge_count[stream]++;
+      last_clip_cycle[stream] = cycle;
+      clipped_sent[stream]++;
+    end
     if (got !== want)
       fail($sformatf("slot %0d: stream %0d symbol %0d bin %0d: got I %0d Q %0d weight %0d, expected I %0d Q %0d weight %0d",
                      l, stream, symbol, bin,
@@ -610,6 +652,8 @@ module pnt_tb;
         differ++;
       end
     end
+    if (clip_count > 0)
+      compare_clip_flags(stream, symbol);
     if (differ == 0)
       return;
     line = expect_index[stream][symbol * plan_n + first];
@@ -617,6 +661,25 @@ module pnt_tb;
     file = expect_mem[line][47:0];
     fail($sformatf("case %s: model and expect.hex differ in stream %0d symbol %0d at position %0d (line %0d): model 0x%012x, file 0x%012x, %0d positions in all",
                    case_name, stream, symbol, first, line + 1, want, file, differ));
+  endfunction
+
+  function automatic void compare_clip_flags(input int stream, input int symbol);
+    int line;
+    int first;
+    int differ;
+    first = -1;
+    differ = 0;
+    for (int p = 0; p < plan_n; p++) begin
+      line = expect_index[stream][symbol * plan_n + p];
+      if (model.clipped(stream, symbol, p) !== clip_mem[line][0]) begin
+        if (first < 0)
+          first = p;
+        differ++;
+      end
+    end
+    if (differ != 0)
+      fail($sformatf("case %s: model and clipped.hex differ in stream %0d symbol %0d at position %0d (line %0d), %0d positions in all",
+                     case_name, stream, symbol, first, expect_index[stream][symbol * plan_n + first] + 1, differ));
   endfunction
 
   // at the end of a case, the model has completed what expect.hex lists
@@ -655,6 +718,7 @@ module pnt_tb;
     foreach (tone_mem[i]) tone_mem[i] = '1;
     foreach (expect_mem[i]) expect_mem[i] = '1;
     foreach (readback_mem[i]) readback_mem[i] = '1;
+    foreach (clip_mem[i]) clip_mem[i] = '1;
 
     if (!file_exists({directory, "/info.hex"}) || !file_exists({directory, "/setup.hex"}) ||
         !file_exists({directory, "/tones.hex"}) || !file_exists({directory, "/expect.hex"}) ||
@@ -672,6 +736,12 @@ module pnt_tb;
       $readmemh({directory, "/post.hex"}, post_mem);
       while (post_count < MAX_LINES && !post_mem[post_count][48])
         post_count++;
+    end
+    clip_count = 0;
+    if (file_exists({directory, "/clipped.hex"})) begin
+      $readmemh({directory, "/clipped.hex"}, clip_mem);
+      while (clip_count < MAX_TONES && !clip_mem[clip_count][4])
+        clip_count++;
     end
     hold_count = 0;
     if (file_exists({directory, "/hold.hex"})) begin
@@ -704,6 +774,8 @@ module pnt_tb;
       fail($sformatf("case %s: %0d set-up lines read, info gives %0d", name, setup_count, info_mem[2][31:0]));
     if (readback_count != 48)
       fail($sformatf("case %s: %0d readback lines, 48 needed", name, readback_count));
+    if (clip_count != 0 && clip_count != expect_count)
+      fail($sformatf("case %s: %0d lines in clipped.hex, %0d expected tones", name, clip_count, expect_count));
 
     plan_n = int'(info_mem[4][31:0]);
     case_symbols = int'(info_mem[3][31:0]);
@@ -756,8 +828,8 @@ module pnt_tb;
     reset_case_state();
     if (hold_count > 0)
       hold_at = int'(hold_mem[0][31:0]);
-    $display("case %s: %0d tones, %0d expected, N %0d, %0d symbols per stream, %0d set-up lines, %0d post lines, %0d hold lines",
-             name, tone_count, expect_count, plan_n, case_symbols, setup_count, post_count, hold_count);
+    $display("case %s: %0d tones, %0d expected, N %0d, %0d symbols per stream, %0d set-up lines, %0d post lines, %0d hold lines, %0d clip flags",
+             name, tone_count, expect_count, plan_n, case_symbols, setup_count, post_count, hold_count, clip_count);
   endtask
 
   task automatic reset_case_state();
@@ -784,6 +856,7 @@ module pnt_tb;
     foreach (symbol_outputs[s, k]) symbol_outputs[s][k] = 0;
     foreach (time_first[k]) time_first[k] = -1;
     foreach (time_last[k]) time_last[k] = -1;
+    foreach (clipped_sent[s]) clipped_sent[s] = 0;
     reset_slots();
   endtask
 
@@ -924,6 +997,126 @@ module pnt_tb;
     last_progress = cycle;
   endtask
 
+  // ------------------------------------------------------------------
+  // saturation counts
+
+  // The APB side raises a read's request at the edge that ends the setup phase. The core's
+  // synchronizer first sees it at the next clk edge and the core answers three cycles later,
+  // so the answer cycle starts four clk edges after the raise. The model is read as that
+  // cycle starts, before the tones of the cycle that ends there are counted, so those go to
+  // the next read.
+
+  function automatic logic [11:0] saturations_address(input int stream);
+    return REG_READBACK + 12'(32 * stream + 4 * SATURATIONS_FIELD);
+  endfunction
+
+  function automatic logic clear_of_clk_edge(input real when);
+    real offset;
+    offset = when - clk_edge_time;
+    offset = offset - clk_period * $floor(offset / clk_period);
+    return offset > EDGE_CLEARANCE && offset < clk_period - EDGE_CLEARANCE;
+  endfunction
+
+  task automatic saturation_answer();
+    if (!read_pending || cycle != read_answer_edge)
+      return;
+    read_value = model.saturation_read(read_stream);
+    read_pending = 1'b0;
+    read_done = 1'b1;
+    saturation_reads++;
+  endtask
+
+  // what the tones around each answer were, once the edge's transfers are known
+  task automatic saturation_edge();
+    if (read_done && read_answer_edge == cycle) begin
+      if (clip_last_count[read_stream] > 0)
+        boundary_early++;
+      if (clip_edge_count[read_stream] > 0)
+        boundary_late++;
+      if (clip_last_count[read_stream] > 1 || clip_edge_count[read_stream] > 1)
+        boundary_lanes++;
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (clip_edge_count[s] > 1)
+        double_clips++;
+      clip_last_count[s] = clip_edge_count[s];
+      clip_edge_count[s] = 0;
+    end
+  endtask
+
+  // setup phase of a SATURATIONS read, with its closing edge clear of clk edges; the model's
+  // read is armed at that edge
+  task automatic saturation_setup(input int stream);
+    real raise_time;
+    do begin
+      @(negedge apb_clk);
+      raise_time = $realtime + APB_HALF_PERIOD;
+    end while (!clear_of_clk_edge(raise_time));
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = saturations_address(stream);
+    apb_pwdata = 32'h0;
+    @(posedge apb_clk);
+    read_stream = stream;
+    read_answer_edge = cycle + 4;
+    read_done = 1'b0;
+    read_pending = 1'b1;
+  endtask
+
+  task automatic saturation_expect(input int stream, input string what);
+    int waits;
+    saturation_setup(stream);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready)
+        break;
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("%s: read of SATURATIONS[%0d] got no pready", what, stream));
+        finish_bench();
+      end
+    end
+    if (!read_done)
+      fail($sformatf("%s: read of SATURATIONS[%0d] completed before the core's answer cycle", what, stream));
+    else if (apb_pslverr !== 1'b0 || apb_prdata !== read_value)
+      fail($sformatf("%s: read of SATURATIONS[%0d] gave %0d (pslverr %0b), expected %0d",
+                     what, stream, apb_prdata, apb_pslverr, read_value));
+    if (waits + 1 < 4)
+      fail($sformatf("%s: read of SATURATIONS[%0d] answered in access cycle %0d", what, stream, waits + 1));
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // The first access after an APB reset is served after the flush, at a time that the
+  // interface leaves open, so it reads a stream that has no clipped tone on its way.
+  task automatic saturation_expect_quiet(input int stream, input int quiet_from, input string what);
+    logic [31:0] data;
+    logic [31:0] want;
+    logic        error;
+    logic        abandoned;
+    apb_access(1'b0, saturations_address(stream), 32'h0, data, error, abandoned);
+    want = model.saturation_read(stream);
+    if (last_clip_cycle[stream] >= quiet_from)
+      fail($sformatf("%s: stream %0d sent a clipped tone in cycle %0d, after cycle %0d", what, stream,
+                     last_clip_cycle[stream], quiet_from));
+    if (error !== 1'b0 || data !== want)
+      fail($sformatf("%s: read of SATURATIONS[%0d] gave %0d (pslverr %0b), expected %0d", what, stream, data, error, want));
+  endtask
+
+  task automatic check_saturations(input string what);
+    for (int s = 0; s < 8; s++) begin
+      saturation_expect(s, what);
+      if (read_value != 0)
+        $display("%s: SATURATIONS[%0d] %0d", what, s, read_value);
+    end
+  endtask
+
   // A read expects what the model reads, and the file's data must agree with it.
   task automatic run_line(input logic [47:0] line, input string file, input int index);
     logic [31:0] want;
@@ -971,6 +1164,11 @@ module pnt_tb;
   endtask
 
   task automatic check_readback(input string when);
+    check_tracker_readback(when);
+    check_saturations($sformatf("%s %s", case_name, when));
+  endtask
+
+  task automatic check_tracker_readback(input string when);
     logic [31:0] want;
     logic        error;
     for (int i = 0; i < 48; i++) begin
@@ -1097,6 +1295,7 @@ module pnt_tb;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     model.core_reset(1'b1);
+    read_pending = 1'b0;
     repeat (4) @(posedge apb_clk);
     repeat (8) @(posedge clk);
 
@@ -1126,6 +1325,7 @@ module pnt_tb;
     #(clk_period * 0.3);
     rst_n = 1'b0;
     model.core_reset(1'b1);
+    read_pending = 1'b0;
     #(clk_period * 0.1);
     if (det_ready !== 1'b0)
       fail("det_ready did not fall in the cycle rst_n was asserted");
@@ -1188,6 +1388,7 @@ module pnt_tb;
       end
     end
     check_initial_readback(what);
+    check_saturations(what);
   endtask
 
   // ------------------------------------------------------------------
@@ -1284,7 +1485,7 @@ module pnt_tb;
     apb_write(REG_NOISE_SH, 32'hFFFF_FFFF, 1'b0);
     apb_expect(REG_NOISE_SH, 32'h0000_0007, 1'b0, "NOISE_SHIFT unused bits");
     apb_expect(12'h038, 32'h0, 1'b1, "unlisted address");
-    apb_expect(12'h418, 32'h0, 1'b1, "unlisted address");
+    apb_expect(12'h41C, 32'h0, 1'b1, "unlisted address");
     apb_expect(12'hFFC, 32'h0, 1'b1, "unlisted address");
 
     // the same registers again, back to back
@@ -1716,6 +1917,243 @@ module pnt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // saturation counts
+
+  function automatic logic stream_delivered(input int stream);
+    return symbol_outputs[stream][0] == plan_n;
+  endfunction
+
+  task automatic expect_count_above_zero(input int stream, input string what);
+    if (model.saturation_count(stream) == 0)
+      fail($sformatf("%s: stream %0d has no clipped tone to count, so the check shows nothing", what, stream));
+  endtask
+
+  task automatic wait_clipped_tone(input int stream);
+    while (model.saturation_count(stream) == 0 && tones_received < expect_count)
+      @(negedge clk);
+  endtask
+
+  // the stream of 0 to 5 that is still sending and has clipped the most since its last read
+  function automatic int busiest_stream();
+    int busy;
+    busy = -1;
+    for (int s = 0; s < 6; s++)
+      if (!stream_delivered(s) && (busy < 0 || model.saturation_count(s) > model.saturation_count(busy)))
+        busy = s;
+    return (busy < 0) ? 0 : busy;
+  endfunction
+
+  // reads of streams 0 to `last` with a few idle APB cycles between them
+  task automatic random_saturation_reads(input int received, input int last, input string what);
+    while (tones_received < received) begin
+      repeat (random_below(4)) @(negedge apb_clk);
+      saturation_expect(random_below(last + 1), what);
+    end
+  endtask
+
+  task automatic apb_reset_pulse(output int reset_cycle);
+    #0.3;
+    apb_rst_n = 1'b0;
+    apb_resets++;
+    apb_in_reset = 1'b1;
+    reset_cycle = cycle;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    #1.1;
+    apb_rst_n = 1'b1;
+    apb_in_reset = 1'b0;
+  endtask
+
+  // apb_rst_n falls in the setup phase of a read of SATURATIONS[stream], which the core
+  // never sees
+  task automatic apb_reset_in_saturation_setup(input int stream, output int reset_cycle);
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = saturations_address(stream);
+    apb_pwdata = 32'h0;
+    if (model.apb_reset(0, 1'b0, 1'b0, saturations_address(stream), 32'h0))
+      fail("the model serves a read cut short in its setup phase");
+    apb_reset_pulse(reset_cycle);
+  endtask
+
+  // apb_rst_n falls 2.8 ns into the access phase of a read of SATURATIONS[stream], so the core
+  // has seen the request for three cycles and serves it. The model reads the count at the
+  // core's answer, and the master never sees it.
+  task automatic apb_reset_after_saturation_raise(input int stream, output int reset_cycle);
+    saturation_setup(stream);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    if (!model.apb_reset(1, 1'b0, 1'b0, saturations_address(stream), 32'h0))
+      fail("the model drops a read whose request was raised");
+    apb_reset_pulse(reset_cycle);
+    if (!read_done)
+      fail($sformatf("read of SATURATIONS[%0d] cut short by an APB reset: no answer cycle", stream));
+  endtask
+
+  task automatic run_saturation();
+    int          reset_cycle;
+    int          busy;
+    int          ceiling_reads;
+    int          ceiling_sent;
+
+    saturation_reads = 0;
+    boundary_early = 0;
+    boundary_late = 0;
+    boundary_lanes = 0;
+    double_clips = 0;
+
+    // Random backpressure on eight streams, with reads of streams 0 to 5 while they send.
+    // Streams 6 and 7 send first and are read only once they are quiet, which is when the
+    // others' symbols are leaving.
+    ready_pattern = READY_RANDOM;
+    ready_percent = 70;
+    load_case(case_override != "" ? case_override : "saturation");
+    run_lines("setup.hex", setup_count, 1'b0);
+    start_traffic(10, 10, 1'b0, 1'b0);
+    while (!(stream_delivered(6) && stream_delivered(7)) || tones_received < expect_count * 4 / 10) begin
+      repeat (random_below(4)) @(negedge apb_clk);
+      saturation_expect(random_below(6), "reads under random backpressure");
+    end
+
+    // APB reset in the setup phase of a read of the busy stream with the largest count. The
+    // read before it is of the same stream, so the flush holds its word whichever access the
+    // APB side kept, and the stream has clipped a tone since.
+    busy = busiest_stream();
+    saturation_expect(busy, "read before an APB reset in the setup phase of the next");
+    wait_clipped_tone(busy);
+    expect_count_above_zero(6, "first read after an APB reset");
+    apb_reset_in_saturation_setup(busy, reset_cycle);
+    expect_count_above_zero(busy, "APB reset in the setup phase of a read");
+    saturation_expect_quiet(6, reset_cycle, $sformatf("first read after an APB reset in the setup phase of a read of SATURATIONS[%0d]", busy));
+    saturation_expect(busy, "the count after an APB reset in the setup phase of its read");
+
+    // APB resets once the request is up: the core clears the count at its answer, and the
+    // flush of the same word clears nothing
+    expect_count_above_zero(7, "APB reset in the access phase of a read");
+    apb_reset_after_saturation_raise(7, reset_cycle);
+    saturation_expect_quiet(7, reset_cycle, "first read after an APB reset in the access phase of a read of SATURATIONS[7]");
+    busy = busiest_stream();
+    apb_reset_after_saturation_raise(busy, reset_cycle);
+    repeat (FLUSH_WAIT) @(posedge apb_clk);
+    wait_clipped_tone(busy);
+    expect_count_above_zero(busy, "APB reset in the access phase of a read of a busy stream");
+    saturation_expect(busy, "the count after an APB reset in the access phase of its read");
+    if (tones_received >= expect_count)
+      fail("the traffic ended before the APB resets");
+
+    // APB reset with no access under traffic, after a read of SATURATIONS[1] and a clipped
+    // tone of stream 1
+    random_saturation_reads(expect_count * 6 / 10, 5, "reads under random backpressure");
+    saturation_expect(1, "read before an APB reset with no access");
+    wait_clipped_tone(1);
+    expect_count_above_zero(1, "APB reset with no access under traffic");
+    @(posedge apb_clk);
+    apb_reset_pulse(reset_cycle);
+    repeat (FLUSH_WAIT) @(posedge apb_clk);
+    saturation_expect(1, "SATURATIONS[1] after an APB reset with no access under traffic");
+    if (tones_received >= expect_count)
+      fail("the traffic ended before the APB reset with no access");
+
+    // The other streams keep what their last tenths of traffic clip, and the last read, of
+    // stream 1, leaves its word held while more of its tones leave.
+    random_saturation_reads(expect_count * 7 / 10, 5, "reads under random backpressure");
+    random_saturation_reads(expect_count * 9 / 10, 1, "reads under random backpressure");
+    saturation_expect(1, "last read under traffic");
+    finish_traffic();
+
+    // APB reset with no access once the traffic has ended, with SATURATIONS[1] still held
+    expect_count_above_zero(1, "APB reset with SATURATIONS[1] held");
+    @(posedge apb_clk);
+    apb_reset_pulse(reset_cycle);
+    saturation_expect_quiet(1, reset_cycle, "first read after an APB reset with SATURATIONS[1] held");
+    check_tracker_readback("final readback");
+    saturation_expect(2, "SATURATIONS[2] at the end of traffic");
+
+    // Writing a set enable, or a count, changes no count, and clearing the enable keeps them.
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    expect_count_above_zero(3, "enable written while set");
+    saturation_expect(3, "SATURATIONS[3] after CTRL.ENABLE was written while set");
+    apb_write(saturations_address(4), 32'hFFFF, 1'b0);
+    expect_count_above_zero(4, "write to SATURATIONS[4]");
+    saturation_expect(4, "SATURATIONS[4] after a write to it");
+    disable_and_wait_idle("saturation");
+    expect_count_above_zero(5, "enable cleared");
+    saturation_expect(5, "SATURATIONS[5] after the enable was cleared");
+    for (int s = 6; s < 8; s++)
+      saturation_expect(s, "quiet streams at the end");
+    expect_count_above_zero(0, "enable set");
+    $display("case %s: %0d tones in, %0d out, %0d reads of SATURATIONS, done at cycle %0d",
+             case_name, tones_sent, tones_received, saturation_reads, cycle);
+
+    // One stream whose every data tone is clipped, without backpressure. Setting the enable
+    // clears the count that stream 0 kept, and the first read after its ceiling must give
+    // 65,535 although 300 more tones have been clipped.
+    ready_pattern = READY_ALWAYS;
+    load_case("saturation_hot");
+    run_lines("setup.hex", setup_count, 1'b0);
+    saturation_expect(0, "SATURATIONS[0] after the enable was set");
+    start_traffic(0, 0, 1'b0, 1'b0);
+    check_saturations("streams without traffic");
+    while (clipped_sent[0] < 65535 + 300)
+      @(negedge clk);
+    ceiling_sent = clipped_sent[0];
+    if (model.saturation_count(0) != 65535)
+      fail($sformatf("the model counts %0d after %0d clipped tones", model.saturation_count(0), clipped_sent[0]));
+    saturation_expect(0, "SATURATIONS[0] past its ceiling");
+
+    // reads as the hot stream leaves on both lanes
+    ceiling_reads = saturation_reads;
+    while (tones_received < expect_count - 1000) begin
+      repeat (random_below(3)) @(negedge apb_clk);
+      saturation_expect(random_below(8) == 0 ? random_between(1, 7) : 0, "reads of the hot stream");
+    end
+    $display("case %s: %0d clipped tones before the read at the ceiling, %0d reads after it", case_name,
+             ceiling_sent, saturation_reads - ceiling_reads);
+
+    // core reset two cycles before the core would answer a read of the hot stream
+    fork
+      begin
+        saturation_setup(0);
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        do
+          @(posedge apb_clk);
+        while (!apb_pready);
+        if (apb_pslverr !== 1'b1 || apb_prdata !== 32'h0)
+          fail($sformatf("read of SATURATIONS[0] cut short by a core reset gave 0x%08x (pslverr %0b), expected 0 with pslverr",
+                         apb_prdata, apb_pslverr));
+        @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      begin
+        wait (read_pending);
+        while (cycle < read_answer_edge - 3)
+          @(posedge clk);
+        assert_core_reset();
+      end
+    join
+    if (read_done)
+      fail("the core reset came after the answer cycle of the read it was to cut short");
+    $display("core reset asserted in a read, after %0d tones in and %0d out", tones_sent, tones_received);
+    repeat (20) @(posedge clk);
+    release_core_reset();
+    saturation_expect_quiet(0, cycle, "first read after the core reset");
+    check_saturations("after the core reset");
+    apb_expect(REG_CTRL, 32'h0, 1'b0, "after the core reset");
+    apb_expect(REG_STATUS, STATUS_IDLE, 1'b0, "after the core reset");
+
+    $display("saturation reads: %0d, with a clipped tone of the stream in the cycle two before the answer %0d, in the cycle before it %0d, two in one cycle %0d; cycles with two clipped tones of one stream %0d",
+             saturation_reads, boundary_early, boundary_late, boundary_lanes, double_clips);
+    if (boundary_early == 0 || boundary_late == 0 || boundary_lanes == 0 || double_clips == 0)
+      fail("the reads did not meet clipped tones in both cycles before their answer, on both lanes");
+  endtask
+
+  // ------------------------------------------------------------------
   // end of run
 
   task automatic finish_bench();
@@ -1735,6 +2173,48 @@ module pnt_tb;
   // ------------------------------------------------------------------
   // main sequence
 
+  function automatic void seed_random(input string name);
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    for (int i = 0; i < name.len(); i++)
+      random_state = (random_state << 5) + random_state + 32'(name[i]);
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     run_workload();
+      "alone":        run_alone();
+      "backpressure": run_backpressure();
+      "backpressure_short": run_backpressure_short();
+      "stream_major": run_stream_major();
+      "errors":       run_errors();
+      "enable":       run_enable();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "packet":       run_packet();
+      "edges":        run_edges();
+      "gaps":         run_gaps();
+      "saturation":   run_saturation();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A second test in the same simulation starts from a power-up of its own, with its own
+  // random sequence, so it runs as it would alone.
+  task automatic run_next_test(input string name);
+    $display("test %s follows", name);
+    test_name = name;
+    seed_random(name);
+    checking = 1'b0;
+    expect_active = 1'b0;
+    outputs_allowed = 1'b0;
+    drive_on = 1'b0;
+    cases_loaded = 0;
+    power_up();
+    run_test(name);
+  endtask
+
   initial begin
     cycle = 0;
     cases_loaded = 0;
@@ -1746,6 +2226,20 @@ module pnt_tb;
     core_in_reset = 1'b0;
     apb_in_reset = 1'b0;
     apb_resets = 0;
+    clk_edge_time = 0.0;
+    read_pending = 1'b0;
+    read_done = 1'b0;
+    read_stream = 0;
+    read_answer_edge = 0;
+    read_value = '0;
+    foreach (clip_edge_count[s]) clip_edge_count[s] = 0;
+    foreach (clip_last_count[s]) clip_last_count[s] = 0;
+    foreach (last_clip_cycle[s]) last_clip_cycle[s] = -1;
+    saturation_reads = 0;
+    boundary_early = 0;
+    boundary_late = 0;
+    boundary_lanes = 0;
+    double_clips = 0;
     det_ready_must_be_low = 1'b0;
     outputs_allowed = 1'b0;
     latency_every_stream = 1'b0;
@@ -1798,31 +2292,13 @@ module pnt_tb;
       seed = 1;
     if (!$value$plusargs("max_cycles=%d", cycle_limit))
       cycle_limit = 2000000;
-    random_state = 32'h9E37_79B9 ^ 32'(seed);
-    for (int i = 0; i < test_name.len(); i++)
-      random_state = (random_state << 5) + random_state + 32'(test_name[i]);
-    if (random_state == 0)
-      random_state = 1;
+    seed_random(test_name);
     $display("test %s, seed %0d, clock %.3f ns, %0d lanes", test_name, seed, clk_period, lanes);
 
     power_up();
-
-    case (test_name)
-      "workload":     run_workload();
-      "alone":        run_alone();
-      "backpressure": run_backpressure();
-      "backpressure_short": run_backpressure_short();
-      "stream_major": run_stream_major();
-      "errors":       run_errors();
-      "enable":       run_enable();
-      "core_reset":   run_core_reset();
-      "apb_reset":    run_apb_reset();
-      "packet":       run_packet();
-      "edges":        run_edges();
-      "gaps":         run_gaps();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test))
+      run_next_test(next_test);
     finish_bench();
   end
 
