@@ -60,7 +60,7 @@ placed-count: $(B)/6_final.def
 floorplan: $(B)/2_scan.odb
 
 $(B)/floorplan.stamp: $(B)/synth.v FORCE
-	$(call stamp,$(B)/synth.v $(SETTINGS) flow/floorplan.tcl)
+	$(call stamp,$(B)/synth.v $(SETTINGS) flow/floorplan.tcl views/pnt_1.0_pins.def)
 
 $(B)/1_floorplan.odb: $(B)/floorplan.stamp
 	$(run_layout) flow/floorplan.tcl > $(B)/floorplan.log 2>&1 || (tail -20 $(B)/floorplan.log; false)

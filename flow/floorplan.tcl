@@ -64,16 +64,24 @@ foreach inst $srams {
 set field_bottom [expr {$core_top - 2 * $sram_height - $sram_row_gap}]
 
 # pins
-# Detector ports enter the logic band from the west and demapper ports leave it to the east;
-# clock, resets, APB and test ports come from the south, with the clock at the middle.
-set band_low [expr {$core_margin + 2}]
-set band_high [expr {$field_bottom - 2}]
-set_io_pin_constraint -region left:$band_low-$band_high -pin_names [get_ports {det_*}]
-set_io_pin_constraint -region right:$band_low-$band_high -pin_names [get_ports {dm_*}]
-set south_pins [get_ports {rst_n apb_* scan_* test_mode}]
-set_io_pin_constraint -region bottom:* -pin_names $south_pins
-place_pin -pin_name clk -layer $south_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers $edge_pin_layer -ver_layers $south_pin_layer -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+# A top has already placed release 1.0, so every pin takes the layer, shape and place that it has
+# in 1.0's floorplan. There the detector ports enter the logic band from the west and the
+# demapper ports leave it to the east; clock, resets, APB and test ports come from the south,
+# with the clock at the middle.
+set pin_file [open $frozen_pins]
+set pin_text [read $pin_file]
+close $pin_file
+set pin_pattern {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;}
+set placed_pins 0
+foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pin_text] {
+  set center [list [expr {($x + ($x1 + $x2) / 2.0) / 1000.0}] [expr {($y + ($y1 + $y2) / 2.0) / 1000.0}]]
+  set size [list [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}]]
+  place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+  incr placed_pins
+}
+if {$placed_pins != [llength [get_ports *]]} {
+  error "$frozen_pins places $placed_pins pins, the design has [llength [get_ports *]]"
+}
 
 # M7 reservation
 for {set x 0} {$x + $m7_stripe_width <= $die_width} {set x [expr {$x + $m7_stripe_pitch}]} {

@@ -139,9 +139,8 @@ set sram_row_gap 0.96
 set m7_stripe_pitch 9.6
 set m7_stripe_width 3.2
 
-# pins
-set edge_pin_layer M4
-set south_pin_layer M5
+# pins: release 1.0's, which a top has placed (scripts/pins_def.py made the file)
+set frozen_pins views/pnt_1.0_pins.def
 
 # power grid
 # Rails on M1 and M2 rise to M5 straps, which cross M6 straps; M7 straps stand in the free part
