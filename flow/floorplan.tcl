@@ -71,7 +71,7 @@ set field_bottom [expr {$core_top - 2 * $sram_height - $sram_row_gap}]
 set pin_file [open $frozen_pins]
 set pin_text [read $pin_file]
 close $pin_file
-set pin_pattern {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;}
+set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;}
 set placed_pins 0
 foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pin_text] {
   set center [list [expr {($x + ($x1 + $x2) / 2.0) / 1000.0}] [expr {($y + ($y1 + $y2) / 2.0) / 1000.0}]]

@@ -139,7 +139,7 @@ set sram_row_gap 0.96
 set m7_stripe_pitch 9.6
 set m7_stripe_width 3.2
 
-# pins: release 1.0's, which a top has placed (scripts/pins_def.py made the file)
+# pins: those of release 1.0, which a top has placed (the file is made by scripts/pins_def.py)
 set frozen_pins views/pnt_1.0_pins.def
 
 # power grid
