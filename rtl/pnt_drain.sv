@@ -84,7 +84,13 @@ module pnt_drain
   logic [LANES-1:0]           read_grant;
   logic [LANES-1:0]           lane_busy;
   logic                       read_turn;
+  logic                       ready_before;
   logic [LANE_BITS-1:0]       read_first;
+
+  // tone plan
+  logic [RANGES-1:0]          range_used;
+  logic [RANGES-1:0][3:0]     range_after_next;
+  logic [RANGES-1:0][3:0]     range_after;
 
   // assignment
   logic                 pick_lane_found;
@@ -129,6 +135,7 @@ module pnt_drain
   logic [RANGES-1:0]    b_above;
   logic [RANGES-1:0]    b_select;
   logic [3:0]           b_range;
+  logic [3:0]           b_after;
   logic [12:0]          b_offset;
   logic [11:0]          b_start;
 
@@ -144,6 +151,7 @@ module pnt_drain
   logic                 c_prev;
   logic                 c_next;
   logic [3:0]           c_range;
+  logic [3:0]           c_after;
   logic [11:0]          c_delta;
   logic [11:0]          c_start;
 
@@ -176,7 +184,44 @@ module pnt_drain
     end
   endfunction
 
-  assign read_turn = ~slot_phase & ready;
+  // read turn
+  // Reads are decided in cycles with slot_phase = 0. A ready cycle with slot_phase = 1 lets
+  // the next cycle read even if the stall has begun by then, so that a ready that is high
+  // only in cycles of one parity still moves the drain. The lanes keep such a read from
+  // landing on a word that a held tone command still uses.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_before <= 1'b0;
+    end else begin
+      ready_before <= slot_phase & ready;
+    end
+  end
+
+  assign read_turn = ~slot_phase & (ready | ready_before);
+
+  // ranges that hold tones, and the next such range after each
+  // The plan changes only while the core is idle, so both tables are registered and
+  // recomputed every cycle. A range with STOP = START - 1 is empty.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RANGES; r++) begin
+      range_used[r] <= (5'(r) < cfg.nr) && (cfg.stop[r] >= cfg.start[r]);
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < RANGES; r++) begin
+      range_after_next[r] = '0;
+      for (int k = RANGES - 1; k > r; k--) begin
+        if (range_used[k]) begin
+          range_after_next[r] = 4'(k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_after <= range_after_next;
+  end
 
   // per lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -192,6 +237,7 @@ module pnt_drain
       .read_turn      (read_turn),
       .plan_start     (cfg.start),
       .plan_stop      (cfg.stop),
+      .plan_after     (range_after),
       .coef_ready     (ready_bits),
       .want           (want[l]),
       .empty          (empty[l]),
@@ -208,6 +254,7 @@ module pnt_drain
       .fill_next      (c_next),
       .fill_bin       (c_start + c_delta),
       .fill_range     (c_range),
+      .fill_after     (c_after),
       .fill_adj_prev  (c_delta != 12'd0),
       .slot_valid     (slot_valid[l]),
       .slot_stream    (slot_stream[l]),
@@ -454,15 +501,18 @@ module pnt_drain
   end
 
   // The ranges ascend, so the ranges at or below the run's first position form a
-  // prefix and the run lies in the last of them.
+  // prefix and the run lies in the last of them. An empty range has the offset of the
+  // range after it, so the last of the prefix always holds tones.
   assign b_select = b_above & ~{1'b0, b_above[RANGES-1:1]};
 
   always_comb begin
     b_range  = '0;
+    b_after  = '0;
     b_offset = '0;
     b_start  = '0;
     for (int r = 0; r < RANGES; r++) begin
       b_range  = b_range | ({4{b_select[r]}} & 4'(r));
+      b_after  = b_after | ({4{b_select[r]}} & range_after[r]);
       b_offset = b_offset | ({13{b_select[r]}} & cfg.offset[r]);
       b_start  = b_start | ({12{b_select[r]}} & cfg.start[r]);
     end
@@ -485,6 +535,7 @@ module pnt_drain
     c_prev      <= b_prev;
     c_next      <= b_next;
     c_range     <= b_range;
+    c_after     <= b_after;
     c_delta     <= b_position - b_offset[11:0];
     c_start     <= b_start;
   end

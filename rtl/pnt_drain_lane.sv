@@ -15,6 +15,7 @@ module pnt_drain_lane
   input  logic                    read_turn,
   input  logic [RANGES-1:0][11:0] plan_start,
   input  logic [RANGES-1:0][11:0] plan_stop,
+  input  logic [RANGES-1:0][3:0]  plan_after,
   input  logic [15:0]             coef_ready,
 
   output logic                    want,
@@ -32,6 +33,7 @@ module pnt_drain_lane
   input  logic                    fill_next,
   input  logic [11:0]             fill_bin,
   input  logic [3:0]              fill_range,
+  input  logic [3:0]              fill_after,
   input  logic                    fill_adj_prev,
 
   output logic [1:0]              slot_valid,
@@ -82,6 +84,7 @@ module pnt_drain_lane
   logic [1:0]  run_next;
   logic [11:0] run_bin [2];
   logic [3:0]  run_range [2];
+  logic [3:0]  run_after [2];
   logic [1:0]  run_adj_prev;
   logic [1:0]  read_state [2];
   logic [3:0]  read_count [2];
@@ -95,7 +98,7 @@ module pnt_drain_lane
   logic [3:0]  walk_word;
   logic [11:0] walk_bin;
   logic [3:0]  walk_range;
-  logic [3:0]  walk_range_next;
+  logic [3:0]  walk_after;
   logic        walk_adj_prev;
   logic [11:0] range_stop;
   logic [11:0] next_start;
@@ -143,8 +146,24 @@ module pnt_drain_lane
   assign empty        = ~slot_valid[head] & ~reserved[head];
   assign reserve_slot = empty ? head : tail;
 
+  // lowest word still to read
+  // A run reads consecutive words, so its low word starts at the first read and moves up
+  // by one with each read taken. A word once read is held by the lane and its ring word
+  // can be released at once: the read reaches the macro two cycles after it is taken, and
+  // a write to the same ring word needs the drain's scan and the writer's interlock, which
+  // take longer.
   for (genvar k = 0; k < 2; k++) begin : g_slot
-    assign slot_low[k] = run_ptr[k] - {9'd0, run_prev[k]};
+    logic [9:0] low;
+
+    always_ff @(posedge clk) begin
+      if (fill && fill_slot == 1'(k)) begin
+        low <= fill_ptr - {9'd0, fill_prev};
+      end else if (read_take && read_slot == 1'(k)) begin
+        low <= low + 10'd1;
+      end
+    end
+
+    assign slot_low[k] = low;
   end
 
   // reads
@@ -202,9 +221,9 @@ module pnt_drain_lane
     tone_onehot[walk_tone] = 1'b1;
   end
 
-  assign walk_range_next = walk_range + 4'd1;
-  assign range_stop      = plan_stop[walk_range];
-  assign next_start      = plan_start[walk_range_next];
+  // Empty ranges are skipped through the drain's table of the next range that holds tones.
+  assign range_stop = plan_stop[walk_range];
+  assign next_start = plan_start[walk_after];
 
   // slot state
   always_ff @(posedge clk) begin
@@ -262,6 +281,7 @@ module pnt_drain_lane
     logic        next;
     logic [11:0] bin;
     logic [3:0]  range;
+    logic [3:0]  after;
     logic        adj_prev;
 
     pnt_clock_gate u_gate (
@@ -281,6 +301,7 @@ module pnt_drain_lane
       next      <= fill_next;
       bin       <= fill_bin;
       range     <= fill_range;
+      after     <= fill_after;
       adj_prev  <= fill_adj_prev;
     end
 
@@ -293,6 +314,7 @@ module pnt_drain_lane
     assign run_next[k]      = next;
     assign run_bin[k]       = bin;
     assign run_range[k]     = range;
+    assign run_after[k]     = after;
     assign run_adj_prev[k]  = adj_prev;
   end
 
@@ -360,12 +382,17 @@ module pnt_drain_lane
   assign land_set  = tag_set[RD_LAT];
 
   // words read and not yet consumed, and words landed and not yet consumed
+  // A credit returns only when the lane takes the word's last tone command, not when the
+  // command is issued. A read can go out in the cycle after the stall begins, and the
+  // command issued just before it then holds its word in the lane for as long as the stall
+  // lasts.
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= '0;
       landed  <= '0;
     end else begin
-      credits <= credits + {1'b0, read_take & (read_kind == READ_WORDS)} - {1'b0, issue & pop};
+      credits <= credits + {1'b0, read_take & (read_kind == READ_WORDS)}
+               - {1'b0, advance & cmd_valid & cmd_pop};
       landed  <= landed + {1'b0, tag_word[RD_LAT]} - {1'b0, issue & pop};
     end
   end
@@ -387,6 +414,7 @@ module pnt_drain_lane
       walk_word     <= '0;
       walk_bin      <= run_bin[issue ? tail : head];
       walk_range    <= run_range[issue ? tail : head];
+      walk_after    <= run_after[issue ? tail : head];
       walk_adj_prev <= run_adj_prev[issue ? tail : head];
     end else if (issue) begin
       walk_tone <= walk_tone + 3'd1;
@@ -395,7 +423,8 @@ module pnt_drain_lane
       end
       if (walk_bin == range_stop) begin
         walk_bin      <= next_start;
-        walk_range    <= walk_range_next;
+        walk_range    <= walk_after;
+        walk_after    <= plan_after[walk_after];
         walk_adj_prev <= 1'b0;
       end else begin
         walk_bin      <= walk_bin + 12'd1;

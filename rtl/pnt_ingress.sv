@@ -47,6 +47,12 @@ module pnt_ingress
   // plan tables
   logic [RANGES-1:0][11:0] delta;
   logic [RANGES-1:0]       range_on;
+  logic [RANGES-1:0]       range_used;
+  logic [RANGES-1:0][11:0] start_after_next;
+  logic [RANGES-1:0][11:0] start_after;
+  logic [11:0]             first_bin_next;
+  logic [11:0]             first_bin;
+  logic [11:0]             last_bin_next;
   logic [11:0]             last_bin;
 
   // Positions stay below N <= 4000, so 12 bits hold them and the offsets are taken modulo
@@ -60,13 +66,57 @@ module pnt_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       range_on <= '0;
-      last_bin <= '0;
     end else begin
       for (int r = 0; r < RANGES; r++) begin
         range_on[r] <= 5'(r) < cfg.nr;
       end
-      last_bin <= cfg.stop[4'(cfg.nr - 5'd1)];
     end
+  end
+
+  // first and last bins of the plan, and the first bin after each range
+  // Empty ranges (STOP = START - 1) hold no bin and are passed over. The tables take two
+  // register stages, which the plan, written only while the core is idle, leaves time for.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RANGES; r++) begin
+      range_used[r] <= (5'(r) < cfg.nr) && (cfg.stop[r] >= cfg.start[r]);
+    end
+  end
+
+  always_comb begin
+    first_bin_next = '0;
+    last_bin_next = '0;
+    for (int r = RANGES - 1; r >= 0; r--) begin
+      if (range_used[r]) begin
+        first_bin_next = cfg.start[r];
+      end
+    end
+    for (int r = 0; r < RANGES; r++) begin
+      if (range_used[r]) begin
+        last_bin_next = cfg.stop[r];
+      end
+    end
+    for (int r = 0; r < RANGES; r++) begin
+      start_after_next[r] = '0;
+      for (int k = RANGES - 1; k > r; k--) begin
+        if (range_used[k]) begin
+          start_after_next[r] = cfg.start[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_bin <= '0;
+      last_bin <= '0;
+    end else begin
+      first_bin <= first_bin_next;
+      last_bin <= last_bin_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_after <= start_after_next;
   end
 
   // skid
@@ -127,7 +177,9 @@ module pnt_ingress
       .start(cfg.start),
       .stop(cfg.stop),
       .delta,
+      .start_after,
       .range_on,
+      .first_bin,
       .last_bin,
       .bin(head.slot[k].bin),
       .in_plan(in_plan[k]),

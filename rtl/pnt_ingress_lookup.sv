@@ -5,7 +5,9 @@ module pnt_ingress_lookup
   input  logic [RANGES-1:0][11:0] start,
   input  logic [RANGES-1:0][11:0] stop,
   input  logic [RANGES-1:0][11:0] delta,
+  input  logic [RANGES-1:0][11:0] start_after,
   input  logic [RANGES-1:0]       range_on,
+  input  logic [11:0]             first_bin,
   input  logic [11:0]             last_bin,
   input  logic [11:0]             bin,
   output logic                    in_plan,
@@ -35,7 +37,7 @@ module pnt_ingress_lookup
   assign in_plan = |hit;
   assign range_start = |(hit & at_start);
   assign range_stop = |(hit & at_stop);
-  assign first = bin == start[0];
+  assign first = bin == first_bin;
   assign last = bin == last_bin;
 
   // position and the bin after this one
@@ -45,8 +47,8 @@ module pnt_ingress_lookup
     for (int r = 0; r < RANGES; r++) begin
       hit_delta = hit_delta | ({12{hit[r]}} & delta[r]);
     end
-    for (int r = 0; r + 1 < RANGES; r++) begin
-      hit_next_start = hit_next_start | ({12{hit[r]}} & start[r+1]);
+    for (int r = 0; r < RANGES; r++) begin
+      hit_next_start = hit_next_start | ({12{hit[r]}} & start_after[r]);
     end
   end
 
