@@ -251,7 +251,8 @@ module pnt_drain_tb;
   endtask
 
   // Random plans mix one-tone ranges, ranges that touch their neighbour (whose
-  // boundary still breaks adjacency) and gaps.
+  // boundary still breaks adjacency), gaps and empty ranges (STOP = START - 1) with a
+  // START anywhere.
   task automatic plan_random();
     int starts [RANGES];
     int stops [RANGES];
@@ -264,6 +265,11 @@ module pnt_drain_tb;
       bin = $urandom_range(40);
       total = 0;
       for (int r = 0; r < ranges; r++) begin
+        if (r < ranges - 1 && $urandom_range(4) == 0) begin
+          starts[r] = $urandom_range(4095, 1);
+          stops[r] = starts[r] - 1;
+          continue;
+        end
         case ($urandom_range(3))
           0: length = 1;
           1: length = $urandom_range(9, 2);
@@ -696,9 +702,13 @@ module pnt_drain_tb;
   int ready_percent = 100;
   int stall_percent = 0;
   int stall_left = 0;
+  int ready_period = 0;
+  int ready_mask = 0;
 
   always @(posedge clk) begin
-    if (stall_left > 0) begin
+    if (ready_period > 0) begin
+      dm_ready <= ready_mask[(cycle + 1) % ready_period];
+    end else if (stall_left > 0) begin
       stall_left--;
       dm_ready <= 1'b0;
     end else if ($urandom_range(9999) < stall_percent) begin
@@ -863,6 +873,26 @@ module pnt_drain_tb;
              blocked_by_pointer, blocked_by_drain, coef_first);
   endtask
 
+  // A ready that is high only on cycles of one parity must still move the drain.
+  task automatic phase_parity(input int period, input int mask);
+    plan_random();
+    start_plan();
+    ready_period = period;
+    ready_mask = mask;
+    zero_weight_percent = 10;
+    coef_delay_min = 0;
+    coef_delay_max = 40;
+    early_coef_percent = 0;
+    for (int s = 0; s < STREAMS; s += 3) begin
+      schedule(s, cycle + 10);
+      schedule(s, cycle + 10 + n_tones);
+    end
+    wait_done($sformatf("ready period %0d mask 0x%02x", period, mask));
+    $display("parity: N %0d in %0d ranges, ready period %0d mask 0x%02x, %0d tones delivered",
+             n_tones, nr, period, mask, transfers);
+    ready_period = 0;
+  endtask
+
   task automatic phase_reset();
     plan_random();
     start_plan();
@@ -895,6 +925,12 @@ module pnt_drain_tb;
       phase_stress(4, (k % 2 == 0) ? 45 : 90, (k % 3 == 0) ? 8 : 0);
     end
     phase_reset();
+    for (int offset = 0; offset < 2; offset++) begin
+      phase_parity(2, 1 << offset);
+      phase_parity(4, 'b0101 << offset);
+      phase_parity(6, 'b010101 << offset);
+      phase_parity(8, 1 << offset);
+    end
     $display("pnt_drain_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "pnt_drain_tb failed");

@@ -77,7 +77,7 @@ module pnt_ingress_tb;
   function automatic bit first_of_range(input int bin);
     first_of_range = 1'b0;
     for (int r = 0; r < plan_nr; r++) begin
-      if (bin == plan_start[r]) first_of_range = 1'b1;
+      if (bin == plan_start[r] && plan_stop[r] >= plan_start[r]) first_of_range = 1'b1;
     end
   endfunction
 
@@ -95,15 +95,21 @@ module pnt_ingress_tb;
     end
   endtask
 
-  // Small plans give many symbols, range edges and touching ranges in a short run.
+  // Small plans give many symbols, range edges and touching ranges in a short run. Some
+  // ranges are empty (STOP = START - 1), with a START anywhere, and hold no bin.
   task automatic plan_random();
     int bin = $urandom_range(0, 200);
+    int used = 0;
     plan_nr = $urandom_range(1, RANGES);
     for (int r = 0; r < RANGES; r++) begin
-      if (r < plan_nr) begin
+      if (r < plan_nr && (used > 0 || r < plan_nr - 1) && $urandom_range(0, 4) == 0) begin
+        plan_start[r] = $urandom_range(1, 4095);
+        plan_stop[r] = plan_start[r] - 1;
+      end else if (r < plan_nr) begin
         plan_start[r] = bin;
         plan_stop[r] = bin + $urandom_range(0, 6);
         bin = plan_stop[r] + 1 + ($urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 200));
+        used++;
       end else begin
         plan_start[r] = $urandom_range(0, 4095);
         plan_stop[r] = $urandom_range(0, 4095);
