@@ -18,6 +18,13 @@ tracker's state and gains, run tables). Each unit drives ``busy``, high while
 it holds a tone, a word, a statistic or a run that is not yet finished. The
 core is idle when the enable is clear and no unit is busy.
 
+Because ``cfg`` is static while the core works, units register what they
+derive from it. The ingress keeps the plan's first and last bins and, for each
+range, the first bin of the next non-empty range. The drain keeps, for each
+range, the index of the next non-empty range. Both tables take two register
+stages and pass over empty ranges, so no unit takes ``START[r+1]`` or
+``STOP[NR-1]`` directly.
+
 ``slot_phase`` is a one-bit register in ``pnt``, reset to 0 and inverted every
 cycle. Writes to the SRAMs are issued in cycles with ``slot_phase = 0`` and
 reads in cycles with ``slot_phase = 1``, so a write and a read never meet at a
