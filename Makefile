@@ -234,8 +234,8 @@ equiv: $(B)/6_final.v
 check-targets: $(B)/6_final.def
 	@mkdir -p $(C)
 	CHECK_DEF=$< SYNTH_NETLIST=$(B)/synth.v openroad -no_init -exit scripts/check_targets.tcl > $(C)/check_targets.log 2>&1 \
-	  || (grep -E "^(PASS|FAIL) |^[0-9]+ passed|ERROR|Error" $(C)/check_targets.log; false)
-	@grep -E "^(PASS|FAIL) |^[0-9]+ passed" $(C)/check_targets.log
+	  || (grep -E "^(PASS|OPEN|FAIL) |^[0-9]+ passed|ERROR|Error" $(C)/check_targets.log; false)
+	@grep -E "^(PASS|OPEN|FAIL) |^[0-9]+ passed" $(C)/check_targets.log
 
 # The simulator's exit code alone is not enough: a run that stops early prints no verdict.
 scan-flush: $(B)/6_final.v

@@ -1,6 +1,7 @@
 # Targets of the specification that the sign-off command does not measure, on the routed DEF.
 # openroad -no_init -exit scripts/check_targets.tcl, with PLATFORM_DIR, BUILD_DIR, CHECK_DEF and
-# SYNTH_NETLIST set. Prints one line a target and ends with "N passed, N failed".
+# SYNTH_NETLIST set. Prints one line a target and ends with "N passed, N open, N failed"; a target
+# that signoff/pending lists as check_targets.NAME is printed as OPEN and does not fail.
 #
 # Seen to fail on a copy of a routed DEF with one M6 segment moved to M8 ("FAIL routing_layers")
 # and on one with a clock buffer swapped to its SLVT twin ("FAIL lvt_clock").
@@ -13,12 +14,34 @@ read_def $::env(CHECK_DEF)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+# pending rows of this check
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(check_targets\.\S+)} $line -> key]} { lappend pending $key }
+  }
+  close $file
+}
+
 set passed 0
+set open 0
 set failed 0
 proc target {name ok detail} {
-  global passed failed
-  if {$ok} { incr passed } else { incr failed }
-  puts [format "%-4s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  global passed open failed pending
+  set listed 0
+  foreach key $pending { if {[string match $key check_targets.$name]} { set listed 1 } }
+  if {$ok} {
+    set verdict PASS
+    incr passed
+  } elseif {$listed} {
+    set verdict OPEN
+    incr open
+  } else {
+    set verdict FAIL
+    incr failed
+  }
+  puts [format "%-4s %-16s %s" $verdict $name $detail]
 }
 proc um {value} { ord::dbu_to_microns $value }
 proc flavor {master} { regexp -inline {[^_]+$} [$master getName] }
@@ -122,5 +145,5 @@ target m7_reservation [expr {abs(double($blocked) / [$die dx] - 1.0 / 3) < 0.02 
   [format "%d stripes, %.1f%% of the width, %d nets in them %s" [llength $stripes] [expr {100.0 * $blocked / [$die dx]}] \
   [dict size $striped_nets] [lrange [dict keys $striped_nets] 0 2]]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $open open, $failed failed"
 if {$failed} { exit 1 }
