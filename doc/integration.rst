@@ -297,7 +297,7 @@ Programming
 -----------
 
 After reset the block is disabled and idle, with the EHT 320 MHz tone plan
-loaded. To use another plan, write the ranges, pilots and thresholds while
+and its 64 data-field pilots loaded. To use another plan, write the ranges, pilots and thresholds while
 STATUS.IDLE is set, then set CTRL.ENABLE; a plan outside 2,048 to 4,000 tones
 is refused. To stop, clear CTRL.ENABLE and wait for STATUS.IDLE, which comes
 once every complete symbol has drained.

@@ -41,7 +41,7 @@ SATURATIONS_FIELD = 6
 
 # EHT 320 MHz full-band plan
 CENTRES = (512, 1536, 2560, 3584)
-PILOT_OFFSETS = (24, 92, 158, 226, 302, 370, 436, 468)
+PILOT_OFFSETS = (18, 86, 152, 220, 266, 334, 400, 468)
 EHT_RANGES = [r for c in CENTRES for r in ((c - 500, c - 3), (c + 3, c + 500))]
 EHT_PILOTS = sorted(c + sign * k for c in CENTRES for k in PILOT_OFFSETS for sign in (-1, 1))
 

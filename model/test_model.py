@@ -93,8 +93,19 @@ def test_power_up_registers():
     assert [block.read(pm.RANGE_BASE + 4 * r) for r in range(16)] == [a | (b << 16) for a, b in ranges]
     pilots = [block.read(pm.PILOT_BASE + 4 * i) for i in range(64)]
     assert block.read(pm.PILOT_NP) == 64 and pilots == sorted(set(pilots))
-    assert pilots[:8] == [44, 76, 142, 210, 286, 354, 420, 488]
+    assert pilots[:8] == [44, 112, 178, 246, 292, 360, 426, 494]
     assert block.readback()[:6] == [0, 0, 0, 0, 4096, 0]
+
+
+def test_reset_pilots_are_the_eht_pilots():
+    # data-field pilots of a 996-tone RU around each 80 MHz subblock's centre (IEEE
+    # 802.11be-2024, pilot subcarrier indices for a 996-tone RU)
+    offsets = (18, 86, 152, 220, 266, 334, 400, 468)
+    block = pm.Pnt()
+    pilots = [block.read(pm.PILOT_BASE + 4 * i) for i in range(64)]
+    assert pilots == sorted(c + sign * k for c in (512, 1536, 2560, 3584) for k in offsets for sign in (-1, 1))
+    plan = pm.Plan(block.config_from_registers())
+    assert [plan.bins[p] for p in range(plan.n) if plan.pilot[p]] == pilots
 
 
 def test_eht_plan():

@@ -79,15 +79,16 @@ module pnt_regs_core
     return (r < 8) ? 13'(498 * r) : 13'd3984;
   endfunction
 
+  // data-field pilots of a 996-tone RU (IEEE 802.11be-2024, pilot subcarrier indices)
   function automatic int pilot_distance(int k);
     case (k)
-      0: return 24;
-      1: return 92;
-      2: return 158;
-      3: return 226;
-      4: return 302;
-      5: return 370;
-      6: return 436;
+      0: return 18;
+      1: return 86;
+      2: return 152;
+      3: return 220;
+      4: return 266;
+      5: return 334;
+      6: return 400;
       default: return 468;
     endcase
   endfunction

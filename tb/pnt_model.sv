@@ -38,7 +38,7 @@ package pnt_model_pkg;
 
   // EHT 320 MHz full-band plan
   localparam int PLAN_CENTRE [4] = '{512, 1536, 2560, 3584};
-  localparam int PILOT_OFFSET [8] = '{24, 92, 158, 226, 302, 370, 436, 468};
+  localparam int PILOT_OFFSET [8] = '{18, 86, 152, 220, 266, 334, 400, 468};
 
   localparam real PI = 3.141592653589793;
 
