@@ -187,7 +187,10 @@ RANGE and PILOT form the EHT 320 MHz plan of :doc:`plan`: RANGE[0..7]
 are (12, 509), (515, 1012), (1036, 1533), (1539, 2036), (2060, 2557), (2563,
 3060), (3084, 3581), (3587, 4084), RANGE[8..15] are 0, and PILOT[0..63] are the
 64 data-field pilot bins of the four 996-tone RUs in ascending order, from 44,
-112, 178, 246, 292, 360, 426, 494, 530 up to 4052. Readback registers show the tracker's state
+112, 178, 246, 292, 360, 426, 494, 530 up to 4052. Q_PHI, Q_OMEGA and Q_TAP are
+the tracker's process noise per symbol (:doc:`plan`, Gain step). A tap
+filter's covariance never exceeds 32,768, so a Q_TAP of 32,768 or more keeps
+it there and weighs every symbol's tap measurement against the prior alone. Readback registers show the tracker's state
 after its last update, and the initial state from the enable on. SYMBOLS wraps
 at 65,536 and restarts at the update of a packet's first symbol.
 

@@ -97,20 +97,24 @@ Signal              Dir.     Width        Meaning
 The rotation of a stream and parity is written up to 16 cycles after its
 ``coef_valid``, in a cycle when the shared rotation table is free; it is
 needed only from symbol n+2 on, and the tracker asserts that it is up to date
-at the stream's next hand-off. The gain unit serves the streams in turn, 114
-cycles a step.
+at the stream's next hand-off. The gain unit serves the streams in turn, 101
+cycles a step. The tracker reads the stream's half-weight energies ``HM`` and
+``HP`` in the hand-off cycle itself, to form ``LM + HM`` and ``LP + HP`` in
+stage 1, and takes 2^17 in their place for an entry with ``restart`` set.
 
 An entry with ``restart`` set returns its stream to the initial state in
 stage 1, a cycle after the hand-off. The tracker clears the stream's phase,
 rate, taps, both applied angles and the update count, and the gain unit loads
-the stream's gains, covariances and noise with their initial values in the
-same cycle. Nothing else writes that stream then, because its previous entry
+the stream's gains, covariances, half-weight energies and noise with their
+initial values in the same cycle. Nothing else writes that stream then, because its previous entry
 has left the pipeline and its gain step has ended (both are asserted). The
 update then reads zeros from stage 4 on, which gives the measurement with
 ``A[n mod 2] = 0``, and leaves ``A[(n+1) mod 2]`` at 0. The initial values come
 from a copy of the first gain step after the enable. That step is the same for
 every stream, since it depends only on the configuration, so one copy serves
-all eight and a restart costs no gain-step time. The rotation table is not
+all eight and a restart costs no gain-step time. The tap filters' initial
+values (``QM``, ``QP`` 2^15, ``HM``, ``HP`` 2^17) do not depend on the
+configuration and are constants. The rotation table is not
 rewritten at a restart: the front end does not read it in the two unrotated
 symbols, and the update of symbol n+1 refreshes the entry of its parity.
 

@@ -829,7 +829,7 @@ and every data tone sits near a corner, so all 2,016 data tones of each symbol
 are clipped, 68,544 in all, which takes the count past its ceiling of 65,535.
 
 The expected readback includes the gain step that follows the last update,
-which changes the noise estimate. The gain unit takes 114 cycles for each
+which changes the noise estimate. The gain unit takes 101 cycles for each
 stream, so it must be read at least 1,024 cycles after the last hand-off.
 """
 

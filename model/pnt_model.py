@@ -48,6 +48,11 @@ EHT_PILOTS = sorted(c + sign * k for c in CENTRES for k in PILOT_OFFSETS for sig
 # 4096-QAM levels per axis
 LEVEL_MAX = 4032
 
+# tap filters: prior variance of a tap, which is also the ceiling of its covariance, and the
+# half-weight pair energy at the initial noise estimate
+TAP_VARIANCE = 1 << 15
+HALF_INITIAL = (4096 << 20) // TAP_VARIANCE
+
 SINTAB = sintab()
 
 
@@ -321,8 +326,10 @@ class Stream:
         self.p00 = 1 << 24
         self.p01 = 0
         self.p11 = 1 << 16
-        self.qm = 1 << 20
-        self.qp = 1 << 20
+        self.qm = TAP_VARIANCE
+        self.qp = TAP_VARIANCE
+        self.hm = HALF_INITIAL
+        self.hp = HALF_INITIAL
         self.angles = [0, 0]
         self.updates = 0
         self.gains = self.gain_step(Sums())
@@ -462,11 +469,9 @@ class Stream:
             mean = min(sums.e // sums.w, COUNTER_MAX)
             self.sigma2 = self.sigma2 + ((mean - self.sigma2) >> config.noise_shift)
 
-        # measurement variances
+        # measurement variance of the phase
         limit = (1 << 32) - 1
         r_phi = min((self.sigma2 << 14) // sums.p, limit) if sums.p else 0
-        r_m = min((self.sigma2 << 16) // sums.lm, limit) if sums.lm else 0
-        r_p = min((self.sigma2 << 16) // sums.lp, limit) if sums.lp else 0
 
         # phase filter
         a00 = sat32(self.p00 + 2 * self.p01 + self.p11 + config.q_phi)
@@ -484,20 +489,23 @@ class Stream:
         self.p11 = max(0, a11 - ((k1 * a01) >> 16))
 
         # tap filters
-        gm, self.qm = self.tap_gain(self.qm, r_m)
-        gp, self.qp = self.tap_gain(self.qp, r_p)
-        return k0, k1, gm, gp
+        self.qm, self.hm = self.tap_step(self.qm, self.hm, sums.lm)
+        self.qp, self.hp = self.tap_step(self.qp, self.hp, sums.lp)
+        return k0, k1
 
-    def tap_gain(self, covariance, variance):
-        b = sat32(covariance + self.config.q_tap)
-        den = b + variance
-        gain = 0 if den == 0 else min((b << 16) // den, 65535)
-        return gain, b - ((gain * b) >> 16)
+    def tap_step(self, covariance, half, level):
+        """Covariance and half-weight energy of a tap filter for the next symbol, from the
+        pair energy of this one and the half-weight energy that its update used."""
+        gain = min((level << 16) // (level + half), 65535) if level else 0
+        covariance = min(covariance - ((gain * covariance) >> 16) + self.config.q_tap, TAP_VARIANCE)
+        if covariance == 0:
+            return covariance, (1 << 32) - 1
+        return covariance, min((max(self.sigma2, 1) << 20) // covariance, (1 << 32) - 1)
 
     # update at the hand-off
 
     def update(self, sums):
-        k0, k1, gm, gp = self.gains
+        k0, k1 = self.gains
         parity = self.number & 1
 
         # phase
@@ -513,8 +521,8 @@ class Stream:
             self.phi = pred
 
         # taps
-        self.tm = self.tap_update(self.tm, sums.mmi, sums.mmq, sums.lm, gm)
-        self.tp = self.tap_update(self.tp, sums.mpi, sums.mpq, sums.lp, gp)
+        self.tm = self.tap_update(self.tm, sums.mmi, sums.mmq, sums.lm, self.hm)
+        self.tp = self.tap_update(self.tp, sums.mpi, sums.mpq, sums.lp, self.hp)
 
         # coefficients
         c0 = rot(ang(self.phi))
@@ -528,13 +536,16 @@ class Stream:
         return c0, cm, cp
 
     @staticmethod
-    def tap_update(tap, real, imag, level, gain):
+    def tap_update(tap, real, imag, level, half):
+        """The measurement's weight follows its own pair energy against the half-weight
+        energy, so a symbol without pairs leaves the tap as it was."""
         if level == 0:
             return tap
-        lead, inverse = reciprocal(level)
+        lead, inverse = reciprocal(level + half)
         measured = (sat(rnd(norm(real, lead + 6) * inverse, 17), 16),
                     sat(rnd(norm(imag, lead + 6) * inverse, 17), 16))
-        return tuple(sat(t + rnd(gain * sat(m - t, 17), 16), 16) for t, m in zip(tap, measured))
+        gain = min((norm(level, lead) * inverse) >> 15, 65535)
+        return tuple(sat(t + m - rnd(gain * t, 16), 16) for t, m in zip(tap, measured))
 
     def readback(self):
         return [

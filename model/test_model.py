@@ -598,8 +598,123 @@ def test_clean_signal_passes_unchanged():
 def test_initial_gains():
     block = make_block()
     stream = block.streams[0]
-    assert stream.gains == (65535, (1 << 32) // ((1 << 24) + (1 << 16) + 1024), 65535, 65535)
+    assert stream.gains == (65535, (1 << 32) // ((1 << 24) + (1 << 16) + 1024))
+    assert (stream.qm, stream.qp, stream.hm, stream.hp) == (1 << 15, 1 << 15, 1 << 17, 1 << 17)
     assert stream.readback() == [0, 0, 0, 0, 4096, 0]
+
+
+def exact_symbols(block, count, disturbed, stream=4, seed=23, noise=0.0):
+    """Exact 4096-QAM symbols with data at weight 7 and pilots at 15, the pilots with Gaussian
+    noise of the given deviation if any. In symbol `disturbed` the first pilot with a right
+    neighbour in its range is received as (3388, 60), and that neighbour is (64, -64) at
+    weight 15, which qualifies at WMIN 8 and DMAX 0. Returns the EVM of every symbol's
+    corrected data tones."""
+    plan = block.plan
+    rng = random.Random(seed)
+    first = next(p for p in range(plan.n) if plan.pilot[p] and plan.adjacent_next(p))
+    results = []
+    for n in range(count):
+        tones = []
+        for p, b in enumerate(plan.bins):
+            if plan.pilot[p]:
+                i, q = (round(rng.gauss(0, noise)) if noise else 0 for _ in range(2))
+                tones.append((b, 15, rng.choice((-3328, 3328)) + i, q))
+            else:
+                tones.append(grid_tone(rng, b)[:1] + (7,) + grid_tone(rng, b)[2:])
+        sent = [complex(*tone[2:]) for tone in tones]
+        if n == disturbed:
+            tones[first] = (plan.bins[first], 15, 3388, 60)
+            tones[first + 1] = (plan.bins[first + 1], 15, 64, -64)
+            sent[first + 1] = complex(64, -64)
+        for tone in tones:
+            block.push(stream, *tone)
+        reference = error = 0.0
+        for p, tone in enumerate(block.outputs(stream)[-1]):
+            if not plan.pilot[p]:
+                reference += abs(sent[p]) ** 2
+                error += abs(complex(*tone[2:]) - sent[p]) ** 2
+        results.append(10 * math.log10(max(error, 1e-9) / reference))
+    return results
+
+
+def tap_plus(block, stream=4):
+    word = block.read(pm.READBACK_BASE + pm.READBACK_STRIDE * stream + 12)
+    return complex(pm.wrap_signed(word & 0xFFFF, 16), pm.wrap_signed(word >> 16, 16))
+
+
+def test_one_small_pair_does_not_replace_the_tap():
+    # A measurement that one pair of small neighbour energy supports, in the first symbol
+    # after the enable or in a symbol that follows symbols without pairs, moves the tap far
+    # less than the -40 dB of the largest tap that 4096-QAM carries, and the exact symbols
+    # after it leave as they came.
+    for disturbed in (0, 2):
+        block = make_block(pm.EHT_RANGES, pm.EHT_PILOTS, dmax=0)
+        evms = exact_symbols(block, 4, disturbed)
+        assert abs(tap_plus(block)) < 16, tap_plus(block)
+        assert max(evms[disturbed + 1:]) < -40, evms
+        assert block.streams[4].tm == (0, 0)
+
+
+def test_trust_follows_the_pairs_of_the_symbol():
+    # After many symbols without pairs the tap covariance stays at its ceiling, so a single
+    # small pair gets little trust there too. With pilots at 40 dB SNR the noise estimate
+    # settles near 1,100.
+    block = make_block(pm.EHT_RANGES, pm.EHT_PILOTS, dmax=0)
+    exact_symbols(block, 30, None, noise=23.7)
+    stream = block.streams[4]
+    assert stream.qm == stream.qp == 1 << 15 and 800 < stream.sigma2 < 1400, stream.sigma2
+    exact_symbols(block, 1, 0, noise=23.7)
+    assert abs(tap_plus(block)) < 32, tap_plus(block)
+
+    # A symbol whose pairs have the energy of a full symbol of data tones gets nearly full
+    # weight at once, with or without pairs in the symbols before it.
+    for earlier in (0, 3):
+        tap = complex(0.010, 0.004)
+        block = make_block(pm.EHT_RANGES, pm.EHT_PILOTS, dmax=64)
+        link = gen_cases.Channel(random.Random(33), snr_db=60, taps=[0, tap], phase=0, offset=0,
+                                 walk=0, drift=0)
+        for _ in range(earlier):
+            tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+            for tone in tones:
+                block.push(0, tone[0], 0, 0, 0)
+        tones, _ = link.symbol(block.plan, block.config.pilot_amp)
+        for tone in tones:
+            block.push(0, *tone)
+        assert relative_error(block.streams[0].tp, tap) < 0.05, block.streams[0].tp
+
+
+def chance_pair_run(seed, pair):
+    """The model notes' pilots-alone case at 37 dB over ten symbols, where the data tone
+    right of the first pilot with a neighbour is, in the first symbol only, received exactly
+    on a level and so qualifies at DMAX 0. Returns the EVM of the input and of the output."""
+    block = make_block(pm.EHT_RANGES, pm.EHT_PILOTS, dmax=0)
+    plan = block.plan
+    first = next(p for p in range(plan.n) if plan.pilot[p] and plan.adjacent_next(p))
+    link = gen_cases.Channel(random.Random(seed), snr_db=37, phase=0.3, offset=0.3, walk=0.1)
+    reference = error_in = error_out = 0.0
+    for n in range(10):
+        tones, sent = link.symbol(plan, block.config.pilot_amp)
+        if pair and n == 0:
+            b, _, i, q = tones[first + 1]
+            tones[first + 1] = (b, 15, pm.slice_level(i), pm.slice_level(q))
+        for tone in tones:
+            block.push(0, *tone)
+        for p, (tone, out, d) in enumerate(zip(tones, block.outputs(0)[n], sent)):
+            if tone[1] == 0 or plan.pilot[p]:
+                continue
+            reference += abs(d) ** 2
+            error_in += abs(complex(*tone[2:]) - d) ** 2
+            error_out += abs(complex(*out[2:]) - d) ** 2
+    return 10 * math.log10(error_in / reference), 10 * math.log10(error_out / reference)
+
+
+def test_chance_pair_at_37_db_does_not_spoil_the_output():
+    # Seed 4 is one where the pair's measurement is far off: with full trust in it the
+    # output EVM goes from -35 dB to -23 dB.
+    for seed in (1, 4):
+        _, alone = chance_pair_run(seed, pair=False)
+        evm_in, with_pair = chance_pair_run(seed, pair=True)
+        assert with_pair < alone + 1 and with_pair < evm_in - 4, (seed, evm_in, alone, with_pair)
 
 
 def test_update_count_and_noise_readback():

@@ -1,12 +1,13 @@
-// Gain step of the eight streams: noise estimate, measurement variances and
-// the Riccati recursion of the phase and tap filters. One engine serves the
-// streams in turn, round robin over those with a step pending, and runs each
-// step as a fixed schedule of 114 cycles around one divider (two quotient bits
-// a cycle), one adder and a multiplier that takes two gain bits a cycle, so
-// eight steps queued together end within 912 cycles. The predicted and updated
+// Gain step of the eight streams: noise estimate, the Riccati recursion of the
+// phase filter, and the covariances and half-weight energies of the tap
+// filters. One engine serves the streams in turn, round robin over those with a
+// step pending, and runs each step as a fixed schedule of 101 cycles around one
+// divider (two quotient bits a cycle), one adder and a multiplier that takes two
+// gain bits a cycle, so eight steps queued together end within 808 cycles. The
 // covariances are written back into the stream's own registers as they are
-// formed, so the engine holds no copy of them. The results of the first step
-// after the enable are kept, and a packet restart loads them into its stream.
+// formed, so the engine holds no copy of them. The phase results of the first
+// step after the enable are kept, and a packet restart loads them into its
+// stream.
 module pnt_gain
   import pnt_pkg::*;
 (
@@ -30,8 +31,8 @@ module pnt_gain
   input  logic [15:0]                  q_tap,
   output logic [STREAMS-1:0][15:0]     k0,
   output logic [STREAMS-1:0][15:0]     k1,
-  output logic [STREAMS-1:0][15:0]     gm,
-  output logic [STREAMS-1:0][15:0]     gp,
+  output logic [STREAMS-1:0][31:0]     hm,
+  output logic [STREAMS-1:0][31:0]     hp,
   output logic [STREAMS-1:0][15:0]     sigma2,
   output logic [STREAMS-1:0]           ready,
   output logic                         busy
@@ -39,32 +40,33 @@ module pnt_gain
 
   // Schedule of a step, by cycle. A division loaded in cycle L with 2S
   // quotient bits leaves its quotient to be read in cycle L + S + 1, and a
-  // product loaded in cycle L is read in L + 9. A denominator a + R is summed
-  // in the cycle that R is read and loaded from the sum register in the next.
+  // product loaded in cycle L is read in L + 9. A denominator is summed in the
+  // cycle before its division is loaded, which takes it from the sum register.
   localparam logic [6:0] AT_PREDICT_PHASE = 7'd0;
   localparam logic [6:0] AT_PREDICT_CROSS = 7'd1;
   localparam logic [6:0] AT_PREDICT_RATE = 7'd2;
-  localparam logic [6:0] AT_PREDICT_MINUS = 7'd3;
-  localparam logic [6:0] AT_PREDICT_PLUS = 7'd4;
+  localparam logic [6:0] AT_MINUS_DENOMINATOR = 7'd9;
   localparam logic [6:0] AT_NOISE = 7'd10;
-  localparam logic [6:0] AT_PHASE_VARIANCE = 7'd11;
-  localparam logic [6:0] AT_PHASE_DENOMINATOR = 7'd27;
-  localparam logic [6:0] AT_RATE_GAIN = 7'd28;
-  localparam logic [6:0] AT_PHASE_GAIN = 7'd37;
-  localparam logic [6:0] AT_RATE_UPDATE = 7'd46;
-  localparam logic [6:0] AT_MINUS_VARIANCE = 7'd47;
-  localparam logic [6:0] AT_PHASE_UPDATE = 7'd56;
-  localparam logic [6:0] AT_CROSS_PRODUCT = 7'd57;
-  localparam logic [6:0] AT_MINUS_DENOMINATOR = 7'd64;
-  localparam logic [6:0] AT_MINUS_GAIN = 7'd65;
-  localparam logic [6:0] AT_CROSS_UPDATE = 7'd66;
-  localparam logic [6:0] AT_PLUS_VARIANCE = 7'd75;
-  localparam logic [6:0] AT_MINUS_UPDATE = 7'd84;
-  localparam logic [6:0] AT_PLUS_DENOMINATOR = 7'd92;
-  localparam logic [6:0] AT_PLUS_GAIN = 7'd93;
-  localparam logic [6:0] AT_PLUS_PRODUCT = 7'd103;
-  localparam logic [6:0] AT_PLUS_UPDATE = 7'd112;
-  localparam logic [6:0] AT_DONE = 7'd113;
+  localparam logic [6:0] AT_PLUS_DENOMINATOR = 7'd19;
+  localparam logic [6:0] AT_PLUS_GAIN = 7'd20;
+  localparam logic [6:0] AT_MINUS_UPDATE = 7'd29;
+  localparam logic [6:0] AT_PHASE_VARIANCE = 7'd30;
+  localparam logic [6:0] AT_PLUS_UPDATE = 7'd39;
+  localparam logic [6:0] AT_PHASE_DENOMINATOR = 7'd46;
+  localparam logic [6:0] AT_RATE_GAIN = 7'd47;
+  localparam logic [6:0] AT_PHASE_GAIN = 7'd56;
+  localparam logic [6:0] AT_RATE_UPDATE = 7'd65;
+  localparam logic [6:0] AT_MINUS_HALF = 7'd66;
+  localparam logic [6:0] AT_PHASE_UPDATE = 7'd75;
+  localparam logic [6:0] AT_CROSS_PRODUCT = 7'd76;
+  localparam logic [6:0] AT_PLUS_HALF = 7'd83;
+  localparam logic [6:0] AT_CROSS_UPDATE = 7'd85;
+  localparam logic [6:0] AT_DONE = 7'd100;
+
+  // A tap covariance never exceeds the prior variance of a tap, so no run of
+  // symbols without pairs makes the next measurement fully trusted.
+  localparam logic [15:0] TAP_VARIANCE = 16'h8000;
+  localparam logic [31:0] HALF_INITIAL = 32'd1 << 17;
 
   localparam int GAIN_LIMIT = N_MIN / 2;
 
@@ -80,8 +82,8 @@ module pnt_gain
   logic [STREAMS-1:0][31:0]        p00;
   logic [STREAMS-1:0][31:0]        p01;
   logic [STREAMS-1:0][31:0]        p11;
-  logic [STREAMS-1:0][31:0]        qm;
-  logic [STREAMS-1:0][31:0]        qp;
+  logic [STREAMS-1:0][15:0]        qm;
+  logic [STREAMS-1:0][15:0]        qp;
   logic [STREAMS-1:0][ACC_E-1:0]   level_e;
   logic [STREAMS-1:0][ACC_W-1:0]   level_w;
   logic [STREAMS-1:0][ACC_P-1:0]   level_p;
@@ -160,26 +162,26 @@ module pnt_gain
 
   // the initial step's results
   // Every stream starts from the same state and zero statistics, so the first step after the
-  // enable gives every stream's initial gains, and both tap filters give the same gain and
-  // covariance. The copy follows that step's writes until it ends.
+  // enable gives every stream's initial phase gains and covariances. The copy follows that
+  // step's writes until it ends. The tap filters need no copy, because without pairs the step
+  // leaves their initial values as they are.
   logic               capture;
   logic [15:0]        initial_k0;
   logic [15:0]        initial_k1;
-  logic [15:0]        initial_tap_gain;
   logic [31:0]        initial_p00;
   logic [31:0]        initial_p01;
   logic [31:0]        initial_p11;
-  logic [31:0]        initial_tap_variance;
 
   // the current stream's registers
   logic [31:0]        phase_variance;
   logic signed [31:0] cross_variance;
   logic [31:0]        rate_variance;
-  logic [31:0]        minus_variance;
-  logic [31:0]        plus_variance;
+  logic [15:0]        minus_variance;
+  logic [15:0]        plus_variance;
   logic [31:0]        cross_magnitude;
   logic [15:0]        noise;
   logic [15:0]        noise_next;
+  logic [15:0]        noise_floor;
   logic               weight_zero;
 
   assign phase_variance = p00[current];
@@ -188,6 +190,7 @@ module pnt_gain
   assign minus_variance = qm[current];
   assign plus_variance = qp[current];
   assign cross_magnitude = cross_variance < 0 ? 32'(-cross_variance) : cross_variance;
+  assign noise_floor = noise == '0 ? 16'd1 : noise;
 
   // divider
   logic        divide_load;
@@ -198,8 +201,9 @@ module pnt_gain
   logic        divisor_start_zero;
   logic [32:0] quotient;
   logic        divisor_zero;
+  logic        half_limit;
 
-  // adder, for the predictions, the gain denominators and the updates
+  // adder, for the predictions, the denominators and the updates
   logic signed [35:0] add_first;
   logic signed [35:0] add_second;
   logic signed [35:0] add_third;
@@ -242,29 +246,19 @@ module pnt_gain
         add_constant = q_omega;
         sum_target = TO_P11;
       end
-      AT_PREDICT_MINUS: begin
-        add_first = word(minus_variance);
-        add_constant = q_tap;
-        sum_target = TO_QM;
+      AT_MINUS_DENOMINATOR: begin
+        add_first = $signed({7'd0, level_lm[current]});
+        add_second = word(hm[current]);
+        sum_write = 1'b0;
       end
-      AT_PREDICT_PLUS: begin
-        add_first = word(plus_variance);
-        add_constant = q_tap;
-        sum_target = TO_QP;
+      AT_PLUS_DENOMINATOR: begin
+        add_first = $signed({7'd0, level_lp[current]});
+        add_second = word(hp[current]);
+        sum_write = 1'b0;
       end
       AT_PHASE_DENOMINATOR: begin
         add_first = word(phase_variance);
         add_second = divisor_zero ? '0 : word({2'd0, quotient[29:0]});
-        sum_write = 1'b0;
-      end
-      AT_MINUS_DENOMINATOR: begin
-        add_first = word(minus_variance);
-        add_second = divisor_zero ? '0 : word(quotient[31:0]);
-        sum_write = 1'b0;
-      end
-      AT_PLUS_DENOMINATOR: begin
-        add_first = word(plus_variance);
-        add_second = divisor_zero ? '0 : word(quotient[31:0]);
         sum_write = 1'b0;
       end
       AT_RATE_UPDATE: begin
@@ -285,14 +279,16 @@ module pnt_gain
         sum_target = TO_P01;
       end
       AT_MINUS_UPDATE: begin
-        add_first = word(minus_variance);
+        add_first = word(32'(minus_variance));
         add_second = ~36'(product);
+        add_third = word(32'(q_tap));
         add_constant = 16'd1;
         sum_target = TO_QM;
       end
       AT_PLUS_UPDATE: begin
-        add_first = word(plus_variance);
+        add_first = word(32'(plus_variance));
         add_second = ~36'(product);
+        add_third = word(32'(q_tap));
         add_constant = 16'd1;
         sum_target = TO_QP;
       end
@@ -343,19 +339,26 @@ module pnt_gain
     return value[31:0];
   endfunction
 
+  // A tap covariance is never negative here, because the product is below it.
   logic [31:0] covariance_next;
+  logic [15:0] tap_variance_next;
 
   assign covariance_next = write_target == TO_P01 ? saturate_signed(sum) : saturate_unsigned(sum);
+  assign tap_variance_next = sum > 36'(TAP_VARIANCE) ? TAP_VARIANCE : sum[15:0];
 
   // Divisions, each with 2S quotient bits:
   //   cycle 0,  E / W, 18 bits, of which bit 17 or 16 saturates the mean
-  //   cycle 11, RPHI = (SIGMA2 << 14) / P, 30 bits
-  //   cycle 28, K1 = (|a01| << 16) / den, 16 bits, with den = a00 + RPHI
-  //   cycle 37, K0 = (a00 << 16) / den, 18 bits, on the same divisor
-  //   cycle 47, RM = (SIGMA2 << 16) / LM, 32 bits, then GM in cycle 65
-  //   cycle 75, RP = (SIGMA2 << 16) / LP, 32 bits, then GP in cycle 93
-  // SIGMA2 << 14 is below 2^30 and SIGMA2 << 16 below 2^32, so RPHI, RM and RP
-  // reach their limit only for a zero divisor, where they count as 0.
+  //   cycle 10, GM = (LM << 16) / (LM + HM), 18 bits
+  //   cycle 20, GP = (LP << 16) / (LP + HP), 18 bits
+  //   cycle 30, RPHI = (SIGMA2 << 14) / P, 30 bits
+  //   cycle 47, K1 = (|a01| << 16) / den, 16 bits, with den = a00 + RPHI
+  //   cycle 56, K0 = (a00 << 16) / den, 18 bits, on the same divisor
+  //   cycle 66, HM = (max(SIGMA2, 1) << 20) / QM, 32 bits
+  //   cycle 83, HP = (max(SIGMA2, 1) << 20) / QP, 32 bits
+  // SIGMA2 << 14 is below 2^30, so RPHI reaches its limit only for a zero
+  // divisor, where it counts as 0. HM and HP overflow exactly when the dividend
+  // bits above the quotient are not below the divisor, which a zero divisor
+  // also meets, and then take their limit.
   always_comb begin
     divide_load = active;
     divisor_keep = 1'b0;
@@ -367,6 +370,16 @@ module pnt_gain
         remainder_start = 34'(level_e[current] >> 18);
         dividend_low = {level_e[current][17:0], 15'd0};
         divisor_start = 33'(level_w[current]);
+      end
+      AT_NOISE: begin
+        remainder_start = 34'(level_lm[current] >> 2);
+        dividend_low = {level_lm[current][1:0], 31'd0};
+        divisor_start = sum[32:0];
+      end
+      AT_PLUS_GAIN: begin
+        remainder_start = 34'(level_lp[current] >> 2);
+        dividend_low = {level_lp[current][1:0], 31'd0};
+        divisor_start = sum[32:0];
       end
       AT_PHASE_VARIANCE: begin
         dividend_low = {noise, 17'd0};
@@ -381,23 +394,15 @@ module pnt_gain
         dividend_low = {phase_variance[1:0], 31'd0};
         divisor_keep = 1'b1;
       end
-      AT_MINUS_VARIANCE: begin
-        dividend_low = {noise, 17'd0};
-        divisor_start = 33'(level_lm[current]);
+      AT_MINUS_HALF: begin
+        remainder_start = 34'(noise_floor[15:12]);
+        dividend_low = {noise_floor[11:0], 21'd0};
+        divisor_start = 33'(minus_variance);
       end
-      AT_MINUS_GAIN: begin
-        remainder_start = 34'(minus_variance[31:2]);
-        dividend_low = {minus_variance[1:0], 31'd0};
-        divisor_start = sum[32:0];
-      end
-      AT_PLUS_VARIANCE: begin
-        dividend_low = {noise, 17'd0};
-        divisor_start = 33'(level_lp[current]);
-      end
-      AT_PLUS_GAIN: begin
-        remainder_start = 34'(plus_variance[31:2]);
-        dividend_low = {plus_variance[1:0], 31'd0};
-        divisor_start = sum[32:0];
+      AT_PLUS_HALF: begin
+        remainder_start = 34'(noise_floor[15:12]);
+        dividend_low = {noise_floor[11:0], 21'd0};
+        divisor_start = 33'(plus_variance);
       end
       default: begin
         divide_load = 1'b0;
@@ -407,14 +412,22 @@ module pnt_gain
 
   always_comb begin
     case (cycle)
-      AT_RATE_GAIN: divisor_start_zero = sum[32:0] == '0;
-      AT_MINUS_GAIN: divisor_start_zero = sum[32:0] == '0;
+      AT_NOISE: divisor_start_zero = sum[32:0] == '0;
       AT_PLUS_GAIN: divisor_start_zero = sum[32:0] == '0;
+      AT_RATE_GAIN: divisor_start_zero = sum[32:0] == '0;
       AT_PHASE_VARIANCE: divisor_start_zero = level_p[current] == '0;
-      AT_MINUS_VARIANCE: divisor_start_zero = level_lm[current] == '0;
-      AT_PLUS_VARIANCE: divisor_start_zero = level_lp[current] == '0;
+      AT_MINUS_HALF: divisor_start_zero = minus_variance == '0;
+      AT_PLUS_HALF: divisor_start_zero = plus_variance == '0;
       default: divisor_start_zero = level_w[current] == '0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (active && cycle == AT_MINUS_HALF) begin
+      half_limit <= 16'(noise_floor[15:12]) >= minus_variance;
+    end else if (active && cycle == AT_PLUS_HALF) begin
+      half_limit <= 16'(noise_floor[15:12]) >= plus_variance;
+    end
   end
 
   pnt_gain_divider u_divider (
@@ -467,8 +480,8 @@ module pnt_gain
   logic signed [34:0] partial_first;
   logic signed [34:0] partial_second;
 
-  assign product_load = active && (cycle == AT_PHASE_GAIN || cycle == AT_MINUS_VARIANCE || cycle == AT_CROSS_PRODUCT
-                                   || cycle == AT_PLUS_VARIANCE || cycle == AT_PLUS_PRODUCT);
+  assign product_load = active && (cycle == AT_PLUS_GAIN || cycle == AT_PHASE_VARIANCE || cycle == AT_PHASE_GAIN
+                                   || cycle == AT_MINUS_HALF || cycle == AT_CROSS_PRODUCT);
 
   assign partial_first = 35'(product) + (multiplier[0] ? 35'(multiplicand) : 35'sd0);
   assign partial_second = (partial_first >>> 1) + (multiplier[1] ? 35'(multiplicand) : 35'sd0);
@@ -488,24 +501,24 @@ module pnt_gain
     if (product_load) begin
       product <= '0;
       case (cycle)
+        AT_PLUS_GAIN: begin
+          multiplier <= gain;
+          multiplicand <= $signed({17'd0, minus_variance});
+        end
+        AT_PHASE_VARIANCE: begin
+          multiplier <= gain;
+          multiplicand <= $signed({17'd0, plus_variance});
+        end
         AT_PHASE_GAIN: begin
           multiplier <= rate_magnitude;
           multiplicand <= $signed({1'b0, cross_magnitude});
         end
-        AT_MINUS_VARIANCE: begin
-          multiplier <= gain;
-          multiplicand <= $signed({1'b0, phase_variance});
-        end
         AT_CROSS_PRODUCT: begin
           multiplicand <= 33'(cross_variance);
         end
-        AT_PLUS_VARIANCE: begin
-          multiplier <= gain;
-          multiplicand <= $signed({1'b0, minus_variance});
-        end
         default: begin
           multiplier <= gain;
-          multiplicand <= $signed({1'b0, plus_variance});
+          multiplicand <= $signed({1'b0, phase_variance});
         end
       endcase
     end else if (product_left != '0) begin
@@ -541,21 +554,21 @@ module pnt_gain
         p00[s] <= 32'd1 << 24;
         p01[s] <= '0;
         p11[s] <= 32'd1 << 16;
-        qm[s] <= 32'd1 << 20;
-        qp[s] <= 32'd1 << 20;
+        qm[s] <= TAP_VARIANCE;
+        qp[s] <= TAP_VARIANCE;
       end else if (restart && restart_stream == 3'(s)) begin
         p00[s] <= initial_p00;
         p01[s] <= initial_p01;
         p11[s] <= initial_p11;
-        qm[s] <= initial_tap_variance;
-        qp[s] <= initial_tap_variance;
+        qm[s] <= TAP_VARIANCE;
+        qp[s] <= TAP_VARIANCE;
       end else if (write && current == 3'(s)) begin
         case (write_target)
           TO_P00: p00[s] <= covariance_next;
           TO_P01: p01[s] <= covariance_next;
           TO_P11: p11[s] <= covariance_next;
-          TO_QM: qm[s] <= covariance_next;
-          default: qp[s] <= covariance_next;
+          TO_QM: qm[s] <= tap_variance_next;
+          default: qp[s] <= tap_variance_next;
         endcase
       end
     end
@@ -566,17 +579,31 @@ module pnt_gain
       if (restart && restart_stream == 3'(s)) begin
         k0[s] <= initial_k0;
         k1[s] <= initial_k1;
-        gm[s] <= initial_tap_gain;
-        gp[s] <= initial_tap_gain;
       end else if (selected[s]) begin
         case (cycle)
           AT_PHASE_GAIN: k1[s] <= gain;
-          AT_MINUS_VARIANCE: k0[s] <= gain;
-          AT_PLUS_VARIANCE: gm[s] <= gain;
-          AT_PLUS_PRODUCT: gp[s] <= gain;
+          AT_MINUS_HALF: k0[s] <= gain;
           default: begin
           end
         endcase
+      end
+    end
+  end
+
+  // half-weight energies
+  logic [31:0] half;
+
+  assign half = half_limit ? '1 : quotient[31:0];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (init || (restart && restart_stream == 3'(s))) begin
+        hm[s] <= HALF_INITIAL;
+        hp[s] <= HALF_INITIAL;
+      end else if (selected[s] && cycle == AT_PLUS_HALF) begin
+        hm[s] <= half;
+      end else if (selected[s] && cycle == AT_DONE) begin
+        hp[s] <= half;
       end
     end
   end
@@ -596,8 +623,7 @@ module pnt_gain
     if (capture && active) begin
       case (cycle)
         AT_PHASE_GAIN: initial_k1 <= gain;
-        AT_MINUS_VARIANCE: initial_k0 <= gain;
-        AT_PLUS_VARIANCE: initial_tap_gain <= gain;
+        AT_MINUS_HALF: initial_k0 <= gain;
         default: begin
         end
       endcase
@@ -607,7 +633,6 @@ module pnt_gain
         TO_P00: initial_p00 <= covariance_next;
         TO_P01: initial_p01 <= covariance_next;
         TO_P11: initial_p11 <= covariance_next;
-        TO_QM: initial_tap_variance <= covariance_next;
         default: begin
         end
       endcase

@@ -1,12 +1,13 @@
 // Kalman tracker of the eight streams. A fourteen-stage pipeline takes one
-// statistics entry a cycle: reciprocals and measurements in stages 1 to 8,
-// the state update with the gains that pnt_gain prepared a symbol ahead in 9
-// to 11, the coefficient products in 12 and 13, and the table in 14. A single
-// rotation table gives C0, and in the cycles that no entry needs it, the
-// rotations of the predicted angles. A stream's state is read a few stages
-// before it is written, with no bypass, because two entries of one stream are
-// at least a symbol apart, and the entry of a packet's first symbol returns its
-// stream to the initial state in stage 1, before any of it is read.
+// statistics entry a cycle: reciprocals and measurements in stages 1 to 9,
+// the state update with the phase gains and half-weight energies that
+// pnt_gain prepared a symbol ahead in 9 to 11, the coefficient products in 12
+// and 13, and the table in 14. A single rotation table gives C0, and in the
+// cycles that no entry needs it, the rotations of the predicted angles. A
+// stream's state is read a few stages before it is written, with no bypass,
+// because two entries of one stream are at least a symbol apart, and the entry
+// of a packet's first symbol returns its stream to the initial state in stage
+// 1, before any of it is read.
 module pnt_tracker
   import pnt_pkg::*;
 (
@@ -39,11 +40,11 @@ module pnt_tracker
   logic [STREAMS-1:0][1:0][9:0]    angle;
   logic [STREAMS-1:0][15:0]        updates;
 
-  // gains from pnt_gain
+  // gains and half-weight energies from pnt_gain
   logic [STREAMS-1:0][15:0]        gain_k0;
   logic [STREAMS-1:0][15:0]        gain_k1;
-  logic [STREAMS-1:0][15:0]        gain_minus;
-  logic [STREAMS-1:0][15:0]        gain_plus;
+  logic [STREAMS-1:0][31:0]        half_minus;
+  logic [STREAMS-1:0][31:0]        half_plus;
   logic [STREAMS-1:0][15:0]        noise;
   logic [STREAMS-1:0]              gain_ready;
   logic                            gain_busy;
@@ -107,20 +108,37 @@ module pnt_tracker
     .q_tap(cfg.q_tap),
     .k0(gain_k0),
     .k1(gain_k1),
-    .gm(gain_minus),
-    .gp(gain_plus),
+    .hm(half_minus),
+    .hp(half_plus),
     .sigma2(noise),
     .ready(gain_ready),
     .busy(gain_busy)
   );
 
-  // stages 1 to 6: reciprocals of P, LM and LP
+  // stage 1: tap denominators
+  // A packet's first symbol takes the initial half-weight energy, because its
+  // stream returns to the initial state only in stage 1.
+  localparam logic [31:0] HALF_INITIAL = 32'd1 << 17;
+
+  logic [32:0]      denominator_minus_sum;
+  logic [32:0]      denominator_plus_sum;
+
+  assign denominator_minus_sum = 33'(ho.lm) + 33'(ho.restart ? HALF_INITIAL : half_minus[ho.stream]);
+  assign denominator_plus_sum = 33'(ho.lp) + 33'(ho.restart ? HALF_INITIAL : half_plus[ho.stream]);
+
+  logic [32:0]      minus_denominator_1;
+  logic [32:0]      plus_denominator_1;
+
+  always_ff @(posedge clk) begin
+    minus_denominator_1 <= denominator_minus_sum;
+    plus_denominator_1 <= denominator_plus_sum;
+  end
+
+  // stages 1 to 6: reciprocal of P, stages 2 to 7: reciprocals of the tap denominators
   logic [5:0]  lead_p;
   logic [5:0]  lead_lm;
   logic [5:0]  lead_lp;
   logic        nonzero_p;
-  logic        nonzero_lm;
-  logic        nonzero_lp;
   logic [16:6] recip_top_p;
   logic [16:2] recip_upper_p;
   logic [16:2] recip_upper_lm;
@@ -139,21 +157,21 @@ module pnt_tracker
     .recip(recip_p)
   );
 
-  pnt_recip #(.WIDTH(ACC_P)) u_recip_lm (
+  pnt_recip #(.WIDTH(33)) u_recip_lm (
     .clk(clk),
-    .value(ho.lm),
+    .value(minus_denominator_1),
     .lead(lead_lm),
-    .nonzero(nonzero_lm),
+    .nonzero(),
     .recip_top(),
     .recip_upper(recip_upper_lm),
     .recip(recip_lm)
   );
 
-  pnt_recip #(.WIDTH(ACC_P)) u_recip_lp (
+  pnt_recip #(.WIDTH(33)) u_recip_lp (
     .clk(clk),
-    .value(ho.lp),
+    .value(plus_denominator_1),
     .lead(lead_lp),
-    .nonzero(nonzero_lp),
+    .nonzero(),
     .recip_top(),
     .recip_upper(recip_upper_lp),
     .recip(recip_lp)
@@ -201,51 +219,76 @@ module pnt_tracker
 
   // stage 1: statistics of the update
   logic signed [ACC_S-1:0] sq_1;
-  logic signed [ACC_M-1:0] minus_1 [2];
-  logic signed [ACC_M-1:0] plus_1 [2];
+  logic signed [ACC_M-1:0] minus_sum_1 [2];
+  logic signed [ACC_M-1:0] plus_sum_1 [2];
+  logic [ACC_P-1:0]        minus_level_1;
+  logic [ACC_P-1:0]        plus_level_1;
 
   always_ff @(posedge clk) begin
     sq_1 <= ho.sq;
-    minus_1[0] <= ho.mmi;
-    minus_1[1] <= ho.mmq;
-    plus_1[0] <= ho.mpi;
-    plus_1[1] <= ho.mpq;
+    minus_sum_1[0] <= ho.mmi;
+    minus_sum_1[1] <= ho.mmq;
+    plus_sum_1[0] <= ho.mpi;
+    plus_sum_1[1] <= ho.mpq;
+    minus_level_1 <= ho.lm;
+    plus_level_1 <= ho.lp;
   end
 
-  // stage 2: normalized sums
-  logic signed [17:0] sq_2;
-  logic signed [17:0] minus_2 [2];
-  logic signed [17:0] plus_2 [2];
+  // stage 2: normalized phase sum, tap sums waiting for their reciprocals
+  logic signed [17:0]      sq_2;
+  logic signed [ACC_M-1:0] minus_sum_2 [2];
+  logic signed [ACC_M-1:0] plus_sum_2 [2];
+  logic [ACC_P-1:0]        minus_level_2;
+  logic [ACC_P-1:0]        plus_level_2;
 
   always_ff @(posedge clk) begin
     sq_2 <= normalize(sq_1, lead_p);
-    for (int part = 0; part < 2; part++) begin
-      minus_2[part] <= normalize_pair(minus_1[part], lead_lm);
-      plus_2[part] <= normalize_pair(plus_1[part], lead_lp);
-    end
+    minus_sum_2 <= minus_sum_1;
+    plus_sum_2 <= plus_sum_1;
+    minus_level_2 <= minus_level_1;
+    plus_level_2 <= plus_level_1;
   end
 
-  // stage 3: the phase scale, 10430 = 2^13 + 2^11 + 2^7 + 2^6 - 2
+  // NORM(L, z) of a pair energy on its own denominator's lead, below 2^16
+  // because the energy is not above the denominator
+  function automatic logic [15:0] normalize_level(input logic [ACC_P-1:0] value, input logic [5:0] lead);
+    logic [ACC_P+14:0] shifted;
+    shifted = {value, 15'd0} >> lead;
+    return shifted[15:0];
+  endfunction
+
+  // stage 3: the phase scale, 10430 = 2^13 + 2^11 + 2^7 + 2^6 - 2, and the
+  // normalized tap sums and energies
   logic signed [31:0] scaled_3;
   logic signed [17:0] minus_3 [2];
   logic signed [17:0] plus_3 [2];
+  logic [15:0]        minus_level_3;
+  logic [15:0]        plus_level_3;
 
   always_ff @(posedge clk) begin
     scaled_3 <= (32'(sq_2) <<< 13) + (32'(sq_2) <<< 11) + (32'(sq_2) <<< 7) + (32'(sq_2) <<< 6)
               - (32'(sq_2) <<< 1);
-    minus_3 <= minus_2;
-    plus_3 <= plus_2;
+    for (int part = 0; part < 2; part++) begin
+      minus_3[part] <= normalize_pair(minus_sum_2[part], lead_lm);
+      plus_3[part] <= normalize_pair(plus_sum_2[part], lead_lp);
+    end
+    minus_level_3 <= normalize_level(minus_level_2, lead_lm);
+    plus_level_3 <= normalize_level(plus_level_2, lead_lp);
   end
 
   // stage 4: wait for the reciprocals
   logic signed [31:0] scaled_4;
   logic signed [17:0] minus_4 [2];
   logic signed [17:0] plus_4 [2];
+  logic [15:0]        minus_level_4;
+  logic [15:0]        plus_level_4;
 
   always_ff @(posedge clk) begin
     scaled_4 <= scaled_3;
     minus_4 <= minus_3;
     plus_4 <= plus_3;
+    minus_level_4 <= minus_level_3;
+    plus_level_4 <= plus_level_3;
   end
 
   // stage 5: the phase product over the top reciprocal bits
@@ -254,6 +297,8 @@ module pnt_tracker
   logic signed [31:0] scaled_5;
   logic signed [17:0] minus_5 [2];
   logic signed [17:0] plus_5 [2];
+  logic [15:0]        minus_level_5;
+  logic [15:0]        plus_level_5;
   logic [23:0]        offset_5;
 
   always_ff @(posedge clk) begin
@@ -262,6 +307,8 @@ module pnt_tracker
     scaled_5 <= scaled_4;
     minus_5 <= minus_4;
     plus_5 <= plus_4;
+    minus_level_5 <= minus_level_4;
+    plus_level_5 <= plus_level_4;
   end
 
   // measured angle minus prediction, before the measured phase is added
@@ -269,7 +316,7 @@ module pnt_tracker
     offset_5 <= {angle[stream[4]][par[4]], 14'd0} - phi[stream[4]] - omega[stream[4]];
   end
 
-  // stage 6: upper phase product, tap products
+  // stage 6: upper phase product
   // Reciprocal bits 5 to 2 leave the divider late in the cycle, so their
   // product is only added to the two partial products here, and the long sums
   // wait for stage 7.
@@ -277,9 +324,9 @@ module pnt_tracker
   logic signed [31:0] scaled_6;
   logic signed [17:0] minus_6 [2];
   logic signed [17:0] plus_6 [2];
+  logic [15:0]        minus_level_6;
+  logic [15:0]        plus_level_6;
   logic [23:0]        offset_6;
-  logic signed [28:0] minus_upper_6 [2];
-  logic signed [28:0] plus_upper_6 [2];
 
   always_ff @(posedge clk) begin
     phase_upper_6 <= (47'(phase_top_5) <<< 9) + (47'(phase_middle_5) <<< 4)
@@ -287,25 +334,19 @@ module pnt_tracker
     scaled_6 <= scaled_5;
     minus_6 <= minus_5;
     plus_6 <= plus_5;
+    minus_level_6 <= minus_level_5;
+    plus_level_6 <= plus_level_5;
     offset_6 <= offset_5;
-    for (int part = 0; part < 2; part++) begin
-      minus_upper_6[part] <= minus_5[part] * $signed({1'b0, recip_upper_lm[16:6]});
-      plus_upper_6[part] <= plus_5[part] * $signed({1'b0, recip_upper_lp[16:6]});
-    end
   end
 
-  // nonzero flags travel with the entry
   logic [7:2] nonzero_p_at;
-  logic [8:2] nonzero_lm_at;
-  logic [8:2] nonzero_lp_at;
 
   always_ff @(posedge clk) begin
     nonzero_p_at <= {nonzero_p_at[6:2], nonzero_p};
-    nonzero_lm_at <= {nonzero_lm_at[7:2], nonzero_lm};
-    nonzero_lp_at <= {nonzero_lp_at[7:2], nonzero_lp};
   end
 
-  // stage 7: measured phase and innovation sums, raw tap measurements
+  // stage 7: measured phase and innovation sums, tap products over the top
+  // eleven reciprocal bits
   // theta = clamp(RND(NORM * R * 10430, 23)). Both sums, the measured phase and
   // the innovation with the offset added above bit 23, take the last two
   // reciprocal bits and the rounding here, so that stage 8 only decides the clamp.
@@ -316,8 +357,14 @@ module pnt_tracker
   logic signed [25:0] theta_7;
   logic [23:0]        innovation_sum_7;
   logic [23:0]        offset_7;
-  logic signed [18:0] minus_7 [2];
-  logic signed [18:0] plus_7 [2];
+  logic signed [17:0] minus_7 [2];
+  logic signed [17:0] plus_7 [2];
+  logic signed [28:0] minus_upper_7 [2];
+  logic signed [28:0] plus_upper_7 [2];
+  logic [15:0]        minus_level_7;
+  logic [15:0]        plus_level_7;
+  logic [26:0]        minus_level_upper_7;
+  logic [26:0]        plus_level_upper_7;
 
   assign phase_lower = 49'(scaled_6) * $signed({1'b0, recip_p[1:0]});
   assign theta_rounding = scaled_6[31] ? 49'sd4194303 : 49'sd4194304;
@@ -325,8 +372,25 @@ module pnt_tracker
   assign innovation_sum = (49'(phase_upper_6) <<< 2) + theta_rounding + phase_lower
                         + $signed({2'b0, offset_6, 23'd0});
 
+  always_ff @(posedge clk) begin
+    theta_7 <= theta_sum[48:23];
+    innovation_sum_7 <= innovation_sum[46:23];
+    offset_7 <= offset_6;
+    minus_7 <= minus_6;
+    plus_7 <= plus_6;
+    minus_level_7 <= minus_level_6;
+    plus_level_7 <= plus_level_6;
+    for (int part = 0; part < 2; part++) begin
+      minus_upper_7[part] <= minus_6[part] * $signed({1'b0, recip_upper_lm[16:6]});
+      plus_upper_7[part] <= plus_6[part] * $signed({1'b0, recip_upper_lp[16:6]});
+    end
+    minus_level_upper_7 <= minus_level_6 * recip_upper_lm[16:6];
+    plus_level_upper_7 <= plus_level_6 * recip_upper_lp[16:6];
+  end
+
+  // stage 8: innovation, scaled tap measurements and their gains
   // TMM before its saturation: RND(NORM * R, 17), of which NORM times the top
-  // eleven bits of R was formed in stage 6
+  // eleven bits of R was formed in stage 7
   function automatic logic signed [18:0] measure(input logic signed [17:0] normalized,
                                                  input logic signed [28:0] upper, input logic [5:0] lower);
     logic signed [35:0] product;
@@ -335,23 +399,22 @@ module pnt_tracker
     return 19'(product >>> 17);
   endfunction
 
-  always_ff @(posedge clk) begin
-    theta_7 <= theta_sum[48:23];
-    innovation_sum_7 <= innovation_sum[46:23];
-    offset_7 <= offset_6;
-    for (int part = 0; part < 2; part++) begin
-      minus_7[part] <= measure(minus_6[part], minus_upper_6[part], recip_lm[5:0]);
-      plus_7[part] <= measure(plus_6[part], plus_upper_6[part], recip_lp[5:0]);
-    end
-  end
+  // G before its limit: (NORM(L, z) * R) >> 15, at most 2^16
+  function automatic logic [16:0] share(input logic [15:0] normalized, input logic [26:0] upper,
+                                        input logic [5:0] lower);
+    logic [32:0] product;
+    product = (33'(upper) << 6) + 33'(normalized) * 33'(lower);
+    return 17'(product >> 15);
+  endfunction
 
-  // stage 8: innovation, saturated tap measurements
   logic [23:0]        innovation;
   logic [23:0]        innovation_8;
   logic [15:0]        k0_8;
   logic signed [15:0] k1_8;
-  component_t         minus_measured_8 [2];
-  component_t         plus_measured_8 [2];
+  logic signed [18:0] minus_8 [2];
+  logic signed [18:0] plus_8 [2];
+  logic [16:0]        minus_share_8;
+  logic [16:0]        plus_share_8;
 
   always_comb begin
     if (!nonzero_p_at[7]) begin
@@ -370,23 +433,31 @@ module pnt_tracker
     k0_8 <= gain_k0[stream[7]];
     k1_8 <= gain_k1[stream[7]];
     for (int part = 0; part < 2; part++) begin
-      minus_measured_8[part] <= saturate16(24'(minus_7[part]));
-      plus_measured_8[part] <= saturate16(24'(plus_7[part]));
+      minus_8[part] <= measure(minus_7[part], minus_upper_7[part], recip_lm[5:0]);
+      plus_8[part] <= measure(plus_7[part], plus_upper_7[part], recip_lp[5:0]);
     end
+    minus_share_8 <= share(minus_level_7, minus_level_upper_7, recip_lm[5:0]);
+    plus_share_8 <= share(plus_level_7, plus_level_upper_7, recip_lp[5:0]);
   end
 
-  // stage 9: gain products split by gain byte, tap differences
-  // TMM - TM of two 16-bit values always fits 17 bits, so its SAT17 is omitted.
-  logic [15:0]        gm_9;
-  logic [15:0]        gp_9;
+  // stage 9: phase gain products split by gain byte, saturated tap
+  // measurements and gains, negated taps
+  // A pair energy of 0 comes with pair sums of 0, so TMM and G are 0 and the
+  // tap is kept without a test of its own.
   logic signed [31:0] k0_high_9;
   logic signed [31:0] k0_low_9;
   logic signed [31:0] k1_high_9;
   logic signed [31:0] k1_low_9;
   logic               k0_negative_9;
   logic               k1_negative_9;
-  logic signed [16:0] minus_difference_9 [2];
-  logic signed [16:0] plus_difference_9 [2];
+  component_t         minus_measured_9 [2];
+  component_t         plus_measured_9 [2];
+  logic [15:0]        minus_gain_9;
+  logic [15:0]        plus_gain_9;
+  component_t         minus_tap_9 [2];
+  component_t         plus_tap_9 [2];
+  logic signed [16:0] minus_negated_9 [2];
+  logic signed [16:0] plus_negated_9 [2];
 
   always_ff @(posedge clk) begin
     k0_high_9 <= $signed(innovation_8) * $signed({1'b0, k0_8[15:8]});
@@ -395,13 +466,15 @@ module pnt_tracker
     k1_low_9 <= $signed(innovation_8) * $signed({1'b0, k1_8[7:0]});
     k0_negative_9 <= innovation_8[23];
     k1_negative_9 <= innovation_8[23] ^ k1_8[15];
-    gm_9 <= gain_minus[stream[8]];
-    gp_9 <= gain_plus[stream[8]];
+    minus_gain_9 <= minus_share_8[16] ? 16'hffff : minus_share_8[15:0];
+    plus_gain_9 <= plus_share_8[16] ? 16'hffff : plus_share_8[15:0];
     for (int part = 0; part < 2; part++) begin
-      minus_difference_9[part] <= nonzero_lm_at[8]
-                                  ? 17'(minus_measured_8[part]) - 17'($signed(tap_minus[stream[8]][part])) : '0;
-      plus_difference_9[part] <= nonzero_lp_at[8]
-                                 ? 17'(plus_measured_8[part]) - 17'($signed(tap_plus[stream[8]][part])) : '0;
+      minus_measured_9[part] <= saturate16(24'(minus_8[part]));
+      plus_measured_9[part] <= saturate16(24'(plus_8[part]));
+      minus_tap_9[part] <= $signed(tap_minus[stream[8]][part]);
+      plus_tap_9[part] <= $signed(tap_plus[stream[8]][part]);
+      minus_negated_9[part] <= -17'($signed(tap_minus[stream[8]][part]));
+      plus_negated_9[part] <= -17'($signed(tap_plus[stream[8]][part]));
     end
   end
 
@@ -409,12 +482,15 @@ module pnt_tracker
   // phi = pred + RND(K0 innov, 16) is formed as one sum over pred << 16. The sum
   // also adds the 2^13 of ANG, so that the rotation table reads its angle
   // straight from the register, and phi is restored by a decrement before it
-  // is stored.
+  // is stored. A tap takes TM + TMM - RND(G TM, 16) as TM + TMM + RND(G (-TM), 16),
+  // since RND is symmetric.
   logic [40:0]        phase_sum;
   logic signed [41:0] rate_sum;
   logic signed [25:0] rate_new;
   logic [23:0]        centred_10;
   logic [23:0]        omega_10;
+  logic signed [16:0] minus_base_10 [2];
+  logic signed [16:0] plus_base_10 [2];
   logic signed [25:0] minus_high_10 [2];
   logic signed [25:0] minus_low_10 [2];
   logic signed [25:0] plus_high_10 [2];
@@ -436,10 +512,12 @@ module pnt_tracker
       omega_10 <= rate_new[23:0];
     end
     for (int part = 0; part < 2; part++) begin
-      minus_high_10[part] <= minus_difference_9[part] * $signed({1'b0, gm_9[15:8]});
-      minus_low_10[part] <= minus_difference_9[part] * $signed({1'b0, gm_9[7:0]});
-      plus_high_10[part] <= plus_difference_9[part] * $signed({1'b0, gp_9[15:8]});
-      plus_low_10[part] <= plus_difference_9[part] * $signed({1'b0, gp_9[7:0]});
+      minus_base_10[part] <= 17'(minus_tap_9[part]) + 17'(minus_measured_9[part]);
+      plus_base_10[part] <= 17'(plus_tap_9[part]) + 17'(plus_measured_9[part]);
+      minus_high_10[part] <= minus_negated_9[part] * $signed({1'b0, minus_gain_9[15:8]});
+      minus_low_10[part] <= minus_negated_9[part] * $signed({1'b0, minus_gain_9[7:0]});
+      plus_high_10[part] <= plus_negated_9[part] * $signed({1'b0, plus_gain_9[15:8]});
+      plus_low_10[part] <= plus_negated_9[part] * $signed({1'b0, plus_gain_9[7:0]});
     end
   end
 
@@ -527,13 +605,13 @@ module pnt_tracker
   assign phi_new = centred_10 - 24'h00_2000;
   assign predicted = centred_10 + {omega_10[22:0], 1'b0};
 
-  // TM + RND(GM (TMM - TM), 16), formed over TM << 16 from the two gain bytes.
-  // GM is not negative, so the product has the sign of the difference, and a
-  // product of zero rounds to zero with either constant.
-  function automatic component_t tap_update(input component_t tap, input logic signed [25:0] upper,
+  // TM + TMM + RND(G (-TM), 16), formed over (TM + TMM) << 16 from the two gain
+  // bytes. G is not negative, so the product has the sign of -TM, and a product
+  // of zero rounds to zero with either constant.
+  function automatic component_t tap_update(input logic signed [16:0] base, input logic signed [25:0] upper,
                                             input logic signed [25:0] lower);
     logic signed [39:0] sum;
-    sum = 40'($signed({tap, 16'd0})) + (40'(upper) <<< 8) + 40'(lower)
+    sum = 40'($signed({base, 16'd0})) + (40'(upper) <<< 8) + 40'(lower)
         + (upper < 0 || lower < 0 ? 40'sd32767 : 40'sd32768);
     return saturate16(24'(sum >>> 16));
   endfunction
@@ -542,8 +620,8 @@ module pnt_tracker
     c0_real_11 <= rotation_real;
     c0_imag_11 <= rotation_imag;
     for (int part = 0; part < 2; part++) begin
-      minus_11[part] <= tap_update(tap_minus[stream[10]][part], minus_high_10[part], minus_low_10[part]);
-      plus_11[part] <= tap_update(tap_plus[stream[10]][part], plus_high_10[part], plus_low_10[part]);
+      minus_11[part] <= tap_update(minus_base_10[part], minus_high_10[part], minus_low_10[part]);
+      plus_11[part] <= tap_update(plus_base_10[part], plus_high_10[part], plus_low_10[part]);
     end
   end
 

@@ -64,9 +64,12 @@ package pnt_model_pkg;
   typedef struct packed {
     longint k0;
     longint k1;
-    longint gm;
-    longint gp;
   } gains_t;
+
+  // tap filters: prior variance of a tap, also the ceiling of its covariance, and the
+  // half-weight pair energy at the initial noise estimate
+  localparam longint TAP_VARIANCE = longint'(1) <<< 15;
+  localparam longint HALF_INITIAL = longint'(1) <<< 17;
 
   // arithmetic helpers
 
@@ -272,6 +275,8 @@ package pnt_model_pkg;
     longint      p11;
     longint      qm;
     longint      qp;
+    longint      hm;
+    longint      hp;
     longint      angles [2];
     longint      updates;
     gains_t      gains;
@@ -323,8 +328,10 @@ package pnt_model_pkg;
       p00 = longint'(1) <<< 24;
       p01 = 0;
       p11 = longint'(1) <<< 16;
-      qm = longint'(1) <<< 20;
-      qp = longint'(1) <<< 20;
+      qm = TAP_VARIANCE;
+      qp = TAP_VARIANCE;
+      hm = HALF_INITIAL;
+      hp = HALF_INITIAL;
       angles[0] = 0;
       angles[1] = 0;
       updates = 0;
@@ -476,14 +483,12 @@ package pnt_model_pkg;
       start_symbol();
     endfunction
 
-    // gains for the next symbol, from this symbol's statistics
+    // gains and half-weight energies for the next symbol, from this symbol's statistics
     function gains_t gain_step(input sums_t statistics);
       gains_t result;
       longint limit;
       longint mean;
       longint r_phi;
-      longint r_m;
-      longint r_p;
       longint a00;
       longint a01;
       longint a11;
@@ -497,11 +502,9 @@ package pnt_model_pkg;
         sigma2 = sigma2 + ((mean - sigma2) >>> plan.noise_shift);
       end
 
-      // measurement variances
+      // measurement variance of the phase
       limit = 64'sh0000_0000_FFFF_FFFF;
       r_phi = (statistics.p != 0) ? clamp((sigma2 <<< 14) / statistics.p, 0, limit) : 0;
-      r_m = (statistics.lm != 0) ? clamp((sigma2 <<< 16) / statistics.lm, 0, limit) : 0;
-      r_p = (statistics.lp != 0) ? clamp((sigma2 <<< 16) / statistics.lp, 0, limit) : 0;
 
       // phase filter
       a00 = sat32(p00 + 2 * p01 + p11 + plan.q_phi);
@@ -522,18 +525,21 @@ package pnt_model_pkg;
         p11 = 0;
 
       // tap filters
-      tap_gain(qm, r_m, result.gm);
-      tap_gain(qp, r_p, result.gp);
+      tap_step(qm, hm, statistics.lm);
+      tap_step(qp, hp, statistics.lp);
       return result;
     endfunction
 
-    function void tap_gain(inout longint covariance, input longint variance, output longint gain);
-      longint b;
-      longint den;
-      b = sat32(covariance + plan.q_tap);
-      den = b + variance;
-      gain = (den == 0) ? 0 : clamp((b <<< 16) / den, 0, 65535);
-      covariance = b - ((gain * b) >>> 16);
+    // The gain is the one that this symbol's update gave its measurement, with the
+    // half-weight energy that the update used.
+    function void tap_step(inout longint covariance, inout longint half, input longint level);
+      longint gain;
+      gain = (level == 0) ? 0 : clamp((level <<< 16) / (level + half), 0, 65535);
+      covariance = clamp(covariance - ((gain * covariance) >>> 16) + plan.q_tap, 0, TAP_VARIANCE);
+      if (covariance == 0)
+        half = 64'sh0000_0000_FFFF_FFFF;
+      else
+        half = clamp((((sigma2 < 1) ? longint'(1) : sigma2) <<< 20) / covariance, 0, 64'sh0000_0000_FFFF_FFFF);
     endfunction
 
     // tracker update at the hand-off, giving the coefficients C0, CM and CP
@@ -564,8 +570,8 @@ package pnt_model_pkg;
       end
 
       // taps
-      tm = tap_update(tm, sums.mmi, sums.mmq, sums.lm, gains.gm);
-      tp = tap_update(tp, sums.mpi, sums.mpq, sums.lp, gains.gp);
+      tm = tap_update(tm, sums.mmi, sums.mmq, sums.lm, hm);
+      tp = tap_update(tp, sums.mpi, sums.mpq, sums.lp, hp);
 
       // coefficients
       c0 = rot(ang(phi));
@@ -580,19 +586,23 @@ package pnt_model_pkg;
       updates++;
     endfunction
 
+    // The measurement's weight follows its own pair energy against the half-weight energy,
+    // so a symbol without pairs leaves the tap as it was.
     function complex_t tap_update(input complex_t tap, input longint real_sum, input longint imag_sum,
-                                  input longint level, input longint gain);
+                                  input longint level, input longint half);
       int       lead;
       longint   reciprocal;
+      longint   gain;
       complex_t measured;
       if (level == 0)
         return tap;
-      lead = leading_one(level);
-      reciprocal = inverse(level, lead);
+      lead = leading_one(level + half);
+      reciprocal = inverse(level + half, lead);
       measured = make(sat(rnd(norm(real_sum, lead + 6) * reciprocal, 17), 16),
                       sat(rnd(norm(imag_sum, lead + 6) * reciprocal, 17), 16));
-      return make(sat(tap.re + rnd(gain * sat(measured.re - tap.re, 17), 16), 16),
-                  sat(tap.im + rnd(gain * sat(measured.im - tap.im, 17), 16), 16));
+      gain = clamp((norm(level, lead) * reciprocal) >>> 15, 0, 65535);
+      return make(sat(tap.re + measured.re - rnd(gain * tap.re, 16), 16),
+                  sat(tap.im + measured.im - rnd(gain * tap.im, 16), 16));
     endfunction
 
     // three-tap correction of the stored symbol

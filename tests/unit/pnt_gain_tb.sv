@@ -27,8 +27,8 @@ module pnt_gain_tb;
   logic [15:0]              q_tap;
   logic [STREAMS-1:0][15:0] k0;
   logic [STREAMS-1:0][15:0] k1;
-  logic [STREAMS-1:0][15:0] gm;
-  logic [STREAMS-1:0][15:0] gp;
+  logic [STREAMS-1:0][31:0] hm;
+  logic [STREAMS-1:0][31:0] hp;
   logic [STREAMS-1:0][15:0] sigma2;
   logic [STREAMS-1:0]       ready;
   logic                     busy;
@@ -54,8 +54,8 @@ module pnt_gain_tb;
     .q_tap(q_tap),
     .k0(k0),
     .k1(k1),
-    .gm(gm),
-    .gp(gp),
+    .hm(hm),
+    .hp(hp),
     .sigma2(sigma2),
     .ready(ready),
     .busy(busy)
@@ -77,8 +77,9 @@ module pnt_gain_tb;
   int           rate_negative;
   int           rate_limit;
   int           phase_limit;
-  int           tap_limit;
-  int           tap_zero;
+  int           half_limit;
+  int           tap_ceiling;
+  int           tap_small;
 
   // a statistic of about the given number of bits, sometimes 0
   function automatic longint random_level(int bits);
@@ -93,13 +94,15 @@ module pnt_gain_tb;
   endfunction
 
   function automatic logic gains_equal(int s, model_state_t state);
-    return k0[s] === 16'(state.k0) && k1[s] === 16'(state.k1) && gm[s] === 16'(state.gm)
-        && gp[s] === 16'(state.gp) && sigma2[s] === 16'(state.sigma2);
+    return k0[s] === 16'(state.k0) && k1[s] === 16'(state.k1) && hm[s] === 32'(state.hm)
+        && hp[s] === 32'(state.hp) && sigma2[s] === 16'(state.sigma2) && dut.qm[s] === 16'(state.qm)
+        && dut.qp[s] === 16'(state.qp);
   endfunction
 
   task automatic report(int s, model_state_t state, string when);
-    $error("%s, stream %0d: gains %0d %0d %0d %0d noise %0d, expected %0d %0d %0d %0d noise %0d", when, s,
-           k0[s], $signed(k1[s]), gm[s], gp[s], sigma2[s], state.k0, state.k1, state.gm, state.gp, state.sigma2);
+    $error("%s, stream %0d: gains %0d %0d halves %0d %0d tap covariances %0d %0d noise %0d, expected %0d %0d %0d %0d %0d %0d %0d",
+           when, s, k0[s], $signed(k1[s]), hm[s], hp[s], dut.qm[s], dut.qp[s], sigma2[s], state.k0, state.k1,
+           state.hm, state.hp, state.qm, state.qp, state.sigma2);
     errors++;
   endtask
 
@@ -118,8 +121,9 @@ module pnt_gain_tb;
         rate_negative += reference[s].k1 < 0 ? 1 : 0;
         rate_limit += reference[s].k1 == 32767 || reference[s].k1 == -32767 ? 1 : 0;
         phase_limit += reference[s].k0 == 65535 ? 1 : 0;
-        tap_limit += reference[s].gm == 65535 || reference[s].gp == 65535 ? 1 : 0;
-        tap_zero += reference[s].gm == 0 || reference[s].gp == 0 ? 1 : 0;
+        half_limit += reference[s].hm == LIMIT32 || reference[s].hp == LIMIT32 ? 1 : 0;
+        tap_ceiling += reference[s].qm == TAP_VARIANCE || reference[s].qp == TAP_VARIANCE ? 1 : 0;
+        tap_small += reference[s].qm < 16 || reference[s].qp < 16 ? 1 : 0;
       end
       if (!rst && waiting[s] && cycle - loaded_at[s] > LIMIT) begin
         $error("stream %0d has no gains %0d cycles after its hand-off", s, LIMIT);
@@ -130,8 +134,8 @@ module pnt_gain_tb;
   end
 
   // The first configuration is the usual one, the second random, and the third
-  // has no tap noise, so that a tap covariance can fall to 1 and a small pair
-  // energy then gives a zero tap gain.
+  // has no tap noise, so that a tap covariance can fall below 16 and a large
+  // noise estimate then takes the half-weight energy to its limit.
   task automatic configure(input int kind);
     noise_shift = 3'($urandom_range(7, 0));
     q_phi = 16'($urandom);
@@ -261,8 +265,9 @@ module pnt_gain_tb;
     rate_negative = 0;
     rate_limit = 0;
     phase_limit = 0;
-    tap_limit = 0;
-    tap_zero = 0;
+    half_limit = 0;
+    tap_ceiling = 0;
+    tap_small = 0;
     rst = 1'b1;
     init = 1'b0;
     load = 1'b0;
@@ -336,10 +341,10 @@ module pnt_gain_tb;
 
     $display("pnt_gain_tb: %0d gain steps, longest %0d cycles from hand-off to gains, %0d errors", steps, longest,
              errors);
-    $display("pnt_gain_tb: K1 negative %0d, K1 limited %0d, K0 limited %0d, tap gain limited %0d, zero %0d",
-             rate_negative, rate_limit, phase_limit, tap_limit, tap_zero);
+    $display("pnt_gain_tb: K1 negative %0d, K1 limited %0d, K0 limited %0d, half-weight energy limited %0d, tap covariance at its ceiling %0d, below 16 %0d",
+             rate_negative, rate_limit, phase_limit, half_limit, tap_ceiling, tap_small);
     if (errors == 0 && longest <= LIMIT && steps > 2000 && rate_negative > 0 && rate_limit > 0 && phase_limit > 0
-        && tap_limit > 0 && tap_zero > 0) begin
+        && half_limit > 0 && tap_ceiling > 0 && tap_small > 0) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed");

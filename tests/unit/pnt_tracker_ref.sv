@@ -12,10 +12,10 @@ package pnt_tracker_ref;
     longint p11;
     longint qm;
     longint qp;
+    longint hm;
+    longint hp;
     longint k0;
     longint k1;
-    longint gm;
-    longint gp;
     longint angle[2];
     longint updates;
   } model_state_t;
@@ -40,6 +40,8 @@ package pnt_tracker_ref;
 
   localparam longint LIMIT32 = (longint'(1) << 32) - 1;
   localparam longint TURN = longint'(1) << 24;
+  localparam longint TAP_VARIANCE = longint'(1) << 15;
+  localparam longint HALF_INITIAL = longint'(1) << 17;
 
   // rounding, saturation and wrapping
 
@@ -168,25 +170,27 @@ package pnt_tracker_ref;
     state.p00 = longint'(1) << 24;
     state.p01 = 0;
     state.p11 = longint'(1) << 16;
-    state.qm = longint'(1) << 20;
-    state.qp = longint'(1) << 20;
+    state.qm = TAP_VARIANCE;
+    state.qp = TAP_VARIANCE;
+    state.hm = HALF_INITIAL;
+    state.hp = HALF_INITIAL;
     state.angle = '{0, 0};
     state.updates = 0;
     zero = '{default: 0, mm: '{0, 0}, mp: '{0, 0}};
     gain_step(state, zero, q_phi, q_omega, q_tap, noise_shift);
   endfunction
 
-  function automatic void tap_gain(inout longint covariance, output longint gain, input longint variance,
-                                   input longint q_tap);
-    longint b;
-    longint den;
-    b = sat32(covariance + q_tap);
-    den = b + variance;
-    gain = den == 0 ? 0 : (b << 16) / den;
-    if (gain > 65535) begin
-      gain = 65535;
-    end
-    covariance = b - ((gain * b) >> 16);
+  // covariance and half-weight energy for the next symbol, from the pair energy of the last
+  // one and the half-weight energy that its update used
+  function automatic void tap_step(inout longint covariance, inout longint half, input longint level,
+                                   input longint sigma2, input longint q_tap);
+    longint gain;
+    gain = level == 0 ? 0 : (level << 16) / (level + half);
+    gain = gain > 65535 ? 65535 : gain;
+    covariance = covariance - ((gain * covariance) >> 16) + q_tap;
+    covariance = covariance > TAP_VARIANCE ? TAP_VARIANCE : covariance;
+    half = covariance == 0 ? LIMIT32 : ((sigma2 < 1 ? longint'(1) : sigma2) << 20) / covariance;
+    half = half > LIMIT32 ? LIMIT32 : half;
   endfunction
 
   // gain step from the statistics of the last symbol
@@ -194,8 +198,6 @@ package pnt_tracker_ref;
                                     input longint q_omega, input longint q_tap, input int noise_shift);
     longint mean;
     longint r_phi;
-    longint r_m;
-    longint r_p;
     longint a00;
     longint a01;
     longint a11;
@@ -210,13 +212,9 @@ package pnt_tracker_ref;
       state.sigma2 = state.sigma2 + ((mean - state.sigma2) >>> noise_shift);
     end
 
-    // measurement variances
+    // measurement variance of the phase
     r_phi = stats.p == 0 ? 0 : (state.sigma2 << 14) / stats.p;
-    r_m = stats.lm == 0 ? 0 : (state.sigma2 << 16) / stats.lm;
-    r_p = stats.lp == 0 ? 0 : (state.sigma2 << 16) / stats.lp;
     r_phi = r_phi > LIMIT32 ? LIMIT32 : r_phi;
-    r_m = r_m > LIMIT32 ? LIMIT32 : r_m;
-    r_p = r_p > LIMIT32 ? LIMIT32 : r_p;
 
     // phase filter
     a00 = sat32(state.p00 + 2 * state.p01 + state.p11 + q_phi);
@@ -238,23 +236,26 @@ package pnt_tracker_ref;
     state.p11 = state.p11 < 0 ? 0 : state.p11;
 
     // tap filters
-    tap_gain(state.qm, state.gm, r_m, q_tap);
-    tap_gain(state.qp, state.gp, r_p, q_tap);
+    tap_step(state.qm, state.hm, stats.lm, state.sigma2, q_tap);
+    tap_step(state.qp, state.hp, stats.lp, state.sigma2, q_tap);
   endfunction
 
   function automatic void tap_update(inout longint tap[2], input longint measured[2], input longint level,
-                                     input longint gain);
+                                     input longint half);
     int     z;
     longint recip;
     longint estimate;
+    longint gain;
     if (level == 0) begin
       return;
     end
-    z = lead(level);
-    recip = reciprocal(level);
+    z = lead(level + half);
+    recip = reciprocal(level + half);
+    gain = (norm(level, z) * recip) >> 15;
+    gain = gain > 65535 ? 65535 : gain;
     for (int part = 0; part < 2; part++) begin
       estimate = sat(rnd(norm(measured[part], z + 6) * recip, 17), 16);
-      tap[part] = sat(tap[part] + rnd(gain * sat(estimate - tap[part], 17), 16), 16);
+      tap[part] = sat(tap[part] + estimate - rnd(gain * tap[part], 16), 16);
     end
   endfunction
 
@@ -281,8 +282,8 @@ package pnt_tracker_ref;
     end
 
     // taps
-    tap_update(state.tm, stats.mm, stats.lm, state.gm);
-    tap_update(state.tp, stats.mp, stats.lp, state.gp);
+    tap_update(state.tm, stats.mm, stats.lm, state.hm);
+    tap_update(state.tp, stats.mp, stats.lp, state.hp);
 
     // coefficients
     rot(ang(state.phi), result.c0);

@@ -112,13 +112,17 @@ module pnt_tracker_tb;
     stats.mp[0] = longint'(64.0 * stats.lp * tap[2]);
     stats.mp[1] = longint'(64.0 * stats.lp * tap[3]);
 
-    // small sums, whose mantissa is shifted left
+    // small sums, whose mantissa is shifted left; a pair sum is 0 wherever its
+    // pair energy is, as in the accumulators
     if (kind >= 8 && kind < 14) begin
       stats.p = stats.p >> $urandom_range(28, 10);
       stats.sq = stats.sq >>> $urandom_range(28, 10);
       stats.lm = stats.lm >> $urandom_range(28, 10);
       stats.mm[0] = stats.mm[0] >>> $urandom_range(28, 10);
       stats.mm[1] = stats.mm[1] >>> $urandom_range(28, 10);
+      if (stats.lm == 0) begin
+        stats.mm = '{0, 0};
+      end
     end
     // no used tone at all, or no used pair on one side
     if (kind >= 14 && kind < 17) begin
@@ -185,10 +189,10 @@ module pnt_tracker_tb;
     // the gain step of the last hand-off has ended, so the stream's gains, noise and
     // covariances are those of the reference
     if (dut.gain_k0[s] !== 16'(reference[s].k0) || dut.gain_k1[s] !== 16'(reference[s].k1)
-        || dut.gain_minus[s] !== 16'(reference[s].gm) || dut.gain_plus[s] !== 16'(reference[s].gp)
+        || dut.half_minus[s] !== 32'(reference[s].hm) || dut.half_plus[s] !== 32'(reference[s].hp)
         || dut.noise[s] !== 16'(reference[s].sigma2) || dut.u_gain.p00[s] !== 32'(reference[s].p00)
         || dut.u_gain.p01[s] !== 32'(reference[s].p01) || dut.u_gain.p11[s] !== 32'(reference[s].p11)
-        || dut.u_gain.qm[s] !== 32'(reference[s].qm) || dut.u_gain.qp[s] !== 32'(reference[s].qp)) begin
+        || dut.u_gain.qm[s] !== 16'(reference[s].qm) || dut.u_gain.qp[s] !== 16'(reference[s].qp)) begin
       $error("stream %0d hand-off %0d: gains, noise or covariances differ from the reference", s, handed[s]);
       errors++;
     end
