@@ -495,6 +495,12 @@ def packet(root):
                 marks = {1}
             tones = marked(tones, marks)
 
+            # a symbol without a used tone, then one whose first pilot alone is used
+            if s == 6 and time in (2, 3):
+                kept = block.plan.pilot.index(True) if time == 3 else -1
+                tones = [(tone[0], tone[1] if p == kept else 0 if block.plan.pilot[p] else min(tone[1], 7))
+                         + tone[2:] for p, tone in enumerate(tones)]
+
             # a symbol without its last 50 tones, then the next packet's first tone repeated
             if s == 3 and time == 3:
                 tones = tones[:-50]
@@ -786,7 +792,9 @@ Stream Packets (symbol times) and marks
        dropped
 4      One packet, marked on symbol 0
 5      Marked on symbol 0, then a new packet at symbol 1
-6      One packet, never marked
+6      One packet, never marked. Symbol 2 has no used tone (pilots
+       punctured, data below ``WMIN``), and symbol 3 uses its first
+       pilot alone, which gets no phase gain
 7      0 to 4 at -35 degrees, then a packet at 0 degrees on symbol 5
 ====== ==================================================================
 

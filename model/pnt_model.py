@@ -332,7 +332,7 @@ class Stream:
         self.hp = HALF_INITIAL
         self.angles = [0, 0]
         self.updates = 0
-        self.gains = self.gain_step(Sums())
+        self.gains = self.gain_step(Sums(), measured=False)
 
     def start_symbol(self):
         self.sums = Sums()
@@ -461,7 +461,9 @@ class Stream:
 
     # gain step
 
-    def gain_step(self, sums):
+    def gain_step(self, sums, measured=True):
+        """Gains for the next symbol. `measured` is False only for the step at the enable,
+        which follows no symbol."""
         config = self.config
 
         # noise
@@ -478,7 +480,7 @@ class Stream:
         a01 = sat32s(self.p01 + self.p11)
         a11 = sat32(self.p11 + config.q_omega)
         den = a00 + r_phi
-        if den == 0:
+        if (measured and sums.p == 0) or den == 0:
             k0 = 0
             k1 = 0
         else:

@@ -717,6 +717,29 @@ def test_chance_pair_at_37_db_does_not_spoil_the_output():
         assert with_pair < alone + 1 and with_pair < evm_in - 4, (seed, evm_in, alone, with_pair)
 
 
+def test_symbol_without_used_tones_gives_the_next_no_phase_trust():
+    # No pilots, and data at weight 15 on exact points at a phase of 0.3 degree. Symbol 3
+    # has every tone at weight 7, below WMIN, so it has no used tone and keeps the phase
+    # predicted. In symbol 4 a single tone at weight 15 qualifies, received as (100, 28)
+    # for the point (64, 64), which alone measures about -32 degrees.
+    block = make_block(pilots=[])
+    plan = block.plan
+    rng = random.Random(24)
+    rotation = cmath.exp(1j * math.radians(0.3))
+    phases = []
+    for n in range(6):
+        for p, b in enumerate(plan.bins):
+            _, _, i, q = grid_tone(rng, b)
+            value = complex(i, q) * rotation
+            weight = 7 if n in (3, 4) else 15
+            if n == 4 and p == 10:
+                value, weight = complex(100, 28), 15
+            block.push(0, b, weight, round(value.real), round(value.imag))
+        phases.append(degrees(block.streams[0].phi))
+    assert all(abs(phase - 0.3) < 0.02 for phase in phases[:4]), phases
+    assert abs(phases[4] - phases[3]) < 0.02 and abs(phases[5] - 0.3) < 0.02, phases
+
+
 def test_update_count_and_noise_readback():
     rng = random.Random(11)
     block = make_block()

@@ -89,6 +89,7 @@ module pnt_gain
   logic [STREAMS-1:0][ACC_P-1:0]   level_p;
   logic [STREAMS-1:0][ACC_P-1:0]   level_lm;
   logic [STREAMS-1:0][ACC_P-1:0]   level_lp;
+  logic [STREAMS-1:0]              measured;
   logic [STREAMS-1:0]              pending;
 
   // engine
@@ -183,6 +184,7 @@ module pnt_gain
   logic [15:0]        noise_next;
   logic [15:0]        noise_floor;
   logic               weight_zero;
+  logic               energy_zero;
 
   assign phase_variance = p00[current];
   assign cross_variance = p01[current];
@@ -356,9 +358,11 @@ module pnt_gain
   //   cycle 66, HM = (max(SIGMA2, 1) << 20) / QM, 32 bits
   //   cycle 83, HP = (max(SIGMA2, 1) << 20) / QP, 32 bits
   // SIGMA2 << 14 is below 2^30, so RPHI reaches its limit only for a zero
-  // divisor, where it counts as 0. HM and HP overflow exactly when the dividend
-  // bits above the quotient are not below the divisor, which a zero divisor
-  // also meets, and then take their limit.
+  // divisor, where it counts as 0. After a symbol with P = 0 the K1 division is
+  // flagged as one by zero instead, and K0 keeps that flag with the divisor, so
+  // both gains are 0. HM and HP overflow exactly when the dividend bits above
+  // the quotient are not below the divisor, which a zero divisor also meets,
+  // and then take their limit.
   always_comb begin
     divide_load = active;
     divisor_keep = 1'b0;
@@ -414,7 +418,7 @@ module pnt_gain
     case (cycle)
       AT_NOISE: divisor_start_zero = sum[32:0] == '0;
       AT_PLUS_GAIN: divisor_start_zero = sum[32:0] == '0;
-      AT_RATE_GAIN: divisor_start_zero = sum[32:0] == '0;
+      AT_RATE_GAIN: divisor_start_zero = sum[32:0] == '0 || energy_zero;
       AT_PHASE_VARIANCE: divisor_start_zero = level_p[current] == '0;
       AT_MINUS_HALF: divisor_start_zero = minus_variance == '0;
       AT_PLUS_HALF: divisor_start_zero = plus_variance == '0;
@@ -443,12 +447,14 @@ module pnt_gain
     .divisor_zero(divisor_zero)
   );
 
-  // The noise estimate and W = 0 are fetched at the start of the step, which
-  // keeps the stream select off the noise update.
+  // The noise estimate, W = 0 and P = 0 are fetched at the start of the step,
+  // which keeps the stream select off the noise update and the gain divisions.
+  // P = 0 counts only after a symbol, so the step at the enable keeps RPHI 0.
   always_ff @(posedge clk) begin
     if (active && cycle == AT_PREDICT_PHASE) begin
       noise <= sigma2[current];
       weight_zero <= level_w[current] == '0;
+      energy_zero <= measured[current] && level_p[current] == '0;
     end else if (active && cycle == AT_NOISE) begin
       noise <= noise_next;
     end
@@ -653,6 +659,14 @@ module pnt_gain
       level_p[load_stream] <= stat_p;
       level_lm[load_stream] <= stat_lm;
       level_lp[load_stream] <= stat_lp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      measured <= '0;
+    end else if (load) begin
+      measured[load_stream] <= 1'b1;
     end
   end
 

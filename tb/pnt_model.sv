@@ -336,7 +336,7 @@ package pnt_model_pkg;
       angles[1] = 0;
       updates = 0;
       empty = '0;
-      gains = gain_step(empty);
+      gains = gain_step(empty, 1'b0);
     endfunction
 
     function void start_symbol();
@@ -477,14 +477,15 @@ package pnt_model_pkg;
         angles[(number + 1) & 1] = 0;
       follows_start = packet_start;
       correct(coefficients[0], coefficients[1], coefficients[2]);
-      gains = gain_step(sums);
+      gains = gain_step(sums, 1'b1);
       expected = 0;
       number++;
       start_symbol();
     endfunction
 
-    // gains and half-weight energies for the next symbol, from this symbol's statistics
-    function gains_t gain_step(input sums_t statistics);
+    // gains and half-weight energies for the next symbol, from this symbol's statistics;
+    // measured is 0 only for the step at the enable, which follows no symbol
+    function gains_t gain_step(input sums_t statistics, input bit measured);
       gains_t result;
       longint limit;
       longint mean;
@@ -511,7 +512,7 @@ package pnt_model_pkg;
       a01 = sat(p01 + p11, 32);
       a11 = sat32(p11 + plan.q_omega);
       den = a00 + r_phi;
-      if (den == 0) begin
+      if ((measured && statistics.p == 0) || den == 0) begin
         result.k0 = 0;
         result.k1 = 0;
       end else begin

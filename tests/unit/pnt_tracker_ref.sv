@@ -177,7 +177,7 @@ package pnt_tracker_ref;
     state.angle = '{0, 0};
     state.updates = 0;
     zero = '{default: 0, mm: '{0, 0}, mp: '{0, 0}};
-    gain_step(state, zero, q_phi, q_omega, q_tap, noise_shift);
+    gain_step(state, zero, q_phi, q_omega, q_tap, noise_shift, 1'b0);
   endfunction
 
   // covariance and half-weight energy for the next symbol, from the pair energy of the last
@@ -193,9 +193,10 @@ package pnt_tracker_ref;
     half = half > LIMIT32 ? LIMIT32 : half;
   endfunction
 
-  // gain step from the statistics of the last symbol
+  // gain step from the statistics of the last symbol, or with measured 0 the one at the enable
   function automatic void gain_step(inout model_state_t state, input model_stats_t stats, input longint q_phi,
-                                    input longint q_omega, input longint q_tap, input int noise_shift);
+                                    input longint q_omega, input longint q_tap, input int noise_shift,
+                                    input bit measured = 1'b1);
     longint mean;
     longint r_phi;
     longint a00;
@@ -221,7 +222,7 @@ package pnt_tracker_ref;
     a01 = sat32s(state.p01 + state.p11);
     a11 = sat32(state.p11 + q_omega);
     den = a00 + r_phi;
-    if (den == 0) begin
+    if ((measured && stats.p == 0) || den == 0) begin
       state.k0 = 0;
       state.k1 = 0;
     end else begin
