@@ -12,7 +12,12 @@ Slot 1 is valid only with slot 0, and slot 0 precedes slot 1. Slot ``i``
 occupies bits ``14 i + 13 .. 14 i`` of ``det_i`` and ``det_q``, and likewise
 for the other buses. ``det_ready`` comes from a register. It is low while
 ``rst_n`` is asserted (it falls in that cycle), while the enable is clear,
-while the ingress fills missing tones, and while the writer holds the input.
+while the ingress fills missing tones, while the writer holds the input, and
+while the ingress's input skid holds two transfers. The skid fills for two
+cycles after a transfer whose slot 1 the ingress frames a cycle later, as for
+two tones of one stream on either side of a range boundary. For example, one
+stream sent in pairs on odd positions loses 14 input cycles over the 7 range
+boundaries of the reset plan.
 A transfer offered while ``det_ready`` is low is not taken and must be held.
 ``det_valid = 2'b10`` is not allowed.
 
@@ -36,7 +41,7 @@ Slot ``i`` transfers when ``dm_valid[i]`` and ``dm_ready`` are high. A slot
 whose tone was not taken keeps presenting it, unchanged, until it is. The
 demapper may lower ``dm_ready`` in any cycle. Within one slot a run's tones
 leave in ascending bin order. The order between slots, and between runs of one
-stream, is free.
+stream, is free. The tones of one bin of a stream leave in symbol order.
 
 ============== ========== ===== ===============================================
 Port           Width      Dir.  Meaning
@@ -155,13 +160,16 @@ Address      Name             Access Reset    Fields
 ============ ================ ====== ======== =====================================================
 0x000        CTRL             rw              [0] ENABLE. Setting it is refused (pslverr) while
                                               the plan's N is outside 2,048 to 4,000, or while
-                                              the core is not idle.
+                                              the core is not idle. Writing 1 while it is set
+                                              changes nothing and completes without
+                                              apb_pslverr.
 0x004        STATUS           ro              [0] IDLE, [1] ENABLE as set
 0x008        ERRORS           rw1c            Sticky flags: [0] OUTSIDE, [1] UNFRAMED, [2] MISSING,
                                               [3] REPEAT, [4] PARTIAL. Writing 1 clears a flag.
 0x00C        DROPS            ro     0        [15:0] dropped tones, saturating
 0x010        FILLS            ro     0        [15:0] zero tones inserted, saturating
-0x014        PLAN_INFO        ro              [11:0] N, [24:16] WPS
+0x014        PLAN_INFO        ro              [11:0] N, [24:16] WPS; undefined while N is 4,096
+                                              or more
 0x020        PILOT_AMP        idle   52       [5:0] pilot amplitude in units of 64 (3,328)
 0x024        QUALIFY          idle            [3:0] WMIN (reset 8), [14:8] DMAX (reset 64)
 0x028        NOISE_SHIFT      idle   3        [2:0]
@@ -170,7 +178,8 @@ Address      Name             Access Reset    Fields
 0x034        Q_TAP            idle   256      [15:0]
 0x03C        PLAN_NR          idle   8        [4:0] number of ranges, 1 to 16
 0x080+4r     RANGE[r]         idle   plan     [11:0] START, [27:16] STOP, r = 0 to 15
-0x100        PILOT_NP         idle   64       [6:0] number of pilots, 0 to 64
+0x100        PILOT_NP         idle   64       [6:0] number of pilots, 0 to 64; values above
+                                              64 count as 64
 0x200+4i     PILOT[i]         idle   plan     [11:0] pilot bin, i = 0 to 63, ascending
 0x400+32s+0  PHASE[s]         ro     0        [15:0] phase of stream s (top 16 bits of phi)
 0x400+32s+4  RATE[s]          ro     0        [23:0] omega, sign-extended to 32 bits

@@ -10,7 +10,8 @@ module pnt_reset_sync (
   output logic rst_async
 );
 
-  // These two are the only flip-flops of the design with an asynchronous reset.
+  // These two and the APB side's request register are the only flip-flops with an asynchronous
+  // reset.
   logic [1:0] release_stage;
   logic       domain_stage;
 
