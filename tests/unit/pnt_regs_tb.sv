@@ -104,6 +104,8 @@ module pnt_regs_tb;
     .ev_flag      (ev_flag),
     .ev_drop      (ev_drop),
     .ev_fill      (ev_fill),
+    .clip_event   ('0),
+    .clip_stream  ('0),
     .rb_stream    (rb_stream),
     .rb_field     (rb_field),
     .rb_data      (rb_data)
@@ -242,8 +244,9 @@ module pnt_regs_tb;
       idle_only = 1'b1;
       value = {20'd0, m_pilot[index]};
     end else if (word >= 10'd256 && word < 10'd320) begin
-      mapped = (word % 8) < 6;
-      value = m_readback;
+      // no tone is clipped here, so SATURATIONS reads 0
+      mapped = (word % 8) < 7;
+      value = ((word % 8) == 6) ? 32'd0 : m_readback;
     end else begin
       case (word)
         10'd0: value = {31'd0, m_enable};
@@ -446,6 +449,31 @@ module pnt_regs_tb;
     if (dut.u_apb.raise_access) begin
       raised_in_apb_reset = !apb_rst_n;
     end
+  end
+
+  // Every answer that the APB side takes must come from an acknowledge that rose after its
+  // own request did. An acknowledge left over from a request that was given up rose earlier.
+  // The APB side decides on the level that its synchronizer sampled two edges before, so the
+  // check follows the rise of the acknowledge seen at that edge.
+  time request_rise = 0;
+  time acknowledge_rise = 0;
+  time sampled_rise [2] = '{0, 0};
+
+  always @(posedge dut.request) begin
+    request_rise = $time;
+  end
+
+  always @(posedge dut.acknowledge) begin
+    acknowledge_rise = $time;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && dut.u_apb.answered) begin
+      check(sampled_rise[1] > request_rise,
+            $sformatf("answer taken from an acknowledge of %0t, before the request of %0t", sampled_rise[1], request_rise));
+    end
+    sampled_rise[1] = sampled_rise[0];
+    sampled_rise[0] = dut.acknowledge ? acknowledge_rise : 0;
   end
 
   // No transfer completes while the APB side is in reset.
@@ -709,7 +737,7 @@ module pnt_regs_tb;
     // unmapped addresses and read-only registers
     write_expect(12'h018, 32'hFFFF_FFFF, 1'b1);
     write_expect(12'h500, 32'hFFFF_FFFF, 1'b1);
-    write_expect(12'h418, 32'hFFFF_FFFF, 1'b1);
+    write_expect(12'h41C, 32'hFFFF_FFFF, 1'b1);
     write_expect(12'h00C, 32'hFFFF_FFFF, 1'b0);
     write_expect(12'h014, 32'hFFFF_FFFF, 1'b0);
     write_expect(12'h404, 32'hFFFF_FFFF, 1'b0);
@@ -951,6 +979,61 @@ module pnt_regs_tb;
     end
   endtask
 
+  // A write to PILOT_AMP whose request is raised while the core is in reset, with rst_n falling
+  // in its setup phase, then back-to-back reads at once. The first trial has the times of the
+  // case that showed the stale acknowledge (rst_n falls 1.3 ns before the edge that ends the
+  // setup phase and stays low 13.1 ns). The rest draw both times. A write that ends with
+  // pslverr must have no effect, and every access after it must be served by its own request
+  // with an access phase of at least five cycles at the nominal clocks.
+  task automatic test_reset_under_request(input int trials);
+    logic [31:0] read_data;
+    logic [31:0] earlier;
+    bit          error;
+    bit          abandoned;
+    int          fall_before;
+    int          low;
+    bit          nominal;
+    nominal = (core_half == 347) && (apb_half == 2500);
+    for (int trial = 0; trial < trials; trial++) begin
+      fall_before = (trial == 0) ? 1300 : $urandom_range(1, 2 * apb_half - 1);
+      low = (trial == 0) ? 13100 : $urandom_range(1, 8 * 2 * apb_half);
+      read(12'h020, earlier);
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_access(1'b1, 12'h020, 32'(16 + trial % 30), read_data, error, abandoned);
+        end
+        begin
+          @(posedge apb_clk);
+          #(2 * apb_half - fall_before);
+          rst_n = 1'b0;
+          #(low);
+          rst_n = 1'b1;
+        end
+      join
+      wait (rst_n == 1'b1);
+      if (error) begin
+        check(m_pilot_amp == earlier[5:0] && !access_served,
+              $sformatf("write given up by a core reset took effect (trial %0d, PILOT_AMP %0d)", trial, m_pilot_amp));
+      end
+      // PILOT_AMP after the reset: its reset value, or the write if the core served it
+      for (int k = 0; k < 4; k++) begin
+        read(k[0] ? 12'h020 : 12'h02C, read_data);
+        if (nominal) begin
+          check(last_access_cycles >= 5,
+                $sformatf("access after a core reset under a write takes %0d cycles back to back (trial %0d)",
+                          last_access_cycles, trial));
+        end
+      end
+      repeat (2) @(posedge apb_clk);
+      read(12'h020, read_data);
+      if (nominal) begin
+        check(last_access_cycles >= 4, $sformatf("access alone takes %0d cycles", last_access_cycles));
+      end
+      write(12'h020, 32'd52);
+    end
+  endtask
+
   // both in reset together, as at power-up, then an access at once
   task automatic test_both_reset();
     logic [31:0] read_data;
@@ -1015,6 +1098,7 @@ module pnt_regs_tb;
     test_apb_reset(reset_trials + 4);
     test_reset_in_service(reset_trials, 1'b0);
     test_reset_in_service(reset_trials, 1'b1);
+    test_reset_under_request(directed ? 16 * reset_trials : 2 * reset_trials);
     random_traffic(accesses / 4);
   endtask
 
