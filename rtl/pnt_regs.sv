@@ -37,9 +37,10 @@ module pnt_regs
   logic        request;
   logic [9:0]  request_word;
   logic        request_write;
-  logic        request_flush;
   logic [27:0] request_data;
+  logic        token;
   logic        acknowledge;
+  logic        token_echo;
   logic [31:0] response_data;
   logic        response_error;
 
@@ -59,9 +60,10 @@ module pnt_regs
     .request        (request),
     .request_word   (request_word),
     .request_write  (request_write),
-    .request_flush  (request_flush),
     .request_data   (request_data),
+    .token          (token),
     .acknowledge    (acknowledge),
+    .token_echo     (token_echo),
     .response_data  (response_data),
     .response_error (response_error)
   );
@@ -75,9 +77,10 @@ module pnt_regs
     .request        (request),
     .request_word   (request_word),
     .request_write  (request_write),
-    .request_flush  (request_flush),
     .request_data   (request_data),
+    .token          (token),
     .acknowledge    (acknowledge),
+    .token_echo     (token_echo),
     .response_data  (response_data),
     .response_error (response_error),
     .cfg            (cfg),

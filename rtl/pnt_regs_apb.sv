@@ -1,8 +1,9 @@
 // APB slave of the register file, in the apb_clk domain. Each access is handed to the core
 // over a four-phase request and acknowledge, with the word address and write data held while
 // the request is high, and apb_pready stays low until the core's acknowledge arrives. The core's
-// reset state comes in through a synchronizer, so an access that meets a core in reset ends at
-// once with pslverr and read data 0.
+// reset state comes in through a synchronizer, so an access that meets a core in reset ends
+// with pslverr and read data 0. After a request is dropped without its answer, a token that
+// the core echoes only while it holds no request tells when the handshake is clear again.
 module pnt_regs_apb (
   input  logic        apb_clk,
   input  logic        apb_rst,
@@ -21,19 +22,23 @@ module pnt_regs_apb (
   output logic        request,
   output logic [9:0]  request_word,
   output logic        request_write,
-  output logic        request_flush,
   output logic [27:0] request_data,
+  output logic        token,
   input  logic        acknowledge,
+  input  logic        token_echo,
   input  logic [31:0] response_data,
   input  logic        response_error
 );
 
   logic       acknowledge_sync;
+  logic       echo_sync;
   logic       core_rst_sync;
   logic       pending;
   logic       raised;
   logic       raised_next;
-  logic       flush;
+  logic       resync;
+  logic       settled;
+  logic       turn;
   logic       start;
   logic       free;
   logic       answered;
@@ -49,6 +54,15 @@ module pnt_regs_apb (
     .q   (acknowledge_sync)
   );
 
+  // The echo synchronizer has no reset, so right after an APB reset it shows what the core
+  // last echoed and not a reset value that could pass for an echo of the token.
+  pnt_sync u_echo_sync (
+    .clk (apb_clk),
+    .rst (1'b0),
+    .d   (token_echo),
+    .q   (echo_sync)
+  );
+
   pnt_sync u_core_rst_sync (
     .clk (apb_clk),
     .rst (apb_rst),
@@ -56,14 +70,37 @@ module pnt_regs_apb (
     .q   (core_rst_sync)
   );
 
+  // token
+  // The core copies the token to its echo only in a cycle in which it holds no request and
+  // sees the request low, and after its own reset. After an APB reset, or once the core has
+  // been seen in reset, the handshake is not trusted until the token has been turned and its
+  // echo has come back. An echo of the turned token was taken after the turn, so no
+  // acknowledge of an earlier request can still be on its way, and the core is out of reset.
+  // After an APB reset the token starts from 0, and it is turned only once the echo shows 0,
+  // so that the echo it then waits for cannot be an old one.
+  assign settled = echo_sync == token;
+  assign turn = resync && settled && !raised && !core_rst_sync;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      token <= 1'b0;
+      resync <= 1'b1;
+    end else begin
+      if (turn) begin
+        token <= !token;
+      end
+      resync <= core_rst_sync || (resync && !turn);
+    end
+  end
+
   // access control
   // An access is normally taken in its setup phase. One still in its access phase when this
   // side leaves reset is taken as well, because APB holds address and data until pready.
   assign start = apb_psel && !pending && !(apb_penable && apb_pready_q);
-  assign free = !raised && !acknowledge_sync;
+  assign free = !raised && !acknowledge_sync && !resync && settled;
   assign answered = raised && acknowledge_sync;
 
-  assign raise_access = free && !flush && (pending || start) && !core_rst_sync;
+  assign raise_access = free && (pending || start) && !core_rst_sync;
 
   // The core's reset is seen two cycles late. An access gives up only after the synchronized
   // reset has stayed high for three cycles of it, so one that starts in the first cycle after
@@ -78,21 +115,15 @@ module pnt_regs_apb (
     end
   end
 
-  // After a reset of this side, or when an access is given up because the core went into
-  // reset, the core may not have seen the request fall and can still answer the old one. The
-  // next handshake is then a flush, answered to nobody, after which the core holds nothing
-  // old. A flush keeps the held word and data, clears the write bit and sets the flush bit,
-  // and the core gives a flush no side effect. A read of a clear-on-read count would
-  // otherwise clear it again.
+  // A request given up falls at once. The core either served it before it saw the request
+  // fall or drops it whole, and the token keeps its late acknowledge from being taken for the
+  // next request's.
   always_comb begin
     raised_next = raised;
-    if (answered) begin
+    if (answered || give_up) begin
       raised_next = 1'b0;
-    end else if (free && (flush || raise_access)) begin
+    end else if (raise_access) begin
       raised_next = 1'b1;
-    end
-    if (give_up && !(answered && !flush) && raised && !flush) begin
-      raised_next = 1'b0;
     end
   end
 
@@ -100,8 +131,6 @@ module pnt_regs_apb (
     if (apb_rst) begin
       raised <= 1'b0;
       request_write <= 1'b0;
-      request_flush <= 1'b1;
-      flush <= 1'b1;
       pending <= 1'b0;
       apb_pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -117,30 +146,19 @@ module pnt_regs_apb (
 
       // handshake
       if (answered) begin
-        flush <= 1'b0;
-        if (!flush) begin
-          pending <= 1'b0;
-          apb_pready_q <= 1'b1;
-          apb_pslverr <= response_error;
-          apb_prdata <= response_data;
-        end
-      end else if (free && flush) begin
-        request_write <= 1'b0;
-        request_flush <= 1'b1;
-      end else if (raise_access) begin
-        request_write <= apb_pwrite;
-        request_flush <= 1'b0;
-      end
-
-      // core in reset: the access ends now, and its raised request falls
-      if (give_up && !(answered && !flush)) begin
+        pending <= 1'b0;
+        apb_pready_q <= 1'b1;
+        apb_pslverr <= response_error;
+        apb_prdata <= response_data;
+      end else if (give_up) begin
         pending <= 1'b0;
         apb_pready_q <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= '0;
-        if (raised && !flush) begin
-          flush <= 1'b1;
-        end
+      end
+
+      if (raise_access) begin
+        request_write <= apb_pwrite;
       end
     end
   end

@@ -17,9 +17,10 @@ module pnt_regs_core
   input  logic        request,
   input  logic [9:0]  request_word,
   input  logic        request_write,
-  input  logic        request_flush,
   input  logic [27:0] request_data,
+  input  logic        token,
   output logic        acknowledge,
+  output logic        token_echo,
   output logic [31:0] response_data,
   output logic        response_error,
 
@@ -105,6 +106,8 @@ module pnt_regs_core
   endfunction
 
   logic request_sync;
+  logic token_sync;
+  logic armed;
 
   // access sequence
   logic        capture;
@@ -113,7 +116,7 @@ module pnt_regs_core
   logic        serving;
   logic [9:0]  command_word;
   logic        command_write;
-  logic        command_flush;
+  logic        command_stale;
   logic [27:0] command_data;
   logic [31:0] readback;
 
@@ -181,12 +184,21 @@ module pnt_regs_core
   logic        write_done;
   logic        plan_write;
 
-  // request crossing
+  // request and token crossings
+  // Neither synchronizer is reset, so the core knows at the end of its reset whether a request
+  // was already up.
   pnt_sync u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (request),
     .q   (request_sync)
+  );
+
+  pnt_sync u_token_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (token),
+    .q   (token_sync)
   );
 
   // handshake
@@ -211,6 +223,21 @@ module pnt_regs_core
     end
   end
 
+  // A request that is already up when the reset ends was raised before the APB side knew of
+  // the reset, and may be one that it gives up. The core serves it as stale, with pslverr and
+  // no effect, and serves requests normally once it has seen the request low.
+  always_ff @(posedge clk) begin
+    armed <= !rst && (armed || !request_sync);
+  end
+
+  // The echo follows the token only while no request is held or on its way, and its
+  // acknowledge fell at least a cycle before, so that the APB side sees that fall first.
+  always_ff @(posedge clk) begin
+    if (!rst && !request_sync && !fetch && !serve && !acknowledge) begin
+      token_echo <= token_sync;
+    end
+  end
+
   // The APB side holds these while its request is high, and the capture follows the
   // synchronized request, so they are sampled stable.
   pnt_clock_gate u_gate_command (
@@ -223,7 +250,7 @@ module pnt_regs_core
   always_ff @(posedge command_clk) begin
     command_word <= rst ? '0 : request_word;
     command_write <= !rst && request_write;
-    command_flush <= !rst && request_flush;
+    command_stale <= !rst && !armed;
     command_data <= request_data;
   end
 
@@ -317,7 +344,7 @@ module pnt_regs_core
         end
       endcase
     end
-    if (!mapped) begin
+    if (!mapped || command_stale) begin
       read_value = '0;
     end
   end
@@ -326,7 +353,7 @@ module pnt_regs_core
   // Setting the enable needs a valid N and an idle core. The idle part keeps a restart from
   // resetting ring pointers under a drain that is still finishing.
   assign enable_set = (command_word == WORD_CTRL) && command_data[0] && !enable;
-  assign refused = !mapped || (idle_only && !idle) || (enable_set && !(idle && plan_valid));
+  assign refused = !mapped || command_stale || (idle_only && !idle) || (enable_set && !(idle && plan_valid));
   assign write_done = serving && command_write && !refused;
   assign plan_write = write_done && ((command_word == WORD_PLAN_NR) || (command_word[9:4] == PAGE_RANGE));
 
@@ -340,7 +367,7 @@ module pnt_regs_core
 
   always_ff @(posedge response_clk) begin
     response_data <= command_write ? '0 : read_value;
-    response_error <= command_write ? refused : !mapped;
+    response_error <= command_write ? refused : (!mapped || command_stale);
   end
 
   // control registers
@@ -553,7 +580,7 @@ module pnt_regs_core
     if (rst) begin
       saturations_pending <= 1'b0;
     end else begin
-      saturations_pending <= fetch && request_sync && !command_write && !command_flush
+      saturations_pending <= fetch && request_sync && !command_write && !command_stale
                           && (command_word[9:6] == PAGE_READBACK) && (command_word[2:0] == RB_SATURATIONS);
     end
   end

@@ -171,7 +171,8 @@ module pnt_regs_tb;
   bit              raised_in_apb_reset;
   int              serves;
   int              late_writes;
-  int              flushes;
+  int              late_reads;
+  int              stale_serves;
 
   function automatic int pilot_distance(int k);
     int distance [8] = '{24, 92, 158, 226, 302, 370, 436, 468};
@@ -346,8 +347,9 @@ module pnt_regs_tb;
     return clear;
   endfunction
 
-  // Which access the core serves: the one in flight, the late write of one that ended without
-  // an answer, or a flush read that is answered to nobody.
+  // Which access the core serves: the one in flight, the late write or read of one that ended
+  // without an answer, or a request that was already up when the core left reset, which the
+  // core answers with pslverr and without effect.
   function automatic bit [4:0] model_dispatch();
     bit        same;
     bit [31:0] unused_data;
@@ -358,7 +360,15 @@ module pnt_regs_tb;
         && (!access_write || dut.u_core.command_data == access_data[27:0]);
     // An access held through a reset of either side is taken again afterwards, so it may be
     // served twice.
-    if (same && (!access_served || reset_in_access) && !dut.u_apb.flush) begin
+    if (dut.u_core.command_stale) begin
+      check(reset_in_access || lost_valid, "a stale request was up across a core reset");
+      if (same && dut.u_apb.raised) begin
+        expect_data = '0;
+        expect_error = 1'b1;
+        access_served = 1'b1;
+      end
+      stale_serves++;
+    end else if (same && (!access_served || reset_in_access)) begin
       clear = model_serve(access_write, access_word, access_data, expect_data, expect_error);
       access_served = 1'b1;
       serves++;
@@ -372,8 +382,9 @@ module pnt_regs_tb;
       lost_valid = 1'b0;
       late_writes++;
     end else begin
-      check(dut.u_apb.flush || raised_in_apb_reset, "a read that is not in flight is a flush");
-      flushes++;
+      check((lost_valid && !lost_write && dut.u_core.command_word == lost_word) || raised_in_apb_reset,
+            "a late read belongs to an unanswered access");
+      late_reads++;
     end
     return clear;
   endfunction
@@ -982,12 +993,11 @@ module pnt_regs_tb;
   // A write to PILOT_AMP whose request is raised while the core is in reset, with rst_n falling
   // in its setup phase, then back-to-back reads at once. The first trial has the times of the
   // case that showed the stale acknowledge (rst_n falls 1.3 ns before the edge that ends the
-  // setup phase and stays low 13.1 ns). The rest draw both times. A write that ends with
+  // setup phase and stays low 13.1 ns) at the specified clocks. The rest draw both times. A write that ends with
   // pslverr must have no effect, and every access after it must be served by its own request
   // with an access phase of at least five cycles at the nominal clocks.
   task automatic test_reset_under_request(input int trials);
     logic [31:0] read_data;
-    logic [31:0] earlier;
     bit          error;
     bit          abandoned;
     int          fall_before;
@@ -995,9 +1005,9 @@ module pnt_regs_tb;
     bit          nominal;
     nominal = (core_half == 347) && (apb_half == 2500);
     for (int trial = 0; trial < trials; trial++) begin
-      fall_before = (trial == 0) ? 1300 : $urandom_range(1, 2 * apb_half - 1);
-      low = (trial == 0) ? 13100 : $urandom_range(1, 8 * 2 * apb_half);
-      read(12'h020, earlier);
+      fall_before = (trial == 0 && nominal) ? 1300 : $urandom_range(1, 2 * apb_half - 1);
+      low = (trial == 0 && nominal) ? 13100 : $urandom_range(1, 8 * 2 * apb_half);
+      write(12'h020, 32'd52);
       @(posedge apb_clk);
       fork
         begin
@@ -1013,10 +1023,11 @@ module pnt_regs_tb;
       join
       wait (rst_n == 1'b1);
       if (error) begin
-        check(m_pilot_amp == earlier[5:0] && !access_served,
+        check(m_pilot_amp == 6'd52,
               $sformatf("write given up by a core reset took effect (trial %0d, PILOT_AMP %0d)", trial, m_pilot_amp));
       end
       // PILOT_AMP after the reset: its reset value, or the write if the core served it
+      // normally
       for (int k = 0; k < 4; k++) begin
         read(k[0] ? 12'h020 : 12'h02C, read_data);
         if (nominal) begin
@@ -1030,7 +1041,6 @@ module pnt_regs_tb;
       if (nominal) begin
         check(last_access_cycles >= 4, $sformatf("access alone takes %0d cycles", last_access_cycles));
       end
-      write(12'h020, 32'd52);
     end
   endtask
 
@@ -1111,7 +1121,8 @@ module pnt_regs_tb;
     model_reset();
     serves = 0;
     late_writes = 0;
-    flushes = 0;
+    late_reads = 0;
+    stale_serves = 0;
     repeat (5) @(posedge apb_clk);
 
     run_ratio(694, 5000, 1'b1, 1500);
@@ -1122,8 +1133,8 @@ module pnt_regs_tb;
     run_ratio(5000, 694, 1'b0, 600);
     run_ratio(694, 5000, 1'b0, 600);
 
-    $display("%0d accesses served, %0d late writes of unanswered accesses, %0d flushes",
-             serves, late_writes, flushes);
+    $display("%0d accesses served, %0d late writes and %0d late reads of unanswered accesses, %0d stale requests",
+             serves, late_writes, late_reads, stale_serves);
     $display("pnt_regs_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "pnt_regs_tb failed");
