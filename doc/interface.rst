@@ -75,11 +75,19 @@ phase comes at once after the previous access's ``pready`` waits for that
 handshake to close, so its request is raised one edge later, at the end of the
 first cycle of its access phase. At the specified clocks the access phase
 therefore lasts at least four ``apb_clk`` cycles, or five when an access
-follows another at once. While the core is in reset an access completes with
-``apb_pslverr`` and read data 0, after three cycles of the APB side's reset
-synchronizer. A write that meets a core reset may or may not take effect. An
-access that starts in the first cycle after either reset ends is served
-normally.
+follows another at once. Every access completes on the core's answer to its
+own request.
+
+While the core is in reset an access completes with ``apb_pslverr`` and read
+data 0, after three cycles of the APB side's reset synchronizer, and the
+request that it had raised falls. A request that is still up when the core's
+reset ends was raised before the APB side knew of the reset, so the core
+answers it with ``apb_pslverr`` and read data 0 and without any effect. A
+write that meets a core reset therefore takes effect only if the core served
+it before the reset began. After a core reset the APB side raises no request
+until the core has shown that it holds none and that no answer to an earlier
+one can still arrive. An access that starts in the first cycle after either
+reset ends is served normally, once the core has shown this.
 
 APB reset
 ^^^^^^^^^
@@ -124,19 +132,18 @@ For example, a write of 1 to ERRORS[0] whose setup phase is under way when
 ``apb_rst_n`` falls leaves OUTSIDE set, while the same write cut short in the
 middle of the next cycle clears it.
 
-After the reset the APB side cannot tell whether the core still holds a
-request, so its first handshake is a flush. It presents the held word with the
-write bit cleared and the flush bit set, and the core answers it to nobody
-without any side effect: it writes nothing and clears no count. An access whose setup phase starts in the first cycle after
-``apb_rst_n`` rises is taken at the fourth edge, served after the flush, and
-completes normally. The same happens to an access that the master holds
-through the reset, so a write held in this way is done twice if the core had
-served its request before the reset.
+After the reset the APB side cannot tell whether the core still holds the old
+request, so it raises none until the core has shown, as after a core reset,
+that it holds none and that no answer to it can still arrive. An access whose
+setup phase starts in the first cycle after ``apb_rst_n`` rises is taken at
+the fourth edge, served once the core has shown this, and completes normally.
+The same happens to an access that the master holds through the reset, so a
+write held in this way is done twice if the core had served its request before
+the reset.
 
 After a plan write the plan walk holds the next capture off for 19 core
-cycles, but at the specified clocks no request other than a flush comes less
-than 25 ns after a served write, so the walk delays no request that an APB
-reset can cut short. A dropped flush has no effect.
+cycles, but at the specified clocks no request comes less than 25 ns after a
+served write, so the walk delays no request that an APB reset can cut short.
 
 Registers
 ---------
@@ -214,10 +221,10 @@ any read-only register and does not clear it.
 A read that an APB reset cuts short after the core has answered it has still
 cleared its count, so the tones that it held are lost. A read that the core
 drops whole, as in the APB reset table above, clears nothing, and neither does
-the flush after an APB reset, whatever word it holds. For example, a read of
-SATURATIONS[1] that completes, followed by an APB reset with no access under
-way, leaves the count of stream 1 running from that read, and the next read
-returns every tone clipped since it.
+a read that the core answers without effect after its own reset. For example, a
+read of SATURATIONS[1] that completes, followed by an APB reset with no access
+under way, leaves the count of stream 1 running from that read, and the next
+read returns every tone clipped since it.
 
 For example, with stream 2 clipping one tone in every cycle on both lanes and
 ``dm_ready`` high, a read of SATURATIONS[2] every 100 cycles returns about 200
@@ -241,6 +248,11 @@ APB access and a core update of one         Served in the order in which the cor
 register                                    allows one access at a time, so no two APB accesses meet.
                                             A write to ERRORS that clears a flag in the cycle in
                                             which the ingress sets it leaves the flag set.
+An access given up at a reset of either     The next access is raised only once the core can no
+side, and the next access                   longer answer the old one, and completes on its own
+                                            answer. The old one took effect only if the core
+                                            served it before its request fell and before any
+                                            core reset.
 Readback while the tracker updates that     Free. A read returns the field whole, as it stood in the
 stream                                      cycle in which the core sampled it. An update
                                             writes PHASE and RATE in one cycle, the taps one cycle

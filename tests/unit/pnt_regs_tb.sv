@@ -455,7 +455,7 @@ module pnt_regs_tb;
 
   // The APB side's registers reset on the edge after apb_rst_n falls, so a request can still be
   // raised on that edge from whatever the master then drives. The reset abandons it, so if it
-  // is a read it answers nobody, like a flush.
+  // is a read it answers nobody.
   always @(posedge apb_clk) begin
     if (dut.u_apb.raise_access) begin
       raised_in_apb_reset = !apb_rst_n;
@@ -991,11 +991,11 @@ module pnt_regs_tb;
   endtask
 
   // A write to PILOT_AMP whose request is raised while the core is in reset, with rst_n falling
-  // in its setup phase, then back-to-back reads at once. The first trial has the times of the
-  // case that showed the stale acknowledge (rst_n falls 1.3 ns before the edge that ends the
-  // setup phase and stays low 13.1 ns) at the specified clocks. The rest draw both times. A write that ends with
-  // pslverr must have no effect, and every access after it must be served by its own request
-  // with an access phase of at least five cycles at the nominal clocks.
+  // in its setup phase, then back-to-back reads at once. At the specified clocks the first
+  // trial has the times of the case that showed the stale acknowledge (rst_n falls 1.3 ns
+  // before the edge that ends the setup phase and stays low 13.1 ns), and the rest draw both
+  // times. A write that ends with pslverr must have no effect. At the specified clocks every
+  // access after it must take at least five cycles back to back and four alone.
   task automatic test_reset_under_request(input int trials);
     logic [31:0] read_data;
     bit          error;
