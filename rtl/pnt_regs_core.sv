@@ -580,7 +580,7 @@ module pnt_regs_core
     if (rst) begin
       saturations_pending <= 1'b0;
     end else begin
-      saturations_pending <= fetch && request_sync && !command_write && !command_stale
+      saturations_pending <= fetch && request_sync && !command_write
                           && (command_word[9:6] == PAGE_READBACK) && (command_word[2:0] == RB_SATURATIONS);
     end
   end
