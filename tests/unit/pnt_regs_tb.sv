@@ -104,6 +104,8 @@ module pnt_regs_tb;
     .ev_flag      (ev_flag),
     .ev_drop      (ev_drop),
     .ev_fill      (ev_fill),
+    .clip_event   ('0),
+    .clip_stream  ('0),
     .rb_stream    (rb_stream),
     .rb_field     (rb_field),
     .rb_data      (rb_data)
@@ -169,7 +171,8 @@ module pnt_regs_tb;
   bit              raised_in_apb_reset;
   int              serves;
   int              late_writes;
-  int              flushes;
+  int              late_reads;
+  int              stale_serves;
 
   function automatic int pilot_distance(int k);
     int distance [8] = '{24, 92, 158, 226, 302, 370, 436, 468};
@@ -242,8 +245,9 @@ module pnt_regs_tb;
       idle_only = 1'b1;
       value = {20'd0, m_pilot[index]};
     end else if (word >= 10'd256 && word < 10'd320) begin
-      mapped = (word % 8) < 6;
-      value = m_readback;
+      // no tone is clipped here, so SATURATIONS reads 0
+      mapped = (word % 8) < 7;
+      value = ((word % 8) == 6) ? 32'd0 : m_readback;
     end else begin
       case (word)
         10'd0: value = {31'd0, m_enable};
@@ -343,8 +347,9 @@ module pnt_regs_tb;
     return clear;
   endfunction
 
-  // Which access the core serves: the one in flight, the late write of one that ended without
-  // an answer, or a flush read that is answered to nobody.
+  // Which access the core serves: the one in flight, the late write or read of one that ended
+  // without an answer, or a request that was already up when the core left reset, which the
+  // core answers with pslverr and without effect.
   function automatic bit [4:0] model_dispatch();
     bit        same;
     bit [31:0] unused_data;
@@ -355,7 +360,15 @@ module pnt_regs_tb;
         && (!access_write || dut.u_core.command_data == access_data[27:0]);
     // An access held through a reset of either side is taken again afterwards, so it may be
     // served twice.
-    if (same && (!access_served || reset_in_access) && !dut.u_apb.flush) begin
+    if (dut.u_core.command_stale) begin
+      check(reset_in_access || lost_valid, "a stale request was up across a core reset");
+      if (same && dut.u_apb.raised) begin
+        expect_data = '0;
+        expect_error = 1'b1;
+        access_served = 1'b1;
+      end
+      stale_serves++;
+    end else if (same && (!access_served || reset_in_access)) begin
       clear = model_serve(access_write, access_word, access_data, expect_data, expect_error);
       access_served = 1'b1;
       serves++;
@@ -369,8 +382,9 @@ module pnt_regs_tb;
       lost_valid = 1'b0;
       late_writes++;
     end else begin
-      check(dut.u_apb.flush || raised_in_apb_reset, "a read that is not in flight is a flush");
-      flushes++;
+      check((lost_valid && !lost_write && dut.u_core.command_word == lost_word) || raised_in_apb_reset,
+            "a late read belongs to an unanswered access");
+      late_reads++;
     end
     return clear;
   endfunction
@@ -441,11 +455,36 @@ module pnt_regs_tb;
 
   // The APB side's registers reset on the edge after apb_rst_n falls, so a request can still be
   // raised on that edge from whatever the master then drives. The reset abandons it, so if it
-  // is a read it answers nobody, like a flush.
+  // is a read it answers nobody.
   always @(posedge apb_clk) begin
     if (dut.u_apb.raise_access) begin
       raised_in_apb_reset = !apb_rst_n;
     end
+  end
+
+  // Every answer that the APB side takes must come from an acknowledge that rose after its
+  // own request did. An acknowledge left over from a request that was given up rose earlier.
+  // The APB side decides on the level that its synchronizer sampled two edges before, so the
+  // check follows the rise of the acknowledge seen at that edge.
+  time request_rise = 0;
+  time acknowledge_rise = 0;
+  time sampled_rise [2] = '{0, 0};
+
+  always @(posedge dut.request) begin
+    request_rise = $time;
+  end
+
+  always @(posedge dut.acknowledge) begin
+    acknowledge_rise = $time;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && dut.u_apb.answered) begin
+      check(sampled_rise[1] > request_rise,
+            $sformatf("answer taken from an acknowledge of %0t, before the request of %0t", sampled_rise[1], request_rise));
+    end
+    sampled_rise[1] = sampled_rise[0];
+    sampled_rise[0] = dut.acknowledge ? acknowledge_rise : 0;
   end
 
   // No transfer completes while the APB side is in reset.
@@ -709,7 +748,7 @@ module pnt_regs_tb;
     // unmapped addresses and read-only registers
     write_expect(12'h018, 32'hFFFF_FFFF, 1'b1);
     write_expect(12'h500, 32'hFFFF_FFFF, 1'b1);
-    write_expect(12'h418, 32'hFFFF_FFFF, 1'b1);
+    write_expect(12'h41C, 32'hFFFF_FFFF, 1'b1);
     write_expect(12'h00C, 32'hFFFF_FFFF, 1'b0);
     write_expect(12'h014, 32'hFFFF_FFFF, 1'b0);
     write_expect(12'h404, 32'hFFFF_FFFF, 1'b0);
@@ -951,6 +990,60 @@ module pnt_regs_tb;
     end
   endtask
 
+  // A write to PILOT_AMP whose request is raised while the core is in reset, with rst_n falling
+  // in its setup phase, then back-to-back reads at once. At the specified clocks the first
+  // trial has the times of the case that showed the stale acknowledge (rst_n falls 1.3 ns
+  // before the edge that ends the setup phase and stays low 13.1 ns), and the rest draw both
+  // times. A write that ends with pslverr must have no effect. At the specified clocks every
+  // access after it must take at least five cycles back to back and four alone.
+  task automatic test_reset_under_request(input int trials);
+    logic [31:0] read_data;
+    bit          error;
+    bit          abandoned;
+    int          fall_before;
+    int          low;
+    bit          nominal;
+    nominal = (core_half == 347) && (apb_half == 2500);
+    for (int trial = 0; trial < trials; trial++) begin
+      fall_before = (trial == 0 && nominal) ? 1300 : $urandom_range(1, 2 * apb_half - 1);
+      low = (trial == 0 && nominal) ? 13100 : $urandom_range(1, 8 * 2 * apb_half);
+      write(12'h020, 32'd52);
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_access(1'b1, 12'h020, 32'(16 + trial % 30), read_data, error, abandoned);
+        end
+        begin
+          @(posedge apb_clk);
+          #(2 * apb_half - fall_before);
+          rst_n = 1'b0;
+          #(low);
+          rst_n = 1'b1;
+        end
+      join
+      wait (rst_n == 1'b1);
+      if (error) begin
+        check(m_pilot_amp == 6'd52,
+              $sformatf("write given up by a core reset took effect (trial %0d, PILOT_AMP %0d)", trial, m_pilot_amp));
+      end
+      // PILOT_AMP after the reset: its reset value, or the write if the core served it
+      // normally
+      for (int k = 0; k < 4; k++) begin
+        read(k[0] ? 12'h020 : 12'h02C, read_data);
+        if (nominal) begin
+          check(last_access_cycles >= 5,
+                $sformatf("access after a core reset under a write takes %0d cycles back to back (trial %0d)",
+                          last_access_cycles, trial));
+        end
+      end
+      repeat (2) @(posedge apb_clk);
+      read(12'h020, read_data);
+      if (nominal) begin
+        check(last_access_cycles >= 4, $sformatf("access alone takes %0d cycles", last_access_cycles));
+      end
+    end
+  endtask
+
   // both in reset together, as at power-up, then an access at once
   task automatic test_both_reset();
     logic [31:0] read_data;
@@ -1015,6 +1108,7 @@ module pnt_regs_tb;
     test_apb_reset(reset_trials + 4);
     test_reset_in_service(reset_trials, 1'b0);
     test_reset_in_service(reset_trials, 1'b1);
+    test_reset_under_request(directed ? 16 * reset_trials : 2 * reset_trials);
     random_traffic(accesses / 4);
   endtask
 
@@ -1027,7 +1121,8 @@ module pnt_regs_tb;
     model_reset();
     serves = 0;
     late_writes = 0;
-    flushes = 0;
+    late_reads = 0;
+    stale_serves = 0;
     repeat (5) @(posedge apb_clk);
 
     run_ratio(694, 5000, 1'b1, 1500);
@@ -1038,8 +1133,8 @@ module pnt_regs_tb;
     run_ratio(5000, 694, 1'b0, 600);
     run_ratio(694, 5000, 1'b0, 600);
 
-    $display("%0d accesses served, %0d late writes of unanswered accesses, %0d flushes",
-             serves, late_writes, flushes);
+    $display("%0d accesses served, %0d late writes and %0d late reads of unanswered accesses, %0d stale requests",
+             serves, late_writes, late_reads, stale_serves);
     $display("pnt_regs_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "pnt_regs_tb failed");
