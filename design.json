@@ -70,16 +70,16 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=alone",
+   "+test=alone +then=tap_trust",
    "+test=backpressure",
    "+test=backpressure_short",
    "+test=stream_major",
-   "+test=errors",
+   "+test=errors +then=empty_ranges",
    "+test=enable",
-   "+test=core_reset",
+   "+test=core_reset +then=apb_flush",
    "+test=apb_reset +then=saturation",
    "+test=packet",
-   "+test=edges",
+   "+test=edges +then=ready_parity",
    "+test=gaps"
   ]
  },

@@ -66,11 +66,21 @@ module pnt_tb;
 
   // power-up tone plan
   localparam int PLAN_CENTRE [4] = '{512, 1536, 2560, 3584};
-  localparam int PILOT_OFFSET [8] = '{468, 436, 370, 302, 226, 158, 92, 24};
   localparam int POWER_UP_N = 3984;
 
+  // Data-field pilots of a 996-tone RU, IEEE 802.11be-2024, Table 36-58, placed around the
+  // centre of each 80 MHz subblock of the 320 MHz PPDU
+  localparam int EHT_PILOT_OFFSET [8] = '{18, 86, 152, 220, 266, 334, 400, 468};
+
+  // sustained run
+  localparam int SUSTAINED_SYMBOL_TIMES = 8;
+
+  // a drain or idle that takes longer than this past its share of lane cycles has hung
+  localparam int DRAIN_MARGIN     = 400;
+  localparam int IDLE_POLLS       = 40;
+
   // output ready patterns
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES, READY_LOW} ready_pattern_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES, READY_LOW, READY_PERIODIC} ready_pattern_t;
 
   // clocks and resets
   real  clk_period;
@@ -183,6 +193,7 @@ module pnt_tb;
   int          readback_count;
   string       case_name;
   int          cases_loaded;
+  logic        readback_from_file;
   int          plan_n;
   int          case_symbols;
   int          symbol_time_cycles;
@@ -192,6 +203,7 @@ module pnt_tb;
   int          expect_index [8][MAX_STREAM_TONES];
   int          expect_length [8];
   int          expect_symbols [8];
+  int          file_symbols [8];
   int          bin_position [4096];
   int          position_bin [4096];
 
@@ -199,6 +211,7 @@ module pnt_tb;
   logic        drive_on;
   logic        drive_abandon;
   logic        drive_alone;
+  logic        drive_even;
   int          drive_gap_percent;
   int          drive_single_percent;
   int          drive_start_cycle;
@@ -228,6 +241,9 @@ module pnt_tb;
   ready_pattern_t ready_pattern;
   int             ready_percent;
   int             ready_stretch;
+  int             ready_period;
+  logic [7:0]     ready_mask;
+  int             ready_phase;
   logic           next_dm_ready;
   logic           checking;
   logic           expect_active;
@@ -248,6 +264,16 @@ module pnt_tb;
   int             slot_stream [MAX_LANES];
   int             slot_symbol [MAX_LANES];
   int             slot_position [MAX_LANES];
+
+  // wrong output tones of a built case
+  logic           summarize_outputs;
+  int             output_faults;
+  string          first_output_fault;
+
+  // error of one stream's corrected tones against the tones sent, by symbol
+  int             evm_stream;
+  real            evm_error [8];
+  real            evm_power [8];
 
   // APB checks
   logic           apb_in_reset;
@@ -270,6 +296,12 @@ module pnt_tb;
   int             boundary_lanes;
   int             double_clips;
   int             clipped_sent [8];
+
+  // plan of a case that the testbench builds, and its pilots
+  int             plan_ranges;
+  int             plan_start [16];
+  int             plan_stop [16];
+  int             plan_pilots [$];
 
   // reference model
   pnt_model_pkg::pnt_model model;
@@ -443,15 +475,28 @@ module pnt_tb;
     fill_watch = 1'b1;
   endtask
 
-  // A tone may go once its symbol time has started. In the run with one
-  // stream at a time, a symbol starts only after every earlier complete
-  // symbol has left the block, and never from slot 1.
+  // Paced traffic offers a symbol time's tones from its start, or, with drive_even, spreads
+  // them over it: by the end of cycle c of a symbol time of C cycles and T tones,
+  // floor((c + 1) T / C) of them may have gone. This gives the cycle of a tone's release.
+  function automatic int tone_release(input int index);
+    int     offset;
+    longint spread;
+    offset = index % symbol_time_tones;
+    spread = 0;
+    if (drive_even)
+      spread = (longint'(offset + 1) * symbol_time_cycles + symbol_time_tones - 1) / symbol_time_tones - 1;
+    return (index / symbol_time_tones) * symbol_time_cycles + int'(spread);
+  endfunction
+
+  // A tone may go once it is released. In the run with one stream at a time, a symbol
+  // starts only after every earlier complete symbol has left the block, and never from
+  // slot 1.
   function automatic logic tone_may_go(input int index, input logic second_slot, input int first_stream);
     int stream;
     int count;
     stream = int'(tone_mem[index][46:44]);
     if (symbol_time_cycles > 0 && symbol_time_tones > 0)
-      if (cycle < drive_start_cycle + (index / symbol_time_tones) * symbol_time_cycles)
+      if (cycle < drive_start_cycle + tone_release(index))
         return 1'b0;
     if (drive_alone) begin
       count = stream_sent[stream] + ((second_slot && stream == first_stream) ? 1 : 0);
@@ -508,6 +553,8 @@ module pnt_tb;
       end
       READY_LOW:
         next_dm_ready = 1'b0;
+      READY_PERIODIC:
+        next_dm_ready = ready_mask[(cycle + 1 + ready_phase) % ready_period];
       default:
         next_dm_ready = 1'b1;
     endcase
@@ -535,6 +582,18 @@ module pnt_tb;
     end
   endtask
 
+  // In the cases that the testbench builds, wrong output tones are counted and the case
+  // reports them once, so that one fault does not use up the run's failure count.
+  function automatic void output_fault(input string message);
+    if (!summarize_outputs) begin
+      fail(message);
+      return;
+    end
+    if (output_faults == 0)
+      first_output_fault = message;
+    output_faults++;
+  endfunction
+
   task automatic check_output(input int l);
     int          stream;
     int          bin;
@@ -554,18 +613,20 @@ module pnt_tb;
 
     position = bin_position[bin];
     if (position < 0) begin
-      fail($sformatf("slot %0d: stream %0d bin %0d is not in the plan", l, stream, bin));
+      output_fault($sformatf("slot %0d: stream %0d bin %0d is not in the plan", l, stream, bin));
       return;
     end
     symbol = delivered[stream][bin];
     if (symbol >= model.symbols(stream)) begin
-      fail($sformatf("slot %0d: stream %0d bin %0d has no expected symbol left", l, stream, bin));
+      output_fault($sformatf("slot %0d: stream %0d bin %0d has no expected symbol left", l, stream, bin));
       return;
     end
     delivered[stream][bin]++;
     tones_received++;
 
     want = model.corrected(stream, symbol, position);
+    if (stream == evm_stream && symbol < 8)
+      note_evm(symbol, position, got);
     if (model.clipped(stream, symbol, position)) begin
       model.saturation_transfer(stream);
       clip_edge_count[stream]++;
@@ -573,7 +634,7 @@ module pnt_tb;
       clipped_sent[stream]++;
     end
     if (got !== want)
-      fail($sformatf("slot %0d: stream %0d symbol %0d bin %0d: got I %0d Q %0d weight %0d, expected I %0d Q %0d weight %0d",
+      output_fault($sformatf("slot %0d: stream %0d symbol %0d bin %0d: got I %0d Q %0d weight %0d, expected I %0d Q %0d weight %0d",
                      l, stream, symbol, bin,
                      $signed(got[13:0]), $signed(got[27:14]), got[31:28],
                      $signed(want[13:0]), $signed(want[27:14]), want[31:28]));
@@ -582,10 +643,10 @@ module pnt_tb;
     // either moves to the next position or ends a word and starts another.
     if (!(slot_seen[l] && stream == slot_stream[l] && symbol == slot_symbol[l] && position == slot_position[l] + 1)) begin
       if (slot_seen[l] && slot_position[l] % 8 != 7 && slot_position[l] != plan_n - 1)
-        fail($sformatf("slot %0d left stream %0d symbol %0d at position %0d, inside a word",
+        output_fault($sformatf("slot %0d left stream %0d symbol %0d at position %0d, inside a word",
                        l, slot_stream[l], slot_symbol[l], slot_position[l]));
       if (position % 8 != 0)
-        fail($sformatf("slot %0d started stream %0d symbol %0d at position %0d, inside a word",
+        output_fault($sformatf("slot %0d started stream %0d symbol %0d at position %0d, inside a word",
                        l, stream, symbol, position));
     end
     slot_seen[l] = 1'b1;
@@ -613,6 +674,18 @@ module pnt_tb;
     time_last[symbol] = cycle;
   endtask
 
+  // The stream's tones are the only ones in tone_mem, in position order.
+  function automatic void note_evm(input int symbol, input int position, input logic [47:0] got);
+    logic [47:0] sent;
+    real         error_i;
+    real         error_q;
+    sent = tone_mem[symbol * plan_n + position][47:0];
+    error_i = real'($signed(got[13:0])) - real'($signed(sent[13:0]));
+    error_q = real'($signed(got[27:14])) - real'($signed(sent[27:14]));
+    evm_error[symbol] += error_i * error_i + error_q * error_q;
+    evm_power[symbol] += real'($signed(sent[13:0])) ** 2 + real'($signed(sent[27:14])) ** 2;
+  endfunction
+
   // ------------------------------------------------------------------
   // reference model
 
@@ -639,10 +712,12 @@ module pnt_tb;
     int          first;
     int          differ;
     if (symbol >= expect_symbols[stream]) begin
-      fail($sformatf("case %s: the model completes symbol %0d of stream %0d, expect.hex has %0d",
+      fail($sformatf("case %s: the model completes symbol %0d of stream %0d, the run expects %0d",
                      case_name, symbol, stream, expect_symbols[stream]));
       return;
     end
+    if (symbol >= file_symbols[stream])
+      return;
     first = -1;
     differ = 0;
     for (int p = 0; p < plan_n; p++) begin
@@ -686,7 +761,7 @@ module pnt_tb;
   function automatic void compare_symbol_counts();
     for (int s = 0; s < 8; s++)
       if (model.symbols(s) != expect_symbols[s])
-        fail($sformatf("case %s: the model completes %0d symbols of stream %0d, expect.hex has %0d",
+        fail($sformatf("case %s: the model completes %0d symbols of stream %0d, the run expects %0d",
                        case_name, model.symbols(s), s, expect_symbols[s]));
   endfunction
 
@@ -710,6 +785,7 @@ module pnt_tb;
 
     case_name = name;
     cases_loaded++;
+    readback_from_file = 1'b1;
     directory = {case_root, "/", name};
     foreach (info_mem[i]) info_mem[i] = '1;
     foreach (setup_mem[i]) setup_mem[i] = '1;
@@ -806,6 +882,7 @@ module pnt_tb;
         fail($sformatf("case %s: stream %0d has %0d expected tones, not whole symbols of %0d",
                        name, s, expect_length[s], plan_n));
       expect_symbols[s] = expect_length[s] / plan_n;
+      file_symbols[s] = expect_symbols[s];
       if (first_stream < 0 && expect_symbols[s] > 0)
         first_stream = s;
     end
@@ -835,6 +912,7 @@ module pnt_tb;
   task automatic reset_case_state();
     drive_on = 1'b0;
     drive_abandon = 1'b0;
+    drive_even = 1'b0;
     drive_next = 0;
     drive_offered = 0;
     tones_sent = 0;
@@ -857,6 +935,11 @@ module pnt_tb;
     foreach (time_first[k]) time_first[k] = -1;
     foreach (time_last[k]) time_last[k] = -1;
     foreach (clipped_sent[s]) clipped_sent[s] = 0;
+    summarize_outputs = 1'b0;
+    output_faults = 0;
+    evm_stream = -1;
+    foreach (evm_error[k]) evm_error[k] = 0.0;
+    foreach (evm_power[k]) evm_power[k] = 0.0;
     reset_slots();
   endtask
 
@@ -1173,7 +1256,7 @@ module pnt_tb;
     logic        error;
     for (int i = 0; i < 48; i++) begin
       want = model.read(readback_address(i), error);
-      if (want !== readback_mem[i][31:0] || error)
+      if (error || (readback_from_file && want !== readback_mem[i][31:0]))
         fail($sformatf("case %s: model and readback.hex differ at line %0d (stream %0d field %0d): model 0x%08x (pslverr %0b), file 0x%08x",
                        case_name, i + 1, i / 6, i % 6, want, error, readback_mem[i][31:0]));
       apb_expect(readback_address(i), want, error, $sformatf("%s %s", case_name, when));
@@ -1350,9 +1433,40 @@ module pnt_tb;
     reset_slots();
   endtask
 
+  // PILOT[i] in ascending order: for each centre the eight offsets below it, then the eight
+  // above it
+  function automatic int standard_pilot(input int index);
+    int k;
+    k = index % 16;
+    return PLAN_CENTRE[index / 16] + ((k < 8) ? -EHT_PILOT_OFFSET[7 - k] : EHT_PILOT_OFFSET[k - 8]);
+  endfunction
+
+  // one line for the whole table, so a wrong table does not use up the failure count
+  task automatic check_pilot_table(input string what);
+    logic [31:0] data;
+    logic        error;
+    int          differ;
+    int          first;
+    logic [31:0] first_data;
+    differ = 0;
+    first = -1;
+    for (int i = 0; i < 64; i++) begin
+      apb_read(REG_PILOT + 12'(4 * i), data, error);
+      if (error || data !== 32'(standard_pilot(i))) begin
+        if (first < 0) begin
+          first = i;
+          first_data = data;
+        end
+        differ++;
+      end
+    end
+    if (differ != 0)
+      fail($sformatf("%s: %0d of the 64 PILOT entries are not the EHT 320 MHz pilot bins, first PILOT[%0d] = %0d, expected %0d",
+                     what, differ, first, first_data, standard_pilot(first)));
+  endtask
+
   task automatic check_power_up_registers(input string what);
     int centre;
-    int index;
     apb_expect(REG_CTRL, 32'h0, 1'b0, what);
     apb_expect(REG_STATUS, STATUS_IDLE, 1'b0, what);
     apb_expect(REG_ERRORS, 32'h0, 1'b0, what);
@@ -1376,17 +1490,7 @@ module pnt_tb;
         apb_expect(REG_RANGE + 12'(4 * r), (32'(centre + 500) << 16) | 32'(centre + 3), 1'b0, what);
     end
     apb_expect(REG_PILOT_NP, 32'd64, 1'b0, what);
-    index = 0;
-    for (int c = 0; c < 4; c++) begin
-      for (int k = 0; k < 8; k++) begin
-        apb_expect(REG_PILOT + 12'(4 * index), 32'(PLAN_CENTRE[c] - PILOT_OFFSET[k]), 1'b0, what);
-        index++;
-      end
-      for (int k = 7; k >= 0; k--) begin
-        apb_expect(REG_PILOT + 12'(4 * index), 32'(PLAN_CENTRE[c] + PILOT_OFFSET[k]), 1'b0, what);
-        index++;
-      end
-    end
+    check_pilot_table(what);
     check_initial_readback(what);
     check_saturations(what);
   endtask
@@ -1394,12 +1498,36 @@ module pnt_tb;
   // ------------------------------------------------------------------
   // runs
 
+  // The case's symbols are sent again until the run has its symbol times, and the tones of
+  // each symbol time are spread evenly over it.
+  task automatic extend_symbol_times(input int symbol_times);
+    int case_tones;
+    int repeats;
+    case_tones = tone_count;
+    repeats = symbol_times / case_symbols;
+    if (case_symbols * repeats != symbol_times || case_tones * repeats > MAX_TONES) begin
+      fail($sformatf("case %s: %0d symbols cannot make %0d symbol times", case_name, case_symbols, symbol_times));
+      finish_bench();
+    end
+    for (int i = case_tones; i < case_tones * repeats; i++)
+      tone_mem[i] = tone_mem[i % case_tones];
+    tone_count = case_tones * repeats;
+    expect_count *= repeats;
+    case_symbols = symbol_times;
+    foreach (expect_length[s]) begin
+      expect_length[s] *= repeats;
+      expect_symbols[s] *= repeats;
+    end
+  endtask
+
   task automatic run_workload();
     int drain;
+    int file_symbol_times;
     ready_pattern = READY_ALWAYS;
     load_case(case_override != "" ? case_override : "workload");
     run_lines("setup.hex", setup_count, 1'b0);
-    check_case_start_readback("workload initial readback");
+    file_symbol_times = case_symbols;
+    extend_symbol_times(SUSTAINED_SYMBOL_TIMES);
 
     // the pacing clock starts once the block accepts
     while (det_ready !== 1'b1) begin
@@ -1409,10 +1537,34 @@ module pnt_tb;
         finish_bench();
       end
     end
+    drive_even = 1'b1;
     start_traffic(0, 0, 1'b1, 1'b0);
+
+    // The first update comes at the end of the first symbol time, so the initial state is
+    // read while its tones arrive.
+    check_case_start_readback("workload initial readback");
+    for (int s = 0; s < 8; s++)
+      if (model.symbols(s) != 0)
+        fail($sformatf("stream %0d completed a symbol before the initial readback ended", s));
+
+    // The readback of the case file is read in the symbol time after its last symbol, once
+    // the gain step of that symbol is done and before the next update.
+    while (tones_sent < file_symbol_times * symbol_time_tones)
+      @(negedge clk);
+    repeat (HOLD_SETTLE) @(negedge clk);
+    check_tracker_readback("readback after the case's symbols");
+    for (int s = 0; s < 8; s++)
+      if (model.symbols(s) != file_symbols[s])
+        fail($sformatf("stream %0d completed symbol %0d before the readback of the case's symbols ended",
+                       s, model.symbols(s) - 1));
+    readback_from_file = 1'b0;
+
+    // the last update's state, read while its symbol drains
+    wait_inputs_sent();
+    repeat (HOLD_SETTLE) @(negedge clk);
+    check_tracker_readback("final readback");
     finish_traffic();
-    run_lines("post.hex", post_count, 1'b1);
-    check_readback("final readback");
+    check_saturations({case_name, " final readback"});
 
     drain = drain_cycles_max();
     $display("FIGURE latency_cycles %0d", latency_first_max);
@@ -1429,7 +1581,7 @@ module pnt_tb;
     if (drain * lanes > DRAIN_LANE_LIMIT)
       fail($sformatf("drain %0d cycles at %0d lanes, limit %0d lane cycles", drain, lanes, DRAIN_LANE_LIMIT));
     if (input_stalls != 0)
-      fail($sformatf("%0d input stall cycles without backpressure", input_stalls));
+      fail($sformatf("%0d input stall cycles at the plan's average rate without backpressure", input_stalls));
   endtask
 
   task automatic run_alone();
@@ -1916,6 +2068,558 @@ module pnt_tb;
     $display("case %s: %0d tones in, %0d out, done at cycle %0d", case_name, tones_sent, tones_received, cycle);
   endtask
 
+
+  // ------------------------------------------------------------------
+  // cases built by the testbench
+
+  function automatic void set_range(input int r, input int start, input int stop);
+    plan_start[r] = start;
+    plan_stop[r] = stop;
+  endfunction
+
+  // positions as the interface numbers them: ascending over the ranges, an empty range
+  // (STOP = START - 1) holding none
+  function automatic void plan_positions();
+    plan_n = 0;
+    foreach (bin_position[b]) bin_position[b] = -1;
+    for (int r = 0; r < plan_ranges; r++)
+      for (int b = plan_start[r]; b <= plan_stop[r]; b++) begin
+        bin_position[b] = plan_n;
+        position_bin[plan_n] = b;
+        plan_n++;
+      end
+  endfunction
+
+  task automatic program_plan(input string what);
+    apb_write(REG_PLAN_NR, 32'(plan_ranges), 1'b0);
+    for (int r = 0; r < plan_ranges; r++)
+      apb_write(REG_RANGE + 12'(4 * r), {4'd0, 12'(plan_stop[r]), 4'd0, 12'(plan_start[r])}, 1'b0);
+    apb_write(REG_PILOT_NP, 32'(plan_pilots.size()), 1'b0);
+    foreach (plan_pilots[i])
+      apb_write(REG_PILOT + 12'(4 * i), 32'(plan_pilots[i]), 1'b0);
+    plan_positions();
+    apb_expect(REG_PLAN_INFO, {7'd0, 9'((plan_n + 7) / 8), 4'd0, 12'(plan_n)}, 1'b0, {what, ": PLAN_INFO"});
+  endtask
+
+  task automatic begin_built_case(input string name);
+    case_name = name;
+    cases_loaded++;
+    readback_from_file = 1'b0;
+    tone_count = 0;
+    expect_count = 0;
+    setup_count = 0;
+    post_count = 0;
+    hold_count = 0;
+    clip_count = 0;
+    case_symbols = 0;
+    symbol_time_cycles = 0;
+    symbol_time_tones = 0;
+    foreach (expect_length[s]) expect_length[s] = 0;
+    foreach (expect_symbols[s]) expect_symbols[s] = 0;
+    foreach (file_symbols[s]) file_symbols[s] = 0;
+    reset_case_state();
+    summarize_outputs = 1'b1;
+  endtask
+
+  function automatic void add_tone(input int stream, input int bin, input int weight, input int i, input int q);
+    tone_mem[tone_count] = {2'b00, 3'(stream), 12'(bin), 4'(weight), 14'(q), 14'(i)};
+    tone_count++;
+    expect_count = tone_count;
+  endfunction
+
+  function automatic void expect_symbols_of(input logic [7:0] streams, input int count);
+    for (int s = 0; s < 8; s++)
+      if (streams[s]) begin
+        expect_symbols[s] += count;
+        expect_length[s] += count * plan_n;
+      end
+  endfunction
+
+  // symbols of random tones on the given streams, bin-major, one in sixteen punctured
+  function automatic void add_random_symbols(input logic [7:0] streams, input int count);
+    for (int k = 0; k < count; k++)
+      for (int p = 0; p < plan_n; p++)
+        for (int s = 0; s < 8; s++)
+          if (streams[s])
+            add_tone(s, position_bin[p], (random_below(16) == 0) ? 0 : random_between(1, 15),
+                     random_between(-8192, 8191), random_between(-8192, 8191));
+    expect_symbols_of(streams, count);
+  endfunction
+
+  // The detector stops after each group of tones until the group has left. A group must be
+  // taken within twice its tone count in cycles, and must then leave within its share of
+  // lane cycles and a margin. A group that does not leave is reported, and the next one is
+  // sent all the same.
+  task automatic send_in_groups(input int group_tones, input int gap_percent, input int single_percent,
+                                input string what, output logic hung, output logic sent);
+    int start;
+    hung = 1'b0;
+    sent = 1'b1;
+    start_traffic(gap_percent, single_percent, 1'b0, 1'b0);
+    for (int group_end = group_tones; group_end <= tone_count; group_end += group_tones) begin
+      hold_at = group_end;
+      start = cycle;
+      while (tones_sent < group_end && cycle - start < 2 * group_tones + 1000)
+        @(negedge clk);
+      if (tones_sent < group_end) begin
+        fail($sformatf("%s: %0d of %0d tones taken after %0d cycles", what, tones_sent, group_end, cycle - start));
+        hung = 1'b1;
+        sent = 1'b0;
+        break;
+      end
+      start = cycle;
+      while (tones_received < group_end && cycle - start < group_tones / lanes + DRAIN_MARGIN)
+        @(negedge clk);
+      if (tones_received < group_end) begin
+        fail($sformatf("%s: %0d of the first %0d tones have left %0d cycles after the last of them was taken",
+                       what, tones_received, group_end, cycle - start));
+        hung = 1'b1;
+      end
+    end
+    hold_at = NO_HOLD;
+    drive_on = 1'b0;
+  endtask
+
+  task automatic poll_idle(input int polls, output logic idle);
+    logic [31:0] data;
+    logic        error;
+    idle = 1'b0;
+    for (int k = 0; k < polls && !idle; k++) begin
+      apb_read(REG_STATUS, data, error);
+      idle = data[0] && !error;
+    end
+  endtask
+
+  task automatic recover_core_reset();
+    assert_core_reset();
+    repeat (20) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // Every tone was sent once and in order, so no flag is set and nothing was filled or
+  // dropped. After the enable is cleared the block must go idle, and a block that has hung
+  // is reset for the next case.
+  task automatic finish_built_case(input string what, input logic hung, input logic sent);
+    logic [31:0] want;
+    logic        error;
+    logic        idle;
+    logic [11:0] counters [3];
+    string       names [3];
+    counters = '{REG_ERRORS, REG_DROPS, REG_FILLS};
+    names = '{"ERRORS", "DROPS", "FILLS"};
+    if (output_faults != 0)
+      fail($sformatf("%s: %0d wrong output tones, the first: %s", what, output_faults, first_output_fault));
+    if (sent)
+      compare_symbol_counts();
+    for (int k = 0; k < 3; k++) begin
+      want = model.read(counters[k], error);
+      if (want !== 32'h0)
+        fail($sformatf("%s: the model gives %s 0x%08x, expected 0", what, names[k], want));
+      apb_expect(counters[k], 32'h0, 1'b0, {what, ": ", names[k]});
+    end
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    poll_idle(IDLE_POLLS, idle);
+    if (!idle)
+      fail($sformatf("%s: STATUS.IDLE not set %0d reads after the enable was cleared", what, IDLE_POLLS));
+    $display("case %s: N %0d, %0d tones in, %0d out, done at cycle %0d", what, plan_n, tones_sent,
+             tones_received, cycle);
+    if (hung || !idle)
+      recover_core_reset();
+  endtask
+
+  // With pause set, each symbol time's tones are sent as a group that must leave before the
+  // next is sent.
+  task automatic run_built_case(input string what, input logic [7:0] streams, input int count,
+                                input int single_percent, input logic pause);
+    logic hung;
+    logic sent;
+    begin_built_case(what);
+    program_plan(what);
+    add_random_symbols(streams, count);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    send_in_groups(pause ? $countones(streams) * plan_n : tone_count, 0, single_percent, what, hung, sent);
+    finish_built_case(what, hung, sent);
+  endtask
+
+  // Ranges of which at least one is empty, N of 2,048 to 4,000, and at least two free bins
+  // before, between and after the others, so that an empty range fits into any gap.
+  task automatic random_plan();
+    logic empty [16];
+    int   size [16];
+    int   weight [16];
+    int   gap [17];
+    int   filled;
+    int   total;
+    int   sum;
+    int   bin;
+    int   low;
+    int   high;
+    int   start;
+    int   k;
+    int   pilots;
+
+    plan_ranges = random_between(3, 16);
+    filled = 0;
+    for (int r = 0; r < plan_ranges; r++) begin
+      empty[r] = random_below(3) == 0;
+      if (!empty[r])
+        filled++;
+    end
+    if (filled == plan_ranges) begin
+      empty[random_below(plan_ranges)] = 1'b1;
+      filled--;
+    end
+
+    // sizes of the others
+    total = random_between(2048, 4000);
+    sum = 0;
+    for (int j = 0; j < filled; j++) begin
+      weight[j] = random_between(1, 100);
+      sum += weight[j];
+    end
+    k = 0;
+    for (int j = 0; j < filled; j++) begin
+      size[j] = (j == filled - 1) ? total - k : 1 + (total - filled) * weight[j] / sum;
+      k += size[j];
+    end
+
+    // free bins
+    for (int g = 0; g <= filled; g++)
+      gap[g] = 2;
+    for (int extra = 4096 - total - 2 * (filled + 1); extra > 0; extra--)
+      gap[random_below(filled + 1)]++;
+
+    bin = gap[0];
+    low = 1;
+    k = 0;
+    for (int r = 0; r < plan_ranges; r++) begin
+      if (empty[r]) begin
+        high = (k < filled) ? bin - 1 : 4095;
+        start = random_between(low, high);
+        set_range(r, start, start - 1);
+        low = start;
+      end else begin
+        set_range(r, bin, bin + size[k] - 1);
+        low = bin + size[k] + 1;
+        bin += size[k] + gap[k + 1];
+        k++;
+      end
+    end
+
+    plan_positions();
+    plan_pilots.delete();
+    pilots = random_below(7);
+    for (int i = 0; i < pilots; i++)
+      plan_pilots.push_back(position_bin[random_below(plan_n)]);
+    plan_pilots.sort();
+  endtask
+
+  task automatic run_empty_ranges();
+    ready_pattern = READY_ALWAYS;
+    plan_pilots.delete();
+
+    plan_ranges = 3;
+    set_range(0, 100, 1099);
+    set_range(1, 1500, 1499);
+    set_range(2, 1600, 2699);
+    run_built_case("empty range in the middle", 8'b0000_0100, 1, 50, 1'b0);
+
+    plan_ranges = 2;
+    set_range(0, 100, 2199);
+    set_range(1, 3000, 2999);
+    run_built_case("empty range last", 8'b0010_0100, 2, 10, 1'b1);
+
+    plan_ranges = 3;
+    set_range(0, 40, 39);
+    set_range(1, 100, 1299);
+    set_range(2, 1400, 2499);
+    run_built_case("empty range first", 8'b0100_1000, 2, 10, 1'b0);
+
+    for (int k = 0; k < 3; k++) begin
+      random_plan();
+      run_built_case($sformatf("random plan %0d with empty ranges", k), 8'(1 << random_below(8)), 1, 10, 1'b0);
+    end
+  endtask
+
+  // dm_ready high only in cycles of one parity, each pattern at both phases, the slowest
+  // first. In every window of WINDOW cycles the waiting tones must leave at one for every
+  // four cycles with dm_ready high at least, an eighth of what two lanes can give.
+  task automatic run_ready_parity();
+    localparam int WINDOW = 512;
+    localparam int PATTERNS = 10;
+    int         periods [PATTERNS];
+    logic [7:0] masks [PATTERNS];
+    int         taken_before;
+    int         needed;
+    int         start;
+    int         deadline;
+    logic       hung;
+    string      what;
+
+    periods = '{8, 8, 4, 4, 2, 2, 4, 4, 6, 6};
+    masks = '{8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h0A, 8'h0A, 8'h15, 8'h15};
+    hung = 1'b0;
+
+    begin_built_case("ready parity");
+    plan_ranges = 1;
+    set_range(0, 1024, 3071);
+    plan_pilots.delete();
+    program_plan("ready parity");
+    add_random_symbols(8'b0000_0110, 1);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+
+    ready_period = periods[0];
+    ready_mask = masks[0];
+    ready_phase = 0;
+    ready_pattern = READY_PERIODIC;
+    start_traffic(0, 0, 1'b0, 1'b0);
+    start = cycle;
+    while (drive_next < tone_count && cycle - start < 2 * tone_count)
+      @(negedge clk);
+
+    for (int k = 0; k < PATTERNS; k++) begin
+      ready_period = periods[k];
+      ready_mask = masks[k];
+      ready_phase = k % 2;
+      what = $sformatf("dm_ready high in cycles 0x%02x of every %0d, phase %0d", masks[k], periods[k], k % 2);
+      taken_before = tones_received;
+      repeat (WINDOW) @(negedge clk);
+      needed = WINDOW * $countones(masks[k]) / periods[k] / 4;
+      $display("%s: %0d tones out in %0d cycles", what, tones_received - taken_before, WINDOW);
+      if (tones_received < expect_count && tones_received - taken_before < needed)
+        fail($sformatf("ready parity, %s: %0d tones left in %0d cycles, %0d still waiting",
+                       what, tones_received - taken_before, WINDOW, expect_count - tones_received));
+    end
+
+    deadline = cycle + 4 * (expect_count - tones_received) + DRAIN_MARGIN;
+    while (tones_received < expect_count && cycle < deadline)
+      @(negedge clk);
+    if (tones_received < expect_count) begin
+      fail($sformatf("ready parity: %0d of %0d tones left", tones_received, expect_count));
+      hung = 1'b1;
+    end
+    ready_pattern = READY_ALWAYS;
+    drive_on = 1'b0;
+    finish_built_case("ready parity", hung, 1'b1);
+  endtask
+
+  // Pilots alone (DMAX 0) on the reset plan with the standard pilot bins, stream 4, exact
+  // 4096-QAM points at weight 7 and pilots at weight 15. In symbol 0 one pilot and its right
+  // neighbour form the only qualifying pair, with a large error on the pilot.
+  task automatic run_tap_trust();
+    localparam int STREAM = 4;
+    localparam int SYMBOLS = 4;
+    logic        pilot [4096];
+    int          pair;
+    int          bin;
+    int          start;
+    logic [11:0] address;
+    logic [31:0] tap;
+    logic [31:0] want;
+    logic        error;
+    logic        hung;
+    real         evm;
+
+    ready_pattern = READY_ALWAYS;
+    hung = 1'b0;
+    begin_built_case("tap trust");
+    apb_write(REG_QUALIFY, 32'h0000_0008, 1'b0);
+    foreach (pilot[b]) pilot[b] = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      apb_write(REG_PILOT + 12'(4 * i), 32'(standard_pilot(i)), 1'b0);
+      pilot[standard_pilot(i)] = 1'b1;
+    end
+    plan_ranges = 8;
+    for (int c = 0; c < 4; c++) begin
+      set_range(2 * c, PLAN_CENTRE[c] - 500, PLAN_CENTRE[c] - 3);
+      set_range(2 * c + 1, PLAN_CENTRE[c] + 3, PLAN_CENTRE[c] + 500);
+    end
+    plan_positions();
+    apb_expect(REG_PLAN_INFO, {7'd0, 9'((plan_n + 7) / 8), 4'd0, 12'(plan_n)}, 1'b0, "tap trust: PLAN_INFO");
+
+    // The reset plan's ranges do not touch, so consecutive bins at consecutive positions are
+    // adjacent.
+    pair = -1;
+    for (int i = 0; i < 64 && pair < 0; i++) begin
+      bin = standard_pilot(i);
+      if (bin_position[bin] >= 0 && bin_position[bin + 1] == bin_position[bin] + 1 && !pilot[bin + 1])
+        pair = bin;
+    end
+
+    for (int k = 0; k < SYMBOLS; k++)
+      for (int p = 0; p < plan_n; p++) begin
+        bin = position_bin[p];
+        if (k == 0 && bin == pair)
+          add_tone(STREAM, bin, 15, 3388, 60);
+        else if (k == 0 && bin == pair + 1)
+          add_tone(STREAM, bin, 15, 64, -64);
+        else if (pilot[bin])
+          add_tone(STREAM, bin, 15, random_below(2) ? 3328 : -3328, 0);
+        else
+          add_tone(STREAM, bin, 7, 128 * random_below(64) - 4032, 128 * random_below(64) - 4032);
+      end
+    expect_symbols_of(8'(1 << STREAM), SYMBOLS);
+    evm_stream = STREAM;
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+
+    // symbol 0 alone, then its tap
+    hold_at = plan_n;
+    start_traffic(0, 0, 1'b0, 1'b0);
+    start = cycle;
+    while (tones_received < plan_n && cycle - start < plan_n + plan_n / lanes + DRAIN_MARGIN)
+      @(negedge clk);
+    if (tones_received < plan_n) begin
+      fail($sformatf("tap trust: %0d of the %0d tones of symbol 0 left", tones_received, plan_n));
+      hung = 1'b1;
+    end
+    repeat (HOLD_SETTLE) @(negedge clk);
+    address = REG_READBACK + 12'(32 * STREAM + 12);
+    want = model.read(address, error);
+    apb_read(address, tap, error);
+    $display("tap trust: TAP_PLUS[%0d] 0x%08x after symbol 0, pair at bin %0d", STREAM, tap, pair);
+    if (tap !== want)
+      fail($sformatf("tap trust: TAP_PLUS[%0d] after symbol 0 reads 0x%08x, the model 0x%08x", STREAM, tap, want));
+    if (tap === 32'h3C00_0000)
+      fail($sformatf("tap trust: TAP_PLUS[%0d] after symbol 0 is 0x3c000000, the measurement of its one qualifying pair",
+                     STREAM));
+
+    // symbols 1 to 3 must leave as they came
+    hold_at = NO_HOLD;
+    start = cycle;
+    while (!hung && tones_received < expect_count && cycle - start < 2 * expect_count + DRAIN_MARGIN)
+      @(negedge clk);
+    if (tones_received < expect_count) begin
+      fail($sformatf("tap trust: %0d of %0d tones left", tones_received, expect_count));
+      hung = 1'b1;
+    end
+    drive_on = 1'b0;
+    for (int k = 1; k < SYMBOLS; k++) begin
+      evm = (evm_power[k] > 0.0) ? 10.0 * $log10(evm_error[k] / evm_power[k] + 1.0e-30) : 0.0;
+      $display("tap trust: symbol %0d leaves with an EVM of %.1f dB against the tones sent", k, evm);
+      if (evm > -40.0)
+        fail($sformatf("tap trust: symbol %0d leaves with an EVM of %.1f dB against the tones sent, limit -40 dB",
+                       k, evm));
+    end
+    repeat (HOLD_SETTLE) @(negedge clk);
+    for (int field = 0; field < 6; field++) begin
+      want = model.read(readback_address(6 * STREAM + field), error);
+      apb_expect(readback_address(6 * STREAM + field), want, error, "tap trust: readback");
+    end
+    finish_built_case("tap trust", hung, !hung);
+  endtask
+
+  // A write to PILOT_AMP whose setup phase ends `lead` ns after rst_n falls, with rst_n low
+  // for 13.1 ns, so that the core serves the held request after its reset while the APB side
+  // gives the access up. One idle cycle later five reads follow back to back, then a write
+  // and its read.
+  task automatic apb_flush_step(input real lead, inout int given_up, inout int done);
+    string       what;
+    logic [11:0] addresses [5];
+    logic [31:0] wants [5];
+    logic        cut;
+    int          waits;
+
+    what = $sformatf("core reset %.1f ns before the request of a write", lead);
+    addresses = '{REG_Q_PHI, REG_Q_OMEGA, REG_Q_TAP, REG_NOISE_SH, REG_PILOT_AMP};
+    wants = '{32'd1024, 32'd16, 32'd256, 32'd3, 32'd52};
+
+    @(posedge apb_clk);
+    fork
+      begin
+        #(2.0 * APB_HALF_PERIOD - lead);
+        rst_n = 1'b0;
+        model.core_reset(1'b1);
+        read_pending = 1'b0;
+        core_in_reset = 1'b1;
+        expect_active = 1'b0;
+        outputs_allowed = 1'b0;
+        #13.1;
+        rst_n = 1'b1;
+        model.core_reset(1'b0);
+        core_in_reset = 1'b0;
+        det_ready_must_be_low = 1'b1;
+        reset_slots();
+      end
+      begin
+        @(negedge apb_clk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = REG_PILOT_AMP;
+        apb_pwdata = 32'h10;
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        waits = 0;
+        do begin
+          @(posedge apb_clk);
+          waits++;
+          if (waits > APB_WAIT_LIMIT) begin
+            fail($sformatf("%s: the write got no pready", what));
+            finish_bench();
+          end
+        end while (!apb_pready);
+        cut = apb_pslverr;
+        if (!cut && waits < 4)
+          fail($sformatf("%s: the write was answered in access cycle %0d", what, waits));
+        @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+    if (cut)
+      given_up++;
+
+    // An access given up with pslverr may or may not have been done, one that completed
+    // normally was.
+    @(negedge apb_clk);
+    for (int k = 0; k < 5; k++) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = addresses[k];
+      apb_pwdata = 32'h0;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waits = 0;
+      do begin
+        @(posedge apb_clk);
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("%s: read of 0x%03x got no pready", what, addresses[k]));
+          finish_bench();
+        end
+      end while (!apb_pready);
+      if (addresses[k] == REG_PILOT_AMP && apb_prdata === 32'h10) begin
+        done++;
+      end else if (apb_pslverr !== 1'b0 || apb_prdata !== wants[k] || (addresses[k] == REG_PILOT_AMP && !cut)) begin
+        fail($sformatf("%s: read %0d of 0x%03x gave 0x%08x (pslverr %0b), expected 0x%08x%s", what, k,
+                       addresses[k], apb_prdata, apb_pslverr, wants[k], (addresses[k] == REG_PILOT_AMP) ? " or 0x10" : ""));
+      end
+      if (waits < (k == 0 ? 4 : 5))
+        fail($sformatf("%s: read %0d of 0x%03x answered in access cycle %0d, at least %0d", what, k, addresses[k],
+                       waits, k == 0 ? 4 : 5));
+      @(negedge apb_clk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    apb_write(REG_PILOT_AMP, 32'h20, 1'b0);
+    apb_expect(REG_PILOT_AMP, 32'h20, 1'b0, {what, ": PILOT_AMP written after"});
+    last_progress = cycle;
+  endtask
+
+  task automatic run_apb_flush();
+    int given_up;
+    int done;
+    given_up = 0;
+    done = 0;
+    for (int step = 0; step < 10; step++)
+      apb_flush_step(0.3 + 0.45 * step, given_up, done);
+    $display("apb flush: 10 writes met a core reset, %0d given up with pslverr, %0d done", given_up, done);
+    if (given_up == 0)
+      fail("apb flush: no write was given up, so the sequence was not made");
+  endtask
+
   // ------------------------------------------------------------------
   // saturation counts
 
@@ -2196,6 +2900,10 @@ module pnt_tb;
       "edges":        run_edges();
       "gaps":         run_gaps();
       "saturation":   run_saturation();
+      "empty_ranges": run_empty_ranges();
+      "ready_parity": run_ready_parity();
+      "tap_trust":    run_tap_trust();
+      "apb_flush":    run_apb_flush();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2213,6 +2921,18 @@ module pnt_tb;
     cases_loaded = 0;
     power_up();
     run_test(name);
+  endtask
+
+  // +then= takes a list of tests separated by commas
+  task automatic run_following_tests(input string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        if (i > from)
+          run_next_test(names.substr(from, i - 1));
+        from = i + 1;
+      end
   endtask
 
   initial begin
@@ -2246,12 +2966,19 @@ module pnt_tb;
     ready_pattern = READY_ALWAYS;
     ready_percent = 100;
     ready_stretch = 0;
+    ready_period = 1;
+    ready_mask = 8'h01;
+    ready_phase = 0;
+    readback_from_file = 1'b0;
+    drive_even = 1'b0;
     plan_n = 0;
     tone_count = 0;
     symbol_time_cycles = 0;
     symbol_time_tones = 0;
     reset_case_state();
     foreach (expect_length[s]) expect_length[s] = 0;
+    foreach (expect_symbols[s]) expect_symbols[s] = 0;
+    foreach (file_symbols[s]) file_symbols[s] = 0;
 
     next_det_valid = 2'b00;
     next_det_i = '0;
@@ -2298,7 +3025,7 @@ module pnt_tb;
     power_up();
     run_test(test_name);
     if ($value$plusargs("then=%s", next_test))
-      run_next_test(next_test);
+      run_following_tests(next_test);
     finish_bench();
   end
 
