@@ -127,29 +127,33 @@ Runs
 ====================================== ====================================================
 Run (plusargs)                         What it shows
 ====================================== ====================================================
-``+test=workload``                     EHT 320 MHz plan, eight streams in bin-major order
-                                       at the real symbol rate, no backpressure. Prints
-                                       ``FIGURE latency_cycles``, ``FIGURE drain_cycles``
-                                       and ``FIGURE lanes``; bit-exact outputs and readback,
-                                       and the latency table's 33 cycles exactly for the
-                                       first stream of each symbol
-``+test=alone``                        One stream's symbol at a time, for each stream:
+``+test=workload``                     Sustained run: EHT 320 MHz plan, eight streams in
+                                       bin-major order at the plan's average rate for
+                                       eight symbol times, no backpressure (Sustained run
+                                       below). Prints ``FIGURE latency_cycles``,
+                                       ``FIGURE drain_cycles``, ``FIGURE lanes`` and
+                                       ``FIGURE input_stall_cycles``; bit-exact outputs
+                                       and readback, the latency table's 33 cycles exactly
+                                       for the first stream of each symbol, and no input
+                                       stall
+``+test=alone +then=tap_trust``        One stream's symbol at a time, for each stream:
                                        latency at most 36 cycles for every stream; then
                                        the symbol interlock of each stream in turn
-                                       (``interlock``)
+                                       (``interlock``); then ``tap_trust``
 ``+test=backpressure``                 Random ``dm_ready`` at about 40%, full plan
 ``+test=backpressure_short``           The same on a 2,048-tone plan, four symbols, which
                                        lets the writer interlock act
 ``+test=stream_major``                 Whole symbols of one stream at a time, two tones of
                                        the stream per transfer, long backpressure
-``+test=errors``                       Missing, repeated, out-of-order and outside bins,
+``+test=errors +then=empty_ranges``    Missing, repeated, out-of-order and outside bins,
                                        tones before the first bin; flags, counters and
-                                       back-to-back reads
+                                       back-to-back reads; then ``empty_ranges``
 ``+test=enable``                       Enable cleared mid-symbol, wait for idle, reprogram
                                        with a full pilot table, restart; refused writes
-``+test=core_reset``                   ``rst_n`` asserted between edges in mid-traffic with
+``+test=core_reset +then=apb_flush``   ``rst_n`` asserted between edges in mid-traffic with
                                        the demapper stalled; an access in the first cycle
-                                       after
+                                       after; every register at its reset value, the pilot
+                                       table against the standard's; then ``apb_flush``
 ``+test=apb_reset +then=saturation``   ``apb_rst_n`` alone in mid-traffic and mid-access,
                                        then short resets in each cycle around a read, then
                                        resets that cut short writes to ERRORS. Then, from a
@@ -157,20 +161,21 @@ Run (plusargs)                         What it shows
                                        Saturation counts)
 ``+test=packet``                       Packets of other stations, marked by ``det_first``,
                                        with the tracker read in mid-case
-``+test=edges``                        Slicer and qualification edges, exact negative ties
-                                       at the derotation
+``+test=edges +then=ready_parity``     Slicer and qualification edges, exact negative ties
+                                       at the derotation; then ``ready_parity``
 ``+test=gaps``                         Ring full with the ingress empty, then 800-tone
                                        fills under long backpressure
 ====================================== ====================================================
 
 The sign-off command allows at most twelve runs, so the saturation run shares
-the simulation of ``apb_reset``, the shortest run. It starts with both resets
+the simulation of ``apb_reset``, and the four tests of Built cases below share
+the simulations of ``alone``, ``errors``, ``core_reset`` and ``edges``.
+``+then=`` takes a list of tests separated by commas. It starts with both resets
 and its own random sequence, and runs exactly as ``+test=saturation`` does
 alone. Every run reads the eight SATURATIONS registers with its final
 readback, and ``core_reset`` after the reset. In the ``edges`` run they hold
 33 and 32 for streams 0 and 1, as the Python model counts for that case, and
-0 elsewhere. The initial readback at the start of a case does not read them,
-so the workload's traffic starts in the same cycle as in release 1.0.
+0 elsewhere. The initial readback at the start of a case does not read them.
 
 Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
 twelve runs of release 1.0 took 909,748 core cycles in all. Run one after another with the
@@ -222,10 +227,114 @@ remain (300 cycles after power-up, 600 after each case's last output and
 The bench time can therefore come down further only with fewer cycles of
 traffic or a faster simulation of the block.
 
-No run is longer than about 110,000 cycles, because the gate-level simulation of the final netlist
+Apart from the workload, no run is longer than about 110,000 cycles, because the gate-level simulation of the final netlist
 runs at about 100 ns of simulated time per second and stops a run after 20
 minutes; the longer backpressure and gaps runs of an earlier revision
-timed out there.
+timed out there. The workload's eight symbol times need about 174,000
+cycles (121 us), which puts that run at the limit of the gate-level
+simulation.
+
+Sustained run
+-------------
+
+The workload run sends the ``workload`` case's four symbol times and then the
+same tones again, so that it covers eight symbol times of the EHT plan with
+eight streams in bin-major order. The tones of each symbol time are spread
+evenly over its 19,584 cycles at the plan's average rate: in cycle ``c`` of a
+symbol time the detector may offer up to ``floor((c+1) x 31,872 / 19,584) -
+floor(c x 31,872 / 19,584)`` more tones, one or two, which is 1.627 tones per
+cycle on average. ``dm_ready`` is high throughout. A tone that is held by a
+low ``det_ready`` is offered again in the next cycle with what has come due
+since, at most two per transfer.
+
+The run measures three figures.
+
+======================== ==========================================================
+Figure                   Measured as
+======================== ==========================================================
+``input_stall_cycles``   Cycles in which a transfer is offered and ``det_ready`` is
+                         low, from the first transfer on. The run fails unless it
+                         is 0.
+``latency_cycles``       For each symbol, from the cycle in which the last tone of
+                         the first stream to leave is taken to the cycle in which
+                         that stream's first corrected tone is transferred; the
+                         largest over the eight symbols. It must be 33.
+``drain_cycles``         For each symbol time, from the cycle of its first
+                         corrected tone to that of its last, both included; the
+                         largest over the eight symbol times. Times ``LANES`` it
+                         must stay within 32,350 lane cycles.
+======================== ==========================================================
+
+At two lanes a symbol time drains in about 15,940 cycles, well inside the
+next symbol time, so the first stream of every symbol finds no other drain in
+progress. The initial readback
+is read during the first symbol time, the case's ``readback.hex`` in the
+symbol time after the case's last symbol (from 1,200 cycles after its last
+tone, before the next update), and the final readback while the last symbol
+drains. Symbols 4 to 7 and the final readback are checked against the
+SystemVerilog model alone.
+
+Built cases
+-----------
+
+Four tests build their plan and tones in the testbench rather than reading a
+case. Every corrected tone is compared with the SystemVerilog model, and its
+``dm_bin`` must be a bin of the plan that the testbench derives from the
+ranges it wrote. Wrong output tones of a built case are counted and reported
+once at its end. Values that the model does not give are computed in the
+testbench from the specification: positions from the ranges, the pilot bins
+of the reset plan from the standard, and the error of the output against the
+tones sent.
+
+``empty_ranges`` runs three plans with an empty range (STOP = START - 1) and
+three random plans. Each of these sets ERRORS, DROPS and FILLS must read 0 at
+the end, because every tone is sent once and in order, and STATUS.IDLE must
+be set within 40 reads after the enable is cleared. A case that hangs is
+ended with a core reset so the next one starts clean.
+
+============================= =================================================================
+Plan                          Traffic
+============================= =================================================================
+100..1099, 1500..1499,        One symbol of stream 2, one or two tones per transfer
+1600..2699 (empty middle)
+100..2199, 3000..2999         Two symbols each of streams 2 and 5, bin-major. The detector
+(empty last)                  waits after each symbol time until it has left, which must
+                              happen within its lane cycles and 400 more
+40..39, 100..1299,            Two symbols each of streams 3 and 6, bin-major
+1400..2499 (empty first)
+Random                        3 to 16 ranges, at least one empty, N of 2,048 to 4,000, up to
+                              six pilots; one symbol of one stream
+============================= =================================================================
+
+``ready_parity`` sends one symbol each of streams 1 and 2 on one range of
+2,048 bins while ``dm_ready`` is high only in cycles of one parity. Five
+patterns (high in cycle 0 of 8, 0 of 4, 0 of 2, 1 and 3 of 4, and 0, 2 and 4
+of 6) are each applied for 512 cycles at both phases of the cycle count,
+the slowest first. In each window the tones must leave at one for every four
+cycles with ``dm_ready`` high at least, an eighth of what two lanes can give,
+unless none are left, and all of them must have left within four cycles per
+tone after the last window.
+
+``tap_trust`` runs the reset plan's ranges with the standard's 64 pilot bins
+written into PILOT and QUALIFY at WMIN 8 and DMAX 0. Stream 4 sends four
+symbols of exact 4096-QAM points at weight 7 and BPSK pilots of 3,328 at
+weight 15. In symbol 0 only, the first pilot with a right neighbour in its
+range (bin 44) is received as (3388, 60) and that neighbour as (64, -64) at
+weight 15, the symbol's one qualifying pair. TAP_PLUS[4] read after symbol 0
+must equal the model and must not be 0x3C000000, the measurement of that one
+pair, and symbols 1 to 3 must leave with an error against the tones sent
+below -40 dB.
+
+``apb_flush`` makes a write of 0x10 to PILOT_AMP whose setup phase ends
+0.3 to 4.35 ns (ten steps) after ``rst_n`` falls, with ``rst_n`` low for
+13.1 ns, so that the core serves the held request after its reset while the
+APB side may give the access up. After one idle cycle, reads of Q_PHI,
+Q_OMEGA, Q_TAP, NOISE_SHIFT and PILOT_AMP follow back to back, then a write
+of PILOT_AMP and its read. Each read must return its reset value and last at
+least four access cycles, or five when it follows another at once. PILOT_AMP
+must read 0x10 if the write completed normally, and 52 or 0x10 if it was given
+up with ``apb_pslverr``, because the interface lets a write that meets a core
+reset take effect or not.
 
 Test plan
 ---------
@@ -300,6 +409,30 @@ every tone since the last read or the cut read's answer
 The lane's clip flag equals the Python model's for every    ``saturation``,
 tone of both saturation cases, zero tones and the Q-only    ``edges``
 clip included; 33 and 32 clipped tones in ``edges``
+An empty range first, in the middle or last, and random     ``empty_ranges``
+plans with empty ranges, change no framing, fill or bin:
+outputs equal the model with ``dm_bin`` in the plan,
+ERRORS, DROPS and FILLS stay 0, each symbol leaves at
+once after its last tone, and STATUS.IDLE comes after the
+enable is cleared
+``dm_ready`` high only on cycles of one parity, in five     ``ready_parity``
+patterns at both phases: the tones leave, each once and
+in order, at one for every four ready cycles at least
+PILOT[0..63] after reset are the EHT 320 MHz pilot bins,    ``core_reset``
+``c +- {18, 86, 152, 220, 266, 334, 400, 468}`` for
+``c`` = 512, 1536, 2560 and 3584, computed in the
+testbench from IEEE 802.11be-2024, Table 36-58
+One qualifying pair with a large error in the first         ``tap_trust``
+symbol of a pilots-alone packet does not set TAP_PLUS to
+its measurement, and exact symbols after it leave with
+an error below -40 dB
+At the plan's average rate, evenly spread, eight streams    ``workload``
+and eight symbol times without backpressure, no transfer
+waits with ``det_ready`` low
+After a write that a core reset cuts short and the APB      ``apb_flush``
+side gives up, every access is answered by the core:
+right data, at least four access cycles (five back to
+back), over ten phases of ``rst_n`` against ``apb_clk``
 ========================================================== ================
 
 The Python model's own tests (``make model-test``) check the framing and packet rules

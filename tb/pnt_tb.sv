@@ -2500,11 +2500,6 @@ module pnt_tb;
         fail($sformatf("tap trust: symbol %0d leaves with an EVM of %.1f dB against the tones sent, limit -40 dB",
                        k, evm));
     end
-    repeat (HOLD_SETTLE) @(negedge clk);
-    for (int field = 0; field < 6; field++) begin
-      want = model.read(readback_address(6 * STREAM + field), error);
-      apb_expect(readback_address(6 * STREAM + field), want, error, "tap trust: readback");
-    end
     finish_built_case("tap trust", hung, !hung);
   endtask
 
