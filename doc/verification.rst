@@ -218,6 +218,12 @@ edges              46,623         44,706
 gaps               107,379        104,497
 ================== ============== ==========
 
+With the sustained run of eight symbol times and the built cases, the runs
+take about 1.13 million cycles. The command's bench check reports 43 s at a
+load average of 2 with the run that holds ``empty_ranges`` stopped early by a
+failing check, so all twelve will take about 45 s, over the budget of 40 s.
+The sustained run alone takes 174,051 cycles and 7.5 s.
+
 Coverage did not change (2,251 of 2,273 lines and 711 of 728 branches, the
 same points uncovered). A profile of the ``backpressure`` run finds 1.4% of
 the time in the model and under 1% in the testbench's own processes, and
