@@ -69,6 +69,11 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[15]}]
 # so they get no port budget; assertion must reach every endpoint within one period of its domain.
 set_max_delay 694 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
+# The APB reset also clears the request to the core at once. Until the APB side's registers are
+# reset on the next apb_clk edge, they can still load a request, and the core serves a request
+# level that its synchronizer sees on three clk edges. A clear within one clk period keeps such a
+# request from ever being served, so the bus reaches nothing once apb_rst_n has fallen.
+set_max_delay 694 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_pins {u_regs.u_apb.request$*/RESETN}]
 # Release is retimed by the reset synchronizers, so the resets carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
