@@ -273,9 +273,11 @@ Release 1.1 review
 The plan of the saturation counts, made as an ECO on the released layout,
 was reviewed in the same way before the change was written (E1 to E6). E7 and
 E8 came from the first ECO round's testbench, and E9 from its sign-off run.
-The flush bit that fixes E7 and E8 was reviewed again in the same way before
-the second round, which found E10 and the missing crossing entry of the new
-bit, both fixed before that round was built.
+The flush bit that fixed E7 and E8 in the ECO was reviewed again in the same
+way before the second round, which found E10 and the missing crossing entry of
+the new bit, both fixed before that round was built. In the release 1.1 that
+this tree builds, the token of F6 takes the place of the flush and its bit,
+and E7 and E8 stay fixed by it.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +382,75 @@ bit, both fixed before that round was built.
        clock's chain (the APB chain 15), which the core chains' balance
        leaves alone.
      - ``make eco-check-floorplan`` and ``make eco-scan-flush`` (r23)
+
+Release 1.1 repairs
+-------------------
+
+Simulation of release 1.1 at the specified clocks, at two to four lanes,
+found the cases below. Each was mended at its cause, and each has a test that
+fails on the RTL before the mend. They changed too much logic for an ECO, so
+release 1.1 is laid out anew (``runs/r26_relayout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An empty range (STOP = START - 1) in the middle, last or first
+       broke framing: wrong bins and a fill, symbols that never ended, or
+       every tone dropped as unframed.
+     - high
+     - The ingress and the drain keep registered tables of the first, last
+       and next non-empty range, and every place that took the next or first
+       range uses them.
+     - ``empty_ranges`` (the three cases and random plans); ingress and drain
+       unit benches
+   * - F2
+     - With ``dm_ready`` high only in cycles of one parity, no read was ever
+       issued and the drain stopped for good.
+     - high
+     - A ready cycle in the write slot lets the next read slot read, and a
+       lane's read credit returns when the lane takes the word's last tone.
+     - ``ready_parity``; drain unit bench
+   * - F3
+     - The reset pilot table was not the EHT 320 MHz data-field pilot set.
+     - high
+     - Reset values at +-{18, 86, 152, 220, 266, 334, 400, 468} around each
+       80 MHz subblock's centre, in the RTL, both models and the cases.
+     - ``core_reset`` (PILOT readback against the offsets); model tests
+   * - F4
+     - One qualifying pair of small energy after a symbol without pairs
+       replaced a tap outright (gain of 1 where the divisor was 0). The phase
+       filter had the same fault after a symbol with no used tone.
+     - high
+     - A tap measurement is weighted by its own symbol's pair energy, and no
+       pair means no change; the phase filter gives no trust after a symbol
+       with P = 0.
+     - ``tap_trust``, ``packet``; model tests; tracker and gain unit benches
+   * - F5
+     - At two lanes and the plan's even input rate, the writer held the
+       input because a ring word was freed only when its whole run ended.
+     - high
+     - A ring word is freed as soon as the lane has read it.
+     - ``workload`` (figure ``input_stall_cycles``, a sign-off goal). 398
+       stall cycles remain, a listed miss.
+   * - F6
+     - After an access that a core reset cut short, a stale acknowledge was
+       taken as the flush's answer, and the flush's as the next access's.
+     - high
+     - A token replaces the flush: after a reset the APB side raises no
+       request until the core has returned it, and a request still up when
+       the core's reset ends is answered with ``apb_pslverr`` and no effect.
+     - ``apb_flush``; register unit bench
+   * - F7
+     - The 5 ns bound on ``apb_rst_n`` let a request loaded on the edge after
+       it fell stay up long enough to be served.
+     - medium
+     - A maximum delay of one ``clk`` period from ``apb_rst_n`` to the clear
+       of the request register.
+     - slack check of the sign-off run

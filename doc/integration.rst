@@ -10,9 +10,12 @@ Hand-off views
 
 ``make views`` writes them from the routed database into ``build/pnt/views/``,
 and ``make finish`` the GDS, with fill, as ``build/pnt/6_final.gds``. The
-released abstract and the two Liberty views are also committed in ``views/``
-(``make release-views`` copies them there), and the sign-off compares them
-with the ones just built. The GDS, netlist and SPEF are built, not committed.
+abstract, the two Liberty views and the two SDC files of release 1.1 are also
+committed in ``views/`` as ``pnt_saturation.lef``, ``pnt_saturation_SS.lib``,
+``pnt_saturation_FF.lib`` and ``pnt_saturation_*.sdc`` (``make release-views``
+copies them there), and the sign-off compares them with the ones just built.
+The GDS, netlist and SPEF are built, not committed. Release 1.0's views are
+those of commit 1152350.
 
 ============================== ================================================
 View                           Content
@@ -36,8 +39,11 @@ Timing figures that rest on the SRAM arcs are estimates, because the SRAM's
 Liberty view is typical only; its arcs carry a 10% derate at both corners.
 
 Unless a line names another source, the figures on this page were measured on
-the released layout, which commit 1152350 builds and the release run r19
-signed off (the database, DEF and views of one ``make views``).
+the layout of release 1.1 that this tree builds, in run r27 (commit 23a24f5).
+Release 1.1 has the pins, pin order and outline of release 1.0, so a top that
+placed 1.0 takes it in the same place. The comparison of the views with flat
+timing below was made on release 1.0's layout (run r19) and was not repeated
+for 1.1.
 
 Timing with the views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -166,17 +172,17 @@ insertion delay, measured from the clock port to the register clock pins:
 ======== ====== ============== ================== ==================
 Clock    Corner Register mean  Registers, range   SRAM clock pins
 ======== ====== ============== ================== ==================
-clk      SS     495.8 ps       449.1 to 581.4 ps  279.5 to 304.1 ps
-clk      FF     300.4 ps       270.7 to 352.4 ps  184.4 to 206.3 ps
-apb_clk  SS     131.8 ps       118.6 to 148.3 ps  none
-apb_clk  FF     77.9 ps        70.3 to 87.5 ps    none
+clk      SS     474.6 ps       431.0 to 541.0 ps  263.1 to 280.4 ps
+clk      FF     292.8 ps       262.6 to 334.9 ps  180.4 to 196.0 ps
+apb_clk  SS     123.2 ps       111.9 to 134.9 ps  none
+apb_clk  FF     72.7 ps        65.3 to 79.2 ps    none
 ======== ====== ============== ================== ==================
 
 They were measured on the routed database with the SPEF of each corner, in
 one session a corner (``make clock-insertion``), with ``pnt_func.sdc`` and propagated clocks, so they
 include the SDC's BUFx4 driver at the clock port (9 to 11 ps at SS). The
-mean is taken over the midpoints of early and late arrival at the 31,100
-registers of ``clk`` and the 86 of ``apb_clk``, as the block's port budgets
+mean is taken over the midpoints of early and late arrival at the 32,258
+registers of ``clk`` and the 89 of ``apb_clk``, as the block's port budgets
 count it, and the range runs from the earliest early to the latest late
 arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
 by 190.8 ps at SS and 94.1 ps at FF (``make sram-lead``, on the sign-off's
@@ -254,22 +260,22 @@ flip-flops' outputs, and are always in pairs:
 ===== ======= ========== ========= ========================
 Chain Clock   Flip-flops Inverters scan_out against scan_in
 ===== ======= ========== ========= ========================
-0     clk     2073       222       inverted
-1     clk     2073       180       inverted
-2     clk     2073       398       inverted
-3     clk     2073       204       inverted
-4     clk     2074       230       same
-5     clk     2073       274       inverted
-6     clk     2073       76        inverted
-7     clk     2073       180       inverted
-8     clk     2073       96        inverted
-9     clk     2074       46        same
-10    clk     2073       210       inverted
-11    clk     2073       368       inverted
-12    clk     2073       154       inverted
-13    clk     2074       148       same
-14    clk     2073       152       inverted
-15    apb_clk 83         4         inverted
+0     clk     2150       100       same
+1     clk     2150       122       same
+2     clk     2151       280       inverted
+3     clk     2150       468       same
+4     clk     2151       182       inverted
+5     clk     2150       176       same
+6     clk     2150       320       same
+7     clk     2151       166       inverted
+8     clk     2150       140       same
+9     clk     2151       58        inverted
+10    clk     2150       206       same
+11    clk     2151       176       inverted
+12    clk     2150       146       same
+13    clk     2151       370       inverted
+14    clk     2150       376       same
+15    apb_clk 86         34        same
 ===== ======= ========== ========= ========================
 
 Measured figures
@@ -301,100 +307,3 @@ and its 64 data-field pilots loaded. To use another plan, write the ranges, pilo
 STATUS.IDLE is set, then set CTRL.ENABLE; a plan outside 2,048 to 4,000 tones
 is refused. To stop, clear CTRL.ENABLE and wait for STATUS.IDLE, which comes
 once every complete symbol has drained.
-
-Release 1.1
------------
-
-Release 1.1 adds SATURATIONS[s] to the register map (see ``doc/interface.rst``
-of the patched sources) and is made as an ECO on the routed database of 1.0
-(:doc:`eco`). Pins, their order and the outline are those of 1.0, so the
-abstract differs only in its obstructions. Its abstract and Liberty views and
-the two SDC files are committed in ``views/`` as ``pnt_saturation.lef``,
-``pnt_saturation_SS.lib``, ``pnt_saturation_FF.lib`` and
-``pnt_saturation_*.sdc``. ``make eco-saturation`` builds them with the final
-netlist (``views/pnt.v``) and SPEF (``views/pnt.spef``) under
-``build/eco/saturation/pnt/``, from which the netlist and SPEF are handed
-over, since the project commits no netlist or parasitics. The figures below were
-measured on that layout (ECO round r23).
-
-The clock insertion delay moves by about 1 ps, well inside the ranges of
-1.0's table:
-
-======== ====== ============== ================== ==================
-Clock    Corner Register mean  Registers, range   SRAM clock pins
-======== ====== ============== ================== ==================
-clk      SS     497.5 ps       451.1 to 583.0 ps  281.0 to 305.6 ps
-clk      FF     301.5 ps       271.4 to 353.3 ps  185.3 to 207.2 ps
-apb_clk  SS     132.0 ps       118.8 to 148.5 ps  none
-apb_clk  FF     78.0 ps        70.4 to 87.6 ps    none
-======== ====== ============== ================== ==================
-
-The 145 new flip-flops and the 40 spare flip-flops are stitched into the
-chains of their own clock. The core chains now hold 2,085 or 2,086 flip-flops
-each, and the APB chain takes the flush bit
-(``build/eco/saturation/pnt/scan_chains.txt`` lists the order):
-
-===== ======= ========== ========= ========================
-Chain Clock   Flip-flops Inverters scan_out against scan_in
-===== ======= ========== ========= ========================
-0     clk     2085       222       inverted
-1     clk     2086       184       same
-2     clk     2086       400       same
-3     clk     2086       206       same
-4     clk     2086       230       same
-5     clk     2086       274       same
-6     clk     2085       78        inverted
-7     clk     2085       186       inverted
-8     clk     2085       100       inverted
-9     clk     2086       52        same
-10    clk     2085       210       inverted
-11    clk     2085       370       inverted
-12    clk     2085       154       inverted
-13    clk     2085       148       inverted
-14    clk     2086       152       same
-15    apb_clk 84         4         same
-===== ======= ========== ========= ========================
-
-Spare cells
-~~~~~~~~~~~
-
-Forty clusters of spare cells stand for later metal-only changes: 24 in the
-logic band below the SRAM field (three rows of eight) and 16 up the four
-channels between the SRAM columns (four in each). Each cluster holds ten
-cells, 400 in all:
-
-============ ====================== ===== ===============================
-Kind         Cell                   Count Connection
-============ ====================== ===== ===============================
-Inverter     INVx1, INVx2           80    input tied low, output open
-Buffer       BUFx2                  40    input tied low, output open
-NAND2        NAND2x1                40    inputs tied low, output open
-NOR2         NOR2x1                 40    inputs tied low, output open
-AOI21        AOI21x1                40    inputs tied low, output open
-XOR2         XOR2x1                 40    inputs tied low, output open
-AO22         AO22x1                 40    inputs tied low, output open
-Tie          TIELOx1                40    drives the cluster's tie net
-Flip-flop    SDFHx1                 40    D tied low, on a scan chain
-============ ====================== ===== ===============================
-
-The kit has no two-input multiplexer, so an AO22 with the cluster's second
-inverter on the select stands in for one. The gates and tie cells are
-dont_touch, so that no repair uses them. The flip-flops are not, because a
-dont_touch flip-flop stops the clock tree tools. Each spare flip-flop is
-clocked from the leaf of the ``clk`` tree whose driver is nearest, and takes
-its shift enable from the nearest ``scan_en`` net, so it shifts and counts in
-the chain
-balance. The clusters add 47.2 um2 of cells. The picture shows them (blue)
-with the cells of the ECO (red: new logic and its buffers, orange: new and
-changed registers), from the layout of r23:
-
-.. image:: figures/pnt_saturation_eco.png
-   :width: 600
-
-A metal-only change uses them in four steps. Disconnect the spare's inputs
-from the tie net and connect them, and its output, to the nets of the fix.
-Remove the wires of every touched net. Route those nets incrementally, global
-then detailed. Fill, stream the GDS, and sign off with a ``[frozen]`` table
-that keeps ``base_layers``, so that the check proves no cell moved. A spare
-flip-flop that joins the logic keeps its scan connections, and its D input
-takes the new net in place of the tie.

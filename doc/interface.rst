@@ -80,8 +80,11 @@ phase comes at once after the previous access's ``pready`` waits for that
 handshake to close, so its request is raised one edge later, at the end of the
 first cycle of its access phase. At the specified clocks the access phase
 therefore lasts at least four ``apb_clk`` cycles, or five when an access
-follows another at once. Every access completes on the core's answer to its
-own request.
+follows another at once. Outside resets these are also the longest at the
+specified clocks, four cycles alone and five back to back, the plan walk
+included, since the walk after a plan write ends before the next request can
+reach the core. Every access completes on the core's answer to its own
+request.
 
 While the core is in reset an access completes with ``apb_pslverr`` and read
 data 0, after three cycles of the APB side's reset synchronizer, and the
@@ -276,6 +279,10 @@ stream                                      cycle in which the core sampled it. 
                                             while the stream has no traffic.
 Read of SATURATIONS[s] and a clipped tone   Both take effect. Tones of stream ``s`` transferred in
 of stream s in the cycles around it         the cycle before the core answers go to the next read.
+Read of ERRORS, DROPS or FILLS and the      Free. A transfer's flag and count are in the registers
+tone that sets or counts them               from the second ``clk`` edge after the one that takes the
+                                            transfer, when nothing waits ahead of it in the ingress.
+                                            A fill or a writer hold delays them.
 Configuration write while not idle          Refused: the access completes with ``apb_pslverr`` and
                                             nothing changes (the *idle* registers and setting
                                             ENABLE).

@@ -16,3 +16,8 @@ change against release 1.0 (``patch -p1`` at the project's root), and
 registers that it adds are found by name. ``make eco-saturation`` applies the
 patch to a copy under ``build/eco/saturation/src`` and builds the ECO layout from
 there, and ``doc/eco.rst`` describes the round.
+
+Release 1.1 is now laid out from its own RTL, which holds this patch and the
+repairs that followed it, so the patch no longer applies to the tree and the
+ECO is no longer built. ``make eco-saturation`` runs it at commit ced1178,
+whose Makefile, scripts and faults it uses.
