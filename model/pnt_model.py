@@ -642,8 +642,8 @@ class Pnt:
         """APB reset in the given cycle of an access, which is never answered. The core still
         serves an access whose request was raised before the reset: a write, given as
         (address, data), takes effect, and a read, given as its address, clears a saturation
-        count all the same. The flush that follows the reset changes nothing, whatever word
-        the APB side holds. Returns whether the core served the access."""
+        count all the same. The token that the APB side turns after the reset carries no
+        access. Returns whether the core served the access."""
         if (write is None and read is None) or not self.request_raised(cycle, follows):
             return False
         if write is not None:

@@ -571,7 +571,7 @@ def test_saturation_read_cut_short_by_apb_reset():
     assert block.apb_reset(1, read=saturations(3))
     assert block.read(saturations(3)) == 0
 
-    # the flush after a reset clears nothing, even with SATURATIONS[3] as the held word
+    # a reset with no access clears nothing, even with SATURATIONS[3] as the held word
     transfer_all(block, 3)
     assert not block.apb_reset(0)
     assert block.read(saturations(3)) == count

@@ -793,8 +793,9 @@ package pnt_model_pkg;
     // The request to the core is raised as the setup phase ends, or a cycle later when the
     // access follows another at once, and the core still serves an access whose request is up.
     // A write takes effect then. A read is served at its own time, so the caller reads the
-    // model at the core's answer when this returns 1 for a read of SATURATIONS. The flush after
-    // the reset has no effect, whatever word it holds. Returns whether the core serves the access.
+    // model at the core's answer when this returns 1 for a read of SATURATIONS. The token that
+    // the APB side turns after the reset carries no access. Returns whether the core serves the
+    // access.
     function bit apb_reset(input int cycle, input bit follows, input bit write_access,
                            input logic [11:0] address, input logic [31:0] data);
       bit error;

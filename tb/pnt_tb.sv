@@ -30,8 +30,8 @@ module pnt_tb;
   localparam int PROGRESS_LIMIT   = 60000;
   localparam int APB_WAIT_LIMIT   = 2000;
 
-  // A read that must be timed exactly after an APB reset waits this many APB cycles, three
-  // times what the flush takes, so that the flush is over before its request is raised.
+  // A read that must be timed exactly after an APB reset waits this many APB cycles, so that
+  // the handshake's token has come back from the core before its request is raised.
   localparam int FLUSH_WAIT       = 30;
 
   // The gain unit serves the streams in turn and must finish within 1,024 cycles of a
@@ -1176,8 +1176,8 @@ module pnt_tb;
     last_progress = cycle;
   endtask
 
-  // The first access after an APB reset is served after the flush, at a time that the
-  // interface leaves open, so it reads a stream that has no clipped tone on its way.
+  // The first access after a reset waits for the token's echo, at a time that the interface
+  // leaves open, so it reads a stream that has no clipped tone on its way.
   task automatic saturation_expect_quiet(input int stream, input int quiet_from, input string what);
     logic [31:0] data;
     logic [31:0] want;
@@ -2510,9 +2510,8 @@ module pnt_tb;
   endtask
 
   // A write to PILOT_AMP whose setup phase ends `lead` ns after rst_n falls, with rst_n low
-  // for 13.1 ns, so that the core serves the held request after its reset while the APB side
-  // gives the access up. One idle cycle later five reads follow back to back, then a write
-  // and its read.
+  // for 13.1 ns, so that its request is still up when the core's reset ends. One idle cycle
+  // later five reads follow back to back, then a write and its read.
   task automatic apb_flush_step(input real lead, inout int given_up, inout int done);
     string       what;
     logic [11:0] addresses [5];
@@ -2570,8 +2569,8 @@ module pnt_tb;
     if (cut)
       given_up++;
 
-    // An access given up with pslverr may or may not have been done, one that completed
-    // normally was.
+    // A write that completed with pslverr is taken as done or not, one that completed normally
+    // must have been done.
     @(negedge apb_clk);
     for (int k = 0; k < 5; k++) begin
       apb_psel = 1'b1;
@@ -2725,8 +2724,8 @@ module pnt_tb;
     end
 
     // APB reset in the setup phase of a read of the busy stream with the largest count. The
-    // read before it is of the same stream, so the flush holds its word whichever access the
-    // APB side kept, and the stream has clipped a tone since.
+    // read before it is of the same stream, so the APB side holds its word whichever access it
+    // kept, and the stream has clipped a tone since.
     busy = busiest_stream();
     saturation_expect(busy, "read before an APB reset in the setup phase of the next");
     wait_clipped_tone(busy);
@@ -2736,8 +2735,8 @@ module pnt_tb;
     saturation_expect_quiet(6, reset_cycle, $sformatf("first read after an APB reset in the setup phase of a read of SATURATIONS[%0d]", busy));
     saturation_expect(busy, "the count after an APB reset in the setup phase of its read");
 
-    // APB resets once the request is up: the core clears the count at its answer, and the
-    // flush of the same word clears nothing
+    // APB resets once the request is up: the core clears the count at its answer, and
+    // nothing after the reset clears it again
     expect_count_above_zero(7, "APB reset in the access phase of a read");
     apb_reset_after_saturation_raise(7, reset_cycle);
     saturation_expect_quiet(7, reset_cycle, "first read after an APB reset in the access phase of a read of SATURATIONS[7]");
