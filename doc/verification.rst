@@ -335,11 +335,9 @@ below -40 dB.
 idle cycle, reads of Q_PHI, Q_OMEGA, Q_TAP, NOISE_SHIFT and PILOT_AMP follow
 back to back, then a write of PILOT_AMP and its read. Each read must return
 its reset value and last at least four access cycles, or five when it follows
-another at once. PILOT_AMP must read 0x10 if the write completed normally, and
-52 or 0x10 if it completed with ``apb_pslverr``. This is looser than the
-interface, which allows only 52 because the request rose after the core's
-reset began, so the test does not catch a stale write that takes effect. In
-the run all ten writes complete with ``apb_pslverr``.
+another at once. The request rose after the core's reset began, so the write
+must complete with ``apb_pslverr`` and PILOT_AMP must keep its reset value of
+52.
 
 Test plan
 ---------
@@ -571,11 +569,9 @@ Fault                Change                                     Caught by (first
                      after its reset, so every access           (``apb_pslverr``)
                      completes with ``apb_pslverr`` and no
                      effect
-``flush_clears``     A write whose request was up when the      None expected. ``apb_flush`` accepts
-                     core's reset ended, which the core must    PILOT_AMP at 0x10 whether the write
-                     answer as stale, takes effect              completed with ``apb_pslverr`` or not,
-                                                                and no other run raises a write during
-                                                                a core reset
+``flush_clears``     A write whose request was up when the      ``apb_flush``: PILOT_AMP read 0x10,
+                     core's reset ended, which the core must    expected 0x34, at every step
+                     answer as stale, takes effect
 ==================== ========================================== ==========================================
 
 The testbench's own checks of this run were each seen to fail on a scratch

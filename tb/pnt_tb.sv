@@ -2566,11 +2566,13 @@ module pnt_tb;
         apb_penable = 1'b0;
       end
     join
+    // The request rose after the core reset began, so the write must end with pslverr and no
+    // effect: PILOT_AMP keeps its reset value.
     if (cut)
       given_up++;
+    else
+      fail($sformatf("%s: the write that met a core reset completed without pslverr", what));
 
-    // A write that completed with pslverr is taken as done or not, one that completed normally
-    // must have been done.
     @(negedge apb_clk);
     for (int k = 0; k < 5; k++) begin
       apb_psel = 1'b1;
@@ -2589,12 +2591,11 @@ module pnt_tb;
           finish_bench();
         end
       end while (!apb_pready);
-      if (addresses[k] == REG_PILOT_AMP && apb_prdata === 32'h10) begin
+      if (addresses[k] == REG_PILOT_AMP && apb_prdata === 32'h10)
         done++;
-      end else if (apb_pslverr !== 1'b0 || apb_prdata !== wants[k] || (addresses[k] == REG_PILOT_AMP && !cut)) begin
-        fail($sformatf("%s: read %0d of 0x%03x gave 0x%08x (pslverr %0b), expected 0x%08x%s", what, k,
-                       addresses[k], apb_prdata, apb_pslverr, wants[k], (addresses[k] == REG_PILOT_AMP) ? " or 0x10" : ""));
-      end
+      if (apb_pslverr !== 1'b0 || apb_prdata !== wants[k])
+        fail($sformatf("%s: read %0d of 0x%03x gave 0x%08x (pslverr %0b), expected 0x%08x", what, k,
+                       addresses[k], apb_prdata, apb_pslverr, wants[k]));
       if (waits < (k == 0 ? 4 : 5))
         fail($sformatf("%s: read %0d of 0x%03x answered in access cycle %0d, at least %0d", what, k, addresses[k],
                        waits, k == 0 ? 4 : 5));
