@@ -185,7 +185,7 @@ mean is taken over the midpoints of early and late arrival at the 32,258
 registers of ``clk`` and the 89 of ``apb_clk``, as the block's port budgets
 count it, and the range runs from the earliest early to the latest late
 arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
-by 190.8 ps at SS and 94.1 ps at FF (``make sram-lead``, on the sign-off's
+by 193.5 ps at SS and 96.7 ps at FF (``make sram-lead``, on the sign-off's
 parasitics), against its target of 75 ps at FF. The SRAM columns and the lead
 are estimates, because the SRAM's clock pin is typical only.
 
@@ -286,14 +286,17 @@ Figure                       Value         Source
 ============================ ============= =====================================
 Latency, last tone in to     33 cycles     Testbench workload run
 first tone out                             (``+test=workload``, the line
-                                           ``FIGURE latency_cycles``), in the
-                                           release run r19
-Drain of a buffered symbol   15,937 cycles Same run (``FIGURE drain_cycles``):
-of all eight streams                       31,872 tones at two lanes, 2.0 tones
-                                           a cycle, no input stall
+                                           ``FIGURE latency_cycles``), in r27
+Drain of a symbol time of    15,936 cycles Same run (``FIGURE drain_cycles``),
+all eight streams, from the                31,872 tones at two lanes
+first corrected tone of the
+symbol time to its last,
+inclusive
+Input stall cycles at the    398           Same run (the line
+plan's even input rate                     ``FIGURE input_stall_cycles``),
+                                           against a target of 0
 SLVT share of cells          33.0%         ``make check-targets`` on the
-                                           released layout (57,706 of 174,853
-                                           cells)
+                                           layout of r27 (179,502 cells)
 ============================ ============= =====================================
 
 The specification allows 36 cycles of latency and 35% SLVT. The drain bound of

@@ -35,6 +35,8 @@ r22     35fdb3b   ECO sign-off  +11.9     0          +9.5     0        0     178
 r23     9de2774   ECO route     +5.6      0          +7.2     0        0     179,397  r23_eco_flush
 r24     9de2774   ECO sign-off  +8.5      0          +5.4     0        0     179,397  r24_saturation_signoff
 r25     84257e0   ECO sign-off  +8.5      0          +5.4     0        0     179,397  r25_saturation_clone
+r26     ff04f65   route, final  +5.69     0          +9.33    0        0     179,502  r26_relayout
+r27     23a24f5   sign-off      met       0          met      0        0     179,502  r27_signoff
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 
 ``signoff.csv`` holds the figures that a release compares with, written by
@@ -46,3 +48,7 @@ d9ec9c0, since only the record and documents lie between them.
 Runs r21 to r25 are of release 1.1, the ECO of the saturation counts, on
 1.0's routed database; their rows give the ECO layout's figures. The layout of
 r21 and r22 was replaced by that of r23, whose patch adds the flush bit.
+
+Runs r26 and r27 are of release 1.1 laid out anew from its own RTL with
+release 1.0's pins and outline; r26 lists the four layouts made as the
+repairs landed, and its row gives the last, which r27 judged.
