@@ -4,8 +4,8 @@ r27: whole sign-off of release 1.1 laid out anew
 ``make signoff SIGNOFF_FLAGS="-j 12 --record"`` on commit 23a24f5, whose layout
 is that of r26's last row (commit ff04f65; the RTL did not change between
 them). The run started at 21:22 and had not finished when this record was
-written: its drc windows were still running, with routing, antenna, power,
-ir, clocks, sdc, constrained, exceptions, levels, goals and faults waiting.
+written: routing, antenna, clocks, sdc, constrained, exceptions, levels,
+goals and faults were still running or waiting.
 Those checks are unjudged for this layout, and ``runs/signoff.csv`` was not
 renewed. Lines of the run so far::
 
@@ -32,6 +32,9 @@ renewed. Lines of the run so far::
    PASS  slack        48 of 48 items passed, 2593 s
    PASS  corners      11 of 11 items passed, 2595 s
    PASS  gatesim      24 of 24 items passed, 4116 s
+   PASS  power        4 of 4 items passed, 4818 s
+   PASS  drc          3 of 3 items passed, 5069 s
+   PASS  ir           2 of 2 items passed, 5744 s
 
 The ``rtl`` error is the project's: the ``[[retimed]]`` list named the
 tracker's stage-2 arrays of the old tap update, which the repair replaced by
