@@ -331,9 +331,14 @@ module pnt_drain
     end
   end
 
+  // A stream is not picked in the cycle after it was picked. The writer announces the
+  // symbols of a symbol time one a cycle, lowest stream first, so without this the first
+  // stream would take a second run before the others had their first, and at two lanes the
+  // last stream's first run would start a whole run later, after its writer had filled the
+  // ring's free words with the next symbol.
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      eligible[s]    = (pending[s] != 2'd0);
+      eligible[s]    = (pending[s] != 2'd0) && !(a_valid && a_stream == 3'(s));
       correctable[s] = eligible[s] & coef_ready[s][assign_par[s]];
     end
     pick_stream_found = |eligible;
