@@ -1580,10 +1580,10 @@ module pnt_tb;
       fail($sformatf("latency %0d cycles, latency table %0d", latency_first_max, LATENCY_TABLE));
     if (drain * lanes > DRAIN_LANE_LIMIT)
       fail($sformatf("drain %0d cycles at %0d lanes, limit %0d lane cycles", drain, lanes, DRAIN_LANE_LIMIT));
-    // The target of no input stall is judged by sign-off as a goal on the figure above, so that
-    // a miss does not stop the runs that mutants, gate-level simulation and power repeat.
+    // The plan's traffic without output backpressure never holds the input.
     if (input_stalls != 0)
-      $display("input stall cycles at the plan's average rate without backpressure: %0d (target 0)", input_stalls);
+      fail($sformatf("input stall cycles at the plan's average rate without backpressure: %0d, target 0",
+                     input_stalls));
   endtask
 
   task automatic run_alone();
