@@ -132,8 +132,9 @@ Run (plusargs)                         What it shows
                                        below). Prints ``FIGURE latency_cycles``,
                                        ``FIGURE drain_cycles``, ``FIGURE lanes`` and
                                        ``FIGURE input_stall_cycles``; bit-exact outputs
-                                       and readback, and the latency table's 33 cycles
-                                       exactly for the first stream of each symbol
+                                       and readback, no input stall, and the latency
+                                       table's 33 cycles exactly for the first stream
+                                       of each symbol
 ``+test=alone +then=tap_trust``        One stream's symbol at a time, for each stream:
                                        latency at most 36 cycles for every stream; then
                                        the symbol interlock of each stream in turn
@@ -257,8 +258,8 @@ The run measures three figures.
 Figure                   Measured as
 ======================== ==========================================================
 ``input_stall_cycles``   Cycles in which a transfer is offered and ``det_ready`` is
-                         low, from the first transfer on. The run does not fail
-                         on it. The sign-off judges it as a goal of at most 0.
+                         low, from the first transfer on. It must be 0, and the
+                         sign-off judges it as a goal of at most 0 as well.
 ``latency_cycles``       For each symbol, from the cycle in which the last tone of
                          the first stream to leave is taken to the cycle in which
                          that stream's first corrected tone is transferred; the
