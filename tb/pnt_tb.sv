@@ -255,6 +255,7 @@ module pnt_tb;
   int             symbol_outputs [8][MAX_SYMBOLS];
   int             time_first [MAX_SYMBOLS];
   int             time_last [MAX_SYMBOLS];
+  int             stream_latency [8][MAX_SYMBOLS];
   int             latency_first_max;
   int             latency_all_max;
   logic           latency_every_stream;
@@ -658,6 +659,7 @@ module pnt_tb;
       return;
     if (symbol_outputs[stream][symbol] == 0 && last_input_cycle[stream][symbol] >= 0) begin
       latency = cycle - last_input_cycle[stream][symbol];
+      stream_latency[stream][symbol] = latency;
       if (latency > latency_all_max)
         latency_all_max = latency;
       if (latency_every_stream) begin
@@ -934,6 +936,7 @@ module pnt_tb;
     foreach (symbol_outputs[s, k]) symbol_outputs[s][k] = 0;
     foreach (time_first[k]) time_first[k] = -1;
     foreach (time_last[k]) time_last[k] = -1;
+    foreach (stream_latency[s, k]) stream_latency[s][k] = -1;
     foreach (clipped_sent[s]) clipped_sent[s] = 0;
     summarize_outputs = 1'b0;
     output_faults = 0;
@@ -1594,6 +1597,8 @@ module pnt_tb;
     disable_and_wait_idle("alone");
     latency_every_stream = 1'b0;
     run_interlock();
+    disable_and_wait_idle("interlock");
+    run_group_latency();
   endtask
 
   task automatic run_backpressure();
@@ -2347,6 +2352,70 @@ module pnt_tb;
     end
   endtask
 
+  // Streams 0 and 1 share an SRAM group, so the first runs of their symbols ask for reads of
+  // one group at once. Stream 0 sends a tone ahead and completes a cycle before stream 1, so
+  // it finds no other drain in progress and its latency must be the latency table's total.
+  // A symbol time of 4k + 1 cycles puts the four symbol ends at every phase of the read turns.
+  task automatic run_group_latency();
+    localparam int SYMBOLS = 4;
+    localparam int SYMBOL_TIME = 2561;
+    logic [3:0] phases;
+    int         phase;
+    int         latency;
+    logic       hung;
+
+    ready_pattern = READY_ALWAYS;
+    begin_built_case("group latency");
+    plan_ranges = 1;
+    set_range(0, 1024, 3071);
+    plan_pilots.delete();
+    program_plan("group latency");
+
+    // stream 0 leads by one tone
+    for (int k = 0; k < SYMBOLS; k++) begin
+      for (int p = 0; p <= plan_n; p++)
+        for (int s = 0; s < 2; s++)
+          if (p - s >= 0 && p - s < plan_n)
+            add_tone(s, position_bin[p - s], random_between(1, 15),
+                     random_between(-8192, 8191), random_between(-8192, 8191));
+    end
+    expect_symbols_of(8'b0000_0011, SYMBOLS);
+    symbol_time_tones = 2 * plan_n;
+    symbol_time_cycles = SYMBOL_TIME;
+
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    start_traffic(0, 0, 1'b1, 1'b0);
+    wait_inputs_sent();
+    hung = 1'b0;
+    while (tones_received < expect_count && !hung) begin
+      @(negedge clk);
+      hung = cycle - last_input_cycle[1][SYMBOLS - 1] > plan_n + DRAIN_MARGIN;
+    end
+    if (hung)
+      fail($sformatf("group latency: %0d of %0d tones left", tones_received, expect_count));
+    drive_on = 1'b0;
+
+    phases = '0;
+    for (int k = 0; k < SYMBOLS; k++) begin
+      if (last_input_cycle[1][k] <= last_input_cycle[0][k])
+        fail($sformatf("group latency: stream 1 completed symbol %0d in cycle %0d, not after stream 0 in %0d",
+                       k, last_input_cycle[1][k], last_input_cycle[0][k]));
+      if (k > 0 && time_last[k - 1] >= last_input_cycle[0][k])
+        fail($sformatf("group latency: symbol %0d still draining when stream 0 completed symbol %0d", k - 1, k));
+      phase = last_input_cycle[0][k] % 4;
+      phases[phase] = 1'b1;
+      latency = stream_latency[0][k];
+      $display("group latency: stream 0 symbol %0d ends at phase %0d, latency %0d cycles, stream 1 %0d cycles",
+               k, phase, latency, stream_latency[1][k]);
+      if (latency != LATENCY_TABLE)
+        fail($sformatf("group latency: stream 0 symbol %0d: latency %0d cycles, latency table %0d",
+                       k, latency, LATENCY_TABLE));
+    end
+    if (phases != 4'b1111)
+      fail($sformatf("group latency: symbol ends at phases 0x%h only", phases));
+    finish_built_case("group latency", hung, 1'b1);
+  endtask
+
   // dm_ready high only in cycles of one parity, each pattern at both phases, the slowest
   // first. In every window of WINDOW cycles the waiting tones must leave at one for every
   // four cycles with dm_ready high at least, an eighth of what two lanes can give.
@@ -2890,6 +2959,7 @@ module pnt_tb;
     case (name)
       "workload":     run_workload();
       "alone":        run_alone();
+      "group_latency": run_group_latency();
       "backpressure": run_backpressure();
       "backpressure_short": run_backpressure_short();
       "stream_major": run_stream_major();
