@@ -138,7 +138,8 @@ Run (plusargs)                         What it shows
 ``+test=alone +then=tap_trust``        One stream's symbol at a time, for each stream:
                                        latency at most 36 cycles for every stream; then
                                        the symbol interlock of each stream in turn
-                                       (``interlock``); then ``tap_trust``
+                                       (``interlock``); then the group latency
+                                       (``group_latency``); then ``tap_trust``
 ``+test=backpressure``                 Random ``dm_ready`` at about 40%, full plan
 ``+test=backpressure_short``           The same on a 2,048-tone plan, four symbols, which
                                        lets the writer interlock act
@@ -404,6 +405,11 @@ Reads that follow one another with no idle cycle return     ``errors``
 their own registers and last at least five cycles
 Latency 33 cycles (limit 36)                                ``workload``,
                                                             ``alone``
+Streams 0 and 1 (one SRAM group) complete a symbol a cycle  ``alone``
+apart, stream 0 first, at all four phases of the symbol's   (``group_latency``)
+end against the read turns: stream 0's latency is exactly
+33 cycles, although both lanes' first reads ask for one
+group in one read turn
 Every read of SATURATIONS equals the model, read at the     all
 start of the core's answer cycle
 No APB reset clears a count of itself: after APB resets    ``saturation``
@@ -639,13 +645,19 @@ boundary fills of ``errors``, and a wrong word count of stream 6 by the symbol
 interlock check that follows ``alone``, which covers every stream.
 
 The rank compare of the drain's read grant for lane 0, stuck at 1, survived
-that draw. With it, lane 0 yields to lane 1 whenever both ask for one SRAM
-group, and neither reads in a turn where lane 0 should have won. No word is
-lost, and the workload run gave latency 34 and drain 15,943 cycles, inside the
-limits. The workload run now also requires that the first stream of each
-symbol, which finds no other drain in progress, meets the latency table's
-total of 33 cycles exactly, and with this change applied by hand it fails
-there (latency 34).
+that draw and every later one. With it, lane 0 yields to lane 1 whenever both
+ask for one SRAM group. No word is lost, and with the current drain the
+workload run gives latency 33 and drain 15,942 cycles, inside the limits,
+because there the two lanes' first runs are filled two cycles apart and lane
+0 always has a read turn to itself. The group latency part of ``alone`` makes
+the two lanes' first reads meet: streams 0 and 1, which share a group,
+complete a symbol a cycle apart, at each of the four phases of the read
+turns, and stream 0, which finds no other drain in progress when its last
+tone is taken, must leave after exactly 33 cycles. With the mutant applied by
+hand it fails on two of the four symbols (latency 36 and 38), at seeds 1, 2,
+3 and 7; the RTL passes at every one. The part adds about 12,300 cycles to
+``alone``. It was added after the whole sign-off run r28, whose mutant check
+still reports the survivor.
 
 The unit benches in ``tests/unit/`` were run by hand while the units were
 written and are not part of CI. The register bench passes 595,001 checks with
