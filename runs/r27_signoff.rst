@@ -57,6 +57,35 @@ this commit, on which ``saturation_flush_clears`` passes; the ``apb_flush``
 check was tightened after the run (commit 794d9df) and fails on that fault at
 every step, seen in a direct run of the testbench on the patched RTL.
 
+Completion
+----------
+
+The checks left unjudged were run the next day on the same layout, with the
+tree at commit a10cb50 (the corrected ``[[retimed]]`` list and the tightened
+``apb_flush`` check), as one ``--only`` run at 8 cores with its own output
+folder::
+
+   signoff run signoff/pnt_saturation.toml -j 8 --out build/signoff/rest \
+     --only rtl,routing,antenna,clocks,sdc,constrained,exceptions,levels,goals,faults
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          7 of 7 items passed, 2173 s
+           note: not a full proof: 3147 of 101444 compare points rest on 20000 random cycles
+   PASS  routing      6 of 6 items passed, 3555 s
+   PASS  constrained  19 of 19 items passed, 5454 s
+   PASS  exceptions   3 of 3 items passed, 5455 s
+   PASS  clocks       16 of 16 items passed, 5455 s
+   PASS  sdc          21 of 21 items passed, 5456 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        0 of 4 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 956 s
+
+The goals check has nothing to judge in a run without the bench and the
+layout figures, so its error says only that. All twelve planted faults are
+caught, ``saturation_flush_clears`` among them. Every check of the r27 layout
+has now passed once, except the goal on input stalls, which this layout
+misses (398 cycles). That layout was then replaced (r28).
+
 Own checks on the same build:
 
 =================================== =====================================
