@@ -434,11 +434,15 @@ release 1.1 is laid out anew (``runs/r26_relayout.rst``).
      - ``tap_trust``, ``packet``; model tests; tracker and gain unit benches
    * - F5
      - At two lanes and the plan's even input rate, the writer held the
-       input because a ring word was freed only when its whole run ended.
+       input. A ring word was freed only when its whole run ended, and the
+       first stream of a symbol time took a second run before the last
+       stream had its first, which then came one run late.
      - high
-     - A ring word is freed as soon as the lane has read it.
-     - ``workload`` (figure ``input_stall_cycles``, a sign-off goal). 398
-       stall cycles remain, a listed miss.
+     - A ring word is freed as soon as the lane has read it, and a stream
+       is not picked in the cycle after it was picked, so the first runs go
+       in turn. The peak ring occupancy at two lanes is 510 of 512 words.
+     - ``workload``, which fails on any input stall (398 stall cycles with
+       the first change alone, 1,641 before both)
    * - F6
      - After an access that a core reset cut short, a stale acknowledge was
        taken as the flush's answer, and the flush's as the next access's.
