@@ -39,7 +39,7 @@ Timing figures that rest on the SRAM arcs are estimates, because the SRAM's
 Liberty view is typical only; its arcs carry a 10% derate at both corners.
 
 Unless a line names another source, the figures on this page were measured on
-the layout of release 1.1 that this tree builds, in run r27 (commit 23a24f5).
+the layout of release 1.1 that this tree builds, in run r28 (commit 2fe1df0).
 Release 1.1 has the pins, pin order and outline of release 1.0, so a top that
 placed 1.0 takes it in the same place. The comparison of the views with flat
 timing below was made on release 1.0's layout (run r19) and was not repeated
@@ -172,10 +172,10 @@ insertion delay, measured from the clock port to the register clock pins:
 ======== ====== ============== ================== ==================
 Clock    Corner Register mean  Registers, range   SRAM clock pins
 ======== ====== ============== ================== ==================
-clk      SS     474.6 ps       431.0 to 541.0 ps  263.1 to 280.4 ps
-clk      FF     292.8 ps       262.6 to 334.9 ps  180.4 to 196.0 ps
-apb_clk  SS     123.2 ps       111.9 to 134.9 ps  none
-apb_clk  FF     72.7 ps        65.3 to 79.2 ps    none
+clk      SS     462.2 ps       416.3 to 540.9 ps  255.9 to 276.3 ps
+clk      FF     284.4 ps       255.1 to 333.1 ps  174.8 to 193.0 ps
+apb_clk  SS     138.5 ps       123.9 to 150.4 ps  none
+apb_clk  FF     82.5 ps        73.9 to 89.9 ps    none
 ======== ====== ============== ================== ==================
 
 They were measured on the routed database with the SPEF of each corner, in
@@ -185,7 +185,7 @@ mean is taken over the midpoints of early and late arrival at the 32,258
 registers of ``clk`` and the 89 of ``apb_clk``, as the block's port budgets
 count it, and the range runs from the earliest early to the latest late
 arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
-by 193.5 ps at SS and 96.7 ps at FF (``make sram-lead``, on the sign-off's
+by 187.1 ps at SS and 92.4 ps at FF (``make sram-lead``, on the sign-off's
 parasitics), against its target of 75 ps at FF. The SRAM columns and the lead
 are estimates, because the SRAM's clock pin is typical only.
 
@@ -228,17 +228,19 @@ VSS    x = 50 + 50 i (i = 0 to 7), y = 50 + 50 j (j = 0 to 4) 40
 Each bump has a 16 um pad that lands on the M9 straps of its net under it
 (three, or two for the ``VSS`` bumps at x = 400 um), and each strap is fed at
 the pad's centre line and 6 um above and below. With 8 mW per SRAM and the
-workload's power at TT (0.70 V), the sign-off command's IR check in the
-release run r19 found a drop of 1.18% on ``VDD`` (8.2 mV) and 1.76% on
-``VSS`` (12.3 mV). The specification's 3% per rail is shared between the
-levels, so the top's drop from its supply to these bumps must stay within
-1.82% (12.8 mV) on ``VDD`` and 1.24% (8.7 mV) on ``VSS``. A top that feeds the block through fewer or
+workload's power at TT (0.70 V), the sign-off command's IR check in run r28
+found a drop of 1.41% on ``VDD`` (9.9 mV) and 2.48% on ``VSS`` (17.4 mV).
+The specification's 3% per rail is shared between the levels, so the top's
+drop from its supply to these bumps must stay within 1.59% (11.1 mV) on
+``VDD`` and 0.52% (3.6 mV) on ``VSS``. The ``VSS`` share is small, so a top
+should feed ``VSS`` through at least these bumps. A top that feeds the block through fewer or
 other bumps must compute the block's drop again. These IR figures are
 estimates, because the SRAM's power view is typical only.
 
-On the workload of the testbench the sign-off command's power check gives
-270.2 mW at TT, of which 192.3 mW are the SRAMs, 22.7 mW the clock network and
-2.9 mW leakage. That figure is an estimate for the same reason.
+On the workload of the testbench, at the plan's even input rate, the sign-off
+command's power check in r28 gives 283.1 mW at TT, of which 192.3 mW are the
+SRAMs (128 mW of them the specification's 8 mW per macro) and 2.8 mW leakage.
+That figure is an estimate for the same reason.
 
 Test
 ----
@@ -260,22 +262,22 @@ flip-flops' outputs, and are always in pairs:
 ===== ======= ========== ========= ========================
 Chain Clock   Flip-flops Inverters scan_out against scan_in
 ===== ======= ========== ========= ========================
-0     clk     2150       100       same
-1     clk     2150       122       same
-2     clk     2151       280       inverted
-3     clk     2150       468       same
-4     clk     2151       182       inverted
-5     clk     2150       176       same
-6     clk     2150       320       same
-7     clk     2151       166       inverted
-8     clk     2150       140       same
-9     clk     2151       58        inverted
-10    clk     2150       206       same
-11    clk     2151       176       inverted
-12    clk     2150       146       same
-13    clk     2151       370       inverted
-14    clk     2150       376       same
-15    apb_clk 86         34        same
+0     clk     2150       164       same
+1     clk     2150       226       same
+2     clk     2151       382       inverted
+3     clk     2150       384       same
+4     clk     2151       416       inverted
+5     clk     2150       208       same
+6     clk     2150       102       same
+7     clk     2151       120       inverted
+8     clk     2150       98        same
+9     clk     2151       68        inverted
+10    clk     2150       232       same
+11    clk     2151       218       inverted
+12    clk     2150       198       same
+13    clk     2151       204       inverted
+14    clk     2150       254       same
+15    apb_clk 86         30        same
 ===== ======= ========== ========= ========================
 
 Measured figures
@@ -286,17 +288,17 @@ Figure                       Value         Source
 ============================ ============= =====================================
 Latency, last tone in to     33 cycles     Testbench workload run
 first tone out                             (``+test=workload``, the line
-                                           ``FIGURE latency_cycles``), in r27
-Drain of a symbol time of    15,936 cycles Same run (``FIGURE drain_cycles``),
+                                           ``FIGURE latency_cycles``), in r28
+Drain of a symbol time of    15,937 cycles Same run (``FIGURE drain_cycles``),
 all eight streams, from the                31,872 tones at two lanes
 first corrected tone of the
 symbol time to its last,
 inclusive
-Input stall cycles at the    398           Same run (the line
+Input stall cycles at the    0             Same run (the line
 plan's even input rate                     ``FIGURE input_stall_cycles``),
                                            against a target of 0
 SLVT share of cells          33.0%         ``make check-targets`` on the
-                                           layout of r27 (179,502 cells)
+                                           layout of r28 (179,476 cells)
 ============================ ============= =====================================
 
 The specification allows 36 cycles of latency and 35% SLVT. The drain bound of
