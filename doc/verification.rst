@@ -630,10 +630,9 @@ Not checked
 Status
 ------
 
-With the saturation counts of release 1.1 all twelve runs pass in the
-sign-off command's bench check. The workload run measures latency 33 cycles,
-drain 15,936 cycles at two lanes and 398 input stall cycles, so the sign-off
-goal of no input stall is missed and listed as pending.
+With release 1.1 all twelve runs pass in the sign-off command's bench check
+of run r28. The workload run measures latency 33 cycles, drain 15,937 cycles
+at two lanes and no input stall, and the sign-off goals pass.
 
 With the RTL of release 1.0 all twelve runs pass in the sign-off command's
 bench check, and the workload run measures latency 33 cycles, drain 15,937
