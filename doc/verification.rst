@@ -656,7 +656,9 @@ tone is taken, must leave after exactly 33 cycles. With the mutant applied by
 hand it fails on two of the four symbols (latency 36 and 38), at seeds 1, 2,
 3 and 7; the RTL passes at every one. The part adds about 12,300 cycles to
 ``alone``. It was added after the whole sign-off run r28, whose mutant check
-still reports the survivor.
+still reports the survivor; in run r29, which repeated the checks that read
+the testbench, the mutant check catches it in ``alone`` and all 20 of the
+control draw.
 
 The unit benches in ``tests/unit/`` were run by hand while the units were
 written and are not part of CI. The register bench passes 595,001 checks with

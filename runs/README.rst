@@ -37,6 +37,8 @@ r24     9de2774   ECO sign-off  +8.5      0          +5.4     0        0     179
 r25     84257e0   ECO sign-off  +8.5      0          +5.4     0        0     179,397  r25_saturation_clone
 r26     ff04f65   route, final  +5.69     0          +9.33    0        0     179,502  r26_relayout
 r27     23a24f5   sign-off      met       0          met      0        0     179,502  r27_signoff
+r28     2fe1df0   sign-off      +4.6      0          +10.0    0        0     179,476  r28_signoff
+r29     16431ca   bench checks  --        --         --       --       --    179,476  r29_bench
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 
 ``signoff.csv`` holds the figures that a release compares with, written by
@@ -49,6 +51,9 @@ Runs r21 to r25 are of release 1.1, the ECO of the saturation counts, on
 1.0's routed database; their rows give the ECO layout's figures. The layout of
 r21 and r22 was replaced by that of r23, whose patch adds the flush bit.
 
-Runs r26 and r27 are of release 1.1 laid out anew from its own RTL with
+Runs r26 to r29 are of release 1.1 laid out anew from its own RTL with
 release 1.0's pins and outline; r26 lists the four layouts made as the
-repairs landed, and its row gives the last, which r27 judged.
+repairs landed, and its row gives the last, which r27 judged. r28 judged the
+layout with the drain's first runs in turn, which signs release 1.1 off and
+wrote its figures to ``signoff.csv``. r29 repeated the checks that read the
+testbench after the group latency check was added.
