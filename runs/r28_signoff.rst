@@ -1,5 +1,5 @@
 r28: release 1.1 with the drain's first runs in turn, whole sign-off
-===================================================================
+====================================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --record"`` on commit 2fe1df0,
 which lays out release 1.1 again from the RTL of commit 171316a. The run
