@@ -483,6 +483,21 @@ module pnt #(
     end
   end
 
+  // stall at the read issue
+  // A read reaches the buffer only in the cycle after one in which the scheduler's copy of the
+  // demapper's ready was high.
+  logic ready_drain_before;
+
+  always_ff @(posedge clk) begin
+    ready_drain_before <= ready_drain;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(rd_en != '0 && !ready_drain_before));
+    end
+  end
+
   assign det_ready = det_ready_q && !rst_async;
   assign dm_valid = dm_valid_q & {LANES{!rst_async}};
   assign apb_pready = apb_pready_q && !apb_rst_async;
