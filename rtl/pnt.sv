@@ -260,6 +260,7 @@ module pnt #(
   logic [STREAMS-1:0]                wr_en;
   logic [STREAMS-1:0][8:0]           wr_word;
   logic [STREAMS-1:0][WORD_BITS-1:0] wr_data;
+  logic [STREAMS-1:0][1:0]           wr_claim;
   logic                              sym_valid;
   logic [2:0]                        sym_stream;
   logic                              sym_par;
@@ -280,6 +281,7 @@ module pnt #(
     .wr_en       (wr_en),
     .wr_word     (wr_word),
     .wr_data     (wr_data),
+    .wr_claim    (wr_claim),
     .sym_valid   (sym_valid),
     .sym_stream  (sym_stream),
     .sym_par     (sym_par),
@@ -350,6 +352,7 @@ module pnt #(
     .sym_base     (sym_base),
     .rd_ptr       (rd_ptr),
     .sym_drained  (sym_drained),
+    .wr_claim     (wr_claim),
     .coef_valid   (coef_valid),
     .coef_stream  (coef_stream),
     .coef_par     (coef_par),

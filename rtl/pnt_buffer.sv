@@ -1,6 +1,7 @@
 // Symbol buffer: two SRAMs per stream with their channel registers and the read select.
-// Writes (slot_phase = 0) and reads (slot_phase = 1) are registered beside the macros, so
-// both reach a macro one cycle after they are issued and still never meet there. The macros
+// Writes (slot_phase = 0) and reads (mostly slot_phase = 1) are registered beside the macros,
+// so both reach a macro one cycle after they are issued. A read issued in a write slot keeps
+// off the macro that the writer may write, so the two never meet at a macro. The macros
 // take their write word straight from wr_data, which the writer holds for that cycle. Each
 // group of two streams serves at most one read per cycle, captured in the group's register in
 // the cycle after the macro read and then picked by the lane that asked, which gives RD_LAT = 4.

@@ -27,6 +27,7 @@ module pnt_drain
   // verilator lint_on UNUSEDSIGNAL
   output logic [STREAMS-1:0][9:0]       rd_ptr,
   output logic [STREAMS-1:0]            sym_drained,
+  input  logic [STREAMS-1:0][1:0]       wr_claim,
 
   input  logic                          coef_valid,
   input  logic [2:0]                    coef_stream,
@@ -84,7 +85,8 @@ module pnt_drain
   logic [LANES-1:0]           read_grant;
   logic [LANES-1:0]           lane_busy;
   logic                       read_turn;
-  logic                       ready_before;
+  logic                       turn_before;
+  logic [STREAMS-1:0][1:0]    read_claim;
   logic [LANE_BITS-1:0]       read_first;
 
   // tone plan
@@ -184,20 +186,21 @@ module pnt_drain
     end
   endfunction
 
-  // read turn
-  // Reads are decided in cycles with slot_phase = 0. A ready cycle with slot_phase = 1 lets
-  // the next cycle read even if the stall has begun by then, so that a ready that is high
-  // only in cycles of one parity still moves the drain. The lanes keep such a read from
-  // landing on a word that a held tone command still uses.
+  // read turns
+  // A read decided in a cycle with slot_phase = 0 reaches the macros in their read slot. When
+  // that cycle gave no turn, the next one does if its ready is high, so that a ready that is
+  // high only in cycles of one parity still moves the drain. Such a read reaches the macros
+  // in the write slot, so it keeps off the macro that the writer may write then (wr_claim).
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_before <= 1'b0;
+      turn_before <= 1'b0;
     end else begin
-      ready_before <= slot_phase & ready;
+      turn_before <= read_turn;
     end
   end
 
-  assign read_turn = ~slot_phase & (ready | ready_before);
+  assign read_turn = ready & (~slot_phase | ~turn_before);
+  assign read_claim = slot_phase ? wr_claim : '0;
 
   // ranges that hold tones, and the next such range after each
   // The plan changes only while the core is idle, so both tables are registered and
@@ -235,6 +238,7 @@ module pnt_drain
       .init           (cfg_init),
       .advance        (ready),
       .read_turn      (read_turn),
+      .read_claim     (read_claim),
       .plan_start     (cfg.start),
       .plan_stop      (cfg.stop),
       .plan_after     (range_after),

@@ -13,6 +13,7 @@ module pnt_drain_lane
   input  logic                    init,
   input  logic                    advance,
   input  logic                    read_turn,
+  input  logic [STREAMS-1:0][1:0] read_claim,
   input  logic [RANGES-1:0][11:0] plan_start,
   input  logic [RANGES-1:0][11:0] plan_stop,
   input  logic [RANGES-1:0][3:0]  plan_after,
@@ -180,7 +181,8 @@ module pnt_drain_lane
   end
 
   assign read_request = read_turn & slot_valid[read_slot] & (read_kind != READ_DONE)
-                      & ((read_kind != READ_WORDS) | (credits != 2'(ENTRIES)));
+                      & ((read_kind != READ_WORDS) | (credits != 2'(ENTRIES)))
+                      & ~read_claim[read_stream][read_ptr[0]];
   assign read_take    = read_request & read_grant;
 
   // tone issue
@@ -382,10 +384,8 @@ module pnt_drain_lane
   assign land_set  = tag_set[RD_LAT];
 
   // words read and not yet consumed, and words landed and not yet consumed
-  // A credit returns only when the lane takes the word's last tone command, not when the
-  // command is issued. A read can go out in the cycle after the stall begins, and the
-  // command issued just before it then holds its word in the lane for as long as the stall
-  // lasts.
+  // A credit returns only when the lane takes the word's last tone command, so a landing word
+  // never replaces one that a held command still uses.
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= '0;

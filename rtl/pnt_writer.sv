@@ -25,6 +25,7 @@ module pnt_writer
   output logic [STREAMS-1:0]                 wr_en,
   output logic [STREAMS-1:0][8:0]            wr_word,
   output logic [STREAMS-1:0][WORD_BITS-1:0]  wr_data,
+  output logic [STREAMS-1:0][1:0]            wr_claim,
 
   output logic                               sym_valid,
   output logic [2:0]                         sym_stream,
@@ -175,6 +176,8 @@ module pnt_writer
     logic [1:0]                      written;
     logic [1:0]                      through;
     logic [1:0]                      keep_word;
+    logic                            in_transit;
+    logic [1:0]                      claim;
 
     // room in the ring
     logic [3:0][9:0]                 gap;
@@ -397,6 +400,24 @@ module pnt_writer
     assign wr_en[s] = write;
     assign wr_word[s] = write_pointer[8:0];
     assign wr_data[s] = out_word;
+
+    // macro that the next write slot may use
+    // Read in cycles with slot_phase = 1 only, when no write moves the pointer. The head word
+    // can then be written in the next cycle only if the ring allows it and the word is complete,
+    // closes now, or has tones in the transit stage. Reset and cfg_init claim both macros.
+    always_comb begin
+      in_transit = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        in_transit = in_transit || (transit_valid[slot] && transit_stream[slot] == 3'(s));
+      end
+      claim = '0;
+      claim[head] = still_head && (complete[head] || hit != '0 || in_transit);
+      if (clear) begin
+        claim = '1;
+      end
+    end
+
+    assign wr_claim[s] = claim;
 
     assign announce[s] = announce_flag;
     assign parity[s] = symbol_parity;

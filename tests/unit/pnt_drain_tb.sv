@@ -100,6 +100,7 @@ module pnt_drain_tb;
     .sym_base     (sym_base),
     .rd_ptr       (rd_ptr),
     .sym_drained  (sym_drained),
+    .wr_claim     ('0),
     .coef_valid   (coef_valid),
     .coef_stream  (coef_stream),
     .coef_par     (coef_par),
@@ -556,6 +557,12 @@ module pnt_drain_tb;
   assign rd_valid = read_pipe_valid[RD_LAT-1];
   assign rd_data  = read_pipe_data[RD_LAT-1];
 
+  logic [1:0] ready_history = '0;
+
+  always @(posedge clk) begin
+    ready_history <= {ready_history[0], ready_drain};
+  end
+
   always @(posedge clk) begin
     for (int k = RD_LAT - 1; k > 0; k--) begin
       read_pipe_valid[k] <= read_pipe_valid[k-1];
@@ -567,7 +574,8 @@ module pnt_drain_tb;
       if (!rst && rd_en[l]) begin
         automatic int s = rd_stream[l];
         automatic int index = memory_symbol[s][rd_word[l]];
-        check(slot_phase == 1'b1, "read outside a read cycle");
+        check(ready_history[0], "read after a cycle whose ready was low");
+        check(slot_phase == 1'b1 || !ready_history[1], "read in a write slot after a ready read turn");
         check(index >= 0 && sym_stream_of[index] == s
               && sym_number_of[index] >= drained[s] && sym_number_of[index] < written[s],
               $sformatf("lane %0d read stream %0d word %0d of a symbol not announced or already drained",

@@ -18,6 +18,7 @@ module pnt_writer_tb;
   logic [STREAMS-1:0]                 wr_en;
   logic [STREAMS-1:0][8:0]            wr_word;
   logic [STREAMS-1:0][WORD_BITS-1:0]  wr_data;
+  logic [STREAMS-1:0][1:0]            wr_claim;
   logic                               sym_valid;
   logic [2:0]                         sym_stream;
   logic                               sym_par;
