@@ -252,7 +252,9 @@ south edge. Every scan flip-flop stores the complement of its scan input
 ``build/pnt/scan_chains.txt`` lists the order. Shift runs with ``scan_en`` and
 ``test_mode`` at 1 and both clocks at up to 100 MHz; ``test_mode`` also hands
 both resets straight to their pins. Clock gates are transparent while
-``scan_en`` is 1.
+``scan_en`` is 1. The five flip-flops with an asynchronous reset (the two
+release stages of each reset synchronizer and ``u_regs.u_apb.request``) are on
+no chain, so shift neither loads nor observes them.
 
 The chains were walked in the final DEF from ``scan_out`` back to ``scan_in``.
 A bit leaves ``scan_out`` inverted when the flip-flops and the inverters of the

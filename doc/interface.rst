@@ -78,21 +78,19 @@ phase, and at that edge it raises a request to the core domain, holding the
 word address and write data until the core answers. An access whose setup
 phase comes at once after the previous access's ``pready`` waits for that
 handshake to close, so its request is raised one edge later, at the end of the
-first cycle of its access phase. At the specified clocks the access phase
-therefore lasts at least four ``apb_clk`` cycles, or five when an access
-follows another at once. Outside resets these are also the longest at the
-specified clocks, four cycles alone and five back to back, the plan walk
-included, since the walk after a plan write ends before the next request can
-reach the core. Every access completes on the core's answer to its own
-request.
+first cycle of its access phase. Outside resets, at the specified clocks the
+access phase lasts four ``apb_clk`` cycles, or five when an access follows
+another at once, the plan walk included, since the walk after a plan write
+ends before the next request can reach the core. Every access completes on the
+core's answer to its own request.
 
 While the core is in reset an access completes with ``apb_pslverr`` and read
 data 0, after three cycles of the APB side's reset synchronizer, and the
 request that it had raised falls. A request that is still up when the core's
 reset ends was raised before the APB side knew of the reset, so the core
 answers it with ``apb_pslverr`` and read data 0 and without any effect. A
-write that meets a core reset therefore takes effect only if the core served
-it before the reset began. After a core reset the APB side raises no request
+write whose request is up when a core reset begins takes effect only if the
+core served it before the reset began. After a core reset the APB side raises no request
 until the core has shown that it holds none and that no answer to an earlier
 one can still arrive. An access that starts in the first cycle after either
 reset ends is served normally, once the core has shown this.
