@@ -27,9 +27,11 @@ stages and pass over empty ranges, so no unit takes ``START[r+1]`` or
 
 ``slot_phase`` is a one-bit register in ``pnt``, reset to 0 and inverted every
 cycle. Writes to the SRAMs are issued in cycles with ``slot_phase = 0`` and
-reads in cycles with ``slot_phase = 1``, so a write and a read never meet at a
-macro. This is how a write gets priority at its macro without an arbiter
-between the writer and the drain.
+reads normally in cycles with ``slot_phase = 1``, so a write and a read never
+meet at a macro. This is how a write gets priority at its macro without an
+arbiter between the writer and the drain. A read that follows a stall can be
+issued in a write slot, and it then keeps off the macro that ``wr_claim``
+names.
 
 Ingress
 -------
@@ -135,6 +137,9 @@ Signal              Dir.     Width        Meaning
 ``wr_word[s]``      wr->buf  8 x 9        Ring word address
 ``wr_data[s]``      wr->buf  8 x 256      Word, held in the cycle after ``wr_en[s]`` as
                                           well, when the macro takes it
+``wr_claim[s]``     wr->dr   8 x 2        In a cycle with ``slot_phase = 1``: the macro
+                                          (even or odd words) that stream s may write
+                                          in the next cycle
 ``sym_valid``       wr->dr   1            A symbol's last word was written
 ``sym_stream``      wr->dr   3            Its stream
 ``sym_par``         wr->dr   1            Its parity
@@ -154,7 +159,8 @@ Drain, buffer and lanes
 =================== ======== ============ ===============================================
 Signal              Dir.     Width        Meaning
 =================== ======== ============ ===============================================
-``rd_en[l]``        dr->buf  LANES        Read for lane l this cycle (``slot_phase = 1``);
+``rd_en[l]``        dr->buf  LANES        Read for lane l this cycle, decided in the
+                                          cycle before with the scheduler's ready high;
                                           at most one read per group of two streams
                                           (2g and 2g+1) per cycle
 ``rd_stream[l]``    dr->buf  LANES x 3    Stream
