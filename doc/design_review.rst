@@ -414,8 +414,9 @@ release 1.1 is laid out anew (``runs/r26_relayout.rst``).
      - With ``dm_ready`` high only in cycles of one parity, no read was ever
        issued and the drain stopped for good.
      - high
-     - A ready cycle in the write slot lets the next read slot read, and a
-       lane's read credit returns when the lane takes the word's last tone.
+     - A cycle with ``slot_phase = 1`` gives a read turn when the cycle
+       before gave none (F8), and a lane's read credit returns when the lane
+       takes the word's last tone.
      - ``ready_parity``; drain unit bench
    * - F3
      - The reset pilot table was not the EHT 320 MHz data-field pilot set.
@@ -458,3 +459,61 @@ release 1.1 is laid out anew (``runs/r26_relayout.rst``).
      - A maximum delay of one ``clk`` period from ``apb_rst_n`` to the clear
        of the request register.
      - slack check of the sign-off run
+   * - F8
+     - The mend of F2 let a read be decided in the first cycle of a stall, on
+       a ready sampled in the cycle before, so at two lanes under random
+       backpressure a read reached its macro two cycles after the
+       registered ready fell.
+     - high
+     - A read is decided only in a cycle whose scheduler copy is high. A
+       cycle with ``slot_phase = 1`` gives a turn after a cycle without one,
+       and such a read keeps off the macro that the writer shows for its
+       next write.
+     - stall assertion at the top (fails in ``backpressure``,
+       ``backpressure_short`` and ``ready_parity`` before); buffer access
+       assertion; drain unit bench
+
+Review of the read turn rule
+----------------------------
+
+The rule of F8 was reviewed in the same way, from the requirements and the
+plan alone, before its layout. The three cases below rest on the plan's
+wording at the time. Each holds for the RTL, and the plan now states the rule
+that decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - If ``rd_ptr`` reached the writer in the cycle after a read is decided,
+       a read in the write slot that frees a full ring would meet, at its
+       macro and address, the write that it frees.
+     - high
+     - None needed. The release passes the drain's scan and three registers
+       in the writer, so a write that reuses a word comes at least seven
+       cycles after its read was decided. The plan states this bound.
+     - buffer access assertion in every bench run
+   * - T2
+     - If a word held back by the interlock (a fill that ``wr_stall`` holds
+       in the ingress) counted as closing, its macro would be shown for good.
+       With ``dm_ready`` high only in odd cycles, both lanes would wait on it
+       while the ring that raised ``wr_stall`` never drains.
+     - medium
+     - None needed. Only a complete word or a tone in the writer's two input
+       stages raises the claim, and the ingress stops emitting within two
+       cycles of ``wr_stall``. The plan now says so and gives the bound.
+     - ``ready_parity``, ``backpressure``; drain block unit bench
+   * - T3
+     - A read decided in the last ready cycle still reaches its macro and
+       lands after the registered ready has fallen.
+     - low
+     - Reads already decided complete. The plan now states that the stall
+       stops the read decisions and that the lane's word store takes landing
+       words in every cycle.
+     - stall assertion at the top

@@ -429,6 +429,10 @@ enable is cleared
 ``dm_ready`` high only on cycles of one parity, in five     ``ready_parity``
 patterns at both phases: the tones leave, each once and
 in order, at one for every four ready cycles at least
+No read reaches the buffer in the cycle after one whose     ``backpressure``,
+scheduler copy of ``dm_ready`` was low (assertion in        ``backpressure_short``,
+``pnt``), and no read in a write slot meets a write at      ``ready_parity``, every
+its macro (the buffer's assertion)                          run
 PILOT[0..63] after reset are the EHT 320 MHz pilot bins,    ``core_reset``
 ``c +- {18, 86, 152, 220, 266, 334, 400, 468}`` for
 ``c`` = 512, 1536, 2560 and 3584, computed in the
