@@ -39,7 +39,7 @@ Timing figures that rest on the SRAM arcs are estimates, because the SRAM's
 Liberty view is typical only; its arcs carry a 10% derate at both corners.
 
 Unless a line names another source, the figures on this page were measured on
-the layout of release 1.1 that this tree builds, in run r28 (commit 2fe1df0).
+the layout of release 1.1 that this tree builds, in run r30 (commit f8f0eea).
 Release 1.1 has the pins, pin order and outline of release 1.0, so a top that
 placed 1.0 takes it in the same place. The comparison of the views with flat
 timing below was made on release 1.0's layout (run r19) and was not repeated
@@ -52,13 +52,13 @@ The Liberty views hold functional mode only. They are written with ``scan_en``
 and ``test_mode`` at 0, so those two pins have no arcs and scan shift must be
 timed on the netlist with ``pnt_scan_shift.sdc``. The six inputs that the block
 never reads (``apb_paddr[1:0]`` and ``apb_pwdata[31:28]``) have no arcs either,
-and the resets have setup arcs only. The ``area`` of the cell (71,693 um2) is
+and the resets have setup arcs only. The ``area`` of the cell (72,378 um2) is
 the cell area, so take the outline from the abstract. Each view also carries
 minimum and maximum clock tree arcs on both clocks, which span from the SRAM
-branch, the earliest sink, to the latest register (245 and 523 ps for a
+branch, the earliest sink, to the latest register (247 and 494 ps for a
 rising ``clk`` at SS, at zero slew on the clock pin). The minimum period of
-``clk`` in a view is the block's worst internal path, 689.5 ps at SS and
-417.2 ps at FF, which the top's timer checks at the block's clock pin.
+``clk`` in a view is the block's worst internal path, 690.5 ps at SS and
+418.4 ps at FF, which the top's timer checks at the block's clock pin.
 
 Time the views with propagated clocks, and clock the top's port registers at
 the block's insertion delay (see Clocks and resets). With ideal clocks,
@@ -172,10 +172,10 @@ insertion delay, measured from the clock port to the register clock pins:
 ======== ====== ============== ================== ==================
 Clock    Corner Register mean  Registers, range   SRAM clock pins
 ======== ====== ============== ================== ==================
-clk      SS     462.2 ps       416.3 to 540.9 ps  255.9 to 276.3 ps
-clk      FF     284.4 ps       255.1 to 333.1 ps  174.8 to 193.0 ps
-apb_clk  SS     138.5 ps       123.9 to 150.4 ps  none
-apb_clk  FF     82.5 ps        73.9 to 89.9 ps    none
+clk      SS     464.8 ps       421.9 to 530.1 ps  259.9 to 280.9 ps
+clk      FF     290.5 ps       261.6 to 331.3 ps  178.0 to 196.9 ps
+apb_clk  SS     92.6 ps        78.1 to 112.7 ps   none
+apb_clk  FF     54.2 ps        46.5 to 65.1 ps    none
 ======== ====== ============== ================== ==================
 
 They were measured on the routed database with the SPEF of each corner, in
@@ -185,7 +185,7 @@ mean is taken over the midpoints of early and late arrival at the 32,258
 registers of ``clk`` and the 89 of ``apb_clk``, as the block's port budgets
 count it, and the range runs from the earliest early to the latest late
 arrival, with the SDC's 5% derates. The SRAM branch leads the registers' mean
-by 187.1 ps at SS and 92.4 ps at FF (``make sram-lead``, on the sign-off's
+by 183.7 ps at SS and 93.0 ps at FF (``make sram-lead``, on the sign-off's
 parasitics), against its target of 75 ps at FF. The SRAM columns and the lead
 are estimates, because the SRAM's clock pin is typical only.
 
@@ -228,17 +228,16 @@ VSS    x = 50 + 50 i (i = 0 to 7), y = 50 + 50 j (j = 0 to 4) 40
 Each bump has a 16 um pad that lands on the M9 straps of its net under it
 (three, or two for the ``VSS`` bumps at x = 400 um), and each strap is fed at
 the pad's centre line and 6 um above and below. With 8 mW per SRAM and the
-workload's power at TT (0.70 V), the sign-off command's IR check in run r28
-found a drop of 1.41% on ``VDD`` (9.9 mV) and 2.48% on ``VSS`` (17.4 mV).
+workload's power at TT (0.70 V), the sign-off command's IR check in run r30
+found a drop of 1.36% on ``VDD`` (9.5 mV) and 1.76% on ``VSS`` (12.3 mV).
 The specification's 3% per rail is shared between the levels, so the top's
-drop from its supply to these bumps must stay within 1.59% (11.1 mV) on
-``VDD`` and 0.52% (3.6 mV) on ``VSS``. The ``VSS`` share is small, so a top
-should feed ``VSS`` through at least these bumps. A top that feeds the block through fewer or
-other bumps must compute the block's drop again. These IR figures are
+drop from its supply to these bumps must stay within 1.64% (11.5 mV) on
+``VDD`` and 1.24% (8.7 mV) on ``VSS``. A top that feeds the block through
+fewer or other bumps must compute the block's drop again. These IR figures are
 estimates, because the SRAM's power view is typical only.
 
 On the workload of the testbench, at the plan's even input rate, the sign-off
-command's power check in r28 gives 283.1 mW at TT, of which 192.3 mW are the
+command's power check in r30 gives 283.9 mW at TT, of which 192.4 mW are the
 SRAMs (128 mW of them the specification's 8 mW per macro) and 2.8 mW leakage.
 That figure is an estimate for the same reason.
 
@@ -264,22 +263,22 @@ flip-flops' outputs, and are always in pairs:
 ===== ======= ========== ========= ========================
 Chain Clock   Flip-flops Inverters scan_out against scan_in
 ===== ======= ========== ========= ========================
-0     clk     2150       164       same
-1     clk     2150       226       same
-2     clk     2151       382       inverted
-3     clk     2150       384       same
-4     clk     2151       416       inverted
-5     clk     2150       208       same
-6     clk     2150       102       same
-7     clk     2151       120       inverted
-8     clk     2150       98        same
-9     clk     2151       68        inverted
-10    clk     2150       232       same
-11    clk     2151       218       inverted
-12    clk     2150       198       same
-13    clk     2151       204       inverted
-14    clk     2150       254       same
-15    apb_clk 86         30        same
+0     clk     2150       142       same
+1     clk     2150       252       same
+2     clk     2151       318       inverted
+3     clk     2150       510       same
+4     clk     2151       286       inverted
+5     clk     2150       152       same
+6     clk     2150       270       same
+7     clk     2151       174       inverted
+8     clk     2150       106       same
+9     clk     2151       40        inverted
+10    clk     2150       200       same
+11    clk     2151       350       inverted
+12    clk     2150       76        same
+13    clk     2151       206       inverted
+14    clk     2150       270       same
+15    apb_clk 86         44        same
 ===== ======= ========== ========= ========================
 
 Measured figures
@@ -290,7 +289,7 @@ Figure                       Value         Source
 ============================ ============= =====================================
 Latency, last tone in to     33 cycles     Testbench workload run
 first tone out                             (``+test=workload``, the line
-                                           ``FIGURE latency_cycles``), in r28
+                                           ``FIGURE latency_cycles``), in r30
 Drain of a symbol time of    15,937 cycles Same run (``FIGURE drain_cycles``),
 all eight streams, from the                31,872 tones at two lanes
 first corrected tone of the
@@ -300,7 +299,7 @@ Input stall cycles at the    0             Same run (the line
 plan's even input rate                     ``FIGURE input_stall_cycles``),
                                            against a target of 0
 SLVT share of cells          33.0%         ``make check-targets`` on the
-                                           layout of r28 (179,476 cells)
+                                           layout of r30 (179,628 cells)
 ============================ ============= =====================================
 
 The specification allows 36 cycles of latency and 35% SLVT. The drain bound of

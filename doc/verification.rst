@@ -635,8 +635,10 @@ Status
 ------
 
 With release 1.1 all twelve runs pass in the sign-off command's bench check
-of run r28. The workload run measures latency 33 cycles, drain 15,937 cycles
-at two lanes and no input stall, and the sign-off goals pass.
+of run r30, and the stall assertion holds in every run. The workload run
+measures latency 33 cycles, drain 15,937 cycles at two lanes and no input
+stall, and the sign-off goals pass. The mutant check of r30 catches all 30
+drawn mutants and all 20 in control logic.
 
 With the RTL of release 1.0 all twelve runs pass in the sign-off command's
 bench check, and the workload run measures latency 33 cycles, drain 15,937
@@ -647,8 +649,8 @@ runs. A lost offset bit of range 10 in the slot 0 lookup is caught by the
 boundary fills of ``errors``, and a wrong word count of stream 6 by the symbol
 interlock check that follows ``alone``, which covers every stream.
 
-The rank compare of the drain's read grant for lane 0, stuck at 1, survived
-that draw and every later one. With it, lane 0 yields to lane 1 whenever both
+The rank compare of the drain's read grant for lane 0, stuck at 1, needs a
+check of its own. With it, lane 0 yields to lane 1 whenever both
 ask for one SRAM group. No word is lost, and with the current drain the
 workload run gives latency 33 and drain 15,942 cycles, inside the limits,
 because there the two lanes' first runs are filled two cycles apart and lane
@@ -659,10 +661,7 @@ turns, and stream 0, which finds no other drain in progress when its last
 tone is taken, must leave after exactly 33 cycles. With the mutant applied by
 hand it fails on two of the four symbols (latency 36 and 38), at seeds 1, 2,
 3 and 7; the RTL passes at every one. The part adds about 12,300 cycles to
-``alone``. It was added after the whole sign-off run r28, whose mutant check
-still reports the survivor; in run r29, which repeated the checks that read
-the testbench, the mutant check catches it in ``alone`` and all 20 of the
-control draw.
+``alone``.
 
 The unit benches in ``tests/unit/`` were run by hand while the units were
 written and are not part of CI. The register bench passes 595,001 checks with

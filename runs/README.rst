@@ -39,6 +39,7 @@ r26     ff04f65   route, final  +5.69     0          +9.33    0        0     179
 r27     23a24f5   sign-off      met       0          met      0        0     179,502  r27_signoff
 r28     2fe1df0   sign-off      +4.6      0          +10.0    0        0     179,476  r28_signoff
 r29     16431ca   bench checks  --        --         --       --       --    179,476  r29_bench
+r30     f8f0eea   sign-off      +6.6      0          +9.3     0        0     179,628  r30_signoff
 ======= ========= ============= ========= ========== ======== ======== ===== ======== ====================
 
 ``signoff.csv`` holds the figures that a release compares with, written by
@@ -51,9 +52,11 @@ Runs r21 to r25 are of release 1.1, the ECO of the saturation counts, on
 1.0's routed database; their rows give the ECO layout's figures. The layout of
 r21 and r22 was replaced by that of r23, whose patch adds the flush bit.
 
-Runs r26 to r29 are of release 1.1 laid out anew from its own RTL with
+Runs r26 to r30 are of release 1.1 laid out anew from its own RTL with
 release 1.0's pins and outline; r26 lists the four layouts made as the
 repairs landed, and its row gives the last, which r27 judged. r28 judged the
-layout with the drain's first runs in turn, which signs release 1.1 off and
+layout with the drain's first runs in turn, which signed release 1.1 off at 2fe1df0 and
 wrote its figures to ``signoff.csv``. r29 repeated the checks that read the
-testbench after the group latency check was added.
+testbench after the group latency check was added. r30 judged the layout with
+the read turn rule (no read decided while the scheduler's ready is low), which
+signs release 1.1 off and renewed ``signoff.csv``.

@@ -25,17 +25,17 @@ pnt_saturation,bench_drain_cycles,15937
 pnt_saturation,bench_input_stall_cycles,0
 pnt_saturation,bench_lanes,2
 pnt_saturation,bench_latency_cycles,33
-pnt_saturation,cell_area_um2,28431.2
+pnt_saturation,cell_area_um2,28348.3
 pnt_saturation,core_area_um2,119043
 pnt_saturation,die_area_um2,122085
 pnt_saturation,drain_lane_cycles,31874
-pnt_saturation,excepted_endpoints,10143
+pnt_saturation,excepted_endpoints,10223
 pnt_saturation,exceptions,20
-pnt_saturation,hold_slack_ns,0.009963
+pnt_saturation,hold_slack_ns,0.009274
 pnt_saturation,max_delays_ns,15.694
 pnt_saturation,period_ns,0.694
-pnt_saturation,power_mw,283.116
-pnt_saturation,setup_slack_ns,0.004632
-pnt_saturation,synth_cells,143070
-pnt_saturation,timed_endpoints,140951
-pnt_saturation,wire_length_um,1.49514e+06
+pnt_saturation,power_mw,283.903
+pnt_saturation,setup_slack_ns,0.006615
+pnt_saturation,synth_cells,147274
+pnt_saturation,timed_endpoints,140933
+pnt_saturation,wire_length_um,1.57411e+06
