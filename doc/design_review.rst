@@ -148,9 +148,11 @@ failing case that led to each.
        arbiter back to the drain in the same cycle, a path of about 200 um out
        and back plus the arbitration, inside 694 ps.
      - medium
-     - Writes use even cycles and reads odd cycles (``slot_phase``), and the
-       drain keeps its own reads apart by macro. A macro then serves one read
-       every two cycles, against at most one every seven that a lane needs.
+     - Writes use even cycles and reads mostly odd ones (``slot_phase``); a
+       read that reaches the macros in a write cycle (F8) keeps off the macro
+       that the writer may write. The drain keeps its own reads apart by
+       macro. A macro then serves one read every two cycles, against at most
+       one every seven that a lane needs.
      - workload, backpressure
    * - S3
      - A shared gain unit of about 250 cycles a stream takes 2,000 cycles for

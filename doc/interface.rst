@@ -256,8 +256,11 @@ Requests                                    Outcome
 =========================================== =========================================================
 Two tones of one stream in one transfer     Allowed. Slot 0 is framed and stored before slot 1, as
                                             if it had come a cycle earlier.
-A write and a read at one SRAM in one cycle Cannot happen. The writer writes only in even cycles and
-                                            the lanes read only in odd ones, so neither waits.
+A write and a read at one SRAM in one cycle Cannot happen, and a write never waits. The writer
+                                            writes only in every other cycle. A read that reaches
+                                            the SRAMs in such a cycle keeps off the SRAM that the
+                                            writer may write in it, and waits while that SRAM is
+                                            claimed.
 APB access and a core update of one         Served in the order in which the core receives them. APB
 register                                    allows one access at a time, so no two APB accesses meet.
                                             A write to ERRORS that clears a flag in the cycle in
